@@ -1,0 +1,158 @@
+Design review
+=============
+
+This table holds every fault that the two reviews of the plan found, with
+the failing case, its severity, the fix that the plan and the interface
+specification now carry, and the test or run that covers it. Rows 1 to 10
+come from the first review and rows 11 to 16 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The match round trip put the whole 64-way choice of the nearest user
+       and the SRAM's address setup into one cycle. Six compare-and-select
+       levels take 6 to 9 ns at the slow corner, so the trip really took 9
+       to 10 cycles with nothing in reserve.
+     - serious
+     - Eight 8-way minima are registered at edge 4, and the last three
+       levels drive the SRAM's address at edge 5. The read data is
+       registered at edge 6 and drives the answer. The trip takes 8 cycles.
+     - placed timing of the matcher at the slow corner, and
+       ``FIGURE match_round_trip_cycles`` from workload
+   * - 2
+     - Choosing the setting nearest the planned size could pick 1 bin per
+       cycle. A 1,024-point window then takes about 15,000 cycles against a
+       goal fixed at 8,192.
+     - serious
+     - The goals are locked in bin-cycles, that is cycles times
+       ``BINS_PER_CYCLE`` (16,384 for SF10 and 2,048 for SF7), and the
+       testbench prints ``FIGURE bins_per_cycle``.
+     - workload, sf_sweep
+   * - 3
+     - A reset of one side of the register port. With ``rst_n`` asserted
+       after the ``clk`` side had acknowledged, the ``reg_clk`` side still
+       raised ``reg_ack`` 15 ns into the reset, with cleared read data.
+       With ``reg_rst_n`` asserted during a request, the ``clk`` side acted
+       on cleared address and data.
+     - serious
+     - ``reg_ack`` stays low until both domains are out of reset. The
+       address and data registers have no reset. A transfer in flight
+       takes effect once or not at all and is never acknowledged. Each
+       reset lasts at least four ``reg_clk`` cycles.
+     - reset_clk, reset_reg, reset_min
+   * - 4
+     - A register write to a user's state landed in the SRAM's idle cycle
+       between a match's read and its loop write-back, and the write-back
+       then overwrote it.
+     - serious
+     - Register accesses to user state and predicted residues are a fifth
+       requester at the matcher's arbiter and hold it until their own
+       write.
+     - reg_traffic
+   * - 5
+     - Dispatch to the lowest-numbered lane with a free window SRAM. With
+       one SF10 window every 2,000 cycles, a window waited behind lane 0
+       for 13,500 cycles while lanes 1 to 3 were idle, and half of the
+       channel's loop updates arrived out of order.
+     - serious
+     - A window goes to an idle lane first, and otherwise to the free
+       window SRAM of the lane whose current window started earliest.
+     - busy_channel
+   * - 6
+     - The SF7 budget came to 964 of the 1,024 cycles before any wait at
+       the arbiter, so SF7 windows missed their goal and no test measured
+       it.
+     - serious
+     - The first search runs on the last FFT stage's outputs as they are
+       written, which saves ``N/2`` cycles. A locked goal covers SF7.
+     - sf_sweep, with ``FIGURE sf7_window_cycles``
+   * - 7
+     - The top's SRAMs did not fit. The 256x32 (416.64 um wide) placed in
+       the 200 um corridor overlapped lane 2, and the 64x64s (784.48 um)
+       reached 204 um under lane 3's pin edge and blocked Metal1 to Metal4
+       at the elbow.
+     - serious
+     - The FIFO SRAM sits in the top's region beside lane 3. The
+       user-state SRAMs lie at x 675 to 1,460 in a waist band raised to
+       250 um, with pins towards the matcher. Lane pins are kept between
+       40 and 640 um of the pin edge.
+     - scripts/check_floorplan.py (overlaps, orientation, pin sides)
+   * - 8
+     - Lane utilization read 57%, not 62%, because the plan's free area
+       left out the side channels. The sign-off tool's figure, which counts
+       the SRAMs, read 75%.
+     - serious
+     - Utilization is defined as standard-cell area over the lane core
+       less its SRAMs and measured by the project's script. The lane was
+       resized to 880 x 1,175 um.
+     - scripts/check_floorplan.py on the placed lane
+   * - 9
+     - ``scan_en`` was held at 1 in ``shift`` and at 0 in ``func``, so its
+       buffer tree and the hold of the shift paths were never timed.
+     - medium
+     - ``shift`` holds only ``test_mode``, and ``scan_en`` is free with an
+       input delay on the shift clocks.
+     - the shift-mode SDC, timed at both corners
+   * - 10
+     - A result FIFO on a single-port SRAM cannot keep ``res_valid`` high
+       in every cycle while results are being written.
+     - medium
+     - Writes come first, and a result written into an empty FIFO goes
+       straight to the output register. The claim of a gap-free output was
+       dropped.
+     - backpressure
+   * - 11
+     - Matching on the raw peak bin. A data symbol moves its user's peak by
+       16 bins per step of the symbol value, so most data symbols were
+       given to the wrong user or to none.
+     - serious
+     - Users are matched on the residue of the peak position modulo 16
+       bins, and the result word carries the symbol value.
+     - workload, sf_sweep, unmatched
+   * - 12
+     - A half-step window moves every peak by ``N/2`` bins, which put the
+       symbol value off by half its range.
+     - serious
+     - A half-step bit in the descriptor and the report. It is removed
+       from the symbol value, and the residue does not change.
+     - halfstep
+   * - 13
+     - Window sequence numbers compared modulo their range. After a user
+       was silent for more than 32,768 windows, each new window looked
+       older than the last one taken, and the user's loops froze.
+     - serious
+     - The window-age rule, which keeps for each user a set of the windows
+       in flight and compares no sequence numbers.
+     - silence
+   * - 14
+     - ``reg_req`` held high through a reset of ``clk`` alone. The
+       outcome was not stated, so the transfer could hang or be repeated.
+     - medium
+     - The interface specification now states it. ``reg_req`` still high
+       after both domains leave reset is a new transfer and is
+       acknowledged normally.
+     - reset_clk
+   * - 15
+     - Either reset cleared the other domain's handshake registers
+       asynchronously, which could change a register of a running domain
+       in mid-cycle and corrupt its logic.
+     - serious
+     - Each domain's registers are cleared only by its own reset. The
+       other domain's reset arrives through a synchronizer, and an access
+       that has started is completed.
+     - reset_clk, reset_reg, reset_min
+   * - 16
+     - After a reset in the middle of a window, the stager went on with
+       the cut window, and the dispatcher could take a sample beat for a
+       descriptor.
+     - serious
+     - The ``win_first`` input marks descriptors. After ``rst_n`` is
+       released, beats are discarded until one with ``win_first`` high.
+     - framing, reset_clk

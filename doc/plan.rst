@@ -1,0 +1,782 @@
+Chickadee-MUD plan
+==================
+
+Chickadee-MUD is the multi-user demodulator bank of the satellite IoT
+gateway. It takes symbol windows of a chirp spread-spectrum signal from the
+window stager, finds the peaks of up to four users in each window, assigns
+each peak to one of 64 tracked users and delivers one 32-bit result word per
+peak to the SoC fabric. It is built in IHP SG13G2 and runs at 130 MHz.
+
+The bank has two levels. The lane, ``mud_lane``, is hardened once and placed
+four times. It dechirps a window, transforms it with an in-place radix-2 FFT
+and searches the spectrum for its strongest peak. Once the top has said which
+user the peak belongs to, the lane subtracts that user's leakage and searches
+again. The top, ``mud_top``, dispatches windows to the lanes, matches each
+reported peak to a user, runs the timing and frequency loop of each user,
+queues the results and holds the register port. What you see at the ports,
+and the exact arithmetic behind each result, is given in the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 26 50
+
+   * - Level
+     - Placed
+     - Cells, plan's first estimate
+     - SRAMs
+   * - ``mud_lane``
+     - 4 times
+     - 24,000
+     - three ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+   * - ``mud_top``
+     - once
+     - 24,000 of its own
+     - two ``RM_IHPSG13_1P_64x64_c2_bm_bist``, one
+       ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+
+The sizing parameter is ``BINS_PER_CYCLE`` in the package ``mud_pkg``. It
+sets how many bins each lane's FFT, search and cancellation handle per cycle
+(2 as planned, 1 accepted). You set it in the package and never at an
+instance, because all four lanes are the same hardened block. It is chosen
+from the first synthesis to come nearest the planned size. The throughput
+goals scale with it, so the testbench prints ``FIGURE bins_per_cycle`` beside
+its cycle counts.
+
+Lane
+----
+
+A lane processes one window while its window SRAM takes the next. Each SRAM
+word holds two complex values of 16-bit I and Q. At ``BINS_PER_CYCLE`` = 2
+one butterfly is done per cycle, with one word read from one spectrum SRAM
+and one word written to the other. In stages whose butterfly pairs lie in
+different words, two words are read and two written over two cycles, so the
+rate holds. At ``BINS_PER_CYCLE`` = 1 the datapath is half as wide and each
+pass takes twice as long.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Unit
+     - Module
+     - Function
+   * - intake
+     - ``lane_intake``
+     - Counts ``N/2`` sample beats after each descriptor, writes them into
+       the window SRAM and keeps the descriptor.
+   * - dechirp
+     - ``lane_dechirp``
+     - Generates the reference chirp (phase accumulator and sine table) and
+       multiplies the samples by it as FFT stage 1 reads the window SRAM.
+   * - FFT
+     - ``lane_fft``
+     - Radix-2 butterfly with its addresses and twiddles. Stage 1 writes
+       spectrum SRAM A, and each later stage reads one spectrum SRAM and
+       writes the other.
+   * - search
+     - ``lane_search``
+     - Magnitude and running maximum. The first search runs on the last FFT
+       stage's outputs as they are written. Once the peak bin is known, it
+       fetches the two neighbours and interpolates the fraction.
+   * - cancellation
+     - ``lane_cancel``
+     - Subtracts the leakage kernel around the answered position while the
+       next search runs in the same pass. After an unmatched answer it
+       cancels at the lane's own measured position, so that the next search
+       moves on.
+   * - control
+     - ``lane_ctrl``
+     - Sequencing, the report and answer handshake, and the status counters.
+
+The lane's ports, and the report and answer formats, are given in the
+interface specification, section Lane ports.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Unit
+     - Module
+     - Function
+   * - dispatch
+     - ``mud_dispatch``
+     - Registers the window bus at the elbow, discards beats until a
+       descriptor (``win_first``), sends each window to a lane as the
+       interface specification, section Window input, states, adds the
+       buffer tag and the channel's frequency word to the descriptor and
+       forwards the beats.
+   * - matcher
+     - ``mud_matcher``
+     - Round-robin arbiter over the four report buses and the register
+       port's user-state accesses. Holds the predicted residue, channel and
+       active bit of all 64 users in flops and picks the nearest candidate.
+   * - tracker
+     - ``mud_tracker``
+     - Reads and writes the user state in the two 64x64 SRAMs, runs the
+       timing and frequency loops, keeps the window-age sets, answers the
+       lane and writes the result word.
+   * - result FIFO
+     - ``mud_result_fifo``
+     - 256 words in the single-port 256x32 SRAM. Writes come first, and a
+       result written into an empty FIFO goes straight to the output
+       register.
+   * - register file
+     - ``mud_regs``, ``mud_reg_port``
+     - The port's handshake in the ``reg_clk`` domain and the registers in
+       the ``clk`` domain.
+
+The matcher serves one request at a time, from its grant to the write of the
+user state, so every match sees the updates of all earlier ones. The order
+of matches and of result words is described in the interface specification,
+section Matching and tracking.
+
+Word lengths and scaling
+------------------------
+
+The interface specification, section Lane processing, defines each
+operation, including rounding and saturation. The widths that follow
+from it are listed below. The sine table, the twiddles and the leakage
+kernel are Q1.14 values (16384 stands for 1.0), stored in 16 bits because
++16384 is a valid entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Quantity
+     - Bits
+     - Note
+   * - input sample, I and Q
+     - 16
+     - signed
+   * - dechirped sample
+     - 16
+     - the product is halved and cannot exceed about 23,200, so no
+       saturation
+   * - butterfly sum before halving
+     - 17
+     - ``(a + b + 1) >> 1`` always fits 16 bits
+   * - butterfly difference ``u``
+     - 17
+     -
+   * - rotated difference before ``sat16``
+     - 18
+     - saturated to 16 bits, although the values stay in range (see
+       below)
+   * - spectrum value, I and Q
+     - 16
+     - two complex values to a 64-bit SRAM word
+   * - magnitude ``M``
+     - 17
+     - unsigned
+   * - fraction
+     - 4
+     - signed, sixteenths of a bin
+   * - position ``pos``
+     - SF + 4
+     - sixteenths of a bin, 14 bits at SF10
+   * - residue and predicted residue ``P``
+     - 8
+     - sixteenths of a bin, modulo 16 bins
+   * - ``tau`` and ``nu``
+     - 12
+     - 1/256 bin, ``tau`` unsigned and ``nu`` signed
+   * - cancelled value before ``sat16``
+     - 18
+     -
+
+The dechirp scales by 1/2, because a Q1.14 reference is applied with a
+shift of 15. Each FFT stage scales by another 1/2, so that the transform as
+a whole divides by ``N``. A tone centred on a bin adds up coherently over
+``N`` samples, which cancels the ``1/N``, and the gain from input amplitude
+to peak is 1/2 for all spreading factors. A full-scale tone (amplitude
+32,767) therefore peaks at a complex magnitude of about 16,384. Its
+magnitude estimate ``M`` lies between 16,384 and about 18,300, depending on
+the phase of the peak, since ``max + min/2`` overestimates by up to 11.8%.
+A tone half a bin off centre peaks at about 0.64 of that level. The reset
+value of ``THRESHOLD`` (1,024) is the peak of a tone 24 dB below full
+scale.
+
+No butterfly can raise the largest magnitude in the spectrum, because the
+sum and the difference are both halved and a twiddle has unit magnitude.
+The dechirped samples stay below about 23,200 (a full-scale I and Q pair
+halved), so every value in the FFT stays below that too, whatever the
+input. The ``sat16`` of the butterfly therefore never acts, and only the
+one in the cancellation can, when a subtraction overshoots.
+
+Matching
+--------
+
+A symbol value ``v`` moves a user's peak by a whole number of 16-bin steps,
+and a half-step window moves it by ``N/2`` bins, also a multiple of 16.
+Neither changes the position of the peak modulo 16 bins, so the matcher
+tells users apart by that residue (8 bits, in sixteenths of a bin) and
+computes the symbol value from the rest of the position. The rule, the tie
+break and the symbol-value formula are given in the interface
+specification, section Matching and tracking.
+
+``TOLERANCE`` is in sixteenths of a bin. Users on one channel must hold
+residues more than twice the tolerance apart. ``k`` users fit on one channel
+only if ``k * (2 * TOLERANCE + 1) <= 256``. At the reset value of 24
+(1.5 bins), a channel therefore holds at most five users. If you spread the
+64 users evenly over the 8 channels, set ``TOLERANCE`` to 15 or less.
+
+The matcher computes the 64 residue errors in parallel, flags the
+candidates (active, on the report's channel, within tolerance) and selects
+the smallest ``|err|`` with six compare-and-select levels. Each level takes
+about 1.2 ns at the slow corner, so the selection is split over two cycles
+(see Match round trip). The full selection is needed, because the rule still
+applies when a configuration breaks the spacing above.
+
+Tracking loops
+--------------
+
+Each user has a timing offset ``tau`` and a frequency offset ``nu``. The
+frequency offset is the drift of the residue from one window to the next, so
+the timing loop adds it to ``tau`` each time it takes a measurement, and
+both loops also add a shifted share of the measured error. ``GAIN_TIMING``
+and ``GAIN_FREQ`` in the ``LOOP`` register set the two shifts (1 and 3 at
+reset, that is 1/2 and 1/8 of the error). The equations are in the
+interface specification, section Matching and tracking.
+
+A loop takes a measurement only from a window dispatched after the one that
+it last took, under the window-age rule of the same section. A window in a
+lane is identified by its lane and buffer tag, so at most eight windows are
+in flight. The tracker keeps an 8-by-8 matrix of which of them was
+dispatched before which, and for each user an 8-bit set. The sets are kept
+in flops (512 of them) rather than in the user-state SRAMs, because a window
+that finishes must leave every set in the same cycle.
+
+Match round trip
+----------------
+
+The round trip runs from the lane's report register to its answer register.
+Without waiting at the arbiter it takes 8 cycles, against a limit of 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 64
+
+   * - Edge
+     - Place
+     - Register, or SRAM action
+   * - 0
+     - lane
+     - report output register
+   * - 1
+     - spine, beside the lane
+     - report boundary register
+   * - 2
+     - matcher, at the elbow
+     - arbiter grant and report
+   * - 3
+     - matcher
+     - 64 residue errors and candidate flags
+   * - 4
+     - matcher
+     - nearest candidate in each group of eight
+   * - 5
+     - user-state SRAMs
+     - both take the read address, after the last three compare levels
+   * - 6
+     - tracker
+     - read data registered in the wrapper, which drives the answer
+   * - 7
+     - spine, beside the lane
+     - answer boundary register
+   * - 7
+     - tracker
+     - write-back registers (updated state) and the result word
+   * - 8
+     - lane
+     - answer input register
+   * - 8
+     - tracker
+     - both user-state SRAMs take the write-back, the predicted residue
+       and the window-age sets are updated, and the result FIFO SRAM takes
+       the result word
+
+The path from edge 4 to edge 5 holds three compare levels (about 3.6 ns)
+after a register's clock-to-output, and ends at the SRAM's address pins.
+With 5% derate on the data path and the SRAM's setup, about 1.9 ns remain
+at the slow corner. The loop arithmetic from edge 6 to edge 7 is two 12-bit
+additions and a clip. A request holds the matcher from its grant at edge 2
+until the read data has reached the write-back registers at edge 7. The
+next grant is registered at edge 8, when the write-back and the updated
+residues land, so each request occupies the matcher for six cycles. A
+report that finds the other four requesters ahead of it therefore waits at
+most 24 cycles. Each further cycle that a request holds the matcher adds 16 cycles to the worst
+wait of a four-user window.
+
+Cycle budget
+------------
+
+The table gives the cycles that one lane spends on a window with four users,
+at both settings of ``BINS_PER_CYCLE`` (``B``). A pass over the spectrum
+takes ``N/B`` cycles. The pipeline fill of about 20 cycles a pass is an
+estimate until the pipeline depths of the RTL are known. The neighbour fetch
+reads the two words that hold bins ``k - 1`` and ``k + 1``, which the
+bit-reversed order of the last stage places in other words than bin ``k``,
+and then interpolates. It is budgeted at 8 cycles a search.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 11 11 11 11
+
+   * - Step
+     - Cycles
+     - SF10, B = 2
+     - SF7, B = 2
+     - SF10, B = 1
+     - SF7, B = 1
+   * - stage 1 with dechirp, window SRAM to spectrum A
+     - ``N/B``
+     - 512
+     - 64
+     - 1,024
+     - 128
+   * - stages 2 to SF, ping-pong
+     - ``(SF-1)*N/B``
+     - 4,608
+     - 384
+     - 9,216
+     - 768
+   * - first search, on the last stage's writes
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - neighbour fetch and interpolation, four searches
+     - 4 x 8
+     - 32
+     - 32
+     - 32
+     - 32
+   * - three cancellation passes with search
+     - ``3*N/B``
+     - 1,536
+     - 192
+     - 3,072
+     - 384
+   * - four round trips, without waits
+     - 4 x 8
+     - 32
+     - 32
+     - 32
+     - 32
+   * - waits at the arbiter, worst case
+     - 4 x 4 x 6
+     - 96
+     - 96
+     - 96
+     - 96
+   * - pipeline fill, ``SF + 3`` passes
+     - ``(SF+3)*20``
+     - 260
+     - 200
+     - 260
+     - 200
+   * - total
+     -
+     - 7,076
+     - 1,000
+     - 13,732
+     - 1,640
+   * - limit
+     -
+     - 8,192
+     - 1,024
+     - 16,384
+     - 2,048
+   * - margin
+     -
+     - 1,116
+     - 24
+     - 2,652
+     - 408
+
+In short, a window takes ``(SF + 3) * (N/B + 20) + 160`` cycles. SF7 is the
+tight case, because the fill, the neighbour fetches, the round trips and
+the waits do not shrink with the window. The window SRAM is free once stage
+1 has read it, so intake of the next window (``N/2 + 1`` beats) overlaps the
+FFT. The testbench prints ``FIGURE lane_window_cycles`` (SF10) and
+``FIGURE sf7_window_cycles`` from a sustained four-user run, and
+``FIGURE match_round_trip_cycles``, the worst round trip of an answer that
+did not wait. The locked goals multiply the two window figures by
+``BINS_PER_CYCLE`` and hold them to 16,384 and 2,048.
+
+Memories
+--------
+
+Each SRAM sits behind its wrapper (``mud_sram_512x64``, ``mud_sram_64x64``,
+``mud_sram_256x32``), which ties the BIST inputs inactive and ``A_DLY``
+high. Its read data goes straight into the wrapper's ``rdata`` register with
+no logic between, and that register is placed at the SRAM's data pins. The
+SRAM takes address and enable at edge ``t``, and ``rdata`` is valid after
+edge ``t + 1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 18 10 30 18
+
+   * - SRAM
+     - Count
+     - Size, um
+     - Area, mm2
+     - Role
+     - Clock-to-output, slow corner
+   * - 512x64, lane
+     - 3 a lane
+     - 784.48 x 191.34
+     - 0.150
+     - window SRAM (one window of up to 1,024 samples), spectrum SRAMs A
+       and B (ping-pong copies of the 1,024-bin spectrum)
+     - 6.4 to 6.6 ns
+   * - 64x64, top
+     - 2
+     - 784.48 x 64.36
+     - 0.050
+     - user state (``tau``, ``nu`` and the two counters), one word per user
+       in each, addressed together
+     - about 5.2 ns
+   * - 256x32, top
+     - 1
+     - 416.64 x 118.78
+     - 0.049
+     - result FIFO
+     - about 5.2 ns
+
+The read path from the SRAM to its ``rdata`` register has 7.692 ns less
+0.23 ns of uncertainty, that is 7.462 ns. With 5% derate the 512x64's
+clock-to-output becomes 6.72 to 6.93 ns, and the capture register needs
+0.1 to 0.2 ns of setup at the SRAM's output slew. That leaves 0.33 to
+0.64 ns. The lane's clock tree therefore clocks each lane SRAM about 0.3 ns
+early against its ``rdata`` register, which raises the worst case to about
+0.6 ns. The paths into each lane SRAM start at registers, so that they can
+give up that time. The 64x64 and 256x32 become about 5.46 ns with derate and
+keep about 1.8 ns, so the top's SRAMs are clocked with their neighbours.
+Their inputs then need hold padding at the fast corner, where the lane's
+early SRAM clocks give hold margin instead.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Name
+     - Kind
+     - Value
+   * - ``clk``
+     - main clock, lanes and top
+     - 7.692 ns (130 MHz), setup uncertainty 0.23 ns, hold 0.05 ns
+   * - ``reg_clk``
+     - register port clock, asynchronous to ``clk``
+     - 20 ns (50 MHz), setup uncertainty 0.6 ns, hold 0.05 ns
+   * - ``rst_n``
+     - reset of the ``clk`` domain, active low
+     - released through ``mud_reset_sync`` in each lane and in the top
+   * - ``reg_rst_n``
+     - reset of the ``reg_clk`` domain, active low
+     - released through ``mud_reset_sync`` in the register port
+
+The behaviour of each reset alone and of both together, the minimum reset
+length and the outcome of a transfer in flight are given in the interface
+specification, section Resets. In short, each domain's registers are
+cleared only by its own reset, the other domain's reset reaches it through a
+``mud_sync`` synchronizer, and an access that the ``clk`` side has started
+is always completed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Mode
+     - Held
+     - Clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - ``clk`` at 7.692 ns, ``reg_clk`` at 20 ns
+   * - ``shift``
+     - ``test_mode`` = 1, and ``scan_en`` free with an input delay, so that
+       its buffer tree and the hold of the shift paths are timed
+     - ``clk`` and ``reg_clk`` at 40 ns (25 MHz)
+
+``test_mode`` makes each reset synchronizer pass its reset input straight
+through, so that the tester controls reset.
+
+Port timing at the top, with ``sg13g2_buf_4`` as the driver and 10 fF as the
+load of each port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 22 24
+
+   * - Interface
+     - Ports
+     - Edge
+     - Input and output delay
+   * - window input
+     - ``win_valid``, ``win_first``, ``win_last``, ``win_data``,
+       ``win_ready``
+     - notch's inner edge, next to the elbow
+     - 3.1 ns on ``clk``
+   * - results
+     - ``res_valid``, ``res_data``, ``res_ready``
+     - bottom
+     - 3.8 ns on ``clk``
+   * - register port
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - bottom
+     - 9 ns on ``reg_clk``
+   * - clocks and resets
+     - ``clk`` and ``rst_n``, ``reg_clk`` and ``reg_rst_n``
+     - elbow, bottom
+     -
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in[18:0]``, ``scan_out[18:0]``
+     - bottom
+     - input delay on the shift clocks in ``shift``
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box is ``W`` x ``H``, and its upper-right
+quarter belongs to the channelizer and the window stager. The elbow is the
+inner corner at (``W/2``, ``H/2``).
+
+Lane
+~~~~
+
+The lane is 880 x 1,175 um. From its pin edge upwards (drawn in R0):
+
+::
+
+   y=1175 +--+-------------------------------------+--+
+          |  | spectrum SRAM B, 512x64, pins down  |  |
+          |  +-------------------------------------+  |
+          |   datapath band: FFT, search,             |
+          |   cancellation                            |
+          |  +-------------------------------------+  |
+          |  | spectrum SRAM A, 512x64, pins up    |  |
+          |  +-------------------------------------+  |
+          |  | window SRAM, 512x64, pins down      |  |
+          |  +-------------------------------------+  |
+          |   logic band: intake, dechirp, control    |
+   y=0    +-------------------------------------------+
+          0  47.76                            832.24  880
+             lane pins between x 40 and x 640 of the bottom edge
+
+The window SRAM and spectrum SRAM A lie back to back. The three strips are
+centred, which leaves side channels of 47.76 um on either side. These carry
+the signals between the two bands on Metal2 and Metal4, which run vertically
+at a pitch of 0.48 um, so the two channels offer about 400 tracks. The two
+bands share 601 um of height, halos included, and their split follows the
+synthesized area of their units. All 233 lane pins lie between 40 and 640 um
+of the pin edge (a pitch of 2.6 um), clear of the top's user-state SRAMs
+under lane 3.
+
+Top
+~~~
+
+``W`` = 200 + 3 x 880 + 2 x 40 = 2,920 um, and ``H`` = 2 x (1,175 + 250) =
+2,850 um.
+
+::
+
+   y=2850 +------------------+------------+
+          | lane 3, R0       | top:       |
+          | pins down        | result     |     notch: channelizer
+          |                  | FIFO, regs |     and window stager
+   y=1675 +-------------+----+------------+
+          | band relays | user-state      |
+          |             | SRAMs           |     window pins, clk, rst_n
+   y=1425 +-------------+-----------------+------------------------------+
+          | spine: dispatch, matcher and tracker at the elbow, boundary  |
+          | registers and relays                                         |
+   y=1175 +-----+----------------+--+----------------+--+----------------+
+          |cor- | lane 2         |ch| lane 1         |ch| lane 0         |
+          |ridor| MX             |  | MX             |  | MX             |
+          |     | pins up        |  | pins up        |  | pins up        |
+   y=0    +-----+----------------+--+----------------+--+----------------+
+          0    200             1080 1120          2000 2040           2920
+          bottom edge, x 0 to 200: results, register port, scan, reg_clk
+
+The lower arm holds, from the left, the top's corridor (200 um wide, down to
+the bottom edge), then lanes 2, 1 and 0, mirrored (MX) so that their pins
+face up, with 40 um channels between them. The spine, 250 um high, runs the
+full width above them. The upper arm holds the band (250 um high) along the
+waist, lane 3 in R0 with its pins down, and the top's region (580 um wide)
+beside lane 3 against the notch.
+
+The two user-state SRAMs lie in the band at x 675 to 1,460, stacked with
+their pins down towards the matcher. The upper one needs a gap of about
+20 um for access to its pins, so together they take y 1,526 to 1,675. The
+result FIFO SRAM (416.64 um wide) fits neither the corridor nor the spine
+above lane 2's pins, so it sits in the top's region. Results are registered
+on their way down the corridor.
+
+The spine carries the window broadcast and the four report and answer buses
+on Metal3 and Metal5, which run horizontally at a pitch of 0.42 um (about
+1,190 tracks in 250 um). The busiest cut, just left of the elbow, carries
+the window bus (67 signals), the settings (20) and the report, answer and
+status buses of lanes 2 and 3 (134 each), about 355 signals. No bus runs
+through a 40 um channel. Lane 3 is the farthest lane, with pins 1.07 to
+1.67 mm from the elbow. Lanes 0 and 2 have pins 0.87 to 1.47 mm from it,
+and lane 1 0.25 to 0.55 mm. The boundary registers beside each lane
+(edges 1 and 7 of the round trip) give each of these hops a cycle.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+Lane utilization is the placed standard-cell area (scan flops and buffers
+included, fill, decap and taps left out) over the lane's core less its SRAM
+footprints. The lane has no core ring, so its core is its outline. The
+sign-off tool's utilization counts the SRAMs as well and reads higher. The
+plan's first estimate is 15 um2 a cell, scan flops included. For a lane of
+``C`` cells the figures follow from three formulas.
+
+* The free area is 880 x 1,175 - 3 x 150,102 = 583,693 um2, and the
+  utilization is ``U = 15 * C / 583,693``, which gives 61.7% at the planned
+  24,000 cells.
+* The lane height for 62% at a width of 880 um is
+  ``H_lane = (450,307 + 24.19 * C) / 880`` um. At 24,000 cells this is
+  1,172 um, rounded up to 1,175 um.
+* The L's area is ``0.75 * W * H = 4,380 * (H_lane + 250)`` um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Quantity
+     - Value, plan's first estimate
+     - Limit
+     - Margin
+   * - lane utilization, by the definition above
+     - 61.7%
+     - 62%
+     - 0.3 point
+   * - bounding box
+     - 8.32 mm2
+     -
+     -
+   * - L, SRAMs included
+     - 6.24 mm2
+     - 7 mm2
+     - 0.76 mm2 (10.8%)
+   * - lane height at which the L reaches 7 mm2
+     - 1,348 um
+     -
+     - that is up to about 30,400 cells a lane at 62%
+   * - plain channels between lanes
+     - 40 um
+     - 40 um
+     - none, and they carry only the top's power grid
+   * - lane side channels
+     - 47.76 um
+     - inside the lane
+     - an estimated 160 signals between the bands on about 400 tracks
+   * - top's area outside lanes, channels and SRAMs
+     - 1.86 mm2
+     -
+     - 15 x ``C_top`` um2 of cells, 19% at 24,000
+   * - bottom-edge pins in the corridor's 200 um
+     - 159
+     -
+     - a pitch of 1.26 um
+
+The corridor is the top's own region, so its width is not capped.
+
+Clocking
+--------
+
+``clk`` enters at the elbow beside the window pins. The top's tree balances
+the boundary registers in the spine to the insertion delay of each lane, as
+the lane's timing views give it at the slow and at the fast corner. The hops
+between a lane's port registers and the spine's boundary registers have no
+logic to absorb hold, so their skew must stay below the hop's clock-to-output
+and wire delay less the hold time and 0.05 ns of uncertainty at the fast
+corner. The project's flat timing across both levels reports that skew.
+
+Inside the lane, each SRAM's clock pin is clocked early against its
+``rdata`` register (see Memories). ``reg_clk`` enters at the bottom edge and
+drives a small tree for the ``reg_clk`` side of the register port at the
+foot of the corridor.
+
+Clock gates sit behind ``mud_clock_gate`` (``sg13g2_slgcp_1``, test enable on
+``scan_en``) in the lane's units and in the top's loops, so that all gates
+are open while ``scan_en`` is high. Synchronizers sit behind ``mud_sync``. They carry
+``reg_req`` into the ``clk`` domain, the acknowledge back into ``reg_clk``
+and each domain's reset state into the other. The address, write-data and
+read-data registers of the register port cross without synchronizers,
+because they are held stable while the request or acknowledge that
+qualifies them passes its two-stage synchronizer. Their paths are
+constrained to one period of the receiving clock.
+
+Scan
+----
+
+Full scan, with chains per clock domain, stitched by location after the
+first global placement. No chain ends on the first stage of a synchronizer.
+``scan_en`` gets a buffer tree. The numbering of the 19 chains at the
+top is given in the interface specification, section Top-level ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Chains
+     - Domain
+     - Where
+   * - 4 a lane, 16 in all
+     - ``clk``
+     - the lane's ``scan_in[3:0]`` and ``scan_out[3:0]``, passed by the top
+       to its bottom-edge scan ports
+   * - 2
+     - ``clk``
+     - the top's ``clk`` flops
+   * - 1
+     - ``reg_clk``
+     - the register port's ``reg_clk`` side
+
+Chain lengths follow from the flop counts of the first synthesis, a lane's
+flops over 4 and the top's ``clk`` flops over 2.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Level
+     - Grid
+   * - ``mud_lane``
+     - Metal1 rails. Metal5 straps only over the SRAMs, across their Metal4
+       supply pins, so that Metal5 elsewhere stays free for the datapath
+       band's wiring. TopMetal1 straps over the whole lane, with the supply
+       pins on TopMetal1. Signals use Metal1 to Metal5.
+   * - ``mud_top``
+     - Metal1 rails. Metal5 straps across the Metal4 supply pins of the
+       top's SRAMs. TopMetal1 straps outside the lanes, and TopMetal2 straps
+       everywhere, joined to each lane's TopMetal1 pins. Signals use up to
+       TopMetal1 outside the lanes. TopMetal2 carries power only.
+
+The static IR drops of the two levels add along the path from the top's
+supply to a lane's cells. Each level is therefore held to 1.5% of the
+supply (18 mV at 1.2 V), so that their sum stays within 3% on each rail.
+
+Synthesis results
+-----------------
+
+The cell and flop counts of both levels, the setting of ``BINS_PER_CYCLE``
+that they lead to and the lane outline that the formulas above then give are
+entered here from the first synthesis run. Until then the figures above that
+depend on a cell count rest on the plan's first estimate.
