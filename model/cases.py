@@ -365,5 +365,26 @@ def main(directory=CASES_DIR):
         print(summary(case, framed, results), flush=True)
 
 
+def load_run(directory, name):
+    """Read a run's files back into beats, writes and expected values."""
+    stem = os.path.join(directory, name)
+    beats = [top.Beat((word >> 65) & 1, (word >> 64) & 1, word & ((1 << 64) - 1))
+             for word in read_hex(stem + ".beats.hex")]
+    writes = [(line >> 32, line & 0xFFFFFFFF) for line in read_hex(stem + ".regs.hex")]
+    steps = {}
+    if os.path.exists(stem + ".steps.hex"):
+        for line in read_hex(stem + ".steps.hex"):
+            steps.setdefault(line >> 48, []).append(((line >> 32) & 0xFFFF, line & 0xFFFFFFFF))
+    return {
+        "beats": beats,
+        "writes": writes,
+        "steps": steps,
+        "windows": read_hex(stem + ".windows.hex"),
+        "spectra": read_hex(stem + ".spectra.hex"),
+        "expect": read_hex(stem + ".expect.hex"),
+        "info": read_hex(stem + ".info.hex"),
+    }
+
+
 if __name__ == "__main__":
     main(*sys.argv[1:])
