@@ -12,32 +12,32 @@ output exactly. All numbers are two's complement unless marked unsigned.
 Top-level ports
 ---------------
 
-=================  =====  ========  ==========================================
-Port               Dir    Clock     Meaning
-=================  =====  ========  ==========================================
-``clk``            in               main clock, 130 MHz
-``rst_n``          in               reset of the ``clk`` domain, active low
-``reg_clk``        in               register port clock, 50 MHz, asynchronous
-``reg_rst_n``      in               reset of the ``reg_clk`` domain, active low
-``win_valid``      in     clk       window beat valid
-``win_first``      in     clk       this beat is a window descriptor
-``win_last``       in     clk       this beat is the last sample beat
-``win_data[63:0]`` in     clk       descriptor or two complex samples
-``win_ready``      out    clk       window beat accepted when high with valid
-``res_valid``      out    clk       result word valid
-``res_data[31:0]`` out    clk       result word
-``res_ready``      in     clk       result accepted when high with valid
-``reg_req``        in     reg_clk   register request, held until ``reg_ack``
-``reg_we``         in     reg_clk   1 for a write
-``reg_addr[15:0]`` in     reg_clk   byte address, bits 1:0 ignored
-``reg_wdata[31:0]`` in    reg_clk   write data
-``reg_ack``        out    reg_clk   transfer done, held until ``reg_req`` falls
-``reg_rdata[31:0]`` out   reg_clk   read data, valid while ``reg_ack`` is high
-``scan_en``        in               scan shift enable
-``test_mode``      in               test mode, bypasses the reset synchronizers
-``scan_in[18:0]``  in               scan chain inputs
-``scan_out[18:0]`` out              scan chain outputs
-=================  =====  ========  ==========================================
+====================  =====  ========  ==========================================
+Port                  Dir    Clock     Meaning
+====================  =====  ========  ==========================================
+``clk``               in               main clock, 130 MHz
+``rst_n``             in               reset of the ``clk`` domain, active low
+``reg_clk``           in               register port clock, 50 MHz, asynchronous
+``reg_rst_n``         in               reset of the ``reg_clk`` domain, active low
+``win_valid``         in     clk       window beat valid
+``win_first``         in     clk       this beat is a window descriptor
+``win_last``          in     clk       this beat is the last sample beat
+``win_data[63:0]``    in     clk       descriptor or two complex samples
+``win_ready``         out    clk       window beat accepted when high with valid
+``res_valid``         out    clk       result word valid
+``res_data[31:0]``    out    clk       result word
+``res_ready``         in     clk       result accepted when high with valid
+``reg_req``           in     reg_clk   register request, held until ``reg_ack``
+``reg_we``            in     reg_clk   1 for a write
+``reg_addr[15:0]``    in     reg_clk   byte address, bits 1:0 ignored
+``reg_wdata[31:0]``   in     reg_clk   write data
+``reg_ack``           out    reg_clk   transfer done, held until ``reg_req`` falls
+``reg_rdata[31:0]``   out    reg_clk   read data, valid while ``reg_ack`` is high
+``scan_en``           in               scan shift enable
+``test_mode``         in               test mode, bypasses the reset synchronizers
+``scan_in[18:0]``     in               scan chain inputs
+``scan_out[18:0]``    out              scan chain outputs
+====================  =====  ========  ==========================================
 
 Scan chains 0 to 15 belong to the lanes (lane ``L`` owns chains ``4L`` to
 ``4L+3``), chains 16 and 17 to the ``clk`` domain of the top and chain 18 to
@@ -347,32 +347,32 @@ The lanes are internal. Their ports are listed for the integration of the
 hardened lane and for timing budgets. Every lane output comes from a
 register and every input goes into a register next to the pin.
 
-====================  =====  ===================================================
-Port                  Dir    Meaning
-====================  =====  ===================================================
-``clk``, ``rst_n``    in     clock and raw reset (synchronized inside)
-``test_mode``         in     reset synchronizer bypass
-``scan_en``           in     scan shift enable
-``scan_in[3:0]``      in     scan chain inputs
-``scan_out[3:0]``     out    scan chain outputs
-``win_valid``         in     beat valid; every beat is taken
-``win_first``         in     descriptor beat
-``win_data[63:0]``    in     descriptor or samples
-``win_ready``         out    window memory free for a new window
-``rpt_valid``         out    one-cycle pulse: a report
-``rpt_data[55:0]``    out    report
-``rpt_ready``         in     the top takes reports (high when out of reset)
-``ans_valid``         in     one-cycle pulse: the answer to the last report
-``ans_data[31:0]``    in     answer
-``cfg_threshold[16:0]`` in   ``THRESHOLD``
-``cfg_users[2:0]``    in     ``USERS``, already limited to 1..4
-``sts_windows[15:0]`` out    windows finished
-``sts_cycles[15:0]``  out    cycles of the last finished window
-``sts_trip[7:0]``     out    worst round trip of an answer that did not wait
-``sts_busy``          out    a window is in processing
-``sts_done``          out    one-cycle pulse: a window finished
-``sts_tag``           out    buffer tag of the window that finished
-====================  =====  ===================================================
+========================  =====  ===================================================
+Port                      Dir    Meaning
+========================  =====  ===================================================
+``clk``, ``rst_n``        in     clock and raw reset (synchronized inside)
+``test_mode``             in     reset synchronizer bypass
+``scan_en``               in     scan shift enable
+``scan_in[3:0]``          in     scan chain inputs
+``scan_out[3:0]``         out    scan chain outputs
+``win_valid``             in     beat valid; every beat is taken
+``win_first``             in     descriptor beat
+``win_data[63:0]``        in     descriptor or samples
+``win_ready``             out    window memory free for a new window
+``rpt_valid``             out    one-cycle pulse: a report
+``rpt_data[55:0]``        out    report
+``rpt_ready``             in     the top takes reports (high when out of reset)
+``ans_valid``             in     one-cycle pulse: the answer to the last report
+``ans_data[31:0]``        in     answer
+``cfg_threshold[16:0]``   in     ``THRESHOLD``
+``cfg_users[2:0]``        in     ``USERS``, already limited to 1..4
+``sts_windows[15:0]``     out    windows finished
+``sts_cycles[15:0]``      out    cycles of the last finished window
+``sts_trip[7:0]``         out    worst round trip of an answer that did not wait
+``sts_busy``              out    a window is in processing
+``sts_done``              out    one-cycle pulse: a window finished
+``sts_tag``               out    buffer tag of the window that finished
+========================  =====  ===================================================
 
 The lane's descriptor beat is the top's, with the dispatcher's additions:
 bit 22 is the buffer tag (the dispatcher alternates it for each lane), and
