@@ -131,6 +131,15 @@ def test_search_fraction():
     assert lane.search(mag) == lane.Peak(10, -4, 400)
     mag[9], mag[11] = 0, 399
     assert lane.search(mag).fraction == 7
+    # a tie with the right neighbour gives 8, clipped to 7
+    mag[11] = 400
+    assert lane.search(mag) == lane.Peak(10, 7, 400)
+    mag[9], mag[10], mag[11] = 400, 400, 0
+    assert lane.search(mag) == lane.Peak(9, 7, 400)
+    # only a tie across the wrap gives -8
+    mag[:] = 0
+    mag[0], mag[31] = 400, 400
+    assert lane.search(mag) == lane.Peak(0, -8, 400)
     mag[:] = 0
     mag[0], mag[31], mag[1] = 100, 99, 0
     # neighbours wrap around the window
@@ -168,6 +177,10 @@ def test_cancellation_center():
     assert lane.cancellation_center(16 * 2, sf, 4096 - 512, 0) == 16 * 256 - 32
     assert lane.cancellation_center(16 * 254, sf, 512, 0) == 32
     assert lane.cancellation_center(16 * 254, sf, 256, 256) == 32
+    # half a period away counts as below
+    assert lane.cancellation_center(16 * 8, sf, 0, 0) == 16 * 16
+    assert lane.cancellation_center(16 * 8 + 1, sf, 0, 0) == 16 * 16
+    assert lane.cancellation_center(16 * 8 - 1, sf, 0, 0) == 0
     assert lane.split_center(16 * 256 - 3, sf) == (0, -3)
     assert lane.split_center(16 * 20 + 8, sf) == (21, -8)
     assert lane.split_center(16 * 20 + 7, sf) == (20, 7)
@@ -238,3 +251,7 @@ def test_window_stops_at_threshold_and_users():
     assert reports(500, 4) == [10, 50, 90]
     assert reports(500, 2) == [10, 50]
     assert reports(4000, 4) == []
+    second = lane.search(lane.magnitude(*lane.cancel(re, im, 16 * 10, sf)))
+    assert second.bin == 50
+    assert reports(second.magnitude, 4) == [10, 50]
+    assert reports(second.magnitude + 1, 4) == [10]

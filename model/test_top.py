@@ -112,6 +112,19 @@ def test_reset_keeps_user_state():
     assert registers.tolerance == 0x18
 
 
+def test_model_reset_clears_window_age():
+    model, windows = two_windows_of_one_user()
+    model.tracker.dispatch(0)
+    model.tracker.serve(0, windows[0].descriptor, lane.Report(0, 20, 0, 3000, 16 * 20))
+    assert model.tracker.taken_sets[3] == {0}
+    tau = model.registers.users[3].tau
+    model.reset()
+    assert model.tracker.taken_sets[3] == set()
+    assert model.tracker.in_lanes == []
+    assert model.registers.users[3].tau == tau
+    assert model.registers.users[3].active == 0
+
+
 # Matcher
 
 def test_match_tolerance_and_ties():

@@ -343,6 +343,11 @@ class Model:
     def write(self, addr, data):
         self.tracker.write(addr, data)
 
+    def reset(self):
+        """rst_n: windows in the lanes are lost, user memories are kept."""
+        self.registers.reset()
+        self.tracker = Tracker(self.registers)
+
     def spectrum(self, window):
         d = window.descriptor
         return lane.spectrum(window.i_samples, window.q_samples, d.sf,
