@@ -77,7 +77,9 @@ def test_files_start_with_generated_line():
 
 def test_committed_cases_are_current():
     generated = sorted(os.listdir(GENERATED))
-    committed = sorted(entry for entry in os.listdir(cases.CASES_DIR) if entry.endswith(".hex"))
+    prefixes = tuple(name + "." for name in RUN_NAMES) + ("kernel.",)
+    committed = sorted(entry for entry in os.listdir(cases.CASES_DIR)
+                       if entry.endswith(".hex") and entry.startswith(prefixes))
     assert generated == committed
     match, mismatch, errors = filecmp.cmpfiles(GENERATED, cases.CASES_DIR, generated,
                                                shallow=False)
