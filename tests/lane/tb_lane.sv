@@ -1,0 +1,222 @@
+// Lane testbench
+`timescale 1ns / 1ps
+
+module tb_lane;
+
+  localparam int MAX_BEATS = 8192;
+  localparam int MAX_REPORTS = 256;
+  localparam int MAX_WINDOWS = 64;
+  localparam int TRIP = 8;
+  localparam int WAIT_EXTRA = 13;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        win_valid = 1'b0;
+  logic        win_first = 1'b0;
+  logic [63:0] win_data = '0;
+  logic        win_ready;
+  logic        rpt_valid;
+  logic [55:0] rpt_data;
+  logic        rpt_ready = 1'b0;
+  logic        ans_valid = 1'b0;
+  logic [31:0] ans_data = '0;
+  logic [16:0] cfg_threshold = '0;
+  logic [2:0]  cfg_users = '0;
+  logic [15:0] sts_windows;
+  logic [15:0] sts_cycles;
+  logic [7:0]  sts_trip;
+  logic        sts_busy;
+  logic        sts_done;
+  logic        sts_tag;
+  logic [3:0]  scan_out;
+
+  always #4 clk = ~clk;
+
+  mud_lane dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(4'h0),
+    .scan_out(scan_out),
+    .win_valid(win_valid),
+    .win_first(win_first),
+    .win_data(win_data),
+    .win_ready(win_ready),
+    .rpt_valid(rpt_valid),
+    .rpt_data(rpt_data),
+    .rpt_ready(rpt_ready),
+    .ans_valid(ans_valid),
+    .ans_data(ans_data),
+    .cfg_threshold(cfg_threshold),
+    .cfg_users(cfg_users),
+    .sts_windows(sts_windows),
+    .sts_cycles(sts_cycles),
+    .sts_trip(sts_trip),
+    .sts_busy(sts_busy),
+    .sts_done(sts_done),
+    .sts_tag(sts_tag)
+  );
+
+  logic [67:0] beats [MAX_BEATS];
+  logic [55:0] expected [MAX_REPORTS];
+  logic [31:0] answers [MAX_REPORTS];
+  logic [15:0] windows [MAX_WINDOWS];
+  logic [31:0] info [6];
+
+  int passed = 0;
+  int failed = 0;
+  int report_count = 0;
+  int done_count = 0;
+  int trip_expected = 0;
+  longint cycle = 0;
+  string run_name;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s", what);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Answer every report after the uncontended round trip, or later with the waited bit
+  always @(posedge clk) begin
+    if (rst_n && rpt_valid) begin
+      automatic int index = report_count;
+      automatic logic [31:0] answer = answers[index];
+      report_count++;
+      if (index >= int'(info[1])) begin
+        check(1'b0, $sformatf("report %0d beyond the %0d expected: %014x", index, info[1], rpt_data));
+      end else begin
+        check(rpt_data == expected[index],
+              $sformatf("report %0d: got %014x expected %014x (bin %0d/%0d frac %0d/%0d mag %0d/%0d)",
+                        index, rpt_data, expected[index], rpt_data[34:25], expected[index][34:25],
+                        $signed(rpt_data[38:35]), $signed(expected[index][38:35]),
+                        rpt_data[55:39], expected[index][55:39]));
+        $display("report %0d rank %0d bin %0d frac %0d mag %0d at cycle %0d", index, rpt_data[24:23],
+                 rpt_data[34:25], $signed(rpt_data[38:35]), rpt_data[55:39], cycle);
+        if (!answer[31]) begin
+          trip_expected = TRIP;
+        end
+        fork
+          begin
+            repeat (TRIP - 2 + (answer[31] ? WAIT_EXTRA : 0)) @(posedge clk);
+            ans_valid <= 1'b1;
+            ans_data <= answer;
+            @(posedge clk);
+            ans_valid <= 1'b0;
+            ans_data <= '0;
+          end
+        join_none
+      end
+    end
+  end
+
+  // Window completions
+  longint busy_start = 0;
+  longint window_cycles [MAX_WINDOWS];
+
+  always @(posedge clk) begin
+    if (rst_n && sts_done) begin
+      automatic logic [15:0] window = windows[done_count];
+      check(sts_tag == window[12], $sformatf("window %0d tag %0d", done_count, sts_tag));
+      window_cycles[done_count] = cycle - busy_start;
+      $display("window %0d SF%0d done at cycle %0d, busy for %0d cycles", done_count, window[11:8], cycle,
+               cycle - busy_start);
+      done_count++;
+    end
+    if (rst_n && sts_busy && busy_start == 0) begin
+      busy_start = cycle;
+    end
+    if (rst_n && !sts_busy) begin
+      busy_start = 0;
+    end
+  end
+
+  // sts_cycles follows sts_done by one cycle
+  logic done_seen = 1'b0;
+
+  always @(posedge clk) begin
+    done_seen <= rst_n && sts_done;
+    if (done_seen) begin
+      automatic logic [15:0] window = windows[done_count - 1];
+      automatic int reports_in_window = window[7:0];
+      automatic int points = 1 << window[11:8];
+      automatic int budget = 16 * points / mud_pkg::BINS_PER_CYCLE;
+      $display("FIGURE lane_window_cycles SF%0d users %0d: %0d (budget %0d)", window[11:8], reports_in_window,
+               sts_cycles, budget);
+      check(sts_cycles + 1 == window_cycles[done_count - 1],
+            $sformatf("sts_cycles %0d against %0d busy cycles", sts_cycles, window_cycles[done_count - 1]));
+      check(int'(sts_cycles) <= budget, $sformatf("window %0d over budget", done_count - 1));
+    end
+  end
+
+  initial begin
+    automatic int beat = 0;
+    if (!$value$plusargs("case=%s", run_name)) begin
+      run_name = "lane_users";
+    end
+    $readmemh({"tests/cases/", run_name, ".beats.hex"}, beats);
+    $readmemh({"tests/cases/", run_name, ".reports.hex"}, expected);
+    $readmemh({"tests/cases/", run_name, ".answers.hex"}, answers);
+    $readmemh({"tests/cases/", run_name, ".windows.hex"}, windows);
+    $readmemh({"tests/cases/", run_name, ".info.hex"}, info);
+    $display("run %s: %0d beats, %0d reports, %0d windows, threshold %0d, users %0d", run_name, info[0], info[1],
+             info[2], info[3], info[4]);
+    cfg_threshold = info[3][16:0];
+    cfg_users = info[4][2:0];
+
+    repeat (12) @(posedge clk);
+    rst_n <= 1'b1;
+    rpt_ready <= 1'b1;
+    @(posedge clk);
+
+    // Send the beats, each descriptor only once the lane has a free window memory
+    while (beat < int'(info[0])) begin
+      if (beats[beat][66]) begin
+        win_valid <= 1'b0;
+        do @(posedge clk); while (!win_ready);
+      end
+      win_valid <= 1'b1;
+      win_first <= beats[beat][64];
+      win_data <= beats[beat][63:0];
+      @(posedge clk);
+      beat++;
+      win_valid <= 1'b0;
+      win_first <= 1'b0;
+      if (info[5] != 0 && beat == int'(info[0]) / 2) begin
+        rpt_ready <= 1'b0;
+        repeat (300) @(posedge clk);
+        rpt_ready <= 1'b1;
+      end
+    end
+    win_valid <= 1'b0;
+
+    fork
+      begin
+        wait (done_count == int'(info[2]));
+      end
+      begin
+        repeat (200000) @(posedge clk);
+        check(1'b0, "timeout");
+      end
+    join_any
+    repeat (20) @(posedge clk);
+
+    check(report_count == int'(info[1]), $sformatf("%0d reports, expected %0d", report_count, info[1]));
+    check(sts_windows == 16'(info[2]), $sformatf("sts_windows %0d", sts_windows));
+    check(int'(sts_trip) == trip_expected, $sformatf("sts_trip %0d, expected %0d", sts_trip, trip_expected));
+    check(!sts_busy && win_ready, "lane idle at the end");
+    check(scan_out == 4'h0, "scan_out low");
+    $display("FIGURE bins_per_cycle %0d", mud_pkg::BINS_PER_CYCLE);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
