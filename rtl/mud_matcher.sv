@@ -43,6 +43,7 @@ module mud_matcher
   output logic [1:0]       request_rank,
   output logic [9:0]       request_bin,
   output logic [3:0]       request_frac,
+  output logic [7:0]       request_residue,
 
   output logic             s3_valid,
   output logic [5:0]       s3_user,
@@ -99,23 +100,18 @@ module mud_matcher
     eligible[LANES] = request[LANES] && idle;
   end
 
-  // Round robin from the requester after the last one granted
-  always_comb begin
-    logic       found;
-    logic [3:0] index;
-    grant = '0;
-    found = 1'b0;
-    for (int step = 1; step <= REQUESTERS; step++) begin
-      index = 4'(last_grant) + 4'(step);
-      if (index >= 4'(REQUESTERS)) begin
-        index = index - 4'(REQUESTERS);
-      end
-      if (!found && eligible[index[2:0]]) begin
-        grant[index[2:0]] = 1'b1;
-        found = 1'b1;
-      end
-    end
-  end
+  // Round robin: rotate the requests so that the one after the last grant
+  // comes first, pick the lowest, and rotate back
+  logic [2:0]              first_turn;
+  logic [REQUESTERS-1:0]   rotated_eligible;
+  logic [REQUESTERS-1:0]   rotated_grant;
+  logic [2*REQUESTERS-1:0] grant_twice;
+
+  assign first_turn = last_grant + 3'd1;
+  assign rotated_eligible = REQUESTERS'({eligible, eligible} >> first_turn);
+  assign rotated_grant = rotated_eligible & (~rotated_eligible + REQUESTERS'(1));
+  assign grant_twice = {rotated_grant, rotated_grant} << first_turn;
+  assign grant = grant_twice[2*REQUESTERS-1:REQUESTERS];
 
   assign us_grant = grant[LANES];
 
@@ -195,6 +191,7 @@ module mud_matcher
       request_bin <= '0;
       request_frac <= '0;
       request_channel <= '0;
+      request_residue <= '0;
     end else begin
       request_report <= !grant[LANES];
       request_lane <= granted_lane;
@@ -207,6 +204,7 @@ module mud_matcher
       request_bin <= granted_data[34:25];
       request_frac <= granted_data[38:35];
       request_channel <= granted_data[20:18];
+      request_residue <= {granted_data[28:25], 4'b0000} + {{4{granted_data[38]}}, granted_data[38:35]};
     end
   end
 
@@ -225,19 +223,16 @@ module mud_matcher
   end
 
   // Distance of every user from the peak residue
-  logic [7:0] peak_residue;
   logic [8:0] distance [USERS];
   logic [8:0] distance_next [USERS];
   logic       distance_clk;
-
-  assign peak_residue = {request_bin[3:0], 4'b0000} + {{4{request_frac[3]}}, request_frac};
 
   always_comb begin
     for (int user = 0; user < USERS; user++) begin
       logic [7:0] error;
       logic [7:0] magnitude;
       logic       candidate;
-      error = peak_residue - residue[user];
+      error = request_residue - residue[user];
       magnitude = error[7] ? 8'(-error) : error;
       candidate = active[user] && channel[user] == request_channel && magnitude <= tolerance;
       distance_next[user] = {!candidate, magnitude};
@@ -268,36 +263,28 @@ module mud_matcher
   logic [2:0] group_index_next [GROUPS];
   logic       group_clk;
 
+  // Compare every pair at once rather than in three rounds, so that one
+  // comparator and a select lie between the registers
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      logic [8:0] level1_distance [4];
-      logic [2:0] level1_index [4];
-      logic [8:0] level2_distance [2];
-      logic [2:0] level2_index [2];
-      for (int pair = 0; pair < 4; pair++) begin
-        if (distance[8*group + 2*pair + 1] < distance[8*group + 2*pair]) begin
-          level1_distance[pair] = distance[8*group + 2*pair + 1];
-          level1_index[pair] = 3'(2*pair + 1);
-        end else begin
-          level1_distance[pair] = distance[8*group + 2*pair];
-          level1_index[pair] = 3'(2*pair);
+      logic [7:0] wins;
+      for (int member = 0; member < 8; member++) begin
+        wins[member] = 1'b1;
+        for (int other = 0; other < 8; other++) begin
+          if (other < member) begin
+            wins[member] = wins[member] && distance[8*group + member] < distance[8*group + other];
+          end else if (other > member) begin
+            wins[member] = wins[member] && distance[8*group + member] <= distance[8*group + other];
+          end
         end
       end
-      for (int pair = 0; pair < 2; pair++) begin
-        if (level1_distance[2*pair + 1] < level1_distance[2*pair]) begin
-          level2_distance[pair] = level1_distance[2*pair + 1];
-          level2_index[pair] = level1_index[2*pair + 1];
-        end else begin
-          level2_distance[pair] = level1_distance[2*pair];
-          level2_index[pair] = level1_index[2*pair];
+      group_distance_next[group] = '0;
+      group_index_next[group] = '0;
+      for (int member = 0; member < 8; member++) begin
+        if (wins[member]) begin
+          group_distance_next[group] = group_distance_next[group] | distance[8*group + member];
+          group_index_next[group] = group_index_next[group] | 3'(member);
         end
-      end
-      if (level2_distance[1] < level2_distance[0]) begin
-        group_distance_next[group] = level2_distance[1];
-        group_index_next[group] = level2_index[1];
-      end else begin
-        group_distance_next[group] = level2_distance[0];
-        group_index_next[group] = level2_index[0];
       end
     end
   end
@@ -321,8 +308,8 @@ module mud_matcher
     end
   end
 
-  // Last three levels as one round of pairwise compares, so that the user
-  // number reaches the user-state SRAM address pins within the cycle
+  // Nearest user of all, again by pairwise compares, straight into the
+  // user-state SRAM address pins
   logic [GROUPS-1:0] group_wins;
   logic [5:0]        winner;
   logic              winner_matched;

@@ -3,6 +3,7 @@ module mud_result_fifo (
   input  logic        clk,
   input  logic        rst_n,
 
+  input  logic        write_next,
   input  logic        write_valid,
   input  logic [31:0] write_data,
   output logic        full,
@@ -105,15 +106,25 @@ module mud_result_fifo (
     end
   end
 
-  // Count every word from its write to its transfer at the port
+  // Count every word from its write to its transfer at the port. The
+  // transfer counts one cycle late to keep res_ready off the adder, which
+  // only holds back a grant for that cycle. The full flag is registered and
+  // counts the word that the tracker announces for the next cycle.
+  logic       left;
+  logic [8:0] occupancy_next;
+
+  assign occupancy_next = occupancy + 9'(write_valid) - 9'(left);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      left <= 1'b0;
       occupancy <= '0;
+      full <= 1'b0;
     end else begin
-      occupancy <= occupancy + 9'(write_valid) - 9'(leaving);
+      left <= leaving;
+      occupancy <= occupancy_next;
+      full <= occupancy_next + 9'(write_next) >= 9'(DEPTH);
     end
   end
-
-  assign full = occupancy == 9'(DEPTH) || (occupancy == 9'(DEPTH - 1) && write_valid);
 
 endmodule

@@ -198,6 +198,7 @@ module mud_top
   logic [1:0]  request_rank;
   logic [9:0]  request_bin;
   logic [3:0]  request_frac;
+  logic [7:0]  request_residue;
   logic        s3_valid;
   logic [5:0]  s3_user;
   logic        s3_matched;
@@ -256,6 +257,7 @@ module mud_top
     .request_rank(request_rank),
     .request_bin(request_bin),
     .request_frac(request_frac),
+    .request_residue(request_residue),
     .s3_valid(s3_valid),
     .s3_user(s3_user),
     .s3_matched(s3_matched),
@@ -282,6 +284,7 @@ module mud_top
     .request_rank(request_rank),
     .request_bin(request_bin),
     .request_frac(request_frac),
+    .request_residue(request_residue),
     .us_write(us_write),
     .us_field(us_field),
     .us_wdata(us_wdata),
@@ -313,6 +316,7 @@ module mud_top
   mud_result_fifo u_result_fifo (
     .clk(clk),
     .rst_n(clk_rst_n),
+    .write_next(answer_valid),
     .write_valid(result_valid),
     .write_data(result_data),
     .full(fifo_full),

@@ -19,6 +19,7 @@ module mud_tracker (
   input  logic [1:0]  request_rank,
   input  logic [9:0]  request_bin,
   input  logic [3:0]  request_frac,
+  input  logic [7:0]  request_residue,
   input  logic        us_write,
   input  logic [1:0]  us_field,
   input  logic [31:0] us_wdata,
@@ -71,7 +72,7 @@ module mud_tracker (
   assign symbol_sum = position - half_offset - {6'b0, s3_residue} + 14'd128;
   assign symbol_mask = 6'((7'd1 << (3'd3 + 3'(request_sf))) - 7'd1);
   assign symbol_field = s3_matched ? (symbol_sum[13:8] & symbol_mask) : position[9:4];
-  assign error = position[7:0] - s3_residue;
+  assign error = request_residue - s3_residue;
 
   // Stage 4: read data arrives in the memory wrappers
   logic        s4_valid;
