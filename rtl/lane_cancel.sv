@@ -161,7 +161,7 @@ module lane_cancel
   logic [3:0] tap_now [2];
   logic [3:0] tap_pipe [4][2];
   logic [3:0] read_pipe;
-  logic [3:0] fetch_pipe;
+  logic [2:0] fetch_pipe;
 
   for (genvar element = 0; element < 2; element++) begin : g_tap
     logic [9:0] bin;
@@ -178,7 +178,7 @@ module lane_cancel
       fetch_pipe <= '0;
     end else begin
       read_pipe <= {read_pipe[2:0], read_issue};
-      fetch_pipe <= {fetch_pipe[2:0], fetch_issue};
+      fetch_pipe <= {fetch_pipe[1:0], fetch_issue};
     end
   end
 
@@ -222,22 +222,22 @@ module lane_cancel
   logic [31:0] element_data [LANES];
   logic [3:0]  element_tap [LANES];
   logic [31:0] element_result [LANES];
-  logic [31:0] held_high;
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_high <= '0;
-    end else begin
-      held_high <= source_word[63:32];
-    end
-  end
-
   if (LANES == 2) begin : g_select_wide
     assign element_data[0] = source_word[31:0];
     assign element_data[1] = source_word[63:32];
     assign element_tap[0] = tap_pipe[2][0];
     assign element_tap[1] = tap_pipe[2][1];
   end else begin : g_select_narrow
+    logic [31:0] held_high;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_high <= '0;
+      end else begin
+        held_high <= source_word[63:32];
+      end
+    end
+
     assign element_data[0] = read_pipe[3] ? held_high : source_word[31:0];
     assign element_tap[0] = read_pipe[3] ? tap_pipe[3][1] : tap_pipe[2][0];
   end
@@ -256,28 +256,81 @@ module lane_cancel
     end
   endfunction
 
+  // At most one element of a word lies within four bins of k0, because the two are N/2 bins apart
+  logic [3:0]         chosen_tap;
+  logic               chosen;
+  logic               chosen_1;
+  logic               chosen_2;
+  logic signed [15:0] gain;
+  logic signed [23:0] re_high;
+  logic signed [24:0] re_low;
+  logic signed [23:0] im_high;
+  logic signed [24:0] im_low;
+  logic signed [31:0] product_re;
+  logic signed [31:0] product_im;
+
+  if (LANES == 2) begin : g_choose_wide
+    assign chosen = (element_tap[1] != 4'hf);
+    assign chosen_tap = chosen ? element_tap[1] : element_tap[0];
+  end else begin : g_choose_narrow
+    assign chosen = 1'b0;
+    assign chosen_tap = element_tap[0];
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain <= '0;
+      chosen_1 <= 1'b0;
+      chosen_2 <= 1'b0;
+    end else begin
+      gain <= kernel(delta, chosen_tap);
+      chosen_1 <= chosen;
+      chosen_2 <= chosen_1;
+    end
+  end
+
+  lane_multiply #(
+    .WIDTH(16)
+  ) u_re (
+    .clk(gated_clk),
+    .rst_n(rst_n),
+    .a(p_re),
+    .b(gain),
+    .partial_high(re_high),
+    .partial_low(re_low)
+  );
+
+  lane_multiply #(
+    .WIDTH(16)
+  ) u_im (
+    .clk(gated_clk),
+    .rst_n(rst_n),
+    .a(p_im),
+    .b(gain),
+    .partial_high(im_high),
+    .partial_low(im_low)
+  );
+
+  assign product_re = (32'(re_high) <<< 8) + 32'(re_low);
+  assign product_im = (32'(im_high) <<< 8) + 32'(im_low);
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic signed [15:0] gain;
     logic [31:0]        data_1;
     logic [31:0]        data_2;
-    logic signed [31:0] product_re;
-    logic signed [31:0] product_im;
+    logic               apply;
+
+    assign apply = (chosen_2 == 1'(lane));
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
-        gain <= '0;
         data_1 <= '0;
         data_2 <= '0;
-        product_re <= '0;
-        product_im <= '0;
         element_result[lane] <= '0;
       end else begin
-        gain <= kernel(delta, element_tap[lane]);
         data_1 <= element_data[lane];
         data_2 <= data_1;
-        product_re <= p_re * gain;
-        product_im <= p_im * gain;
-        element_result[lane] <= {subtract_sat(data_2[31:16], product_im), subtract_sat(data_2[15:0], product_re)};
+        element_result[lane] <= {subtract_sat(data_2[31:16], apply ? product_im : 32'sd0),
+                                 subtract_sat(data_2[15:0], apply ? product_re : 32'sd0)};
       end
     end
   end

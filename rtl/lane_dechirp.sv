@@ -17,17 +17,12 @@ module lane_dechirp (
 
   // Valid pipe, bit k is a read issue delayed by k+1 cycles
   logic [5:0] valid_pipe;
-  logic       high_delayed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe <= '0;
-      high_delayed <= 1'b0;
     end else begin
       valid_pipe <= {valid_pipe[4:0], issue};
-      if (issue) begin
-        high_delayed <= issue_high;
-      end
     end
   end
 
@@ -70,12 +65,6 @@ module lane_dechirp (
   assign chirp_octo = {chirp_base[16:0], 3'b0};
   assign frequency_double = {frequency[18:0], 1'b0};
 
-  if (LANES == 2) begin : g_advance_wide
-    assign advance = issue & issue_high;
-  end else begin : g_advance_narrow
-    assign advance = valid_pipe[0] & high_delayed;
-  end
-
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_even <= '0;
@@ -103,25 +92,38 @@ module lane_dechirp (
   logic [31:0] sample [LANES];
   logic [LANES-1:0] lane_odd;
   logic [LANES-1:0] lane_high;
-  logic [31:0] held_sample;
 
   if (LANES == 2) begin : g_select_wide
+    assign advance = issue & issue_high;
     assign lane_odd = 2'b10;
     assign lane_high = {2{issue_high}};
     assign sample[0] = window_rdata[31:0];
     assign sample[1] = window_rdata[63:32];
   end else begin : g_select_narrow
+    // One sample a cycle: the odd sample follows a cycle after the issue, from a held copy
+    logic        high_delayed;
+    logic [31:0] held_sample;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        high_delayed <= 1'b0;
+      end else if (issue) begin
+        high_delayed <= issue_high;
+      end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_sample <= '0;
+      end else begin
+        held_sample <= window_rdata[63:32];
+      end
+    end
+
+    assign advance = valid_pipe[0] & high_delayed;
     assign lane_odd = valid_pipe[0];
     assign lane_high = valid_pipe[0] ? high_delayed : issue_high;
     assign sample[0] = valid_pipe[3] ? held_sample : window_rdata[31:0];
-  end
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_sample <= '0;
-    end else begin
-      held_sample <= window_rdata[63:32];
-    end
   end
 
   logic signed [15:0] result_re [LANES];
@@ -134,10 +136,14 @@ module lane_dechirp (
     logic signed [15:0] ref_sin;
     logic signed [15:0] sample_i;
     logic signed [15:0] sample_q;
-    logic signed [31:0] product_ic;
-    logic signed [31:0] product_qs;
-    logic signed [31:0] product_is;
-    logic signed [31:0] product_qc;
+    logic signed [23:0] ic_high;
+    logic signed [24:0] ic_low;
+    logic signed [23:0] qs_high;
+    logic signed [24:0] qs_low;
+    logic signed [23:0] is_high;
+    logic signed [24:0] is_low;
+    logic signed [23:0] qc_high;
+    logic signed [24:0] qc_low;
     logic signed [32:0] sum_re;
     logic signed [32:0] sum_im;
 
@@ -163,22 +169,52 @@ module lane_dechirp (
     assign sample_i = sample[lane][15:0];
     assign sample_q = sample[lane][31:16];
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        product_ic <= '0;
-        product_qs <= '0;
-        product_is <= '0;
-        product_qc <= '0;
-      end else begin
-        product_ic <= sample_i * ref_cos;
-        product_qs <= sample_q * ref_sin;
-        product_is <= sample_i * ref_sin;
-        product_qc <= sample_q * ref_cos;
-      end
-    end
+    lane_multiply #(
+      .WIDTH(16)
+    ) u_ic (
+      .clk(gated_clk),
+      .rst_n(rst_n),
+      .a(sample_i),
+      .b(ref_cos),
+      .partial_high(ic_high),
+      .partial_low(ic_low)
+    );
 
-    assign sum_re = product_ic - product_qs + 33'sd16384;
-    assign sum_im = product_is + product_qc + 33'sd16384;
+    lane_multiply #(
+      .WIDTH(16)
+    ) u_qs (
+      .clk(gated_clk),
+      .rst_n(rst_n),
+      .a(sample_q),
+      .b(ref_sin),
+      .partial_high(qs_high),
+      .partial_low(qs_low)
+    );
+
+    lane_multiply #(
+      .WIDTH(16)
+    ) u_is (
+      .clk(gated_clk),
+      .rst_n(rst_n),
+      .a(sample_i),
+      .b(ref_sin),
+      .partial_high(is_high),
+      .partial_low(is_low)
+    );
+
+    lane_multiply #(
+      .WIDTH(16)
+    ) u_qc (
+      .clk(gated_clk),
+      .rst_n(rst_n),
+      .a(sample_q),
+      .b(ref_cos),
+      .partial_high(qc_high),
+      .partial_low(qc_low)
+    );
+
+    assign sum_re = (33'(ic_high) <<< 8) + 33'(ic_low) - (33'(qs_high) <<< 8) - 33'(qs_low) + 33'sd16384;
+    assign sum_im = (33'(is_high) <<< 8) + 33'(is_low) + (33'(qc_high) <<< 8) + 33'(qc_low) + 33'sd16384;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin

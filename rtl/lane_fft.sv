@@ -338,59 +338,124 @@ module lane_fft (
   endfunction
 
   if (SLOT == 1) begin : g_product_wide
-    logic signed [32:0] product_rc;
-    logic signed [32:0] product_is;
-    logic signed [32:0] product_rs;
-    logic signed [32:0] product_ic;
+    logic signed [24:0] rc_high;
+    logic signed [25:0] rc_low;
+    logic signed [24:0] is_high;
+    logic signed [25:0] is_low;
+    logic signed [24:0] rs_high;
+    logic signed [25:0] rs_low;
+    logic signed [24:0] ic_high;
+    logic signed [25:0] ic_low;
+
+    lane_multiply #(
+      .WIDTH(17)
+    ) u_rc (
+      .clk(gated_clk),
+      .rst_n(rst_n),
+      .a(diff_re),
+      .b(twiddle_cos),
+      .partial_high(rc_high),
+      .partial_low(rc_low)
+    );
+
+    lane_multiply #(
+      .WIDTH(17)
+    ) u_is (
+      .clk(gated_clk),
+      .rst_n(rst_n),
+      .a(diff_im),
+      .b(twiddle_sin),
+      .partial_high(is_high),
+      .partial_low(is_low)
+    );
+
+    lane_multiply #(
+      .WIDTH(17)
+    ) u_rs (
+      .clk(gated_clk),
+      .rst_n(rst_n),
+      .a(diff_re),
+      .b(twiddle_sin),
+      .partial_high(rs_high),
+      .partial_low(rs_low)
+    );
+
+    lane_multiply #(
+      .WIDTH(17)
+    ) u_ic (
+      .clk(gated_clk),
+      .rst_n(rst_n),
+      .a(diff_im),
+      .b(twiddle_cos),
+      .partial_high(ic_high),
+      .partial_low(ic_low)
+    );
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
-        product_rc <= '0;
-        product_is <= '0;
-        product_rs <= '0;
-        product_ic <= '0;
         bottom_re <= '0;
         bottom_im <= '0;
       end else begin
-        product_rc <= diff_re * twiddle_cos;
-        product_is <= diff_im * twiddle_sin;
-        product_rs <= diff_re * twiddle_sin;
-        product_ic <= diff_im * twiddle_cos;
-        bottom_re <= round_sat(34'(product_rc) - 34'(product_is));
-        bottom_im <= round_sat(34'(product_rs) + 34'(product_ic));
+        bottom_re <= round_sat((34'(rc_high) <<< 8) + 34'(rc_low) - (34'(is_high) <<< 8) - 34'(is_low));
+        bottom_im <= round_sat((34'(rs_high) <<< 8) + 34'(rs_low) + (34'(ic_high) <<< 8) + 34'(ic_low));
       end
     end
   end else begin : g_product_narrow
     // Two multipliers: the real part in the first cycle of the slot, the imaginary part in the second
     logic signed [15:0] held_cos;
     logic signed [15:0] held_sin;
-    logic signed [32:0] product_1;
-    logic signed [32:0] product_2;
+    logic signed [24:0] first_high;
+    logic signed [25:0] first_low;
+    logic signed [24:0] second_high;
+    logic signed [25:0] second_low;
     logic               imaginary;
     logic               imaginary_product;
     logic signed [15:0] operand_cos;
     logic signed [15:0] operand_sin;
+    logic signed [33:0] product_first;
+    logic signed [33:0] product_second;
     logic signed [33:0] product_sum;
 
     assign imaginary = butterfly_pipe[1];
     assign operand_cos = imaginary ? held_sin : twiddle_cos;
     assign operand_sin = imaginary ? held_cos : twiddle_sin;
-    assign product_sum = imaginary_product ? 34'(product_1) + 34'(product_2) : 34'(product_1) - 34'(product_2);
+
+    lane_multiply #(
+      .WIDTH(17)
+    ) u_first (
+      .clk(gated_clk),
+      .rst_n(rst_n),
+      .a(diff_re),
+      .b(operand_cos),
+      .partial_high(first_high),
+      .partial_low(first_low)
+    );
+
+    lane_multiply #(
+      .WIDTH(17)
+    ) u_second (
+      .clk(gated_clk),
+      .rst_n(rst_n),
+      .a(diff_im),
+      .b(operand_sin),
+      .partial_high(second_high),
+      .partial_low(second_low)
+    );
+
+    assign product_first = (34'(first_high) <<< 8) + 34'(first_low);
+    assign product_second = (34'(second_high) <<< 8) + 34'(second_low);
+    assign product_sum = imaginary_product ? product_first + product_second : product_first - product_second;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         held_cos <= '0;
         held_sin <= '0;
-        product_1 <= '0;
-        product_2 <= '0;
         imaginary_product <= 1'b0;
         bottom_re <= '0;
         bottom_im <= '0;
       end else begin
         held_cos <= twiddle_cos;
         held_sin <= twiddle_sin;
-        product_1 <= diff_re * operand_cos;
-        product_2 <= diff_im * operand_sin;
         imaginary_product <= imaginary;
         if (imaginary_product) begin
           bottom_im <= round_sat(product_sum);

@@ -52,69 +52,79 @@ module lane_search (
   logic       fetching;
   logic [2:0] pipe_valid;
   logic [2:0] pipe_last;
-  logic       second_element;
-  logic [63:0] held_data;
-  logic [8:0]  held_addr;
-  logic        held_last;
+  logic       input_valid;
+  logic       input_last;
+  logic       gated_clk;
+
+  // Elements entering the magnitude lanes
+  logic [31:0] lane_element [LANES];
+  logic [9:0]  lane_position [LANES];
+
+  if (LANES == 2) begin : g_input_wide
+    assign input_valid = stream_valid;
+    assign input_last = stream_last;
+    assign lane_element[0] = stream_data[31:0];
+    assign lane_element[1] = stream_data[63:32];
+    assign lane_position[0] = {stream_addr, 1'b0};
+    assign lane_position[1] = {stream_addr, 1'b1};
+  end else begin : g_input_narrow
+    // One bin a cycle: the odd element follows a cycle later, from a held copy of the word
+    logic        second_element;
+    logic [31:0] held_element;
+    logic [8:0]  held_addr;
+    logic        held_last;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        second_element <= 1'b0;
+      end else begin
+        second_element <= stream_valid;
+      end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_element <= '0;
+        held_addr <= '0;
+        held_last <= 1'b0;
+      end else if (stream_valid) begin
+        held_element <= stream_data[63:32];
+        held_addr <= stream_addr;
+        held_last <= stream_last;
+      end
+    end
+
+    assign input_valid = stream_valid | second_element;
+    assign input_last = second_element & held_last;
+    assign lane_element[0] = second_element ? held_element : stream_data[31:0];
+    assign lane_position[0] = second_element ? {held_addr, 1'b1} : {stream_addr, 1'b0};
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe_valid <= '0;
       pipe_last <= '0;
-      second_element <= 1'b0;
     end else begin
-      if (LANES == 2) begin
-        pipe_valid <= {pipe_valid[1:0], stream_valid};
-        pipe_last <= {pipe_last[1:0], stream_last};
-      end else begin
-        pipe_valid <= {pipe_valid[1:0], stream_valid | second_element};
-        pipe_last <= {pipe_last[1:0], second_element & held_last};
-        second_element <= stream_valid;
-      end
+      pipe_valid <= {pipe_valid[1:0], input_valid};
+      pipe_last <= {pipe_last[1:0], input_last};
     end
   end
-
-  logic gated_clk;
 
   mud_clock_gate u_gate (
     .clk(clk),
-    .enable(start | stream_valid | (|pipe_valid) | second_element | fetching),
+    .enable(start | input_valid | (|pipe_valid) | fetching),
     .scan_en(scan_en),
     .gated_clk(gated_clk)
   );
-
-  // Capture the word for the second element when one bin is taken per cycle
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_data <= '0;
-      held_addr <= '0;
-      held_last <= 1'b0;
-    end else if (stream_valid) begin
-      held_data <= stream_data;
-      held_addr <= stream_addr;
-      held_last <= stream_last;
-    end
-  end
 
   // Magnitude of each lane
   logic [16:0] lane_magnitude [LANES];
   logic [9:0]  lane_bin [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [31:0] element;
-    logic [9:0]  position;
     logic [15:0] abs_re;
     logic [15:0] abs_im;
     logic [9:0]  bin_1;
-
-    if (LANES == 2) begin : g_wide
-      assign element = stream_data[32*lane +: 32];
-      assign position = {stream_addr, 1'(lane)};
-    end else begin : g_narrow
-      assign element = second_element ? held_data[63:32] : stream_data[31:0];
-      assign position = second_element ? {held_addr, 1'b1} : {stream_addr, 1'b0};
-    end
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -124,9 +134,9 @@ module lane_search (
         lane_magnitude[lane] <= '0;
         lane_bin[lane] <= '0;
       end else begin
-        abs_re <= absolute(element[15:0]);
-        abs_im <= absolute(element[31:16]);
-        bin_1 <= reverse(position, sf_code);
+        abs_re <= absolute(lane_element[lane][15:0]);
+        abs_im <= absolute(lane_element[lane][31:16]);
+        bin_1 <= reverse(lane_position[lane], sf_code);
         lane_magnitude[lane] <= magnitude(abs_re, abs_im);
         lane_bin[lane] <= bin_1;
       end
@@ -185,8 +195,8 @@ module lane_search (
   logic [9:0] neighbour_bin;
   logic [9:0] neighbour_position;
   logic       neighbour_read;
-  logic [9:0] minus_position;
-  logic [9:0] plus_position;
+  logic       minus_odd;
+  logic       plus_odd;
 
   assign bin_mask = (10'd1 << (4'd7 + {2'b00, sf_code})) - 10'd1;
   assign neighbour_bin = ((step == 4'd0) ? peak_bin - 10'd1 : peak_bin + 10'd1) & bin_mask;
@@ -200,13 +210,13 @@ module lane_search (
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      minus_position <= '0;
-      plus_position <= '0;
+      minus_odd <= 1'b0;
+      plus_odd <= 1'b0;
     end else if (neighbour_read) begin
       if (step == 4'd0) begin
-        minus_position <= neighbour_position;
+        minus_odd <= neighbour_position[0];
       end else begin
-        plus_position <= neighbour_position;
+        plus_odd <= neighbour_position[0];
       end
     end
   end
@@ -220,7 +230,7 @@ module lane_search (
   logic [16:0] minus_magnitude;
 
   assign neighbour_word = memory ? b_rdata : a_rdata;
-  assign neighbour_element = ((step == 4'd3) ? minus_position[0] : plus_position[0]) ? neighbour_word[63:32] : neighbour_word[31:0];
+  assign neighbour_element = ((step == 4'd3) ? minus_odd : plus_odd) ? neighbour_word[63:32] : neighbour_word[31:0];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -238,31 +248,21 @@ module lane_search (
     end
   end
 
-  // Fraction floor(16*|num|/den), two quotient bits a cycle; it never exceeds 8
+  // Fraction floor(16*|num|/den), one quotient bit a cycle; it never exceeds 8
   logic signed [17:0] numerator;
   logic [19:0]        denominator_full;
   logic [21:0]        remainder;
-  logic [21:0]        remainder_next;
-  logic [19:0]        divisor;
+  logic [22:0]        divisor;
   logic               negative;
   logic               zero_divisor;
   logic [3:0]         quotient;
-  logic [1:0]         quotient_bits;
-  logic [21:0]        shifted_high;
-  logic [21:0]        shifted_low;
-  logic [21:0]        after_high;
+  logic               quotient_bit;
 
   assign numerator = {1'b0, neighbour_magnitude} - {1'b0, minus_magnitude};
   assign denominator_full = ({3'b000, peak_magnitude} << 2) - ({3'b000, minus_magnitude} << 1) - ({3'b000, neighbour_magnitude} << 1);
+  assign quotient_bit = ({1'b0, remainder} >= divisor);
 
-  // Restoring steps for bits 3:2 at step 7 and bits 1:0 at step 8
-  assign shifted_high = (step == 4'd7) ? {divisor, 2'b00} << 1 : {2'b00, divisor} << 1;
-  assign shifted_low = (step == 4'd7) ? {divisor, 2'b00} : {2'b00, divisor};
-  assign quotient_bits[1] = (remainder >= shifted_high);
-  assign after_high = quotient_bits[1] ? remainder - shifted_high : remainder;
-  assign quotient_bits[0] = (after_high >= shifted_low);
-  assign remainder_next = quotient_bits[0] ? after_high - shifted_low : after_high;
-
+  // Restoring steps 7 to 10 against den*8, den*4, den*2 and den
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       remainder <= '0;
@@ -272,16 +272,16 @@ module lane_search (
       quotient <= '0;
     end else if (step == 4'd6) begin
       remainder <= {numerator[17] ? 18'(-numerator) : 18'(numerator), 4'b0000};
-      divisor <= denominator_full;
+      divisor <= {denominator_full, 3'b000};
       negative <= numerator[17];
       zero_divisor <= (denominator_full == 20'd0);
       quotient <= '0;
-    end else if (step == 4'd7) begin
-      remainder <= remainder_next;
-      quotient[3:2] <= quotient_bits;
-    end else if (step == 4'd8) begin
-      remainder <= remainder_next;
-      quotient[1:0] <= quotient_bits;
+    end else if (step >= 4'd7 && step <= 4'd10) begin
+      if (quotient_bit) begin
+        remainder <= 22'({1'b0, remainder} - divisor);
+      end
+      divisor <= divisor >> 1;
+      quotient <= {quotient[2:0], quotient_bit};
     end
   end
 
@@ -310,7 +310,7 @@ module lane_search (
         step <= '0;
       end else if (fetching) begin
         step <= step + 4'd1;
-        if (step == 4'd9) begin
+        if (step == 4'd11) begin
           fetching <= 1'b0;
           peak_valid <= 1'b1;
           peak_fraction <= fraction;

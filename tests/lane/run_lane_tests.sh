@@ -22,7 +22,7 @@ echo "building the lane testbench in $build"
 verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --top-module tb_lane -Mdir "$build" -j 4 -o tb_lane \
   "$package" rtl/lane_tables_pkg.sv rtl/mud_clock_gate.sv rtl/mud_reset_sync.sv rtl/mud_sram_512x64.sv \
-  rtl/lane_sine.sv rtl/lane_intake.sv rtl/lane_dechirp.sv rtl/lane_fft.sv rtl/lane_search.sv \
+  rtl/lane_multiply.sv rtl/lane_sine.sv rtl/lane_intake.sv rtl/lane_dechirp.sv rtl/lane_fft.sv rtl/lane_search.sv \
   rtl/lane_cancel.sv rtl/lane_ctrl.sv rtl/mud_lane.sv tb/cells/sg13g2_slgcp_1.sv \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   tests/lane/tb_lane.sv > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
