@@ -29,6 +29,8 @@ class Window:
     answers: list = field(default_factory=list)
     abort_before: int = 0
     trailing: int = 0
+    killed: bool = False
+    reset_before: bool = False
 
 
 @dataclass
@@ -140,6 +142,16 @@ def build_runs():
             tones=random_tones(rng, sf, count, 4000.0), noise=200.0,
             answers=random_answers(rng)))
     runs.append(Run("lane_stop", threshold=1200, users=2, windows=windows))
+
+    # A reset in the FFT of the first window, then junk beats and a full window
+    windows = [
+        Window(sf=9, channel=2, freq=int(rng.integers(0, 1 << 20)), seq=7, half=0, tag=0,
+               tones=random_tones(rng, 9, 2, 6000.0), answers=random_answers(rng), killed=True),
+        Window(sf=8, channel=3, freq=int(rng.integers(0, 1 << 20)), seq=8, half=1, tag=0,
+               tones=random_tones(rng, 8, 3, 6000.0), noise=40.0, answers=random_answers(rng),
+               reset_before=True),
+    ]
+    runs.append(Run("lane_reset", threshold=1024, users=4, windows=windows))
     return runs
 
 
@@ -151,6 +163,9 @@ def write_run(run, folder):
     for _ in range(run.leading):
         beats.append((0, 0, 0x5A5A5A5A00000000 | len(beats)))
     for window in run.windows:
+        if window.reset_before:
+            for k in range(3):
+                beats.append((0, 2 if k == 0 else 0, 0x3333000033330000 + k))
         if window.abort_before:
             junk = Window(window.sf, window.channel, window.freq, 0xDEAD, 0, window.tag, [])
             beats.append((1, 1, descriptor(junk)))
@@ -165,6 +180,9 @@ def write_run(run, folder):
             beats.append((0, 0, word))
         for k in range(window.trailing):
             beats.append((0, 0, 0x7777000077770000 + k))
+        if window.killed:
+            print(f"{run.name}: window {window.seq} SF{window.sf}: cut by a reset")
+            continue
         window_reports, window_answers = expected_reports(window, run, i_samples, q_samples, rng)
         reports += window_reports
         answers += window_answers
@@ -175,11 +193,12 @@ def write_run(run, folder):
         path = folder / f"{run.name}.{suffix}.hex"
         path.write_text(HEADER + "\n" + "".join(f"{value:0{digits}x}\n" for value in values))
 
-    dump("beats", [(wait << 66) | (first << 64) | data for first, wait, data in beats], 17)
+    dump("beats", [(flags << 66) | (first << 64) | data for first, flags, data in beats], 17)
+    processed = [window for window in run.windows if not window.killed]
     dump("reports", reports, 14)
     dump("answers", answers, 8)
     dump("windows", cycles, 4)
-    dump("info", [len(beats), len(reports), len(run.windows), run.threshold, run.users, run.hold_ready], 8)
+    dump("info", [len(beats), len(reports), len(processed), run.threshold, run.users, run.hold_ready], 8)
 
 
 def main():

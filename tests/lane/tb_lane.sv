@@ -149,13 +149,35 @@ module tb_lane;
       automatic int reports_in_window = window[7:0];
       automatic int points = 1 << window[11:8];
       automatic int budget = 16 * points / mud_pkg::BINS_PER_CYCLE;
-      $display("FIGURE lane_window_cycles SF%0d users %0d: %0d (budget %0d)", window[11:8], reports_in_window,
+      $display("FIGURE lane_window_cycles SF%0d reports %0d: %0d (budget %0d)", window[11:8], reports_in_window,
                sts_cycles, budget);
       check(sts_cycles + 1 == window_cycles[done_count - 1],
             $sformatf("sts_cycles %0d against %0d busy cycles", sts_cycles, window_cycles[done_count - 1]));
       check(int'(sts_cycles) <= budget, $sformatf("window %0d over budget", done_count - 1));
     end
   end
+
+  // Reset in mid-window: ports quiet at once, the window is lost, win_ready back within 8 cycles
+  task automatic apply_reset();
+    int wait_cycles;
+    win_valid <= 1'b0;
+    repeat (400) @(posedge clk);
+    check(sts_busy, "window in processing before the reset");
+    #1 rst_n = 1'b0;
+    #1;
+    check(!win_ready && !rpt_valid && !sts_busy && !sts_done, "outputs low at once in reset");
+    repeat (10) @(posedge clk);
+    check(!win_ready && !rpt_valid && !sts_busy, "outputs low during reset");
+    rst_n <= 1'b1;
+    wait_cycles = 0;
+    do begin
+      @(posedge clk);
+      wait_cycles++;
+    end while (!win_ready && wait_cycles < 50);
+    $display("reset released, win_ready after %0d cycles", wait_cycles);
+    check(wait_cycles <= 8, "win_ready within 8 cycles of the release");
+    check(sts_windows == 16'd0 && sts_trip == 8'd0, "status counters cleared");
+  endtask
 
   initial begin
     automatic int beat = 0;
@@ -179,6 +201,9 @@ module tb_lane;
 
     // Send the beats, each descriptor only once the lane has a free window memory
     while (beat < int'(info[0])) begin
+      if (beats[beat][67]) begin
+        apply_reset();
+      end
       if (beats[beat][66]) begin
         win_valid <= 1'b0;
         do @(posedge clk); while (!win_ready);
