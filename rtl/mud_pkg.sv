@@ -2,7 +2,7 @@
 package mud_pkg;
 
   // Sizing parameter: bins per cycle through each lane's datapath (1 or 2)
-  localparam int BINS_PER_CYCLE = 2;
+  localparam int BINS_PER_CYCLE = 1;
 
   localparam int LANES = 4;
   localparam int USERS = 64;
