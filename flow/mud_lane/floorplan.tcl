@@ -1,0 +1,3 @@
+# Floorplan of mud_lane after the die is made
+source [file join [file dirname [info script]] pins.tcl]
+source [file join [file dirname [info script]] scan_swap.tcl]

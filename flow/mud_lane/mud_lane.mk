@@ -1,0 +1,119 @@
+# mud_lane flow, from the main Makefile
+#
+#   make lane-synth        synthesis, cell counts
+#   make lane-floorplan    die, SRAMs, pins, scan swap, power grid
+#   make lane-place        global placement, scan stitch, repair, detailed placement
+#   make lane-report       placed timing, utilization and picture
+#   make lane-views        abstract and timing views for the top
+#   make lane-early        sign-off's early check of constraints on the placed lane
+#
+# Each step starts again from the first stage whose inputs changed.
+
+ifndef TOOLS_DIR
+include tools/tools.mk
+endif
+include flow/common/cells.mk
+
+LANE_CONFIG = flow/mud_lane/config.mk
+LANE_BUILD = build/mud_lane
+LANE_RESULTS = $(LANE_BUILD)/results
+LANE_SDC = constraints/mud_lane.func.sdc
+LANE_SHIFT_SDC = constraints/mud_lane.shift.sdc
+LANE_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/mud_lane.json"))["files"]))')
+LANE_FLOW = $(call layout_flow,$(LANE_CONFIG),$(LANE_BUILD))
+LANE_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
+LANE_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LANE_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+LANE_SYNTH_LIBS = $(LANE_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(LANE_SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
+LANE_SETTINGS = $(LANE_CONFIG) flow/common/platform.mk flow/common/cells.mk
+
+.PHONY: lane-synth lane-floorplan lane-place lane-report lane-views lane-early lane-clean
+
+lane-synth: $(LANE_BUILD)/synth/mud_lane.v
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+lane-place: $(LANE_RESULTS)/3_place.odb
+lane-report: $(LANE_BUILD)/reports/placed_timing.rpt runs/mud_lane_placed.png
+lane-views: $(LANE_BUILD)/views/mud_lane.lef $(LANE_BUILD)/views/mud_lane_slow.lib \
+  $(LANE_BUILD)/views/mud_lane_fast.lib
+
+# Synthesis
+$(LANE_BUILD)/synth/mud_lane.v: $(LANE_FILES) $(LANE_SDC) designs/mud_lane.json tools/synth.tcl \
+  flow/common/cells.mk
+	mkdir -p $(@D)
+	printf '%s\n' $(LANE_FILES) > $(@D)/files.f
+	$(call synthesize,mud_lane,$(@D)/files.f,$(LANE_SDC),$(@D),$(LANE_SYNTH_LIBS),$(COMMON_SYNTH_DONT_USE))
+	grep -E 'FLOW-040|wns|tns' $(@D)/synth.log
+
+$(LANE_RESULTS)/1_synth.odb: $(LANE_BUILD)/synth/mud_lane.v $(LANE_SDC) $(LANE_SETTINGS)
+	mkdir -p $(@D)
+	cp $< $(@D)/1_2_yosys.v
+	cp $(LANE_SDC) $(@D)/1_2_yosys.sdc
+	$(LANE_FLOW) do-1_synth
+
+# Floorplan
+$(LANE_BUILD)/floorplan/floorplan.tcl: $(LANE_BUILD)/synth/mud_lane.v flow/mud_lane/floorplan.py
+	$(PYTHON) flow/mud_lane/floorplan.py --netlist $< \
+	  --liberty $(LANE_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --sram-lef $(LANE_SRAM_DIR)/lef/$(LANE_SRAM).lef --out $(@D)
+
+$(LANE_RESULTS)/2_1_floorplan.odb: $(LANE_RESULTS)/1_synth.odb $(LANE_BUILD)/floorplan/floorplan.tcl \
+  flow/mud_lane/floorplan.tcl flow/mud_lane/pins.tcl flow/mud_lane/scan_swap.tcl \
+  flow/common/make_tracks.tcl flow/common/fastroute.tcl
+	$(LANE_FLOW) do-2_1_floorplan
+
+$(LANE_RESULTS)/2_2_floorplan_macro.odb: $(LANE_RESULTS)/2_1_floorplan.odb flow/mud_lane/macros.tcl
+	$(LANE_FLOW) do-2_2_floorplan_macro
+
+$(LANE_RESULTS)/2_4_floorplan_pdn.odb: $(LANE_RESULTS)/2_2_floorplan_macro.odb flow/mud_lane/pdn.tcl
+	$(LANE_FLOW) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/2_4_floorplan_pdn.odb
+	$(LANE_FLOW) do-2_floorplan do-2_floorplan.sdc
+
+# Placement
+$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb flow/mud_lane/scan_stitch.tcl
+	$(LANE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(LANE_RESULTS)/3_4_place_resized.odb: $(LANE_RESULTS)/3_3_place_gp.odb
+	$(LANE_FLOW) do-3_4_place_resized
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_4_place_resized.odb
+	$(LANE_FLOW) do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Placed lane: DEF, timing, utilization and picture
+LANE_SCRIPT_ENV = LANE_RESULTS=$(abspath $(LANE_RESULTS)) LANE_BUILD=$(abspath $(LANE_BUILD)) \
+  LANE_SDC=$(abspath $(LANE_SDC)) LANE_SHIFT_SDC=$(abspath $(LANE_SHIFT_SDC)) \
+  LANE_KIT=$(LANE_KIT) LANE_SRAM_DIR=$(LANE_SRAM_DIR) LANE_SRAM=$(LANE_SRAM)
+
+$(LANE_BUILD)/placed/mud_lane.def: $(LANE_RESULTS)/3_place.odb flow/mud_lane/write_placed.tcl
+	mkdir -p $(@D)
+	$(LANE_SCRIPT_ENV) $(call layout_script,flow/mud_lane/write_placed.tcl,$(@D)/write_placed.log)
+
+$(LANE_BUILD)/reports/placed_timing.rpt: $(LANE_RESULTS)/3_place.odb flow/mud_lane/report_placed.tcl \
+  $(LANE_SDC)
+	mkdir -p $(@D)
+	$(LANE_SCRIPT_ENV) $(call layout_script,flow/mud_lane/report_placed.tcl,$(@D)/report_placed.log)
+	grep -E '^(utilization|wns|tns|worst)' $@
+
+runs/mud_lane_placed.png: $(LANE_BUILD)/placed/mud_lane.def flow/mud_lane/picture.tcl
+	$(LANE_SCRIPT_ENV) LANE_PICTURE=$(abspath $@) \
+	  $(call picture,flow/mud_lane/picture.tcl,$(LANE_BUILD)/placed/picture.log)
+
+# Views for the top, one corner a session
+$(LANE_BUILD)/views/mud_lane.lef: $(LANE_RESULTS)/3_place.odb flow/mud_lane/views.tcl
+	mkdir -p $(@D)
+	$(LANE_SCRIPT_ENV) LANE_VIEW=abstract \
+	  $(call layout_script,flow/mud_lane/views.tcl,$(@D)/abstract.log)
+
+$(LANE_BUILD)/views/mud_lane_%.lib: $(LANE_RESULTS)/3_place.odb flow/mud_lane/views.tcl $(LANE_SDC)
+	mkdir -p $(@D)
+	$(LANE_SCRIPT_ENV) LANE_VIEW=$* \
+	  $(call layout_script,flow/mud_lane/views.tcl,$(@D)/timing_$*.log)
+
+# Sign-off's early check of the constraints
+lane-early: $(LANE_BUILD)/placed/mud_lane.def
+	$(SIGNOFF) run signoff/mud_lane.toml --early $< --out build/signoff-early-lane
+
+lane-clean:
+	rm -rf $(LANE_BUILD)
