@@ -23,48 +23,26 @@ module mud_dispatch
   output logic [2:0]       dispatch_slot
 );
 
-  // Input register with a spare place, so that win_ready can be registered
+  // Input register
   logic        beat_valid;
   logic        beat_first;
   logic [63:0] beat_data;
-  logic        spare_valid;
-  logic        spare_first;
-  logic [63:0] spare_data;
   logic        accept;
   logic        beat_taken;
+  logic        beat_free;
 
   assign accept = win_valid && win_ready;
+  assign beat_free = !beat_valid || beat_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
       beat_first <= 1'b0;
       beat_data <= '0;
-      spare_valid <= 1'b0;
-      spare_first <= 1'b0;
-      spare_data <= '0;
-      win_ready <= 1'b0;
-    end else begin
-      if (!beat_valid || beat_taken) begin
-        if (spare_valid) begin
-          beat_valid <= 1'b1;
-          beat_first <= spare_first;
-          beat_data <= spare_data;
-          spare_valid <= 1'b0;
-        end else begin
-          beat_valid <= accept;
-          beat_first <= win_first;
-          beat_data <= win_data;
-        end
-        win_ready <= 1'b1;
-      end else if (accept) begin
-        spare_valid <= 1'b1;
-        spare_first <= win_first;
-        spare_data <= win_data;
-        win_ready <= 1'b0;
-      end else begin
-        win_ready <= !spare_valid;
-      end
+    end else if (beat_free) begin
+      beat_valid <= accept;
+      beat_first <= win_first;
+      beat_data <= win_data;
     end
   end
 
@@ -124,6 +102,33 @@ module mud_dispatch
   assign target = cut ? current_lane : chosen;
   assign target_tag = cut ? tag[target] : !tag[target];
 
+  // Lower win_ready right after a descriptor that will find no free lane,
+  // so that no sample beat of its window is taken before it has a lane. A
+  // lane that is free now stays free until a descriptor claims it, and a
+  // descriptor that claims one leaves a window open, which the next
+  // descriptor replaces in the same lane.
+  logic [9:0] remaining_next;
+  logic       hold_next;
+
+  always_comb begin
+    remaining_next = remaining;
+    if (descriptor_go) begin
+      remaining_next = 10'(10'd64 << beat_data[17:16]);
+    end else if (sample_go) begin
+      remaining_next = remaining - 10'd1;
+    end
+  end
+
+  assign hold_next = (beat_free ? accept && win_first : descriptor) && remaining_next == 10'd0 && !any_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_ready <= 1'b0;
+    end else begin
+      win_ready <= !hold_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= '0;
@@ -134,16 +139,14 @@ module mud_dispatch
         earlier[lane] <= '0;
       end
     end else begin
+      remaining <= remaining_next;
       if (descriptor_go) begin
-        remaining <= 10'(10'd64 << beat_data[17:16]);
         current_lane <= target;
         tag[target] <= target_tag;
         for (int lane = 0; lane < LANES; lane++) begin
           earlier[lane][target] <= lane != 32'(target);
         end
         earlier[target] <= '0;
-      end else if (sample_go) begin
-        remaining <= remaining - 10'd1;
       end
       for (int lane = 0; lane < LANES; lane++) begin
         if (descriptor_go && target == 2'(lane)) begin
