@@ -1,0 +1,73 @@
+# mud_top functional mode
+
+# Clocks
+create_clock -name clk -period 7.692 [get_ports clk]
+set_clock_uncertainty -setup 0.23 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks reg_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
+
+# Mode
+# Scan shift and the reset bypass are off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+# Window input, from the stager beside the notch
+set window_inputs [get_ports {win_valid win_first win_last win_data[*]}]
+set_input_delay {*}$clk_outside -max 3.1 $window_inputs
+set_input_delay {*}$clk_outside -min 0.0 $window_inputs
+set_output_delay {*}$clk_outside -max 3.1 [get_ports win_ready]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports win_ready]
+
+# Results, to the fabric across the die
+set_input_delay {*}$clk_outside -max 3.8 [get_ports res_ready]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports res_ready]
+set result_outputs [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$clk_outside -max 3.8 $result_outputs
+set_output_delay {*}$clk_outside -min 0.0 $result_outputs
+
+# Register port
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$reg_outside -max 9.0 $register_inputs
+set_input_delay {*}$reg_outside -min 0.0 $register_inputs
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg_outside -max 9.0 $register_outputs
+set_output_delay {*}$reg_outside -min 0.0 $register_outputs
+
+# Resets
+# Both resets are asserted asynchronously and released through a two-stage synchronizer in
+# each domain and each lane. Bound them to one clk period so that every synchronizer and lane
+# sees the same release edge; hold is meaningless for an asynchronous input.
+set_max_delay -ignore_clock_latency 7.692 -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# Scan ports
+# scan_in reaches only scan data pins, which scan_en held at 0 deselects, and scan_out is read
+# by the tester in shift mode alone.
+set_false_path -from [get_ports scan_in[*]]
+set_false_path -to [get_ports scan_out[*]]
+
+# Register port crossings
+# The handshake crosses through two-stage synchronizers, and the address, data and read data
+# are held stable while the synchronized request or acknowledge travels. Bound each crossing
+# to one period of the faster clock so that held words settle before the synchronizer's
+# output is used; hold between asynchronous clocks has no meaning.
+set_max_delay -ignore_clock_latency 7.692 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 7.692 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

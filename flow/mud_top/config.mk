@@ -1,0 +1,52 @@
+# mud_top layout settings
+
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
+TOP_BUILD ?= $(PROJECT_DIR)/build/mud_top
+
+include $(PROJECT_DIR)/flow/common/platform.mk
+
+export DESIGN_NAME = mud_top
+export DESIGN_NICKNAME = mud_top
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/mud_top.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/mud_top.func.sdc
+
+# Lane views from the lane's own flow
+LANE_VIEWS ?= $(PROJECT_DIR)/build/mud_lane/views
+TOP_SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# Macros: the lane and the top's SRAMs
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/mud_lane.lef $(foreach sram,$(TOP_SRAMS),$(KIT_SRAM)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(TOP_SRAMS),$(KIT_SRAM)/gds/$(sram).gds)
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(LANE_VIEWS)/mud_lane_slow.lib $(foreach sram,$(TOP_SRAMS),$(KIT_SRAM)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(LANE_VIEWS)/mud_lane_fast.lib $(foreach sram,$(TOP_SRAMS),$(KIT_SRAM)/lib/$(sram)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Floorplan
+# The L outline, the macro slots and the pin edges come from floorplan.py, run on the lane's size.
+export FLOORPLAN_GEOMETRY = $(TOP_BUILD)/floorplan/floorplan.tcl
+-include $(TOP_BUILD)/floorplan/floorplan.mk
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export SCAN_SWAP_TCL = $(PROJECT_DIR)/flow/mud_lane/scan_swap.tcl
+export SCAN_EXCLUDE = *_sync.*
+
+# Routing
+# Top signals may use TopMetal1 outside the lanes; TopMetal2 carries power only.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Placement
+# The top's cells fill a fifth of its free area, so a moderate density keeps them near the
+# lane pins and port edges that they serve.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export SCAN_TOP_FIRST_CHAIN = 16
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/port_buffers.tcl

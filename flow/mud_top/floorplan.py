@@ -1,0 +1,211 @@
+#!/usr/bin/env python3
+"""L-shaped floorplan of mud_top, derived from the lane's outline."""
+
+import argparse
+import json
+import math
+import os
+import re
+import sys
+
+# Fixed widths of the plan's floorplan
+CORRIDOR = 200.0
+CHANNEL = 40.0
+SPINE = 250.0
+BAND = 250.0
+
+# Lane pins lie in this span of the lane's pin edge, from its left end
+LANE_PIN_SPAN = (40.0, 640.0)
+
+# Keep-outs around the top's SRAMs
+SRAM_HALO = 10.0
+SRAM_PIN_CHANNEL = 30.0
+FIFO_PIN_CHANNEL = 60.0
+
+# Pins keep clear of corners and spread at most this far apart
+PIN_CORNER = 10.0
+PIN_PITCH = 1.68
+
+# Placement grid of macros: x on both sites (0.48) and vertical tracks (0.42), y on rows
+GRID_X = 3.36
+GRID_Y = 3.78
+
+# Plan's first lane estimate, for use before the lane has an abstract
+PLAN_LANE = (880.0, 1175.0)
+
+SLOT_MM2 = 7.0
+
+
+def lef_size(path, macro):
+    text = open(path).read()
+    block = re.search(r"MACRO\s+%s\b(.*?)END\s+%s" % (macro, macro), text, re.S)
+    if not block:
+        sys.exit(f"floorplan: no macro {macro} in {path}")
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", block.group(1))
+    return float(size.group(1)), float(size.group(2))
+
+
+def down(value, grid):
+    return round(math.floor(value / grid + 1e-9) * grid, 3)
+
+
+def up(value, grid):
+    return round(math.ceil(value / grid - 1e-9) * grid, 3)
+
+
+def build(lane_w, lane_h, usr_w, usr_h, fifo_w, fifo_h):
+    # Lower arm: corridor, then lanes 2, 1, 0 with channels between
+    lane_x = {}
+    x = up(CORRIDOR, GRID_X)
+    for lane in (2, 1, 0):
+        lane_x[lane] = x
+        x = down(x + lane_w + CHANNEL, GRID_X)
+    width = up(lane_x[0] + lane_w, GRID_X)
+
+    # Spine over the lower lanes, band and lane 3 above it
+    elbow_y = up(lane_h + SPINE, GRID_Y)
+    height = up(elbow_y + BAND + lane_h, GRID_Y)
+    elbow_x = down(width / 2, GRID_X)
+    band_top = down(height - lane_h, GRID_Y)
+
+    macros = []
+    for lane in (2, 1, 0):
+        macros.append(dict(slot=f"lane{lane}", kind="lane", x=lane_x[lane], y=0.0,
+                           w=lane_w, h=lane_h, orient="MX", pins="up"))
+    macros.append(dict(slot="lane3", kind="lane", x=0.0, y=band_top,
+                       w=lane_w, h=lane_h, orient="R0", pins="down"))
+
+    # User-state SRAMs at the band's upper edge, ending at the elbow, pins down
+    usr_x = down(elbow_x - usr_w, GRID_X)
+    usr1_y = down(band_top - SRAM_HALO - usr_h, GRID_Y)
+    usr0_y = down(usr1_y - SRAM_PIN_CHANNEL - usr_h, GRID_Y)
+    macros.append(dict(slot="user0", kind="user_state", x=usr_x, y=usr0_y,
+                       w=usr_w, h=usr_h, orient="R0", pins="down"))
+    macros.append(dict(slot="user1", kind="user_state", x=usr_x, y=usr1_y,
+                       w=usr_w, h=usr_h, orient="R0", pins="down"))
+
+    # Result FIFO in the top's region beside lane 3, pins down toward the band
+    region_x0 = lane_w
+    fifo_x = down(region_x0 + (elbow_x - region_x0 - fifo_w) / 2, GRID_X)
+    fifo_y = up(band_top + FIFO_PIN_CHANNEL, GRID_Y)
+    macros.append(dict(slot="fifo", kind="fifo", x=fifo_x, y=fifo_y,
+                       w=fifo_w, h=fifo_h, orient="R0", pins="down"))
+
+    outline = [(0.0, 0.0), (width, 0.0), (width, elbow_y), (elbow_x, elbow_y),
+               (elbow_x, height), (0.0, height)]
+    notch = (elbow_x, elbow_y, width, height)
+    area = width * height - (width - elbow_x) * (height - elbow_y)
+
+    edges = dict(
+        window=dict(side="notch", y=elbow_y, x0=elbow_x + PIN_CORNER, x1=width - PIN_CORNER,
+                    pitch=PIN_PITCH),
+        bottom=dict(side="bottom", y=0.0, x0=PIN_CORNER, x1=lane_x[2] - PIN_CORNER,
+                    pitch=PIN_PITCH),
+    )
+
+    channels = [round(lane_x[1] - (lane_x[2] + lane_w), 3),
+                round(lane_x[0] - (lane_x[1] + lane_w), 3)]
+
+    errors = []
+    if max(channels) > CHANNEL + 1e-6:
+        errors.append(f"channel {max(channels)} um over {CHANNEL}")
+    if usr_x < LANE_PIN_SPAN[1] + SRAM_HALO:
+        errors.append(f"user-state SRAMs at x {usr_x} reach under lane 3's pins")
+    if usr0_y < elbow_y + SRAM_HALO:
+        errors.append("user-state SRAMs do not fit in the band")
+    if fifo_x < region_x0 + SRAM_HALO or fifo_x + fifo_w > elbow_x - SRAM_HALO:
+        errors.append("result FIFO does not fit beside lane 3")
+    if fifo_y + fifo_h > height - SRAM_HALO:
+        errors.append("result FIFO does not fit under the top edge")
+    misses = []
+    if area / 1e6 > SLOT_MM2:
+        misses.append(f"L area {area / 1e6:.3f} mm2 over the {SLOT_MM2:g} mm2 slot")
+
+    return dict(lane=dict(w=lane_w, h=lane_h), width=width, height=height,
+                elbow=dict(x=elbow_x, y=elbow_y), band_top=band_top,
+                outline=outline, notch=notch, area_um2=round(area, 1),
+                channels=channels, corridor=lane_x[2], macros=macros,
+                edges=edges, halo=SRAM_HALO, errors=errors, misses=misses)
+
+
+def polygon(points):
+    return " ".join(f"{x:g} {y:g}" for x, y in points)
+
+
+def write_make(plan, path):
+    with open(path, "w") as out:
+        out.write("# Generated by flow/mud_top/floorplan.py; do not edit\n")
+        out.write(f"export DIE_AREA = {polygon(plan['outline'])}\n")
+        out.write(f"export CORE_AREA = {polygon(plan['outline'])}\n")
+
+
+def write_tcl(plan, path):
+    with open(path, "w") as out:
+        out.write("# Generated by flow/mud_top/floorplan.py; do not edit\n")
+        out.write(f"set floorplan_notch {{{' '.join(f'{v:g}' for v in plan['notch'])}}}\n")
+        out.write(f"set floorplan_halo {plan['halo']:g}\n")
+        for macro in plan["macros"]:
+            out.write(f"dict set floorplan_macros {macro['slot']} "
+                      f"{{kind {macro['kind']} x {macro['x']:g} y {macro['y']:g} "
+                      f"orient {macro['orient']}}}\n")
+        for name, edge in plan["edges"].items():
+            out.write(f"dict set floorplan_edges {name} "
+                      f"{{y {edge['y']:g} x0 {edge['x0']:g} x1 {edge['x1']:g} "
+                      f"pitch {edge['pitch']:g} side {edge['side']}}}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lane-lef", help="the lane's abstract; its SIZE sets the lane")
+    parser.add_argument("--lane-floorplan", help="the lane flow's floorplan.json, before its abstract exists")
+    parser.add_argument("--lane-size", nargs=2, type=float, metavar=("W", "H"))
+    parser.add_argument("--sram-lef-dir", required=True)
+    parser.add_argument("--out", required=True, help="folder for floorplan.mk, .tcl and .json")
+    args = parser.parse_args()
+
+    if args.lane_lef and os.path.exists(args.lane_lef):
+        lane_w, lane_h = lef_size(args.lane_lef, "mud_lane")
+        source = args.lane_lef
+    elif args.lane_floorplan and os.path.exists(args.lane_floorplan):
+        die = json.load(open(args.lane_floorplan))["die"]
+        lane_w, lane_h = die[2] - die[0], die[3] - die[1]
+        source = args.lane_floorplan
+    elif args.lane_size:
+        lane_w, lane_h = args.lane_size
+        source = "given size"
+    else:
+        lane_w, lane_h = PLAN_LANE
+        source = "plan's estimate"
+
+    usr = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+    fifo = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    usr_w, usr_h = lef_size(os.path.join(args.sram_lef_dir, usr + ".lef"), usr)
+    fifo_w, fifo_h = lef_size(os.path.join(args.sram_lef_dir, fifo + ".lef"), fifo)
+
+    plan = build(lane_w, lane_h, usr_w, usr_h, fifo_w, fifo_h)
+    plan["lane_source"] = source
+
+    print(f"floorplan: lane {lane_w:g} x {lane_h:g} um ({source})")
+    print(f"floorplan: bounding box {plan['width']:g} x {plan['height']:g} um, "
+          f"elbow at ({plan['elbow']['x']:g}, {plan['elbow']['y']:g})")
+    print(f"floorplan: L area {plan['area_um2'] / 1e6:.3f} mm2 against {SLOT_MM2:g} mm2")
+    print(f"floorplan: channels {', '.join(f'{c:g}' for c in plan['channels'])} um")
+    for macro in plan["macros"]:
+        print(f"floorplan: {macro['slot']:6} {macro['orient']:3} at ({macro['x']:g}, {macro['y']:g})")
+
+    os.makedirs(args.out, exist_ok=True)
+    write_make(plan, os.path.join(args.out, "floorplan.mk"))
+    write_tcl(plan, os.path.join(args.out, "floorplan.tcl"))
+    with open(os.path.join(args.out, "floorplan.json"), "w") as out:
+        json.dump(plan, out, indent=1)
+
+    # A missed target is for the floorplan check to judge; only a plan that cannot be built stops here
+    for miss in plan["misses"]:
+        print(f"floorplan: miss: {miss}")
+    for error in plan["errors"]:
+        print(f"floorplan: error: {error}")
+    return 1 if plan["errors"] else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,54 @@
+# Macro placement of mud_top
+source $::env(FLOORPLAN_GEOMETRY)
+
+set block [ord::get_db_block]
+
+# Find the lanes and SRAMs by their masters
+set slots {}
+set user_states {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {$master eq "mud_lane"} {
+    if {![regexp {\[(\d+)\\?\]} $name -> lane]} {
+      error "macros: no lane number in $name"
+    }
+    dict set slots lane$lane $inst
+  } elseif {[string match RM_IHPSG13_1P_64x64_* $master]} {
+    lappend user_states $inst
+  } elseif {[string match RM_IHPSG13_1P_256x32_* $master]} {
+    dict set slots fifo $inst
+  }
+}
+
+# Put the loop state nearest the matcher, since its read data drives the answer
+set user_states [lsort -command {apply {{a b} {
+  expr {[string match *loop* [$b getName]] - [string match *loop* [$a getName]]}
+}}} $user_states]
+foreach inst $user_states slot {user0 user1} {
+  dict set slots $slot $inst
+}
+
+if {[dict size $slots] != [dict size $floorplan_macros]} {
+  error "macros: found [dict keys $slots], the floorplan has [dict keys $floorplan_macros]"
+}
+
+# Place each macro in its slot and fix it
+dict for {slot inst} $slots {
+  set place [dict get $floorplan_macros $slot]
+  place_macro -macro_name [$inst getName] -location [list [dict get $place x] [dict get $place y]] \
+    -orientation [dict get $place orient] -exact
+  $inst setPlacementStatus FIRM
+  puts "macros: $slot [$inst getName] [dict get $place orient] at [dict get $place x] [dict get $place y]"
+}
+
+# Keep cells out of a halo round each SRAM
+foreach slot {user0 user1 fifo} {
+  set box [[dict get $slots $slot] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x0 [expr {max(0.0, [$box xMin] / double($dbu) - $floorplan_halo)}]
+  set y0 [expr {max(0.0, [$box yMin] / double($dbu) - $floorplan_halo)}]
+  set x1 [expr {[$box xMax] / double($dbu) + $floorplan_halo}]
+  set y1 [expr {[$box yMax] / double($dbu) + $floorplan_halo}]
+  create_blockage -region [list $x0 $y0 $x1 $y1] -inst [[dict get $slots $slot] getName]
+}

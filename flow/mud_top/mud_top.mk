@@ -1,0 +1,122 @@
+# mud_top flow, from the main Makefile
+#
+#   make top-synth        synthesis, with the lane as a black box by its timing view
+#   make top-floorplan    L outline, lanes and SRAMs, pins, scan swap, power grid
+#   make top-place        global placement, scan stitch, repair, detailed placement
+#   make top-report       placed timing, placed DEF and picture
+#   make top-early        sign-off's early check of constraints on the placed top
+#   make top-check        floorplan and scan check of both levels
+#
+# Until the lane's abstract and timing views exist, point LANE_VIEWS at a folder that holds
+# mud_lane.lef, mud_lane_slow.lib and mud_lane_fast.lib.
+
+ifndef TOOLS_DIR
+include tools/tools.mk
+endif
+include flow/common/cells.mk
+
+TOP_CONFIG = flow/mud_top/config.mk
+TOP_BUILD = build/mud_top
+TOP_RESULTS = $(TOP_BUILD)/results
+TOP_SDC = constraints/mud_top.func.sdc
+LANE_VIEWS ?= build/mud_lane/views
+TOP_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/mud_top.json"))["files"]))')
+TOP_FLOW = $(call layout_flow,$(TOP_CONFIG),$(TOP_BUILD)) LANE_VIEWS=$(abspath $(LANE_VIEWS))
+TOP_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+TOP_SYNTH_LIBS = $(TOP_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+  $(LANE_VIEWS)/mud_lane_slow.lib
+TOP_SETTINGS = $(TOP_CONFIG) flow/common/platform.mk flow/common/cells.mk
+TOP_LANE_VIEWS = $(LANE_VIEWS)/mud_lane.lef $(LANE_VIEWS)/mud_lane_slow.lib $(LANE_VIEWS)/mud_lane_fast.lib
+
+.PHONY: top-synth top-floorplan top-place top-report top-early top-check top-check-bad top-clean
+
+top-synth: $(TOP_BUILD)/synth/mud_top.v
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+top-report: $(TOP_BUILD)/reports/placed_timing.rpt runs/mud_top_placed.png
+
+# Synthesis: the lane's Liberty cell takes the place of its RTL, so the lane stays a black box
+$(TOP_BUILD)/synth/mud_top.v: $(TOP_FILES) $(TOP_SDC) designs/mud_top.json tools/synth.tcl \
+  flow/common/cells.mk $(LANE_VIEWS)/mud_lane_slow.lib
+	mkdir -p $(@D)
+	printf '%s\n' $(TOP_FILES) > $(@D)/files.f
+	$(call synthesize,mud_top,$(@D)/files.f,$(TOP_SDC),$(@D),$(TOP_SYNTH_LIBS),$(COMMON_SYNTH_DONT_USE))
+	grep -E 'FLOW-040|wns|tns' $(@D)/synth.log
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/synth/mud_top.v $(TOP_SDC) $(TOP_SETTINGS) $(TOP_LANE_VIEWS)
+	mkdir -p $(@D)
+	cp $< $(@D)/1_2_yosys.v
+	cp $(TOP_SDC) $(@D)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth
+
+# Floorplan: the L from the lane's outline, its abstract once it exists
+$(TOP_BUILD)/floorplan/floorplan.tcl: flow/mud_top/floorplan.py $(LANE_VIEWS)/mud_lane.lef
+	$(PYTHON) flow/mud_top/floorplan.py --lane-lef $(LANE_VIEWS)/mud_lane.lef \
+	  --lane-floorplan build/mud_lane/floorplan/floorplan.json \
+	  --sram-lef-dir $(TOP_SRAM_DIR)/lef --out $(@D)
+
+$(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/floorplan/floorplan.tcl \
+  flow/mud_top/floorplan.tcl flow/mud_top/pins.tcl flow/mud_lane/scan_swap.tcl \
+  flow/common/make_tracks.tcl flow/common/fastroute.tcl
+	$(TOP_FLOW) do-2_1_floorplan
+
+$(TOP_RESULTS)/2_2_floorplan_macro.odb: $(TOP_RESULTS)/2_1_floorplan.odb flow/mud_top/macros.tcl
+	$(TOP_FLOW) do-2_2_floorplan_macro
+
+$(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(TOP_RESULTS)/2_2_floorplan_macro.odb flow/mud_top/pdn.tcl
+	$(TOP_FLOW) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_4_floorplan_pdn.odb
+	$(TOP_FLOW) do-2_floorplan do-2_floorplan.sdc
+
+# Placement
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb flow/mud_top/scan_stitch.tcl \
+  flow/mud_top/port_buffers.tcl
+	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_RESULTS)/3_4_place_resized.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_FLOW) do-3_4_place_resized
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_4_place_resized.odb
+	$(TOP_FLOW) do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Placed top: timing, DEF and picture
+TOP_SCRIPT_ENV = TOP_RESULTS=$(abspath $(TOP_RESULTS)) TOP_BUILD=$(abspath $(TOP_BUILD)) \
+  TOP_SDC=$(abspath $(TOP_SDC)) TOP_KIT=$(TOP_KIT) TOP_SRAM_DIR=$(TOP_SRAM_DIR) \
+  TOP_SRAMS="$(TOP_SRAMS)" LANE_VIEWS=$(abspath $(LANE_VIEWS))
+
+$(TOP_BUILD)/reports/placed_timing.rpt $(TOP_BUILD)/placed/mud_top.def: $(TOP_RESULTS)/3_place.odb \
+  flow/mud_top/report_placed.tcl $(TOP_SDC)
+	mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/placed
+	$(TOP_SCRIPT_ENV) $(call layout_script,flow/mud_top/report_placed.tcl,$(TOP_BUILD)/reports/report_placed.log)
+	cat $(TOP_BUILD)/reports/placed_timing.rpt
+
+runs/mud_top_placed.png: $(TOP_BUILD)/placed/mud_top.def flow/mud_top/picture.tcl
+	$(TOP_SCRIPT_ENV) TOP_PICTURE=$(abspath $@) \
+	  $(call picture,flow/mud_top/picture.tcl,$(TOP_BUILD)/placed/picture.log)
+
+# Sign-off's early check of the constraints
+top-early: $(TOP_BUILD)/placed/mud_top.def
+	$(SIGNOFF) run signoff/mud_top.toml --early $< --out build/signoff-early-top
+
+# Floorplan and scan targets of both levels, on the placed layouts
+TOP_CHECK_LEFS = $(TOP_KIT)/lef/sg13g2_tech.lef $(TOP_KIT)/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(TOP_SRAMS) RM_IHPSG13_1P_512x64_c2_bm_bist,$(TOP_SRAM_DIR)/lef/$(sram).lef)
+
+top-check: $(TOP_BUILD)/placed/mud_top.def
+	$(PYTHON) scripts/check_floorplan.py --top-def $< --top-config $(TOP_CONFIG) \
+	  --lane-def build/mud_lane/placed/mud_lane.def --lane-config flow/mud_lane/config.mk \
+	  --lef $(TOP_CHECK_LEFS) $(LANE_VIEWS)/mud_lane.lef
+
+# The check must fail on a floorplan that breaks its targets
+top-check-bad:
+	! $(PYTHON) scripts/check_floorplan.py --top-def tests/cases/floorplan_bad.def \
+	  --top-config $(TOP_CONFIG) --lef $(TOP_CHECK_LEFS) tests/cases/floorplan_bad_lane.lef
+	@echo "check_floorplan: failed on the bad floorplan, as it must"
+
+top-clean:
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects \
+	  $(TOP_BUILD)/floorplan $(TOP_BUILD)/synth $(TOP_BUILD)/placed
