@@ -32,11 +32,11 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set inputs [get_ports {win_valid win_first win_data[*] rpt_ready ans_valid ans_data[*]
-  cfg_threshold[*] cfg_users[*]}]
+  cfg_threshold[*] cfg_users[*] scan_in[*]}]
 set_input_delay {*}$clk_outside -max 5.0 $inputs
 set_input_delay {*}$clk_outside -min 0.1 $inputs
 set outputs [get_ports {win_ready rpt_valid rpt_data[*] sts_windows[*] sts_cycles[*] sts_trip[*]
-  sts_busy sts_done sts_tag}]
+  sts_busy sts_done sts_tag scan_out[*]}]
 set_output_delay {*}$clk_outside -max 5.0 $outputs
 set_output_delay {*}$clk_outside -min 0.0 $outputs
 
@@ -46,9 +46,3 @@ set_output_delay {*}$clk_outside -min 0.0 $outputs
 # for an asynchronous input.
 set_max_delay -ignore_clock_latency 7.692 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-
-# Scan ports
-# scan_in reaches only scan data pins, which scan_en held at 0 deselects, and scan_out is read
-# by the tester in shift mode alone.
-set_false_path -from [get_ports scan_in[*]]
-set_false_path -to [get_ports scan_out[*]]
