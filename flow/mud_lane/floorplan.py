@@ -13,7 +13,7 @@ UTILIZATION = 0.62
 
 # Placement adds port buffers, tie cells and repair buffers to the scan netlist. The factor
 # was read from the first placed run (placed cell area over the scan netlist's area).
-PLACEMENT_GROWTH = 1.04
+PLACEMENT_GROWTH = 1.05
 
 # Site and row of the kit, and the grid that macros are placed on
 SITE_X = 0.48

@@ -33,9 +33,10 @@ LANE_SETTINGS = $(LANE_CONFIG) flow/common/platform.mk flow/common/cells.mk
 lane-synth: $(LANE_BUILD)/synth/mud_lane.v
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb
-lane-report: $(LANE_BUILD)/reports/placed_timing.rpt runs/mud_lane_placed.png
-lane-views: $(LANE_BUILD)/views/mud_lane.lef $(LANE_BUILD)/views/mud_lane_slow.lib \
-  $(LANE_BUILD)/views/mud_lane_fast.lib
+lane-report: $(LANE_BUILD)/reports/placed_func/timing.rpt $(LANE_BUILD)/reports/placed_shift/timing.rpt \
+  runs/mud_lane_placed.png
+lane-views: $(LANE_BUILD)/views/mud_lane.lef \
+  $(foreach view,func_slow func_fast shift_slow shift_fast,$(LANE_BUILD)/views/mud_lane_$(view).lib)
 
 # Synthesis
 $(LANE_BUILD)/synth/mud_lane.v: $(LANE_FILES) $(LANE_SDC) designs/mud_lane.json tools/synth.tcl \
@@ -90,11 +91,12 @@ $(LANE_BUILD)/placed/mud_lane.def: $(LANE_RESULTS)/3_place.odb flow/mud_lane/wri
 	mkdir -p $(@D)
 	$(LANE_SCRIPT_ENV) $(call layout_script,flow/mud_lane/write_placed.tcl,$(@D)/write_placed.log)
 
-$(LANE_BUILD)/reports/placed_timing.rpt: $(LANE_RESULTS)/3_place.odb flow/mud_lane/report_placed.tcl \
-  $(LANE_SDC)
+$(LANE_BUILD)/reports/placed_%/timing.rpt: $(LANE_RESULTS)/3_place.odb flow/mud_lane/report_placed.tcl \
+  $(LANE_SDC) $(LANE_SHIFT_SDC)
 	mkdir -p $(@D)
-	$(LANE_SCRIPT_ENV) $(call layout_script,flow/mud_lane/report_placed.tcl,$(@D)/report_placed.log)
-	grep -E '^(utilization|wns|tns|worst)' $@
+	$(LANE_SCRIPT_ENV) LANE_MODE=$* $(call layout_script,flow/mud_lane/report_placed.tcl,$(@D)/report.log)
+	cat $@
+	$(PYTHON) flow/mud_lane/path_table.py $(@D)/paths.rpt --count 10
 
 runs/mud_lane_placed.png: $(LANE_BUILD)/placed/mud_lane.def flow/mud_lane/picture.tcl
 	$(LANE_SCRIPT_ENV) LANE_PICTURE=$(abspath $@) \
@@ -106,7 +108,8 @@ $(LANE_BUILD)/views/mud_lane.lef: $(LANE_RESULTS)/3_place.odb flow/mud_lane/view
 	$(LANE_SCRIPT_ENV) LANE_VIEW=abstract \
 	  $(call layout_script,flow/mud_lane/views.tcl,$(@D)/abstract.log)
 
-$(LANE_BUILD)/views/mud_lane_%.lib: $(LANE_RESULTS)/3_place.odb flow/mud_lane/views.tcl $(LANE_SDC)
+$(LANE_BUILD)/views/mud_lane_%.lib: $(LANE_RESULTS)/3_place.odb flow/mud_lane/views.tcl $(LANE_SDC) \
+  $(LANE_SHIFT_SDC)
 	mkdir -p $(@D)
 	$(LANE_SCRIPT_ENV) LANE_VIEW=$* \
 	  $(call layout_script,flow/mud_lane/views.tcl,$(@D)/timing_$*.log)

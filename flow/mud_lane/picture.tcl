@@ -10,5 +10,5 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/TopMetal1" visible true
 gui::set_display_controls "Layers/Metal5" visible true
 gui::set_display_controls "Instances/*" visible true
-save_image -resolution 3.0 $::env(LANE_PICTURE)
+save_image -resolution 4.0 $::env(LANE_PICTURE)
 puts "picture: wrote $::env(LANE_PICTURE)"

@@ -1,12 +1,13 @@
-# Placed timing and utilization of mud_lane, slow corner
+# Placed timing and utilization of mud_lane, slow corner, one mode a session
 set results $::env(LANE_RESULTS)
-set reports $::env(LANE_BUILD)/reports
+set reports $::env(LANE_BUILD)/reports/placed_$::env(LANE_MODE)
+file mkdir $reports
 set sram $::env(LANE_SRAM)
 
 read_liberty $::env(LANE_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $::env(LANE_SRAM_DIR)/lib/${sram}_slow_1p08V_125C.lib
 read_db $results/3_place.odb
-read_sdc $::env(LANE_SDC)
+read_sdc $::env([dict get {func LANE_SDC shift LANE_SHIFT_SDC} $::env(LANE_MODE)])
 source $::env(LANE_KIT)/setRC.tcl
 estimate_parasitics -placement
 
@@ -38,7 +39,7 @@ dict for {name count} $counts {
   if {[string match sg13g2_buf* $name]} { incr buffers $count }
 }
 
-set out [open $reports/placed_timing.rpt w]
+set out [open $reports/timing.rpt w]
 puts $out [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of core less %.0f um2 of SRAMs)" \
   [expr {100 * $cell_area / ($core_area - $sram_area)}] $cell_area $core_area $sram_area]
 puts $out [format "cells %d: %d scan flops, %d plain flops, %d buffers" \
@@ -46,19 +47,19 @@ puts $out [format "cells %d: %d scan flops, %d plain flops, %d buffers" \
 puts $out "core [format %.2f [expr {[$core dx] / double($dbu)}]] x [format %.2f [expr {[$core dy] / double($dbu)}]] um"
 puts $out "wns [format %.3f [worst_slack -max]]"
 puts $out "tns [format %.3f [total_negative_slack -max]]"
-puts $out "worst hold [format %.3f [worst_slack -min]]"
+puts $out "worst hold [format %.3f [worst_slack -min]] (ideal clocks, hold is repaired after the tree)"
 close $out
 
 # Paths: the worst overall, the SRAM read paths and the SRAM inputs
 report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -sort_by_slack -format end \
-  > $reports/placed_endpoints.rpt
+  > $reports/endpoints.rpt
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} \
-  > $reports/placed_paths.rpt
+  > $reports/paths.rpt
 foreach unit {u_window_memory u_spectrum_a u_spectrum_b} {
   report_checks -path_delay max -through [get_pins $unit.u_macro/A_DOUT*] -fields {fanout cap slew} \
-    >> $reports/placed_sram_reads.rpt
+    >> $reports/sram_reads.rpt
   report_checks -path_delay max -to [get_pins $unit.u_macro/A_*] -fields {fanout cap slew} \
-    >> $reports/placed_sram_inputs.rpt
+    >> $reports/sram_inputs.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.rpt
-puts "report: wrote $reports/placed_timing.rpt"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+puts "report: wrote $reports/timing.rpt"

@@ -1,0 +1,33 @@
+# Abstract and timing views of the placed mud_lane, one corner a session
+set view $::env(LANE_VIEW)
+set results $::env(LANE_RESULTS)
+set views $::env(LANE_BUILD)/views
+set sram $::env(LANE_SRAM)
+
+# Abstract: every layer that the lane uses is blocked over its whole die
+if {$view eq "abstract"} {
+  read_db $results/3_place.odb
+  write_abstract_lef -bloat_occupied_layers $views/mud_lane.lef
+  puts "views: wrote $views/mud_lane.lef"
+  exit
+}
+
+# Timing view of one mode at one corner. With one corner loaded, clock-to-output is that corner's.
+lassign [split $view _] mode corner
+set libraries {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+lassign [dict get $libraries $corner] cells sram_corner
+read_liberty $::env(LANE_KIT)/lib/$cells.lib
+read_liberty $::env(LANE_SRAM_DIR)/lib/${sram}_$sram_corner.lib
+read_db $results/3_place.odb
+
+# Leave out the SDC's port drivers, whose delay would go into every arc of the view
+set ::lane_views 1
+read_sdc $::env([dict get {func LANE_SDC shift LANE_SHIFT_SDC} $mode])
+source $::env(LANE_KIT)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name mud_lane_$view -cell_name mud_lane $views/mud_lane_$view.lib
+puts "views: wrote $views/mud_lane_$view.lib"
