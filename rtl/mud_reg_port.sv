@@ -4,6 +4,7 @@ module mud_reg_port (
   input  logic        reg_rst_n,
   input  logic        clk,
   input  logic        clk_rst_n,
+  input  logic        rst_n,
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -117,8 +118,10 @@ module mud_reg_port (
     end
   end
 
-  // Drop the acknowledge as soon as the clk domain is seen in reset
-  assign reg_ack = ack_raised && clk_up;
+  // Gate the acknowledge with the raw rst_n as well, because an access that
+  // the clk side finished just before its reset can still reach ack_seen
+  // ahead of clk_up falling; no register of this domain sees rst_n
+  assign reg_ack = ack_raised && clk_up && rst_n;
 
   // clk side
   logic busy;

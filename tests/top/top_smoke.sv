@@ -342,7 +342,7 @@ module top_smoke;
 
     $display("register file");
     reg_check("identification", 16'h0000, 32'h4D554401);
-    reg_check("parameters", 16'h0004, 32'h00400402);
+    reg_check("parameters", 16'h0004, {8'd0, 8'd64, 8'd4, 6'd0, 2'(mud_pkg::BINS_PER_CYCLE)});
     reg_check("threshold reset", 16'h0008, 32'h00000400);
     reg_check("users reset", 16'h000C, 32'h00000004);
     reg_check("tolerance reset", 16'h0010, 32'h00000018);
