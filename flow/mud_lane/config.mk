@@ -45,3 +45,11 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LANE_DIR)/scan_stitch.tcl
+
+# Clock tree
+# The SRAMs leave the tree before it is built and get their own branch after; the flow's
+# repair waits for the SDC to be read again with the tree in place.
+export PRE_CTS_TCL = $(LANE_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(LANE_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLUSTER_SIZE = 8

@@ -4,6 +4,7 @@
 #   make lane-floorplan    die, SRAMs, pins, scan swap, power grid
 #   make lane-place        global placement, scan stitch, repair, detailed placement
 #   make lane-report       placed timing, utilization and picture
+#   make lane-cts          clock tree with the SRAM branch, repair, timing at the slow corner
 #   make lane-views        abstract and timing views for the top
 #   make lane-early        sign-off's early check of constraints on the placed lane
 #
@@ -28,13 +29,14 @@ LANE_SYNTH_LIBS = $(LANE_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(LANE_SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
 LANE_SETTINGS = $(LANE_CONFIG) flow/common/platform.mk flow/common/cells.mk
 
-.PHONY: lane-synth lane-floorplan lane-place lane-report lane-views lane-early lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-report lane-cts lane-views lane-early lane-clean
 
 lane-synth: $(LANE_BUILD)/synth/mud_lane.v
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb
-lane-report: $(LANE_BUILD)/reports/placed_func/timing.rpt $(LANE_BUILD)/reports/placed_shift/timing.rpt \
+lane-report: $(LANE_BUILD)/reports/3_place_func/timing.rpt $(LANE_BUILD)/reports/3_place_shift/timing.rpt \
   runs/mud_lane_placed.png
+lane-cts: $(LANE_BUILD)/reports/4_cts_func/timing.rpt $(LANE_BUILD)/reports/4_cts_shift/timing.rpt
 lane-views: $(LANE_BUILD)/views/mud_lane.lef \
   $(foreach view,func_slow func_fast shift_slow shift_fast,$(LANE_BUILD)/views/mud_lane_$(view).lib)
 
@@ -82,6 +84,18 @@ $(LANE_RESULTS)/3_4_place_resized.odb: $(LANE_RESULTS)/3_3_place_gp.odb
 $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_4_place_resized.odb
 	$(LANE_FLOW) do-3_5_place_dp do-3_place do-3_place.sdc
 
+# Clock tree, with the SRAMs on a branch of their own
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb flow/mud_lane/cts_pre.tcl flow/mud_lane/cts_post.tcl
+	$(LANE_FLOW) do-4_1_cts do-4_cts
+
+$(LANE_BUILD)/reports/4_cts_%/timing.rpt: $(LANE_RESULTS)/4_cts.odb flow/mud_lane/report_placed.tcl \
+  $(LANE_SDC) $(LANE_SHIFT_SDC)
+	mkdir -p $(@D)
+	$(LANE_SCRIPT_ENV) LANE_STAGE=4_cts LANE_MODE=$* \
+	  $(call layout_script,flow/mud_lane/report_placed.tcl,$(@D)/report.log)
+	cat $@
+	$(PYTHON) flow/mud_lane/path_table.py $(@D)/paths.rpt --count 10
+
 # Placed lane: DEF, timing, utilization and picture
 LANE_SCRIPT_ENV = LANE_RESULTS=$(abspath $(LANE_RESULTS)) LANE_BUILD=$(abspath $(LANE_BUILD)) \
   LANE_SDC=$(abspath $(LANE_SDC)) LANE_SHIFT_SDC=$(abspath $(LANE_SHIFT_SDC)) \
@@ -91,10 +105,11 @@ $(LANE_BUILD)/placed/mud_lane.def: $(LANE_RESULTS)/3_place.odb flow/mud_lane/wri
 	mkdir -p $(@D)
 	$(LANE_SCRIPT_ENV) $(call layout_script,flow/mud_lane/write_placed.tcl,$(@D)/write_placed.log)
 
-$(LANE_BUILD)/reports/placed_%/timing.rpt: $(LANE_RESULTS)/3_place.odb flow/mud_lane/report_placed.tcl \
+$(LANE_BUILD)/reports/3_place_%/timing.rpt: $(LANE_RESULTS)/3_place.odb flow/mud_lane/report_placed.tcl \
   $(LANE_SDC) $(LANE_SHIFT_SDC)
 	mkdir -p $(@D)
-	$(LANE_SCRIPT_ENV) LANE_MODE=$* $(call layout_script,flow/mud_lane/report_placed.tcl,$(@D)/report.log)
+	$(LANE_SCRIPT_ENV) LANE_STAGE=3_place LANE_MODE=$* \
+	  $(call layout_script,flow/mud_lane/report_placed.tcl,$(@D)/report.log)
 	cat $@
 	$(PYTHON) flow/mud_lane/path_table.py $(@D)/paths.rpt --count 10
 
@@ -102,16 +117,18 @@ runs/mud_lane_placed.png: $(LANE_BUILD)/placed/mud_lane.def flow/mud_lane/pictur
 	$(LANE_SCRIPT_ENV) LANE_PICTURE=$(abspath $@) \
 	  $(call picture,flow/mud_lane/picture.tcl,$(LANE_BUILD)/placed/picture.log)
 
-# Views for the top, one corner a session
-$(LANE_BUILD)/views/mud_lane.lef: $(LANE_RESULTS)/3_place.odb flow/mud_lane/views.tcl
+# Views for the top, one corner a session, from the placed lane unless LANE_VIEW_STAGE=4_cts
+LANE_VIEW_STAGE ?= 3_place
+
+$(LANE_BUILD)/views/mud_lane.lef: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/mud_lane/views.tcl
 	mkdir -p $(@D)
-	$(LANE_SCRIPT_ENV) LANE_VIEW=abstract \
+	$(LANE_SCRIPT_ENV) LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) LANE_VIEW=abstract \
 	  $(call layout_script,flow/mud_lane/views.tcl,$(@D)/abstract.log)
 
-$(LANE_BUILD)/views/mud_lane_%.lib: $(LANE_RESULTS)/3_place.odb flow/mud_lane/views.tcl $(LANE_SDC) \
-  $(LANE_SHIFT_SDC)
+$(LANE_BUILD)/views/mud_lane_%.lib: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/mud_lane/views.tcl \
+  $(LANE_SDC) $(LANE_SHIFT_SDC)
 	mkdir -p $(@D)
-	$(LANE_SCRIPT_ENV) LANE_VIEW=$* \
+	$(LANE_SCRIPT_ENV) LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) LANE_VIEW=$* \
 	  $(call layout_script,flow/mud_lane/views.tcl,$(@D)/timing_$*.log)
 
 # Sign-off's early check of the constraints

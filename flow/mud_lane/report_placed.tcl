@@ -1,13 +1,22 @@
-# Placed timing and utilization of mud_lane, slow corner, one mode a session
+# Timing and utilization of mud_lane at the slow corner, one stage and mode a session
 set results $::env(LANE_RESULTS)
-set reports $::env(LANE_BUILD)/reports/placed_$::env(LANE_MODE)
+set stage $::env(LANE_STAGE)
+set reports $::env(LANE_BUILD)/reports/${stage}_$::env(LANE_MODE)
 file mkdir $reports
 set sram $::env(LANE_SRAM)
 
 read_liberty $::env(LANE_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $::env(LANE_SRAM_DIR)/lib/${sram}_slow_1p08V_125C.lib
-read_db $results/3_place.odb
+read_db $results/$stage.odb
+
+# After the tree, port budgets count from the mean register arrival
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env([dict get {func LANE_SDC shift LANE_SHIFT_SDC} $::env(LANE_MODE)])
+if {$stage ne "3_place"} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(LANE_KIT)/setRC.tcl
 estimate_parasitics -placement
 
@@ -47,7 +56,7 @@ puts $out [format "cells %d: %d scan flops, %d plain flops, %d buffers" \
 puts $out "core [format %.2f [expr {[$core dx] / double($dbu)}]] x [format %.2f [expr {[$core dy] / double($dbu)}]] um"
 puts $out "wns [format %.3f [worst_slack -max]]"
 puts $out "tns [format %.3f [total_negative_slack -max]]"
-puts $out "worst hold [format %.3f [worst_slack -min]] (ideal clocks, hold is repaired after the tree)"
+puts $out "worst hold [format %.3f [worst_slack -min]]"
 close $out
 
 # Paths: the worst overall, the SRAM read paths and the SRAM inputs
@@ -61,5 +70,7 @@ foreach unit {u_window_memory u_spectrum_a u_spectrum_b} {
   report_checks -path_delay max -to [get_pins $unit.u_macro/A_*] -fields {fanout cap slew} \
     >> $reports/sram_inputs.rpt
 }
+report_clock_skew > $reports/clock_skew.rpt
+report_clock_latency > $reports/clock_latency.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 puts "report: wrote $reports/timing.rpt"

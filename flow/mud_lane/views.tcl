@@ -1,12 +1,13 @@
 # Abstract and timing views of the placed mud_lane, one corner a session
 set view $::env(LANE_VIEW)
 set results $::env(LANE_RESULTS)
+set stage $::env(LANE_VIEW_STAGE)
 set views $::env(LANE_BUILD)/views
 set sram $::env(LANE_SRAM)
 
 # Abstract: every layer that the lane uses is blocked over its whole die
 if {$view eq "abstract"} {
-  read_db $results/3_place.odb
+  read_db $results/$stage.odb
   write_abstract_lef -bloat_occupied_layers $views/mud_lane.lef
   puts "views: wrote $views/mud_lane.lef"
   exit
@@ -21,11 +22,17 @@ set libraries {
 lassign [dict get $libraries $corner] cells sram_corner
 read_liberty $::env(LANE_KIT)/lib/$cells.lib
 read_liberty $::env(LANE_SRAM_DIR)/lib/${sram}_$sram_corner.lib
-read_db $results/3_place.odb
+read_db $results/$stage.odb
 
 # Leave out the SDC's port drivers, whose delay would go into every arc of the view
 set ::lane_views 1
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env([dict get {func LANE_SDC shift LANE_SHIFT_SDC} $mode])
+if {$stage ne "3_place"} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(LANE_KIT)/setRC.tcl
 estimate_parasitics -placement
 
