@@ -1,0 +1,65 @@
+# Sign-off of the top level
+include = "signoff/mud_top.limits.toml"
+design = "designs/mud_top.json"
+
+[vars]
+lane_views = "build/mud_lane/views"
+
+[files]
+synth = "build/mud_top/synth/mud_top.v"
+def = "build/mud_top/placed/mud_top.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mud_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mud_top.shift.sdc"]
+
+# The lane, hardened once and placed four times
+[[macro]]
+name = "mud_lane"
+lef = "$lane_views/mud_lane.lef"
+gds = "build/mud_lane/results/6_final.gds"
+lib = { slow = "$lane_views/mud_lane_slow.lib", typical = "$lane_views/mud_lane_typ.lib", fast = "$lane_views/mud_lane_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Scan chains of the top's own flops are stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps the top's flops for scan flops and links chains 16 to 18"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside pins, released through the two-stage reset synchronizer of each domain and lane"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes each reset around its synchronizer, so the tester drives the clear pins while the clocks stand"
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_port.clk_ack", "u_clk_reset_sync.second_stage"]
+reason = "request and acknowledge levels, and the clk domain's reset state, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_write", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_regs.access_rdata"]
+reason = "held words, taken only once the synchronized request or acknowledge shows them stable"
