@@ -55,11 +55,32 @@
   "bench": {
     "top": "mud_tb",
     "files": [
+      "tb/mud_tb_pkg.sv",
+      "tb/mud_tb_case_pkg.sv",
       "tb/mud_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sf_sweep",
+      "+test=busy_channel",
+      "+test=unmatched",
+      "+test=halfstep",
+      "+test=silence",
+      "+test=backpressure",
+      "+test=reg_traffic",
+      "+test=framing",
+      "+test=reset_clk",
+      "+test=reset_reg",
+      "+test=reset_min +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

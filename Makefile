@@ -1,0 +1,50 @@
+# Chickadee-MUD build
+#
+#   make test        the checks that CI runs on every landing
+#   make place       both levels through placement
+#   make signoff     every level through the whole sign-off
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+
+include tools/tools.mk
+include flow/mud_lane/mud_lane.mk
+include flow/mud_top/mud_top.mk
+
+.PHONY: all test model-test cases lane-test lane-bench top-bench place early docs-check
+
+all: place
+
+# Reference model and its cases
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) -m model.cases
+
+# Lane unit test against the model
+lane-test:
+	tests/lane/run_lane_tests.sh
+
+# Testbench on the RTL, through the sign-off command
+lane-bench:
+	$(SIGNOFF) run signoff/mud_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench-lane
+
+top-bench:
+	$(SIGNOFF) run signoff/mud_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench-top
+
+# Layout through placement
+place: lane-place top-place
+
+early: lane-early top-early
+
+# Documents render without errors
+docs-check:
+	$(PYTHON) -c 'import docutils.core, sys; [docutils.core.publish_string(open(f).read(), writer_name="null", settings_overrides={"report_level": 2, "halt_level": 2}) for f in sys.argv[1:]]; print("documents render")' doc/*.rst
+
+CHECKS = docs-check model-test lane-test top-bench lane-bench lane-place lane-report lane-views lane-early \
+  top-place top-report top-early top-check
+
+test:
+	scripts/run_checks.sh $(CHECKS)

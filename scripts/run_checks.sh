@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# Check runner
+#
+# Runs each named make target in turn, keeps its log under build/checks/,
+# and ends with one line 'N passed, N failed'. A target that fails is listed
+# and the runner exits 1, after the others have run.
+set -u
+
+cd "$(dirname "$0")/.."
+log_dir=build/checks
+mkdir -p "$log_dir"
+
+passed=0
+failed=0
+failures=()
+
+for target in "$@"; do
+  start=$(date +%s)
+  echo "== $target"
+  if make --no-print-directory "$target" >"$log_dir/$target.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$target")
+    echo "   FAILED in $(( $(date +%s) - start )) s; last lines of $log_dir/$target.log:"
+    tail -25 "$log_dir/$target.log" | sed 's/^/   | /'
+  fi
+done
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
