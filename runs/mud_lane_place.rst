@@ -59,8 +59,12 @@ hold repair found 267 endpoints short, the worst by 0.182 ns at
 ``u_spectrum_b.u_macro/A_DIN[26]``, most of them SRAM data inputs, and inserted 371
 buffers. Which corner and which launch made those misses is not traced yet.
 
+After the tree the fast corner (1.32 V, -40 C) keeps +0.093 ns of hold, at the port
+input registers, and +1.96 ns of setup.
+
 Not yet checked
 ---------------
 
-Hold at the fast corner after the tree, routing, and the register tree's insertion delay
-of about 1.6 ns, which the top must balance its boundary registers to.
+Routing, extracted parasitics, and the register tree's insertion delay of about 1.6 ns at
+the slow corner (0.74 to 0.85 ns at the fast one), which the top must balance its boundary
+registers to.
