@@ -38,7 +38,7 @@ lane-report: $(LANE_BUILD)/reports/3_place_func/timing.rpt $(LANE_BUILD)/reports
   runs/mud_lane_placed.png
 lane-cts: $(LANE_BUILD)/reports/4_cts_func/timing.rpt $(LANE_BUILD)/reports/4_cts_shift/timing.rpt
 lane-views: $(LANE_BUILD)/views/mud_lane.lef \
-  $(foreach view,func_slow func_fast shift_slow shift_fast,$(LANE_BUILD)/views/mud_lane_$(view).lib)
+  $(foreach view,slow fast shift_slow shift_fast,$(LANE_BUILD)/views/mud_lane_$(view).lib)
 
 # Synthesis
 $(LANE_BUILD)/synth/mud_lane.v: $(LANE_FILES) $(LANE_SDC) designs/mud_lane.json tools/synth.tcl \

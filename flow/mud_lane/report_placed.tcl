@@ -62,7 +62,7 @@ close $out
 # Paths: the worst overall, the SRAM read paths and the SRAM inputs
 report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -sort_by_slack -format end \
   > $reports/endpoints.rpt
-report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} \
+report_checks -path_delay max -group_path_count 250 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} \
   > $reports/paths.rpt
 foreach unit {u_window_memory u_spectrum_a u_spectrum_b} {
   report_checks -path_delay max -through [get_pins $unit.u_macro/A_DOUT*] -fields {fanout cap slew} \

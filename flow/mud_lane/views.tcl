@@ -13,8 +13,14 @@ if {$view eq "abstract"} {
   exit
 }
 
-# Timing view of one mode at one corner. With one corner loaded, clock-to-output is that corner's.
-lassign [split $view _] mode corner
+# Timing view of one mode at one corner: slow and fast are the functional mode's, shift_slow
+# and shift_fast the shift mode's. With one corner loaded, clock-to-output is that corner's.
+if {[string match shift_* $view]} {
+  lassign [split $view _] mode corner
+} else {
+  set mode func
+  set corner $view
+}
 set libraries {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
