@@ -14,7 +14,6 @@ module mud_matcher
   output logic             us_grant,
 
   input  logic             fifo_full,
-  input  logic             tracker_busy,
   input  logic [7:0]       tolerance,
 
   input  logic             dispatch_valid,
@@ -79,8 +78,8 @@ module mud_matcher
   logic [REQUESTERS-1:0] request;
   logic [REQUESTERS-1:0] eligible;
   logic [REQUESTERS-1:0] grant;
-  logic [2:0]            last_grant;
   logic                  idle;
+  logic                  grant_any;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -90,8 +89,15 @@ module mud_matcher
   end
 
   // Hold the next grant until the previous request has written back, and
-  // keep reports back while the result FIFO has no room for their word
-  assign idle = !(s0_valid || s1_valid || s2_valid || s3_valid || tracker_busy);
+  // keep reports back while the result FIFO has no room for their word.
+  // The stages are a shift register, so idle is known a cycle ahead.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= !(grant_any || s0_valid || s1_valid || s2_valid || s3_valid);
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -100,34 +106,30 @@ module mud_matcher
     eligible[LANES] = request[LANES] && idle;
   end
 
-  // Round robin: rotate the requests so that the one after the last grant
-  // comes first, pick the lowest, and rotate back
-  logic [2:0]              first_turn;
-  logic [REQUESTERS-1:0]   rotated_eligible;
-  logic [REQUESTERS-1:0]   rotated_grant;
-  logic [2*REQUESTERS-1:0] grant_twice;
+  // Round robin: the requesters above the last one granted come first,
+  // the lowest number first within each half
+  logic [REQUESTERS-1:0] above_last;
+  logic [REQUESTERS-1:0] eligible_above;
+  logic [REQUESTERS-1:0] first_above;
+  logic [REQUESTERS-1:0] first_any;
 
-  assign first_turn = last_grant + 3'd1;
-  assign rotated_eligible = REQUESTERS'({eligible, eligible} >> first_turn);
-  assign rotated_grant = rotated_eligible & (~rotated_eligible + REQUESTERS'(1));
-  assign grant_twice = {rotated_grant, rotated_grant} << first_turn;
-  assign grant = grant_twice[2*REQUESTERS-1:REQUESTERS];
+  assign eligible_above = eligible & above_last;
+  assign first_above = eligible_above & (~eligible_above + REQUESTERS'(1));
+  assign first_any = eligible & (~eligible + REQUESTERS'(1));
+  assign grant = (|eligible_above) ? first_above : first_any;
 
   assign us_grant = grant[LANES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_grant <= 3'(REQUESTERS - 1);
-    end else begin
-      for (int index = 0; index < REQUESTERS; index++) begin
-        if (grant[index]) begin
-          last_grant <= 3'(index);
-        end
-      end
+      above_last <= '1;
+    end else if (grant_any) begin
+      above_last <= ~((grant << 1) - REQUESTERS'(1));
     end
   end
 
-  // Keep a report that was not granted at once
+  // Keep a report that was not granted at once. Its data is taken on
+  // every report, granted or not, to keep the grant off the load enables.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
@@ -140,9 +142,26 @@ module mud_matcher
           pending[lane] <= 1'b0;
         end else if (report_valid[lane]) begin
           pending[lane] <= 1'b1;
+        end
+        if (report_valid[lane]) begin
           pending_data[lane] <= report_data[lane];
         end
       end
+    end
+  end
+
+  // Peak residue of each lane's report, and the same plus the tolerance,
+  // added up ahead of the grant
+  logic [38:0] candidate_data [LANES];
+  logic [7:0]  candidate_residue [LANES];
+  logic [7:0]  candidate_shifted [LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      candidate_data[lane] = pending[lane] ? pending_data[lane] : report_data[lane];
+      candidate_residue[lane] = {candidate_data[lane][28:25], 4'b0000}
+                                + {{4{candidate_data[lane][38]}}, candidate_data[lane][38:35]};
+      candidate_shifted[lane] = candidate_residue[lane] + tolerance;
     end
   end
 
@@ -150,24 +169,32 @@ module mud_matcher
   logic [38:0] granted_data;
   logic        granted_waited;
   logic [1:0]  granted_lane;
+  logic [7:0]  granted_residue;
+  logic [7:0]  granted_shifted;
 
   always_comb begin
     granted_data = '0;
     granted_waited = 1'b0;
     granted_lane = '0;
+    granted_residue = '0;
+    granted_shifted = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (grant[lane]) begin
-        granted_data = granted_data | (pending[lane] ? pending_data[lane] : report_data[lane]);
+        granted_data = granted_data | candidate_data[lane];
         granted_waited = granted_waited | pending[lane];
         granted_lane = granted_lane | 2'(lane);
+        granted_residue = granted_residue | candidate_residue[lane];
+        granted_shifted = granted_shifted | candidate_shifted[lane];
       end
     end
   end
 
   // Request register, held from grant to write-back
-  logic       grant_any;
   logic       request_clk;
   logic [2:0] request_channel;
+  logic [7:0] residue_plus_tolerance;
+  logic [7:0] tolerance_window;
+  logic       tolerance_all;
 
   assign grant_any = |grant;
 
@@ -192,6 +219,9 @@ module mud_matcher
       request_frac <= '0;
       request_channel <= '0;
       request_residue <= '0;
+      residue_plus_tolerance <= '0;
+      tolerance_window <= '0;
+      tolerance_all <= 1'b0;
     end else begin
       request_report <= !grant[LANES];
       request_lane <= granted_lane;
@@ -204,7 +234,10 @@ module mud_matcher
       request_bin <= granted_data[34:25];
       request_frac <= granted_data[38:35];
       request_channel <= granted_data[20:18];
-      request_residue <= {granted_data[28:25], 4'b0000} + {{4{granted_data[38]}}, granted_data[38:35]};
+      request_residue <= granted_residue;
+      residue_plus_tolerance <= granted_shifted;
+      tolerance_window <= {tolerance[6:0], 1'b0};
+      tolerance_all <= tolerance[7];
     end
   end
 
@@ -227,14 +260,20 @@ module mud_matcher
   logic [8:0] distance_next [USERS];
   logic       distance_clk;
 
+  // A user is within the tolerance T when rho - P + T lies in 0..2T, taken
+  // modulo 256, which keeps the negation of the error off the candidate
+  // path; T of 128 and more passes every error
   always_comb begin
     for (int user = 0; user < USERS; user++) begin
       logic [7:0] error;
       logic [7:0] magnitude;
+      logic [7:0] shifted;
       logic       candidate;
       error = request_residue - residue[user];
       magnitude = error[7] ? 8'(-error) : error;
-      candidate = active[user] && channel[user] == request_channel && magnitude <= tolerance;
+      shifted = residue_plus_tolerance - residue[user];
+      candidate = active[user] && channel[user] == request_channel
+                  && (tolerance_all || shifted <= tolerance_window);
       distance_next[user] = {!candidate, magnitude};
     end
   end

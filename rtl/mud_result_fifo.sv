@@ -87,22 +87,24 @@ module mud_result_fifo (
       res_valid <= 1'b0;
       res_data <= '0;
       spare_valid <= 1'b0;
-      spare_data <= '0;
     end else begin
       if (!res_valid || leaving) begin
-        if (spare_valid) begin
-          res_valid <= 1'b1;
-          res_data <= spare_data;
-          spare_valid <= arriving;
-          spare_data <= arriving_data;
-        end else begin
-          res_valid <= arriving;
-          res_data <= arriving_data;
-        end
+        res_valid <= spare_valid || arriving;
+        res_data <= spare_valid ? spare_data : arriving_data;
+        spare_valid <= spare_valid && arriving;
       end else if (arriving) begin
         spare_valid <= 1'b1;
-        spare_data <= arriving_data;
       end
+    end
+  end
+
+  // Take every arriving word into the spare place; it only counts where
+  // spare_valid says so, and res_ready stays off its enable
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_data <= '0;
+    end else if (arriving) begin
+      spare_data <= arriving_data;
     end
   end
 

@@ -208,7 +208,6 @@ module mud_top
   logic [2:0]  s3_channel;
 
   // Tracker to matcher
-  logic        tracker_busy;
   logic [5:0]  update_user;
   logic        update_residue_valid;
   logic [7:0]  update_residue;
@@ -232,7 +231,6 @@ module mud_top
     .us_user(us_user),
     .us_grant(us_grant),
     .fifo_full(fifo_full),
-    .tracker_busy(tracker_busy),
     .tolerance(cfg_tolerance),
     .dispatch_valid(dispatch_valid),
     .dispatch_slot(dispatch_slot),
@@ -295,7 +293,6 @@ module mud_top
     .s3_seen(s3_seen),
     .s3_active(s3_active),
     .s3_channel(s3_channel),
-    .busy(tracker_busy),
     .answer_valid(answer_valid),
     .answer_lane(answer_lane),
     .answer_data(answer_data),

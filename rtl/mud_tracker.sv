@@ -32,8 +32,6 @@ module mud_tracker (
   input  logic        s3_active,
   input  logic [2:0]  s3_channel,
 
-  output logic        busy,
-
   output logic        answer_valid,
   output logic [1:0]  answer_lane,
   output logic [31:0] answer_data,
@@ -74,12 +72,22 @@ module mud_tracker (
   assign symbol_field = s3_matched ? (symbol_sum[13:8] & symbol_mask) : position[9:4];
   assign error = request_residue - s3_residue;
 
+  // Loop steps from the measurement E = 16 * error, shifted a stage early
+  logic signed [11:0] measured;
+  logic signed [11:0] timing_step;
+  logic signed [11:0] freq_step;
+
+  assign measured = {error, 4'b0000};
+  assign timing_step = measured >>> gain_timing;
+  assign freq_step = measured >>> gain_freq;
+
   // Stage 4: read data arrives in the memory wrappers
   logic        s4_valid;
   logic [5:0]  s4_user;
   logic        s4_matched;
   logic        s4_taken;
-  logic [7:0]  s4_error;
+  logic [11:0] s4_timing_step;
+  logic [11:0] s4_freq_step;
   logic [5:0]  s4_symbol;
   logic        s4_active;
   logic [2:0]  s4_channel;
@@ -97,7 +105,8 @@ module mud_tracker (
       s4_user <= '0;
       s4_matched <= 1'b0;
       s4_taken <= 1'b0;
-      s4_error <= '0;
+      s4_timing_step <= '0;
+      s4_freq_step <= '0;
       s4_symbol <= '0;
       s4_active <= 1'b0;
       s4_channel <= '0;
@@ -105,7 +114,8 @@ module mud_tracker (
       s4_user <= (request_report && !s3_matched) ? 6'd0 : s3_user;
       s4_matched <= s3_matched;
       s4_taken <= s3_matched && !s3_seen;
-      s4_error <= error;
+      s4_timing_step <= timing_step;
+      s4_freq_step <= freq_step;
       s4_symbol <= symbol_field;
       s4_active <= s3_active;
       s4_channel <= s3_channel;
@@ -119,8 +129,6 @@ module mud_tracker (
       s4_valid <= s3_valid;
     end
   end
-
-  assign busy = s4_valid;
 
   // User-state memories: timing and frequency offsets, and the counters
   logic [63:0] loop_rdata;
@@ -141,28 +149,17 @@ module mud_tracker (
   assign answer_data = {request_waited, nu, tau, s4_user, s4_matched};
 
   // Loop update
-  logic signed [11:0] measured;
-  logic signed [11:0] timing_step;
-  logic signed [11:0] freq_step;
-  logic        [11:0] tau_loop;
-  logic signed [12:0] nu_sum;
-  logic        [11:0] nu_loop;
+  logic [11:0] tau_loop;
+  logic [11:0] nu_sum;
+  logic        nu_overflow;
+  logic [11:0] nu_loop;
 
-  assign measured = {s4_error, 4'b0000};
-  assign timing_step = measured >>> gain_timing;
-  assign freq_step = measured >>> gain_freq;
-  assign tau_loop = tau + nu + timing_step;
-  assign nu_sum = {nu[11], nu} + {freq_step[11], freq_step};
+  assign tau_loop = tau + nu + s4_timing_step;
+  assign nu_sum = nu + s4_freq_step;
 
-  always_comb begin
-    if (nu_sum > 13'sd2047) begin
-      nu_loop = 12'h7ff;
-    end else if (nu_sum < -13'sd2048) begin
-      nu_loop = 12'h800;
-    end else begin
-      nu_loop = nu_sum[11:0];
-    end
-  end
+  // Clip on overflow: both addends of one sign and the sum of the other
+  assign nu_overflow = nu[11] == s4_freq_step[11] && nu_sum[11] != nu[11];
+  assign nu_loop = nu_overflow ? {nu[11], {11{!nu[11]}}} : nu_sum;
 
   // Next state by request kind
   logic        register_write;
