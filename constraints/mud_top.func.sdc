@@ -56,11 +56,17 @@ set_output_delay {*}$reg_outside -min 0.0 $register_outputs
 set_max_delay -ignore_clock_latency 7.692 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
+# rst_n drops reg_ack through gates alone. The register port's master sees that edge on
+# reg_clk, so bound it to one clk period beyond the port's output budget.
+set_max_delay -ignore_clock_latency 16.692 -from [get_ports rst_n] -to [get_ports reg_ack]
+
 # Scan ports
-# scan_in reaches only scan data pins, which scan_en held at 0 deselects, and scan_out is read
-# by the tester in shift mode alone.
-set_false_path -from [get_ports scan_in[*]]
-set_false_path -to [get_ports scan_out[*]]
+# The tester uses them in shift mode alone. A small budget on clk keeps scan_out, a copy of a
+# functional flop, timed here without binding any functional path.
+set_input_delay {*}$clk_outside -max 1.0 [get_ports scan_in[*]]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_in[*]]
+set_output_delay {*}$clk_outside -max 1.0 [get_ports scan_out[*]]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports scan_out[*]]
 
 # Register port crossings
 # The handshake crosses through two-stage synchronizers, and the address, data and read data

@@ -76,6 +76,9 @@ set_output_delay {*}$reg_outside -min 0.0 $register_outputs
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
+# rst_n drops reg_ack through gates alone; bound it to one period beyond the output budget.
+set_max_delay -ignore_clock_latency 49.0 -from [get_ports rst_n] -to [get_ports reg_ack]
+
 # Register port crossings
 # The synchronizers still sit between the domains in shift; chains never cross domains, so
 # the functional crossings keep their bound and lose only the meaningless hold check.

@@ -95,8 +95,7 @@
   "flow": {
     "config": "flow/mud_top/config.mk",
     "sdc": [
-      "constraints/mud_top.func.sdc",
-      "constraints/mud_top.shift.sdc"
+      "constraints/mud_top.func.sdc"
     ]
   },
   "goal": {

@@ -17,6 +17,48 @@ sdc = ["constraints/mud_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/mud_top.shift.sdc"]
 
+# Port budgets beyond the specification's functional ones. Scan ports carry data in shift
+# alone; the functional ports keep their budgets in shift, on clocks of 40 ns.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "win_*"
+modes = ["shift"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # The lane, hardened once and placed four times
 [[macro]]
 name = "mud_lane"
