@@ -17,6 +17,7 @@ export LANE_SDC = $(SDC_FILE)
 # SRAMs
 export LANE_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(KIT_SRAM)/lef/$(LANE_SRAM).lef
+export ADDITIONAL_GDS = $(KIT_SRAM)/gds/$(LANE_SRAM).gds
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_SRAM)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -53,3 +54,9 @@ export PRE_CTS_TCL = $(LANE_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(LANE_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE = 8
+
+# Global routing
+# Diodes go on the input pins first, because the lane's abstract tells the top nothing of
+# the gates behind them.
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_DIR)/port_diodes.tcl
+

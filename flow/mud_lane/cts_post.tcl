@@ -24,12 +24,14 @@ set port [$block findBTerm clk]
 set root [$port getNet]
 set pin_box [$port getBBox]
 set trunk [odb::dbNet_create $block sram_clock_trunk]
+$trunk setSigType CLOCK
 set buffers [list [branch_buffer sram_clock_root sg13g2_buf_16 \
   [expr {[$pin_box xMin] / double($dbu)}] 8.0 $root $trunk]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(LANE_SRAM)} continue
   set name [lindex [split [$inst getName] .] 0]
   set branch [odb::dbNet_create $block ${name}_sram_clock]
+  $branch setSigType CLOCK
   set clock_pin [$inst findITerm A_CLK]
   set box [$clock_pin getBBox]
   set x [expr {[$box xMin] / double($dbu)}]
@@ -40,6 +42,11 @@ foreach inst [$block getInsts] {
 puts "sram clock: [llength $buffers] buffers on the SRAM branch"
 set_dont_touch [get_cells [lmap buffer $buffers { $buffer getName }]]
 global_connect
+
+# Route clock trunks on Metal4 and Metal5. On the lower layers the SRAM trunk, up to 1.2 mm
+# long, was slow by its wire alone, so at the fast corner the spectrum SRAMs were clocked
+# only 0.09 ns before their write-data registers, against 0.36 ns of hold at A_DIN.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # Time with the built tree: port budgets now count from the mean register arrival
 set ::clock_tree_built 1

@@ -5,6 +5,9 @@
 #   make lane-place        global placement, scan stitch, repair, detailed placement
 #   make lane-report       placed timing, utilization and picture
 #   make lane-cts          clock tree with the SRAM branch, repair, timing at the slow corner
+#   make lane-grt          input diodes, global route with repair and antenna repair
+#   make lane-route        detailed route, antenna repair, fill cells
+#   make lane-final        final database, DEF, netlist, GDS and picture
 #   make lane-views        abstract and timing views for the top
 #   make lane-early        sign-off's early check of constraints on the placed lane
 #
@@ -29,7 +32,8 @@ LANE_SYNTH_LIBS = $(LANE_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(LANE_SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
 LANE_SETTINGS = $(LANE_CONFIG) flow/common/platform.mk flow/common/cells.mk
 
-.PHONY: lane-synth lane-floorplan lane-place lane-report lane-cts lane-views lane-early lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-report lane-cts lane-grt lane-route lane-final lane-views \
+  lane-early lane-clean
 
 lane-synth: $(LANE_BUILD)/synth/mud_lane.v
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
@@ -37,8 +41,11 @@ lane-place: $(LANE_RESULTS)/3_place.odb
 lane-report: $(LANE_BUILD)/reports/3_place_func/timing.rpt $(LANE_BUILD)/reports/3_place_shift/timing.rpt \
   runs/mud_lane_placed.png
 lane-cts: $(LANE_BUILD)/reports/4_cts_func/timing.rpt $(LANE_BUILD)/reports/4_cts_shift/timing.rpt
+lane-grt: $(LANE_RESULTS)/5_1_grt.odb
+lane-route: $(LANE_RESULTS)/5_route.odb
+lane-final: $(LANE_RESULTS)/6_final.gds runs/mud_lane_routed.png
 lane-views: $(LANE_BUILD)/views/mud_lane.lef \
-  $(foreach view,slow fast shift_slow shift_fast,$(LANE_BUILD)/views/mud_lane_$(view).lib)
+  $(foreach view,slow typ fast shift_slow shift_typ shift_fast,$(LANE_BUILD)/views/mud_lane_$(view).lib)
 
 # Synthesis
 $(LANE_BUILD)/synth/mud_lane.v: $(LANE_FILES) $(LANE_SDC) designs/mud_lane.json tools/synth.tcl \
@@ -96,6 +103,25 @@ $(LANE_BUILD)/reports/4_cts_%/timing.rpt: $(LANE_RESULTS)/4_cts.odb flow/mud_lan
 	cat $@
 	$(PYTHON) flow/mud_lane/path_table.py $(@D)/paths.rpt --count 10
 
+# Global route, with repair at global-route parasitics and antenna repair
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb flow/mud_lane/port_diodes.tcl
+	$(LANE_FLOW) do-5_1_grt
+
+# Detailed route, antenna repair and fill cells
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF and netlist, then the GDS
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
+	$(LANE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
+	$(LANE_FLOW) do-gds
+
+runs/mud_lane_routed.png: $(LANE_RESULTS)/6_final.odb flow/mud_lane/picture.tcl
+	$(LANE_SCRIPT_ENV) LANE_DEF=$(abspath $(LANE_RESULTS))/6_final.def LANE_PICTURE=$(abspath $@) \
+	  $(call picture,flow/mud_lane/picture.tcl,$(LANE_BUILD)/logs/picture_routed.log)
+
 # Placed lane: DEF, timing, utilization and picture
 LANE_SCRIPT_ENV = LANE_RESULTS=$(abspath $(LANE_RESULTS)) LANE_BUILD=$(abspath $(LANE_BUILD)) \
   LANE_SDC=$(abspath $(LANE_SDC)) LANE_SHIFT_SDC=$(abspath $(LANE_SHIFT_SDC)) \
@@ -117,8 +143,9 @@ runs/mud_lane_placed.png: $(LANE_BUILD)/placed/mud_lane.def flow/mud_lane/pictur
 	$(LANE_SCRIPT_ENV) LANE_PICTURE=$(abspath $@) \
 	  $(call picture,flow/mud_lane/picture.tcl,$(LANE_BUILD)/placed/picture.log)
 
-# Views for the top, one corner a session, from the placed lane unless LANE_VIEW_STAGE=4_cts
-LANE_VIEW_STAGE ?= 3_place
+# Views for the top, one corner a session, from the routed lane unless LANE_VIEW_STAGE names
+# an earlier stage (3_place or 4_cts)
+LANE_VIEW_STAGE ?= 6_final
 
 $(LANE_BUILD)/views/mud_lane.lef: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/mud_lane/views.tcl
 	mkdir -p $(@D)

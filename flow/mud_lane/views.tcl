@@ -1,4 +1,4 @@
-# Abstract and timing views of the placed mud_lane, one corner a session
+# Abstract and timing views of mud_lane, one corner a session
 set view $::env(LANE_VIEW)
 set results $::env(LANE_RESULTS)
 set stage $::env(LANE_VIEW_STAGE)
@@ -13,8 +13,9 @@ if {$view eq "abstract"} {
   exit
 }
 
-# Timing view of one mode at one corner: slow and fast are the functional mode's, shift_slow
-# and shift_fast the shift mode's. With one corner loaded, clock-to-output is that corner's.
+# Timing view of one mode at one corner: slow, typ and fast are the functional mode's,
+# shift_slow, shift_typ and shift_fast the shift mode's. With one corner loaded,
+# clock-to-output is that corner's.
 if {[string match shift_* $view]} {
   lassign [split $view _] mode corner
 } else {
@@ -23,6 +24,7 @@ if {[string match shift_* $view]} {
 }
 set libraries {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
 lassign [dict get $libraries $corner] cells sram_corner
@@ -40,7 +42,11 @@ if {$stage ne "3_place"} {
   set_propagated_clock [all_clocks]
 }
 source $::env(LANE_KIT)/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  extract_parasitics -for_timing -ext_model_file $::env(LANE_KIT)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name mud_lane_$view -cell_name mud_lane $views/mud_lane_$view.lib
 puts "views: wrote $views/mud_lane_$view.lib"
