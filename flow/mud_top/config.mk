@@ -43,9 +43,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # Placement
-# The top's cells fill a fifth of its free area, so a moderate density keeps them near the
-# lane pins and port edges that they serve.
-export PLACE_DENSITY = 0.55
+# The top's cells fill a fifth of its free area; a density well above that keeps them near the
+# lane pins, SRAM pins and port edges that they serve instead of spreading over the region.
+export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export SCAN_TOP_FIRST_CHAIN = 16
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl

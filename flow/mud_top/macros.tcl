@@ -52,3 +52,8 @@ foreach slot {user0 user1 fifo} {
   set y1 [expr {[$box yMax] / double($dbu) + $floorplan_halo}]
   create_blockage -region [list $x0 $y0 $x1 $y1] -inst [[dict get $slots $slot] getName]
 }
+
+# Keep the top's region above the FIFO free of cells
+foreach box $floorplan_blockages {
+  create_blockage -region $box
+}

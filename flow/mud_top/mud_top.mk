@@ -86,13 +86,17 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_4_place_resized.odb
 # Placed top: timing, DEF and picture
 TOP_SCRIPT_ENV = TOP_RESULTS=$(abspath $(TOP_RESULTS)) TOP_BUILD=$(abspath $(TOP_BUILD)) \
   TOP_SDC=$(abspath $(TOP_SDC)) TOP_KIT=$(TOP_KIT) TOP_SRAM_DIR=$(TOP_SRAM_DIR) \
-  TOP_SRAMS="$(TOP_SRAMS)" LANE_VIEWS=$(abspath $(LANE_VIEWS))
+  TOP_SRAMS="$(TOP_SRAMS)" LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
+  TOP_FASTROUTE=$(abspath flow/common/fastroute.tcl) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1
 
 $(TOP_BUILD)/reports/placed_timing.rpt $(TOP_BUILD)/placed/mud_top.def: $(TOP_RESULTS)/3_place.odb \
   flow/mud_top/report_placed.tcl $(TOP_SDC)
 	mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/placed
 	$(TOP_SCRIPT_ENV) $(call layout_script,flow/mud_top/report_placed.tcl,$(TOP_BUILD)/reports/report_placed.log)
 	cat $(TOP_BUILD)/reports/placed_timing.rpt
+	$(PYTHON) flow/mud_lane/path_table.py $(TOP_BUILD)/reports/placed_paths.rpt --count 10
+	$(PYTHON) flow/mud_lane/path_table.py $(TOP_BUILD)/reports/placed_matcher.rpt --count 10
+	grep -E 'MET|VIOLATED' $(TOP_BUILD)/reports/placed_round_trip.rpt
 
 runs/mud_top_placed.png: $(TOP_BUILD)/placed/mud_top.def flow/mud_top/picture.tcl
 	$(TOP_SCRIPT_ENV) TOP_PICTURE=$(abspath $@) \

@@ -17,6 +17,19 @@ foreach term [$block getBTerms] {
   insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name ${name}_port -net_name ${name}_buffered
 }
 
+# Buffer the outputs that come straight from a block or a gate, such as the lanes' scan outputs
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  set net [$term getNet]
+  if {$net eq "NULL" || [$term getIoType] ne "OUTPUT"} continue
+  set terms [$net getITerms]
+  if {[llength $terms] == 1} {
+    set master [[[lindex $terms 0] getInst] getMaster]
+    if {[string match sg13g2_buf* [$master getName]]} continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name ${name}_port -net_name ${name}_driven
+}
+
 # Move each port's buffer next to its pin, on the die side of the edge, so that repair treats
 # the wire across the die as an inner net and buffers it
 set moved 0

@@ -45,9 +45,27 @@ report_checks -path_delay max -to $matcher -group_path_count 10 -endpoint_path_c
   -fields {fanout cap slew} > $reports/placed_matcher.rpt
 report_checks -path_delay max -from $matcher -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -fields {fanout cap slew} >> $reports/placed_matcher.rpt
+# Hops of the match round trip and the window broadcast, for each lane
+close [open $reports/placed_round_trip.rpt w]
+foreach lane {0 1 2 3} {
+  set relay "g_lane\\\[$lane\\\]"
+  report_checks -path_delay max -from [get_cells $relay.u_report_relay.*] -to $matcher \
+    -format end -group_path_count 1 >> $reports/placed_round_trip.rpt
+  report_checks -path_delay max -from [get_cells u_tracker.*] -to [get_cells $relay.u_answer_relay.*] \
+    -format end -group_path_count 1 >> $reports/placed_round_trip.rpt
+  report_checks -path_delay max -from [get_cells u_dispatch.*] -to [get_cells $relay.u_window_relay.*] \
+    -format end -group_path_count 1 >> $reports/placed_round_trip.rpt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.rpt
 
 # Placed layout for the floorplan check, the picture and the early sign-off
 write_def $::env(TOP_BUILD)/placed/mud_top.def
 write_verilog $::env(TOP_BUILD)/placed/mud_top.v
+
+# Congestion: a trial global route of the placed top, not kept
+source $::env(TOP_FASTROUTE)
+if {[catch {global_route -congestion_report_file $reports/placed_congestion.rpt} message]} {
+  puts "congestion: $message"
+}
+
 puts "report: wrote $reports/placed_timing.rpt and $::env(TOP_BUILD)/placed/mud_top.def"
