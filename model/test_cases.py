@@ -143,6 +143,9 @@ def test_users_on_a_channel_are_apart():
             if name == "unmatched" and channel == 3:
                 assert len(predicted) == 2
                 continue
+            if name == "unmatched" and channel == 5:
+                assert len(predicted) == 14
+                continue
             for first in predicted:
                 for second in predicted:
                     if first is not second:
@@ -154,7 +157,7 @@ def test_unmatched_run():
     run = cases.load_run(GENERATED, "unmatched")
     words = [fields(word) for word in run["expect"]]
     unmatched = [word for word in words if not word[3]]
-    assert len(unmatched) == 4
+    assert len(unmatched) == 11
     assert all(word[1] == 0 and word[4] == 0 for word in unmatched)
     # peak midway between users 12 and 13 goes to 12
     assert [word[1] for word in words if word[0] == 3][0] == 12
@@ -203,3 +206,25 @@ def test_reg_traffic_run():
     assert sum(1 for word in run["expect"] if fields(word)[0] == sequences[3]) == 1
     assert sequences[5] not in windows_with_results
     assert sum(1 for word in run["expect"] if fields(word)[0] == sequences[4]) == 2
+
+
+def test_unmatched_near_pairs():
+    """The user one sixteenth nearer wins over a user of group 0, in every group."""
+    case = cases.unmatched()
+    framed, model, results = cases.evaluate(case)
+    pairs = [(window.descriptor.channel, window) for window in framed.windows[5:]]
+    assert [channel for channel, _ in pairs] == [6, 5] * 7
+    far_users = [4, 1, 2, 3, 5, 6, 7]
+    for group in range(1, 8):
+        far = far_users[group - 1]
+        near = 11 if group == 1 else 8 * group
+        assert (far | (near & 7)) != (near & 7)
+        unmatched_result, matched_result = [r for r in results if r.window in
+                                            (5 + 2 * (group - 1), 6 + 2 * (group - 1))]
+        assert not unmatched_result.answer.matched
+        assert matched_result.answer.matched and matched_result.answer.user == near
+        rho = matched_result.report.position % 256
+        users = model.registers.users
+        assert users[far].channel == 5 and users[near].channel == 5
+        assert unmatched_result.report.position == matched_result.report.position
+        assert abs(top.residue_error(rho, (users[far].tau + users[far].nu) % 4096 >> 4)) == 3
