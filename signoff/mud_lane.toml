@@ -4,10 +4,25 @@ design = "designs/mud_lane.json"
 
 [files]
 synth = "build/mud_lane/synth/mud_lane.v"
-def = "build/mud_lane/placed/mud_lane.def"
+def = "build/mud_lane/results/6_final.def"
+gds = "build/mud_lane/results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The top's SRAMs, for the testbench, which runs the lane inside the whole top
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The top's SRAMs, for the top's testbench in which the lane is tested where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[mode]]
 name = "func"

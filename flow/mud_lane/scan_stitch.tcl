@@ -72,16 +72,18 @@ proc drop_unloaded_ties {net} {
   odb::dbNet_destroy $net
 }
 
-# Put a buffer beside a port, between the port's net and the given net
+# Put a buffer beside a port, between the port's net and the given net. New names carry no
+# brackets, which the database keeps unescaped and the netlist and SPEF then write apart.
 proc port_buffer {block name inside_net direction} {
   set term [$block findBTerm $name]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${name}_scan_buffer"]
+  set plain [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${plain}_scan_buffer"]
   set pin_box [$term getBBox]
   $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 4000}]
   $buffer setPlacementStatus PLACED
   set port_net [$term getNet]
   if {$port_net eq "NULL"} {
-    set port_net [odb::dbNet_create $block "${name}_port"]
+    set port_net [odb::dbNet_create $block "${plain}_port"]
     $term connect $port_net
   }
   if {$direction eq "in"} {
@@ -100,7 +102,7 @@ proc distance {a b} {
   expr {abs([center_x $a] - [center_x $b]) + abs([center_y $a] - [center_y $b])}
 }
 proc hop_buffer {block inst net} {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "[$inst getName]_scan_hop"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "[$inst getName]_hop_buffer"]
   lassign [$inst getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
