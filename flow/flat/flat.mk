@@ -37,7 +37,7 @@ FLAT_LIBS_fast = $(FLAT_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(FLAT_SRAMS),$(FLAT_SRAM_LIB)/$(sram)_fast_1p32V_m55C.lib)
 FLAT_VIEWS = func_slow func_fast shift_slow shift_fast
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-always
 
 # The layout steps of this file run on FLAT_THREADS, which the flows behind them do not inherit
 $(FLAT_BUILD)/%: private LAYOUT_THREADS = $(FLAT_THREADS)
@@ -63,11 +63,12 @@ $(FLAT_BUILD)/mud_top.spef: $(FLAT_TOP_DB) flow/flat/write_parasitics.tcl
 	FLAT_DB=$(abspath $<) FLAT_SPEF=$(abspath $@) FLAT_KIT=$(FLAT_KIT) FLAT_LIBS="$(FLAT_LIBS_slow)" \
 	  $(call layout_script,flow/flat/write_parasitics.tcl,$(@D)/mud_top_parasitics.log)
 
-# One session for each mode and corner
+# One session for each mode and corner, rerun on every call, since a pass is never taken from an
+# earlier run
 FLAT_INPUTS = $(FLAT_BUILD)/mud_lane.v $(FLAT_BUILD)/mud_top.v $(FLAT_LANE_SPEF) $(FLAT_TOP_SPEF) \
   flow/flat/flat_timing.tcl constraints/mud_top.func.sdc constraints/mud_top.shift.sdc
 
-$(FLAT_BUILD)/%/summary.rpt: $(FLAT_INPUTS)
+$(FLAT_BUILD)/%/summary.rpt: $(FLAT_INPUTS) flat-always
 	mkdir -p $(@D)
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  FLAT_SDC=$(abspath constraints/mud_top.$(word 1,$(subst _, ,$*)).sdc) \

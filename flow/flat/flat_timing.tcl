@@ -156,10 +156,15 @@ foreach lane $lanes {
         [format "%.3f %.3f %.3f %.3f" $launch $capture $skew $slack]"
       set worst_skew [expr {max($worst_skew, abs($skew))}]
     }
-    puts $summary [format "%-6s %-8s %6d %9.3f to %-8.3f %9.3f to %-8.3f %6.3f to %-6.3f %12.3f" $lane $hop \
-      [llength $ends] [tcl::mathfunc::min {*}$launches] [tcl::mathfunc::max {*}$launches] \
-      [tcl::mathfunc::min {*}$captures] [tcl::mathfunc::max {*}$captures] \
-      [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews] [tcl::mathfunc::min {*}$slacks]]
+    if {$propagated} {
+      puts $summary [format "%-6s %-8s %6d %9.3f to %-8.3f %9.3f to %-8.3f %6.3f to %-6.3f %12.3f" $lane $hop \
+        [llength $ends] [tcl::mathfunc::min {*}$launches] [tcl::mathfunc::max {*}$launches] \
+        [tcl::mathfunc::min {*}$captures] [tcl::mathfunc::max {*}$captures] \
+        [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews] [tcl::mathfunc::min {*}$slacks]]
+    } else {
+      puts $summary [format "%-6s %-8s %6d %20s %20s %15s %12.3f" $lane $hop [llength $ends] ideal ideal - \
+        [tcl::mathfunc::min {*}$slacks]]
+    }
   }
 }
 close $skew_detail
