@@ -49,6 +49,13 @@ output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# The answer's user field (bits 6:1) is the top's. The lane cancels by tau and nu alone, so
+# synthesis drops those bits of its answer register and the pins go unread.
+[[allow]]
+what = "unread_input"
+names = ["ans_data[1]", "ans_data[2]", "ans_data[3]", "ans_data[4]", "ans_data[5]", "ans_data[6]"]
+reason = "bits 6:1 of the answer carry the user number, which only the top uses"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
