@@ -68,7 +68,11 @@ abstract tells the top nothing of the gates behind the pins.
 Sign-off
 --------
 
-One whole sign-off run took 12.5 minutes on 8 cores. Slack, clocks, electrical, routing,
+A first run stopped in every check that reads the final netlist. The scan stitch had given a
+hop buffer and its net one name, and the port buffers' names held bare brackets, so the
+netlist did not read back and 218 nets lost their parasitics. The testbench did not build
+either, because the top's SRAMs had no entry. Both are mended. The second whole run took
+12.5 minutes on 8 cores. Slack, clocks, electrical, routing,
 antenna, grid, IR drop, DRC and LVS passed. The structure check failed on six unread answer
 bits (the user number, which only the top uses), which are now listed with their reason and
 pass in a run of that check alone. The mutants check fails, because the testbench catches 23
