@@ -94,14 +94,14 @@ def main():
     parser.add_argument("--model", action="append", default=[])
     parser.add_argument("--testbench", required=True)
     parser.add_argument("--build", required=True)
-    parser.add_argument("--runs", type=int, default=5)
+    parser.add_argument("--runs", type=int, default=6)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--break-chain", type=int)
     parser.add_argument("--expect-broken", action="store_true")
     args = parser.parse_args()
 
-    if args.runs < 2:
-        sys.exit("scan: unknown captured bits show only as differences between runs, so at least two are needed")
+    if args.runs < 3:
+        sys.exit("scan: unknown captured bits show only as differences between runs, so at least three are needed")
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
     chains = read_chains(args.chains)
@@ -141,18 +141,21 @@ def main():
         sys.exit("scan: the build failed")
     print(f"scan: built in {time.time() - start:.0f} s")
 
-    # Run from several random start states
+    # Run from several start states: every flop and memory bit at 0, then at 1, then at random.
+    # A captured bit that differs between runs depends on a state that scan did not set.
+    starts = ["zeros", "ones"] + [f"seed {run}" for run in range(1, args.runs - 1)]
     plusargs = []
     for chain, entry in chains.items():
         plusargs += [f"+length{chain}={entry['length']}", f"+domain{chain}={DOMAINS[entry['domain']]}"]
     shift = {chain: [] for chain in chains}
     captures = {chain: [] for chain in chains}
-    for run in range(1, args.runs + 1):
+    for run, state in enumerate(starts, 1):
         start = time.time()
         log_path = build / f"run{run}.log"
+        reset = {"zeros": 0, "ones": 1}.get(state, 2)
         with open(log_path, "w") as log:
             subprocess.run([str(build / "obj" / "Vscan_tb"), f"+verilator+seed+{run}",
-                            "+verilator+rand+reset+2", *plusargs], stdout=log, stderr=subprocess.STDOUT)
+                            f"+verilator+rand+reset+{reset}", *plusargs], stdout=log, stderr=subprocess.STDOUT)
         text = log_path.read_text()
         if "SCAN done" not in text:
             print(text[-2000:])
@@ -161,7 +164,7 @@ def main():
             shift[int(match.group(1))].append((match.group(2), match.group(3).strip()))
         for match in re.finditer(r"^CAPTURE (\d+) ([01]*)$", text, re.M):
             captures[int(match.group(1))].append(match.group(2))
-        print(f"scan: run {run} (seed {run}) finished in {time.time() - start:.0f} s")
+        print(f"scan: run {run} from {state} finished in {time.time() - start:.0f} s")
 
     # Judge each chain: every shift exact, every captured bit the same from every start state
     passed = 0

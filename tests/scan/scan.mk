@@ -16,7 +16,7 @@ endif
 
 SCAN_BUILD = build/scan
 SCAN_THREADS ?= 4
-SCAN_RUNS ?= 5
+SCAN_RUNS ?= 6
 SCAN_BAD_CHAIN ?= 1
 
 # Last database of each level; move these on as the flows go further
