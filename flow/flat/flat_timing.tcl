@@ -114,8 +114,8 @@ proc clock_pin {pin} {
 }
 
 puts $summary ""
-puts $summary [format "%-6s %-8s %6s %20s %20s %15s %12s" lane hop paths "launch latency (ns)" \
-  "capture latency (ns)" "skew (ns)" "hold (ns)"]
+puts $summary [format "%-6s %-8s %6s %20s %20s %15s %10s %10s" lane hop paths "launch latency (ns)" \
+  "capture latency (ns)" "skew (ns)" "setup (ns)" "hold (ns)"]
 set skew_detail [open $out_dir/skew.rpt w]
 puts $skew_detail "launch register, capture register, launch latency, capture latency, skew, hold slack (ns)"
 set worst_skew 0.0
@@ -134,9 +134,11 @@ foreach lane $lanes {
       lappend options -to $to
     }
     set ends [find_timing_paths {*}$options]
-    if {![llength $ends]} {
+    set late [find_timing_paths {*}[lreplace $options 3 3 max]]
+    if {![llength $ends] || ![llength $late]} {
       error "flat: no path on the $hop hop of lane $lane"
     }
+    set setup [tcl::mathfunc::min {*}[lmap end $late { get_property $end slack }]]
     set launches {}
     set captures {}
     set skews {}
@@ -157,13 +159,13 @@ foreach lane $lanes {
       set worst_skew [expr {max($worst_skew, abs($skew))}]
     }
     if {$propagated} {
-      puts $summary [format "%-6s %-8s %6d %9.3f to %-8.3f %9.3f to %-8.3f %6.3f to %-6.3f %12.3f" $lane $hop \
-        [llength $ends] [tcl::mathfunc::min {*}$launches] [tcl::mathfunc::max {*}$launches] \
+      puts $summary [format "%-6s %-8s %6d %9.3f to %-8.3f %9.3f to %-8.3f %6.3f to %-6.3f %10.3f %10.3f" $lane \
+        $hop [llength $ends] [tcl::mathfunc::min {*}$launches] [tcl::mathfunc::max {*}$launches] \
         [tcl::mathfunc::min {*}$captures] [tcl::mathfunc::max {*}$captures] \
-        [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews] [tcl::mathfunc::min {*}$slacks]]
+        [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews] $setup [tcl::mathfunc::min {*}$slacks]]
     } else {
-      puts $summary [format "%-6s %-8s %6d %20s %20s %15s %12.3f" $lane $hop [llength $ends] ideal ideal - \
-        [tcl::mathfunc::min {*}$slacks]]
+      puts $summary [format "%-6s %-8s %6d %20s %20s %15s %10.3f %10.3f" $lane $hop [llength $ends] ideal ideal - \
+        $setup [tcl::mathfunc::min {*}$slacks]]
     }
   }
 }
