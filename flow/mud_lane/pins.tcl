@@ -50,6 +50,14 @@ foreach name $order {
   set x [expr {$x0 + $index * $pitch}]
   set x [expr {($origin + round(($x * $dbu - $origin) / double($step)) * $step) / double($dbu)}]
   set width [expr {[[$tech findLayer $layer] getWidth] / double($dbu)}]
+
+  # Step the end pins one track inward when snapping puts their edge outside the span
+  if {$x - $width / 2 < $x0} {
+    set x [expr {$x + $step / double($dbu)}]
+  }
+  if {$x + $width / 2 > $x1} {
+    set x [expr {$x - $step / double($dbu)}]
+  }
   place_pin -pin_name $name -layer $layer -location [list $x [expr {$length / 2}]] \
     -pin_size [list $width $length]
   incr index
