@@ -191,8 +191,30 @@ def unmatched():
     case.window(7, 3, [midway], values=[2])
     case.window(7, 3, [tie_low], values=[5])
     near_pairs(case)
+
+    # a peak whose upper neighbour is exactly as large, so its fraction is clipped to 7
+    equal_neighbours(case, 7, 7, 16 * 3 + 5.5, 6000)
     case.settings()
     return case
+
+
+def equal_neighbours(case, sf, channel, bins, amplitude):
+    """Append a window whose peak bin and the bin above it have equal magnitudes."""
+    freq = case.freq.get(channel, 0)
+    for trial in range(10000):
+        rng = np.random.default_rng(1000 * case.seed + trial)
+        tone = signals.Tone(bins, amplitude, float(rng.uniform(0, 2 * np.pi)))
+        i_samples, q_samples = signals.window_samples(sf, freq, [tone], NOISE, rng)
+        magnitude = lane.magnitude(*lane.spectrum(i_samples, q_samples, sf, freq))
+        k = int(np.argmax(magnitude))
+        if magnitude[(k + 1) % len(magnitude)] == magnitude[k]:
+            break
+    else:
+        raise ValueError("no window with equal neighbours found")
+    descriptor = top.Descriptor(case.sequence, sf - 7, channel, 0)
+    case.sequence = (case.sequence + 1) & 0xFFFF
+    case.beats += top.window_beats(descriptor, i_samples, q_samples)
+    case.intended.append([(None, None)])
 
 
 def first_position(case, beats):

@@ -157,7 +157,7 @@ def test_unmatched_run():
     run = cases.load_run(GENERATED, "unmatched")
     words = [fields(word) for word in run["expect"]]
     unmatched = [word for word in words if not word[3]]
-    assert len(unmatched) == 11
+    assert len(unmatched) == 12
     assert all(word[1] == 0 and word[4] == 0 for word in unmatched)
     # peak midway between users 12 and 13 goes to 12
     assert [word[1] for word in words if word[0] == 3][0] == 12
@@ -212,7 +212,7 @@ def test_unmatched_near_pairs():
     """The user one sixteenth nearer wins over a user of group 0, in every group."""
     case = cases.unmatched()
     framed, model, results = cases.evaluate(case)
-    pairs = [(window.descriptor.channel, window) for window in framed.windows[5:]]
+    pairs = [(window.descriptor.channel, window) for window in framed.windows[5:19]]
     assert [channel for channel, _ in pairs] == [6, 5] * 7
     far_users = [4, 1, 2, 3, 5, 6, 7]
     for group in range(1, 8):
@@ -228,3 +228,14 @@ def test_unmatched_near_pairs():
         assert users[far].channel == 5 and users[near].channel == 5
         assert unmatched_result.report.position == matched_result.report.position
         assert abs(top.residue_error(rho, (users[far].tau + users[far].nu) % 4096 >> 4)) == 3
+
+
+def test_unmatched_equal_neighbours():
+    """The last window's peak has an equal neighbour above, so its fraction is 7."""
+    case = cases.unmatched()
+    framed, model, results = cases.evaluate(case)
+    last = [r for r in results if r.window == len(framed.windows) - 1]
+    assert last[0].report.fraction == 7
+    re, im = model.spectra[len(framed.windows) - 1]
+    magnitude = lane.magnitude(re, im)
+    assert magnitude[last[0].report.bin + 1] == magnitude[last[0].report.bin]
