@@ -96,6 +96,7 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--runs", type=int, default=6)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--captures", type=int, default=4)
     parser.add_argument("--break-chain", type=int)
     parser.add_argument("--expect-broken", action="store_true")
     args = parser.parse_args()
@@ -147,6 +148,7 @@ def main():
     plusargs = []
     for chain, entry in chains.items():
         plusargs += [f"+length{chain}={entry['length']}", f"+domain{chain}={DOMAINS[entry['domain']]}"]
+    plusargs.append(f"+captures={args.captures}")
     shift = {chain: [] for chain in chains}
     captures = {chain: [] for chain in chains}
     for run, state in enumerate(starts, 1):
@@ -162,8 +164,8 @@ def main():
             sys.exit(f"scan: run {run} did not finish")
         for match in re.finditer(r"^SCAN chain (\d+) shift (pass|FAIL)(.*)$", text, re.M):
             shift[int(match.group(1))].append((match.group(2), match.group(3).strip()))
-        for match in re.finditer(r"^CAPTURE (\d+) ([01]*)$", text, re.M):
-            captures[int(match.group(1))].append(match.group(2))
+        for match in re.finditer(r"^CAPTURE (\d+) (\d+) ([01]*)$", text, re.M):
+            captures[int(match.group(2))].append((int(match.group(1)), match.group(3)))
         print(f"scan: run {run} from {state} finished in {time.time() - start:.0f} s")
 
     # Judge each chain: every shift exact, every captured bit the same from every start state
@@ -180,11 +182,15 @@ def main():
             if verdict != "pass":
                 problems.append(f"shift {detail}")
                 break
-        bits = captures[chain]
-        if len(bits) != args.runs or any(len(b) != entry["length"] for b in bits):
+        patterns = {}
+        for pattern, bits in captures[chain]:
+            patterns.setdefault(pattern, []).append(bits)
+        if sorted(patterns) != list(range(args.captures)) or \
+                any(len(runs) != args.runs or any(len(b) != entry["length"] for b in runs) for runs in patterns.values()):
             problems.append("capture missing or short")
         else:
-            unknown = [k for k in range(entry["length"]) if len({b[k] for b in bits}) > 1]
+            unknown = sorted({k for runs in patterns.values() for k in range(entry["length"])
+                              if len({b[k] for b in runs}) > 1})
             if unknown:
                 listed = [flops[chain][entry["length"] - 1 - k] for k in unknown]
                 from_memory = sum(source == "memory" for _, source in listed)

@@ -100,6 +100,7 @@ module scan_tb;
   bit stream [];
   bit observed [];
   int failures;
+  int captures;
 
   initial begin
     for (int chain = 0; chain < Chains; chain++) begin
@@ -225,16 +226,21 @@ module scan_tb;
     end
   endtask
 
-  // Shift the captured values out of every chain of one domain, for comparison between runs
-  task automatic shift_out(int which);
+  // Shift the captured values out of every chain of one domain while the next pattern goes in
+  task automatic unload(int which, int pattern);
     int cycles = 0;
+    logic [31:0] lfsr [Chains];
     for (int chain = 0; chain < Chains; chain++) begin
       if (domain[chain] == which && length[chain] > cycles) cycles = length[chain];
+      lfsr[chain] = 32'h5a5a_0001 + 32'(chain) * 32'h9e37 + 32'(pattern) * 32'h1_0001;
     end
     span = cycles;
     observed = new[Chains * span];
     for (int k = 0; k < cycles; k++) begin
-      scan_in = '0;
+      for (int chain = 0; chain < Chains; chain++) begin
+        lfsr[chain] = {lfsr[chain][30:0], lfsr[chain][31] ^ lfsr[chain][21] ^ lfsr[chain][1] ^ lfsr[chain][0]};
+        if (domain[chain] == which) scan_in[chain] = lfsr[chain][0];
+      end
       #(HalfPeriod);
       for (int chain = 0; chain < Chains; chain++) begin
         if (domain[chain] == which) observed[chain * span + k] = scan_out[chain];
@@ -247,7 +253,7 @@ module scan_tb;
       for (int k = 0; k < length[chain]; k++) begin
         bits = {bits, observed[chain * span + k] ? "1" : "0"};
       end
-      $display("CAPTURE %0d %s", chain, bits);
+      $display("CAPTURE %0d %0d %s", pattern, chain, bits);
     end
   endtask
 
@@ -270,16 +276,20 @@ module scan_tb;
       shift_test(which);
     end
 
-    // Capture once in each domain, then shift the result out
-    scan_en = 1'b0;
-    #(HalfPeriod);
-    for (int which = 0; which < Domains; which++) begin
-      pulse(which);
-    end
-    scan_en = 1'b1;
-    #(HalfPeriod);
-    for (int which = 0; which < Domains; which++) begin
-      shift_out(which);
+    // Capture once in each domain and shift the result out, for the pattern that the shift
+    // test left in the chains and for a few pseudo-random ones after it
+    if (!$value$plusargs("captures=%d", captures)) captures = 1;
+    for (int pattern = 0; pattern < captures; pattern++) begin
+      scan_en = 1'b0;
+      #(HalfPeriod);
+      for (int which = 0; which < Domains; which++) begin
+        pulse(which);
+      end
+      scan_en = 1'b1;
+      #(HalfPeriod);
+      for (int which = 0; which < Domains; which++) begin
+        unload(which, pattern);
+      end
     end
 
     $display("SCAN done, %0d chains failed the shift", failures);
