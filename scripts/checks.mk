@@ -1,0 +1,103 @@
+# Flow checks and the whole sign-off, from the main Makefile
+#
+#   make lane-flow-check   the lane's last database and flow reports after routing
+#   make top-flow-check    the same for the top, as far as its flow has gone
+#   make flow-check-bad    must fail each check once on the reports in tests/cases/flow_bad
+#   make signoff           every level rebuilt to GDS from an empty build folder, the sign-off
+#                          command on each, then the project's own checks
+
+ifndef TOOLS_DIR
+include tools/tools.mk
+endif
+ifndef LANE_RESULTS
+include flow/mud_lane/mud_lane.mk
+endif
+ifndef TOP_RESULTS
+include flow/mud_top/mud_top.mk
+endif
+ifndef FLAT_BUILD
+include flow/flat/flat.mk
+endif
+ifndef SCAN_BUILD
+include tests/scan/scan.mk
+endif
+ifndef EQCHECK_BUILD
+include tools/eqcheck.mk
+endif
+ifndef RESET4_BUILD
+include tools/reset4.mk
+endif
+
+FLOWCHECK_BUILD = build/flowcheck
+FLOWCHECK_THREADS ?= 4
+FLOWCHECK_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOWCHECK = $(PYTHON) scripts/check_flow.py
+flowcheck_modes = $(patsubst constraints/$(1).%.sdc,%,$(wildcard constraints/$(1).*.sdc))
+
+.PHONY: lane-flow-check top-flow-check flow-check-bad signoff signoff-build lane-signoff top-signoff
+
+lane-flow-check top-flow-check: LAYOUT_THREADS = $(FLOWCHECK_THREADS)
+
+# $(call flow_check,LEVEL,BUILD): layout and timing sessions on the level's last database, then
+# the check. A session that fails leaves its report missing, and the check then fails on that.
+define flow_check
+rm -rf $(FLOWCHECK_BUILD)/$(1)
+mkdir -p $(FLOWCHECK_BUILD)/$(1)/layout $(foreach mode,$(call flowcheck_modes,$(1)),$(FLOWCHECK_BUILD)/$(1)/$(mode))
+-FLOWCHECK_DB=$$($(FLOWCHECK) $(1) $(2) --print database) \
+  FLOWCHECK_LIBS="$$($(FLOWCHECK) $(1) $(2) --print libraries)" \
+  FLOWCHECK_OUT=$(abspath $(FLOWCHECK_BUILD)/$(1))/layout FLOWCHECK_RCX=$(FLOWCHECK_KIT)/rcx_patterns.rules \
+  $(call layout_script,scripts/flow_layout.tcl,$(FLOWCHECK_BUILD)/$(1)/layout/session.log)
+$(foreach mode,$(call flowcheck_modes,$(1)),$(call flow_check_mode,$(1),$(2),$(mode))
+)$(FLOWCHECK) $(1) $(2) --reports $(FLOWCHECK_BUILD)/$(1) --pending signoff/pending
+endef
+
+define flow_check_mode
+-FLOWCHECK_DB=$$($(FLOWCHECK) $(1) $(2) --print database) \
+  FLOWCHECK_LIBS="$$($(FLOWCHECK) $(1) $(2) --print libraries --mode $(3))" \
+  FLOWCHECK_SDC=$(abspath constraints/$(1).$(3).sdc) FLOWCHECK_OUT=$(abspath $(FLOWCHECK_BUILD)/$(1))/$(3) \
+  FLOWCHECK_SPEF=$(abspath $(FLOWCHECK_BUILD)/$(1))/layout/parasitics.spef FLOWCHECK_RC=$(FLOWCHECK_KIT)/setRC.tcl \
+  $(call layout_script,scripts/flow_timing.tcl,$(FLOWCHECK_BUILD)/$(1)/$(3)/session.log)
+endef
+
+lane-flow-check:
+	$(call flow_check,mud_lane,$(LANE_BUILD))
+
+top-flow-check:
+	$(call flow_check,mud_top,$(TOP_BUILD))
+
+# Each check must fail on its own fault among the doctored reports
+flow-check-bad:
+	$(FLOWCHECK) mud_lane tests/cases/flow_bad/build --reports tests/cases/flow_bad/reports \
+	  --pending tests/cases/flow_bad/pending --expect-fail
+
+# Whole sign-off
+# The levels are rebuilt from empty build folders, the lane first because the top reads its views
+# and GDS. The scan, flat timing and equivalence checks then read the routed databases.
+SIGNOFF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+SIGNOFF_LANE_DB = $(LANE_RESULTS)/6_final.odb
+SIGNOFF_TOP_DB = $(TOP_RESULTS)/6_final.odb
+SIGNOFF_CHECKS = lane-signoff top-signoff top-check lane-scan top-scan flat-timing reset4 \
+  lane-eqcheck top-eqcheck lane-flow-check top-flow-check
+
+signoff:
+	rm -rf $(LANE_BUILD) $(TOP_BUILD) build/signoff/mud_lane build/signoff/mud_top \
+	  $(FLAT_BUILD) $(SCAN_BUILD) $(EQCHECK_BUILD) $(FLOWCHECK_BUILD)
+	$(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) signoff-build
+	SCAN_LANE_DB=$(SIGNOFF_LANE_DB) SCAN_TOP_DB=$(SIGNOFF_TOP_DB) \
+	  FLAT_LANE_DB=$(SIGNOFF_LANE_DB) FLAT_TOP_DB=$(SIGNOFF_TOP_DB) FLAT_CLOCKS=propagated \
+	  FLAT_LANE_SPEF=$(LANE_RESULTS)/6_final.spef FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  FLAT_PARASITICS="extracted from each level's routed database by the flow's final report" \
+	  LANE_EQCHECK_DB=$(SIGNOFF_LANE_DB) TOP_EQCHECK_DB=$(SIGNOFF_TOP_DB) \
+	  scripts/run_checks.sh $(SIGNOFF_CHECKS)
+
+signoff-build:
+	$(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) lane-synth lane-floorplan lane-place lane-report lane-cts lane-grt \
+	  lane-route lane-final lane-views
+	$(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) top-synth top-floorplan top-place top-report top-cts top-grt top-route \
+	  top-final
+
+lane-signoff:
+	$(SIGNOFF) run signoff/mud_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/mud_lane
+
+top-signoff:
+	$(SIGNOFF) run signoff/mud_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/mud_top
