@@ -67,7 +67,7 @@ top-flow-check:
 
 # Each check must fail on its own fault among the doctored reports
 flow-check-bad:
-	$(FLOWCHECK) mud_lane tests/cases/flow_bad/build --reports tests/cases/flow_bad/reports \
+	$(FLOWCHECK) mud_lane tests/cases/flow_bad/flow --reports tests/cases/flow_bad/reports \
 	  --pending tests/cases/flow_bad/pending --expect-fail
 
 # Whole sign-off
