@@ -21,12 +21,6 @@ endif
 ifndef SCAN_BUILD
 include tests/scan/scan.mk
 endif
-ifndef EQCHECK_BUILD
-include tools/eqcheck.mk
-endif
-ifndef RESET4_BUILD
-include tools/reset4.mk
-endif
 
 FLOWCHECK_BUILD = build/flowcheck
 FLOWCHECK_THREADS ?= 4
@@ -71,17 +65,20 @@ flow-check-bad:
 	  --pending tests/cases/flow_bad/pending --expect-fail
 
 # Whole sign-off
-# The levels are rebuilt from empty build folders, the lane first because the top reads its views
+# The levels are rebuilt from clean build folders, the lane first because the top reads its views
 # and GDS. The scan, flat timing and equivalence checks then read the routed databases.
 SIGNOFF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+SIGNOFF_JOBS ?= 8
+LANE_SIGNOFF_OUT = build/signoff/mud_lane
+TOP_SIGNOFF_OUT = build/signoff/mud_top
 SIGNOFF_LANE_DB = $(LANE_RESULTS)/6_final.odb
 SIGNOFF_TOP_DB = $(TOP_RESULTS)/6_final.odb
 SIGNOFF_CHECKS = lane-signoff top-signoff top-check lane-scan top-scan flat-timing reset4 \
   lane-eqcheck top-eqcheck lane-flow-check top-flow-check
 
 signoff:
-	rm -rf $(LANE_BUILD) $(TOP_BUILD) build/signoff/mud_lane build/signoff/mud_top \
-	  $(FLAT_BUILD) $(SCAN_BUILD) $(EQCHECK_BUILD) $(FLOWCHECK_BUILD)
+	$(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) lane-clean top-clean
+	rm -rf $(LANE_SIGNOFF_OUT) $(TOP_SIGNOFF_OUT) $(FLOWCHECK_BUILD)
 	$(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) signoff-build
 	SCAN_LANE_DB=$(SIGNOFF_LANE_DB) SCAN_TOP_DB=$(SIGNOFF_TOP_DB) \
 	  FLAT_LANE_DB=$(SIGNOFF_LANE_DB) FLAT_TOP_DB=$(SIGNOFF_TOP_DB) FLAT_CLOCKS=propagated \
@@ -97,7 +94,7 @@ signoff-build:
 	  top-final
 
 lane-signoff:
-	$(SIGNOFF) run signoff/mud_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/mud_lane
+	$(SIGNOFF) run signoff/mud_lane.toml -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF_OUT)
 
 top-signoff:
-	$(SIGNOFF) run signoff/mud_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/mud_top
+	$(SIGNOFF) run signoff/mud_top.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT)
