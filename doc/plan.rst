@@ -776,7 +776,41 @@ supply (18 mV at 1.2 V), so that their sum stays within 3% on each rail.
 Synthesis results
 -----------------
 
-The cell and flop counts of both levels, the setting of ``BINS_PER_CYCLE``
-that they lead to and the lane outline that the formulas above then give are
-entered here from the first synthesis run. Until then the figures above that
-depend on a cell count rest on the plan's first estimate.
+The first synthesis of each level, at the slow corner with every register
+kept, gave the counts below. Cells include the SRAMs, and the top's count
+leaves the lanes out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level and setting
+     - Cells
+     - Registers
+     - Standard-cell area
+   * - ``mud_lane``, 2 bins per cycle
+     - 30,829
+     - 2,960
+     - 0.41 mm2
+   * - ``mud_lane``, 1 bin per cycle
+     - 22,342
+     - 2,659
+     - 0.31 mm2
+   * - ``mud_top``, own logic
+     - 22,296
+     - 3,916
+     - 0.16 mm2
+
+One bin per cycle is the setting nearest the planned 24,000 cells a lane, so
+``BINS_PER_CYCLE`` is 1. At this setting the multipliers of dechirp,
+butterfly and cancellation are half as many, and each stage of the lane
+takes twice the cycles. The throughput goals scale with the setting, and the
+testbench measures 13,554 cycles for a 1,024-point window with four users
+(goal 16,384) and 1,493 for 128 points (goal 2,048).
+
+With 22,342 cells the lane's standard cells fill 62% of a core of 874.56 x
+1,202.04 um less its three SRAMs, so the lane is 878.4 x 1,209.6 um. The L
+built from it has a bounding box of 2,916.48 x 2,925.72 um and covers
+6.40 mm2 of the 7 mm2 slot, with 38.88 um channels between lanes. Four
+lanes and the top come to about 111,700 cells before scan, clock tree and
+repair, against the plan's 120,000.
