@@ -13,6 +13,7 @@ include flow/mud_lane/mud_lane.mk
 include flow/mud_top/mud_top.mk
 include tools/eqcheck.mk
 include tools/reset4.mk
+include scripts/checks.mk
 
 .PHONY: all test model-test cases lane-test lane-bench top-bench place early docs-check
 
@@ -46,7 +47,8 @@ docs-check:
 	$(PYTHON) -c 'import docutils.core, sys; [docutils.core.publish_string(open(f).read(), writer_name="null", settings_overrides={"report_level": 2, "halt_level": 2}) for f in sys.argv[1:]]; print("documents render")' doc/*.rst
 
 CHECKS = docs-check model-test lane-test top-bench lane-bench lane-place lane-report lane-views lane-early \
-  top-place top-report top-early top-check lane-eqcheck top-eqcheck reset4 reset4-netlist
+  top-place top-report top-early top-check lane-eqcheck top-eqcheck reset4 reset4-netlist \
+  lane-flow-check flow-check-bad
 
 test:
 	scripts/run_checks.sh $(CHECKS)
