@@ -81,8 +81,10 @@ set_max_delay -ignore_clock_latency 49.0 -from [get_ports rst_n] -to [get_ports 
 
 # Register port crossings
 # The synchronizers still sit between the domains in shift; chains never cross domains, so
-# the functional crossings keep their bound and lose only the meaningless hold check.
-set_max_delay -ignore_clock_latency 7.692 -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 7.692 -from [get_clocks clk] -to [get_clocks reg_clk]
+# the functional crossings keep their bound and lose only the meaningless hold check. The
+# bound starts at the registers, because scan_en carries an input delay on both clocks and
+# is timed against the 40 ns shift period like every other scan input.
+set_max_delay -ignore_clock_latency 7.692 -from [all_registers -clock reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 7.692 -from [all_registers -clock clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
