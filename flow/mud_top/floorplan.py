@@ -20,11 +20,18 @@ LANE_PIN_SPAN = (40.0, 640.0)
 # Keep-outs around the top's SRAMs
 SRAM_HALO = 10.0
 SRAM_PIN_CHANNEL = 30.0
-FIFO_PIN_CHANNEL = 60.0
 
-# Pins keep clear of corners and spread at most this far apart
+# Height at the corridor's foot left to the port logic, and the cell density allowed above it
+CORRIDOR_PORTS = 300.0
+CORRIDOR_DENSITY = 30
+
+# Pins keep clear of corners and spread at most this far apart. The window pins get twice the
+# pitch, so that their port buffers stand in one row and each wire drops straight into the
+# spine, and keep further from the elbow, where the notch leaves few tracks along its edge.
 PIN_CORNER = 10.0
+WINDOW_CORNER = 30.0
 PIN_PITCH = 1.68
+WINDOW_PIN_PITCH = 3.36
 
 # Placement grid of macros: x on both sites (0.48) and vertical tracks (0.42), y on rows
 GRID_X = 3.36
@@ -76,8 +83,8 @@ def build(lane_w, lane_h, usr_w, usr_h, fifo_w, fifo_h):
                        w=lane_w, h=lane_h, orient="R0", pins="down"))
 
     # User-state SRAMs at the band's upper edge, pins down, as far left as lane 3's pins allow.
-    # The strip between them and the elbow is the only way into the top's region beside lane 3
-    # below Metal5, since the SRAMs block Metal1 to Metal4 under the whole region.
+    # They block Metal1 to Metal4 across the top's region beside lane 3, which only a 22 um
+    # channel at the elbow and TopMetal1 over the SRAMs can reach, so the region holds no logic.
     usr_x = up(LANE_PIN_SPAN[1] + SRAM_HALO, GRID_X)
     usr1_y = down(band_top - SRAM_HALO - usr_h, GRID_Y)
     usr0_y = down(usr1_y - SRAM_PIN_CHANNEL - usr_h, GRID_Y)
@@ -86,17 +93,30 @@ def build(lane_w, lane_h, usr_w, usr_h, fifo_w, fifo_h):
     macros.append(dict(slot="user1", kind="user_state", x=usr_x, y=usr1_y,
                        w=usr_w, h=usr_h, orient="R0", pins="down"))
 
-    # Result FIFO in the top's region beside lane 3, pins down toward the band
-    region_x0 = lane_w
-    fifo_x = down(region_x0 + (elbow_x - region_x0 - fifo_w) / 2, GRID_X)
-    fifo_y = up(band_top + FIFO_PIN_CHANNEL, GRID_Y)
+    # Result FIFO at the spine's upper edge at its east end, pins down, where only lane 0's own
+    # wires pass beneath it: the spine is the one way between the lanes and the elbow
+    fifo_x = down(width - SRAM_HALO - fifo_w, GRID_X)
+    fifo_y = down(elbow_y - SRAM_HALO - fifo_h, GRID_Y)
     macros.append(dict(slot="fifo", kind="fifo", x=fifo_x, y=fifo_y,
                        w=fifo_w, h=fifo_h, orient="R0", pins="down"))
 
-    # Keep the region above the FIFO free of cells, so that no other logic spreads where its
-    # wires would have to cross the SRAMs
-    blockages = [(region_x0, up(fifo_y + fifo_h + SRAM_HALO, GRID_Y), elbow_x, height)]
+    # Keep the region beside lane 3 free of cells
+    region_x0 = lane_w
+    blockages = [(region_x0, band_top, elbow_x, height)]
     elbow_channel = round(elbow_x - (usr_x + usr_w), 3)
+
+    # Keep cells out of the channels between the lower lanes, which only carry wires
+    for left, right in ((2, 1), (1, 0)):
+        blockages.append((round(lane_x[left] + lane_w, 3), 0.0, lane_x[right], lane_h))
+
+    # Keep the placer from filling the channel at the elbow; repair and tree buffers may still
+    # go there
+    soft_blockages = [(round(usr_x + usr_w + SRAM_HALO, 3), usr0_y, elbow_x, round(usr1_y + usr_h, 3))]
+
+    # Thin out the corridor above the bottom ports, up to the waist, since it carries the
+    # results, the register port and scan down to the bottom edge: the matcher must not spread
+    # into it
+    sparse = [(0.0, CORRIDOR_PORTS, lane_x[2], elbow_y)]
 
     outline = [(0.0, 0.0), (width, 0.0), (width, elbow_y), (elbow_x, elbow_y),
                (elbow_x, height), (0.0, height)]
@@ -104,8 +124,8 @@ def build(lane_w, lane_h, usr_w, usr_h, fifo_w, fifo_h):
     area = width * height - (width - elbow_x) * (height - elbow_y)
 
     edges = dict(
-        window=dict(side="notch", y=elbow_y, x0=elbow_x + PIN_CORNER, x1=width - PIN_CORNER,
-                    pitch=PIN_PITCH),
+        window=dict(side="notch", y=elbow_y, x0=elbow_x + WINDOW_CORNER, x1=width - PIN_CORNER,
+                    pitch=WINDOW_PIN_PITCH),
         bottom=dict(side="bottom", y=0.0, x0=PIN_CORNER, x1=lane_x[2] - PIN_CORNER,
                     pitch=PIN_PITCH),
     )
@@ -120,10 +140,8 @@ def build(lane_w, lane_h, usr_w, usr_h, fifo_w, fifo_h):
         errors.append(f"user-state SRAMs from x {usr_x} run past the elbow")
     if usr0_y < elbow_y + SRAM_HALO:
         errors.append("user-state SRAMs do not fit in the band")
-    if fifo_x < region_x0 + SRAM_HALO or fifo_x + fifo_w > elbow_x - SRAM_HALO:
-        errors.append("result FIFO does not fit beside lane 3")
-    if fifo_y + fifo_h > height - SRAM_HALO:
-        errors.append("result FIFO does not fit under the top edge")
+    if fifo_x + fifo_w > width - SRAM_HALO or fifo_y < lane_h + SRAM_HALO:
+        errors.append("result FIFO does not fit in the spine")
     misses = []
     if area / 1e6 > SLOT_MM2:
         misses.append(f"L area {area / 1e6:.3f} mm2 over the {SLOT_MM2:g} mm2 slot")
@@ -132,7 +150,7 @@ def build(lane_w, lane_h, usr_w, usr_h, fifo_w, fifo_h):
                 elbow=dict(x=elbow_x, y=elbow_y), band_top=band_top,
                 outline=outline, notch=notch, area_um2=round(area, 1),
                 channels=channels, elbow_channel=elbow_channel, corridor=lane_x[2], macros=macros,
-                blockages=blockages,
+                blockages=blockages, soft_blockages=soft_blockages, sparse=sparse,
                 edges=edges, halo=SRAM_HALO, errors=errors, misses=misses)
 
 
@@ -153,12 +171,19 @@ def write_tcl(plan, path):
         out.write(f"set floorplan_notch {{{' '.join(f'{v:g}' for v in plan['notch'])}}}\n")
         out.write(f"set floorplan_halo {plan['halo']:g}\n")
         out.write("set floorplan_blockages {}\n")
+        out.write("set floorplan_soft_blockages {}\n")
         for macro in plan["macros"]:
             out.write(f"dict set floorplan_macros {macro['slot']} "
                       f"{{kind {macro['kind']} x {macro['x']:g} y {macro['y']:g} "
                       f"orient {macro['orient']}}}\n")
         for box in plan["blockages"]:
             out.write(f"lappend floorplan_blockages {{{' '.join(f'{v:g}' for v in box)}}}\n")
+        out.write(f"set floorplan_sparse_density {CORRIDOR_DENSITY}\n")
+        out.write("set floorplan_sparse {}\n")
+        for box in plan["sparse"]:
+            out.write(f"lappend floorplan_sparse {{{' '.join(f'{v:g}' for v in box)}}}\n")
+        for box in plan["soft_blockages"]:
+            out.write(f"lappend floorplan_soft_blockages {{{' '.join(f'{v:g}' for v in box)}}}\n")
         for name, edge in plan["edges"].items():
             out.write(f"dict set floorplan_edges {name} "
                       f"{{y {edge['y']:g} x0 {edge['x0']:g} x1 {edge['x1']:g} "

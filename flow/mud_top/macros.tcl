@@ -53,7 +53,18 @@ foreach slot {user0 user1 fifo} {
   create_blockage -region [list $x0 $y0 $x1 $y1] -inst [[dict get $slots $slot] getName]
 }
 
-# Keep the top's region above the FIFO free of cells
+# Keep the region beside lane 3 and the channels between lanes free of cells
 foreach box $floorplan_blockages {
   create_blockage -region $box
 }
+
+# Keep the placer out of the channel at the elbow
+foreach box $floorplan_soft_blockages {
+  create_blockage -region $box -soft
+}
+
+# Thin out the corridor above the bottom ports
+foreach box $floorplan_sparse {
+  create_blockage -region $box -max_density $floorplan_sparse_density
+}
+
