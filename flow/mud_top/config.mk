@@ -19,7 +19,8 @@ TOP_SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # Macros: the lane and the top's SRAMs
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/mud_lane.lef $(foreach sram,$(TOP_SRAMS),$(KIT_SRAM)/lef/$(sram).lef)
-export ADDITIONAL_GDS = $(foreach sram,$(TOP_SRAMS),$(KIT_SRAM)/gds/$(sram).gds)
+LANE_GDS ?= $(PROJECT_DIR)/build/mud_lane/results/6_final.gds
+export ADDITIONAL_GDS = $(LANE_GDS) $(foreach sram,$(TOP_SRAMS),$(KIT_SRAM)/gds/$(sram).gds)
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(LANE_VIEWS)/mud_lane_slow.lib $(foreach sram,$(TOP_SRAMS),$(KIT_SRAM)/lib/$(sram)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -41,6 +42,7 @@ export SCAN_EXCLUDE = *_sync.*
 # Top signals may use TopMetal1 outside the lanes; TopMetal2 carries power only.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 
 # Placement
 # The top's cells fill a fifth of its free area; a density well above that keeps them near the
@@ -50,3 +52,16 @@ export GPL_TIMING_DRIVEN = 1
 export SCAN_TOP_FIRST_CHAIN = 16
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/port_buffers.tcl
+
+# Clock tree
+# The tree balances the top's boundary registers against the insertion delay at each lane's
+# clock pin, which the lane's timing view carries. Repair waits for the SDC to be read again
+# with the tree in place, so that port budgets count from the built tree.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
+export TOP_SDC = $(PROJECT_DIR)/constraints/mud_top.func.sdc
+
+# Global routing
+# Diodes go beside the lanes' pins first, since the lane's abstract has no antenna figures.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/lane_diodes.tcl

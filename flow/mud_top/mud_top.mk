@@ -4,6 +4,10 @@
 #   make top-floorplan    L outline, lanes and SRAMs, pins, scan swap, power grid
 #   make top-place        global placement, scan stitch, repair, detailed placement
 #   make top-report       placed timing, placed DEF and picture
+#   make top-cts          clock tree, balanced against the lanes, with repair at both corners
+#   make top-grt          diodes at the lanes, global route with repair and antenna repair
+#   make top-route        detailed route, antenna repair, fill cells
+#   make top-final        final database, DEF, netlist, GDS with the lanes' layout, timing, picture
 #   make top-early        sign-off's early check of constraints on the placed top
 #   make top-check        floorplan and scan check of both levels
 #
@@ -31,12 +35,18 @@ TOP_SYNTH_LIBS = $(TOP_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TOP_SETTINGS = $(TOP_CONFIG) flow/common/platform.mk flow/common/cells.mk
 TOP_LANE_VIEWS = $(LANE_VIEWS)/mud_lane.lef $(LANE_VIEWS)/mud_lane_slow.lib $(LANE_VIEWS)/mud_lane_fast.lib
 
-.PHONY: top-synth top-floorplan top-place top-report top-early top-check top-check-bad top-clean
+.PHONY: top-synth top-floorplan top-place top-report top-cts top-grt top-route top-final top-early \
+  top-check top-check-bad top-clean
 
 top-synth: $(TOP_BUILD)/synth/mud_top.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-report: $(TOP_BUILD)/reports/placed_timing.rpt runs/mud_top_placed.png
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/reports/routed_slow.rpt $(TOP_BUILD)/reports/routed_fast.rpt \
+  runs/mud_top_routed.png
 
 # Synthesis: the lane's Liberty cell takes the place of its RTL, so the lane stays a black box
 $(TOP_BUILD)/synth/mud_top.v: $(TOP_FILES) $(TOP_SDC) designs/mud_top.json tools/synth.tcl \
@@ -60,7 +70,7 @@ $(TOP_BUILD)/floorplan/floorplan.tcl: flow/mud_top/floorplan.py $(LANE_VIEWS)/mu
 
 $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/floorplan/floorplan.tcl \
   flow/mud_top/floorplan.tcl flow/mud_top/pins.tcl flow/mud_lane/scan_swap.tcl \
-  flow/common/make_tracks.tcl flow/common/fastroute.tcl
+  flow/common/make_tracks.tcl flow/mud_top/fastroute.tcl
 	$(TOP_FLOW) do-2_1_floorplan
 
 $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(TOP_RESULTS)/2_1_floorplan.odb flow/mud_top/macros.tcl
@@ -83,11 +93,43 @@ $(TOP_RESULTS)/3_4_place_resized.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_4_place_resized.odb
 	$(TOP_FLOW) do-3_5_place_dp do-3_place do-3_place.sdc
 
+# Clock tree, then repair with the tree in place
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/mud_top/cts_post.tcl
+	$(TOP_FLOW) do-4_1_cts do-4_cts
+
+# Global route, with repair at global-route parasitics and antenna repair
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/mud_top/lane_diodes.tcl
+	$(TOP_FLOW) do-5_1_grt
+
+# Detailed route, antenna repair and fill cells
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF and netlist, then the GDS with the lanes' own layout merged in and every
+# pin shape, the lanes' too, drawn as metal
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb build/mud_lane/results/6_final.gds \
+  flow/mud_top/pin_shapes.py
+	$(TOP_FLOW) do-gds
+	$(PYTHON) flow/mud_top/pin_shapes.py $(TOP_RESULTS)/6_1_merged.gds $@
+
+# Routed timing at each corner, from extracted wires
+$(TOP_BUILD)/reports/routed_%.rpt: $(TOP_RESULTS)/6_final.odb flow/mud_top/report_stage.tcl $(TOP_SDC)
+	$(TOP_SCRIPT_ENV) TOP_STAGE=6_final TOP_CORNER=$* \
+	  $(call layout_script,flow/mud_top/report_stage.tcl,$(TOP_BUILD)/reports/report_routed_$*.log)
+	cat $@
+
+runs/mud_top_routed.png: $(TOP_RESULTS)/6_final.odb flow/mud_top/picture.tcl
+	$(TOP_SCRIPT_ENV) TOP_PICTURE=$(abspath $@) TOP_DEF=$(abspath $(TOP_RESULTS))/6_final.def \
+	  $(call picture,flow/mud_top/picture.tcl,$(TOP_BUILD)/logs/picture_routed.log)
+
 # Placed top: timing, DEF and picture
 TOP_SCRIPT_ENV = TOP_RESULTS=$(abspath $(TOP_RESULTS)) TOP_BUILD=$(abspath $(TOP_BUILD)) \
   TOP_SDC=$(abspath $(TOP_SDC)) TOP_KIT=$(TOP_KIT) TOP_SRAM_DIR=$(TOP_SRAM_DIR) \
   TOP_SRAMS="$(TOP_SRAMS)" LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
-  TOP_FASTROUTE=$(abspath flow/common/fastroute.tcl) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1
+  TOP_FASTROUTE=$(abspath flow/mud_top/fastroute.tcl) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1
 
 $(TOP_BUILD)/reports/placed_timing.rpt $(TOP_BUILD)/placed/mud_top.def: $(TOP_RESULTS)/3_place.odb \
   flow/mud_top/report_placed.tcl $(TOP_SDC)
@@ -99,7 +141,7 @@ $(TOP_BUILD)/reports/placed_timing.rpt $(TOP_BUILD)/placed/mud_top.def: $(TOP_RE
 	grep -E 'MET|VIOLATED' $(TOP_BUILD)/reports/placed_round_trip.rpt
 
 runs/mud_top_placed.png: $(TOP_BUILD)/placed/mud_top.def flow/mud_top/picture.tcl
-	$(TOP_SCRIPT_ENV) TOP_PICTURE=$(abspath $@) \
+	$(TOP_SCRIPT_ENV) TOP_PICTURE=$(abspath $@) TOP_DEF=$(abspath $<) \
 	  $(call picture,flow/mud_top/picture.tcl,$(TOP_BUILD)/placed/picture.log)
 
 # Sign-off's early check of the constraints

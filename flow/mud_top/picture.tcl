@@ -6,7 +6,7 @@ foreach sram $::env(TOP_SRAMS) {
   read_lef $::env(TOP_SRAM_DIR)/lef/$sram.lef
 }
 read_lef $::env(LANE_VIEWS)/mud_lane.lef
-read_def $::env(TOP_BUILD)/placed/mud_top.def
+read_def $::env(TOP_DEF)
 
 # Draw cells, macros and pins without the power grid
 gui::show {
