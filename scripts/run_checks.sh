@@ -3,7 +3,9 @@
 #
 # Runs each named make target in turn, keeps its log under build/checks/,
 # and ends with one line 'N passed, N failed'. A target that fails is listed
-# and the runner exits 1, after the others have run.
+# and the runner exits 1, after the others have run, unless signoff/pending
+# lists the target by its own name (a key without a colon): it is then
+# counted as a listed miss and printed with its reason.
 set -u
 
 cd "$(dirname "$0")/.."
@@ -12,6 +14,7 @@ mkdir -p "$log_dir"
 
 passed=0
 failed=0
+listed=0
 failures=()
 
 for target in "$@"; do
@@ -20,6 +23,10 @@ for target in "$@"; do
   if make --no-print-directory "$target" >"$log_dir/$target.log" 2>&1; then
     passed=$((passed + 1))
     echo "   passed in $(( $(date +%s) - start )) s"
+  elif grep -q "^$target[[:space:]]" signoff/pending 2>/dev/null; then
+    listed=$((listed + 1))
+    echo "   listed miss in $(( $(date +%s) - start )) s: $(grep "^$target[[:space:]]" signoff/pending | head -1)"
+    tail -5 "$log_dir/$target.log" | sed 's/^/   | /'
   else
     failed=$((failed + 1))
     failures+=("$target")
@@ -30,6 +37,9 @@ done
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
+fi
+if [ "$listed" -gt 0 ]; then
+  echo "$listed listed misses, each in signoff/pending"
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

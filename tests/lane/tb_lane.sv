@@ -241,6 +241,11 @@ module tb_lane;
     check(scan_out == 4'h0, "scan_out low");
     $display("FIGURE bins_per_cycle %0d", mud_pkg::BINS_PER_CYCLE);
     $display("%0d passed, %0d failed", passed, failed);
+    if (failed == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d checks failed", failed);
+    end
     $finish;
   end
 
