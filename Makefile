@@ -30,12 +30,12 @@ cases:
 lane-test:
 	tests/lane/run_lane_tests.sh
 
-# Testbench on the RTL, through the sign-off command
+# Testbench, coverage and mutants on the RTL, through the sign-off command
 lane-bench:
-	$(SIGNOFF) run signoff/mud_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench-lane
+	$(SIGNOFF) run signoff/mud_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-bench-lane
 
 top-bench:
-	$(SIGNOFF) run signoff/mud_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench-top
+	$(SIGNOFF) run signoff/mud_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-bench-top
 
 # Layout through placement
 place: lane-place top-place
@@ -48,7 +48,7 @@ docs-check:
 
 CHECKS = docs-check model-test lane-test top-bench lane-bench lane-place lane-report lane-views lane-early \
   top-place top-report top-early top-check lane-eqcheck top-eqcheck reset4 reset4-netlist \
-  lane-flow-check flow-check-bad
+  lane-flow-check flow-check-bad lane-scan lane-scan-bad top-scan
 
 test:
 	scripts/run_checks.sh $(CHECKS)
