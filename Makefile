@@ -37,8 +37,10 @@ lane-bench:
 top-bench:
 	$(SIGNOFF) run signoff/mud_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-bench-top
 
-# Layout through placement
+# Layout through placement and through routing
 place: lane-place top-place
+
+route: lane-final lane-views top-final
 
 early: lane-early top-early
 
@@ -46,9 +48,17 @@ early: lane-early top-early
 docs-check:
 	$(PYTHON) -c 'import docutils.core, sys; [docutils.core.publish_string(open(f).read(), writer_name="null", settings_overrides={"report_level": 2, "halt_level": 2}) for f in sys.argv[1:]]; print("documents render")' doc/*.rst
 
-CHECKS = docs-check model-test lane-test top-bench lane-bench lane-place lane-report lane-views lane-early \
-  top-place top-report top-early top-check lane-eqcheck top-eqcheck reset4 reset4-netlist \
-  lane-flow-check flow-check-bad lane-scan lane-scan-bad top-scan
+CHECKS = docs-check model-test lane-test top-bench lane-bench \
+  lane-place lane-report lane-early lane-final lane-views lane-flow-check \
+  top-place top-report top-early top-check top-final top-flow-check flow-check-bad \
+  lane-eqcheck top-eqcheck reset4 reset4-netlist lane-scan lane-scan-bad top-scan flat-timing
+
+# The equivalence, scan and flat timing checks read each level's routed database
+ROUTED_DATABASES = LANE_EQCHECK_DB=$(SIGNOFF_LANE_DB) TOP_EQCHECK_DB=$(SIGNOFF_TOP_DB) \
+  SCAN_LANE_DB=$(SIGNOFF_LANE_DB) SCAN_TOP_DB=$(SIGNOFF_TOP_DB) \
+  FLAT_LANE_DB=$(SIGNOFF_LANE_DB) FLAT_TOP_DB=$(SIGNOFF_TOP_DB) FLAT_CLOCKS=propagated \
+  FLAT_LANE_SPEF=$(LANE_RESULTS)/6_final.spef FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+  FLAT_PARASITICS="extracted from each level's routed database by the flow's final report"
 
 test:
-	scripts/run_checks.sh $(CHECKS)
+	$(ROUTED_DATABASES) scripts/run_checks.sh $(CHECKS)
