@@ -48,7 +48,15 @@ export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 # The top's cells fill a fifth of its free area; a density well above that keeps them near the
 # lane pins, SRAM pins and port edges that they serve instead of spreading over the region.
 export PLACE_DENSITY = 0.65
+
+# Repair
+# Setup is repaired to 0.4 ns on estimated wires: sign-off's extraction at its highest RC read
+# the routed top 0.6 ns worse than the flow's own.
+export SETUP_SLACK_MARGIN = 0.4
 export GPL_TIMING_DRIVEN = 1
+# The last track or two of overflow at global route moves with the placement: over seeds 1 to
+# 5 it was 36 to 1,300 tracks, and this draw gave the least
+export GLOBAL_PLACEMENT_ARGS = -random_seed 3
 export SCAN_TOP_FIRST_CHAIN = 16
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/port_buffers.tcl
@@ -58,6 +66,7 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/port_buffers.tcl
 # clock pin, which the lane's timing view carries. Repair waits for the SDC to be read again
 # with the tree in place, so that port budgets count from the built tree.
 export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(TOP_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
 export TOP_SDC = $(PROJECT_DIR)/constraints/mud_top.func.sdc

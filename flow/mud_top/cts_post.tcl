@@ -1,5 +1,53 @@
 # Repair of mud_top after the clock tree
 
+# Clock each SRAM from a buffer of its own beside its clock pin, driven by the net that feeds
+# the nearest leaf buffer of the register tree, so that the SRAM is clocked with the registers
+# around it
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_*_clk [$net getName]]} continue
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getIoType] ne "OUTPUT"} continue
+    set leaf [$term getInst]
+    if {[$leaf findITerm X] eq "NULL"} continue
+    set feed [[$leaf findITerm A] getNet]
+    if {[llength [$feed getITerms]] > 8} continue
+    lappend leaves [list $leaf $feed {*}[$leaf getLocation]]
+  }
+}
+set buffers {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm A_CLK]
+  set box [$pin getBBox]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf buffer feed x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$best eq "" || $distance < [lindex $best 2]} {
+      set best [list $buffer $feed $distance]
+    }
+  }
+  lassign $best leaf feed distance
+  set name [lindex [split [$inst getName] .] end-1]
+  set net [odb::dbNet_create $block ${name}_sram_clock]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [$leaf getMaster] ${name}_sram_clock_buffer]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] - 2 * $dbu - [[$leaf getMaster] getHeight]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  $pin connect $net
+  lappend buffers [$buffer getName]
+  puts "sram clock: [$inst getName] from [$feed getName], beside leaf [$leaf getName]\
+    [format %.0f [expr {$distance / double($dbu)}]] um away"
+}
+set_dont_touch [get_cells $buffers]
+global_connect
+detailed_placement
+
 # Time with the built tree: port budgets now count from the mean register arrival, and the
 # lanes' clock pins carry their own insertion delay from the lane's timing view
 set ::clock_tree_built 1

@@ -94,7 +94,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_4_place_resized.odb
 	$(TOP_FLOW) do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock tree, then repair with the tree in place
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/mud_top/cts_post.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/mud_top/cts_pre.tcl flow/mud_top/cts_post.tcl
 	$(TOP_FLOW) do-4_1_cts do-4_cts
 
 # Global route, with repair at global-route parasitics and antenna repair

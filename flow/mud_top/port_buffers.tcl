@@ -4,12 +4,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Buffer the inputs that the port buffering passes over: scan_en and test_mode are under case
-# analysis in functional mode, yet switch in test, and clocks get their own trees
+# analysis in functional mode, yet switch in test, and clocks get their own trees. Inputs that
+# the logic does not read (reg_addr[1:0], the upper write data bits) stay unbuffered.
 foreach term [$block getBTerms] {
   set name [$term getName]
   set net [$term getNet]
   if {$net eq "NULL" || [$term getIoType] ne "INPUT" || $name in {clk reg_clk}} continue
   set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
   if {[llength $loads] == 1} {
     set master [[[lindex $loads 0] getInst] getMaster]
     if {[string match sg13g2_buf* [$master getName]]} continue
