@@ -93,6 +93,15 @@ stage = "layout"
 reason = "the layout swaps the top's flops for scan flops and links chains 16 to 18"
 
 # Resets
+# The lanes take rst_n at their pins and release it through their own reset synchronizers,
+# which the lane's sign-off judges
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["g_lane*.u_lane"]
+modes = ["func"]
+reason = "each lane releases rst_n through its own two-stage reset synchronizer, checked in the lane's own sign-off"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
@@ -115,3 +124,11 @@ reason = "request and acknowledge levels, and the clk domain's reset state, each
 scheme = "qualified"
 from = ["u_reg_port.hold_write", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_regs.access_rdata"]
 reason = "held words, taken only once the synchronized request or acknowledge shows them stable"
+
+# Register port inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+  "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]",
+  "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register port ignores address bits 1:0, and no register is wider than 20 bits, as the interface specification's register table gives"
