@@ -54,8 +54,8 @@ export PLACE_DENSITY = 0.65
 # the routed top 0.6 ns worse than the flow's own.
 export SETUP_SLACK_MARGIN = 0.4
 export GPL_TIMING_DRIVEN = 1
-# The last track or two of overflow at global route moves with the placement: over seeds 1 to
-# 5 it was 36 to 1,300 tracks, and this draw gave the least
+# The overflow left at global route moves with the placement: over seeds 1 to 5 it was 122 to
+# 1,355 tracks, and this draw gave the least
 export GLOBAL_PLACEMENT_ARGS = -random_seed 3
 export SCAN_TOP_FIRST_CHAIN = 16
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl

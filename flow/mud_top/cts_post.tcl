@@ -55,6 +55,11 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Limit slews to 0.75 ns before repair. The library allows 2.5 ns, and single-drive gates left
+# on long wires with 1.4 to 1.7 ns slews read 0.6 ns slower at sign-off's highest RC than here.
+set_max_transition 0.75 [current_design]
+repair_design
+
 # Repair setup and hold at both corners; the SRAM inputs take their hold margin from the flow
 repair_timing_helper
 detailed_placement

@@ -3,6 +3,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Port buffers take the port's name with its brackets replaced: sign-off's parasitics did not
+# find cells such as res_data[0]_port again by name
+
 # Buffer the inputs that the port buffering passes over: scan_en and test_mode are under case
 # analysis in functional mode, yet switch in test, and clocks get their own trees. Inputs that
 # the logic does not read (reg_addr[1:0], the upper write data bits) stay unbuffered.
@@ -16,7 +19,8 @@ foreach term [$block getBTerms] {
     set master [[[lindex $loads 0] getInst] getMaster]
     if {[string match sg13g2_buf* [$master getName]]} continue
   }
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name ${name}_port -net_name ${name}_buffered
+  set base [string map {[ _ ] _} $name]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name ${base}_port -net_name ${base}_buffered
 }
 
 # Buffer the outputs that come straight from a block or a gate, such as the lanes' scan outputs
@@ -29,7 +33,8 @@ foreach term [$block getBTerms] {
     set master [[[lindex $terms 0] getInst] getMaster]
     if {[string match sg13g2_buf* [$master getName]]} continue
   }
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name ${name}_port -net_name ${name}_driven
+  set base [string map {[ _ ] _} $name]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name ${base}_port -net_name ${base}_driven
 }
 
 # Move each port's buffer next to its pin, on the die side of the edge, so that repair treats
