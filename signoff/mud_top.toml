@@ -125,10 +125,10 @@ scheme = "qualified"
 from = ["u_reg_port.hold_write", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_regs.access_rdata"]
 reason = "held words, taken only once the synchronized request or acknowledge shows them stable"
 
-# Register port inputs that no register reads
+# Inputs that the logic does not read
 [[allow]]
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
   "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]",
-  "reg_wdata[30]", "reg_wdata[31]"]
-reason = "the register port ignores address bits 1:0, and no register is wider than 20 bits, as the interface specification's register table gives"
+  "reg_wdata[30]", "reg_wdata[31]", "win_last"]
+reason = "the register port ignores address bits 1:0, no register is wider than 20 bits, and the window's end is counted from its spreading factor, not taken from win_last, as the interface specification gives"
