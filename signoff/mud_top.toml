@@ -73,7 +73,7 @@ load_ff = 10
 name = "mud_lane"
 lef = "$lane_views/mud_lane.lef"
 gds = "build/mud_lane/results/6_final.gds"
-report = "build/signoff-lane/report.json"
+report = "build/signoff/mud_lane/report.json"
 lib = { slow = "$lane_views/mud_lane_slow.lib", typical = "$lane_views/mud_lane_typ.lib", fast = "$lane_views/mud_lane_fast.lib" }
 
 [[macro]]
