@@ -814,3 +814,28 @@ built from it has a bounding box of 2,916.48 x 2,925.72 um and covers
 6.40 mm2 of the 7 mm2 slot, with 38.88 um channels between lanes. Four
 lanes and the top come to about 111,700 cells before scan, clock tree and
 repair, against the plan's 120,000.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a9f110c``, the last change to ``rtl/``. The runs that
+followed (placement, routing and the whole sign-off of both levels, the testbench's new
+phases against mutants) called for no further change to the RTL. A later change needs a
+reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure at freeze
+     - Value
+   * - Lane outline
+     - 878.4 x 1,209.6 um (1.0625 mm2), core 874.56 x 1,202.04 um
+   * - Lane utilization, cells over the core less the SRAMs
+     - 61.8% placed, 64.0% routed
+   * - Top bounding box
+     - 2,916.48 x 2,925.72 um, elbow at (1,458.24, 1,462.86) um
+   * - Top die, the L
+     - 6.40 mm2 of the 7 mm2 slot
+   * - Channels between lanes
+     - 38.88 um

@@ -1,0 +1,145 @@
+Runs
+====
+
+Each row is a run that decided something, at the slow corner (1.08 V, 125 C) with 5%
+derates and 0.23 ns of setup uncertainty. Placement runs time ideal clocks, so their hold
+column is empty or marked as before repair; routed runs are timed by the sign-off command
+with extracted parasitics. Overflow is the global router's count against the capacity
+that the layer adjustments leave. The record names the file that tells the cause and the
+fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 10 9 9 12 14 6 10 12
+
+   * - Level
+     - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - lane
+     - trial synthesis, 2 bins per cycle
+     - synthesis
+     - +0.08 est.
+     - 0
+     -
+     -
+     -
+     - 30,829 cells
+     - ``../doc/plan.rst``
+   * - lane
+     - first placement, 2 bins per cycle
+     - placement
+     - -0.294
+     - -2.179
+     -
+     -
+     -
+     - 34,199 cells
+     - ``mud_lane_place.rst``
+   * - lane
+     - scan hops over 80 um buffered
+     - placement
+     - -0.012
+     - -0.012
+     -
+     -
+     -
+     -
+     - ``mud_lane_place.rst``
+   * - lane
+     - 1 bin per cycle
+     - placement
+     - +0.233
+     - 0
+     -
+     -
+     -
+     - 25,122 cells, 61.8%
+     - ``mud_lane_place.rst``
+   * - lane
+     - SRAM branch as signal wire
+     - clock tree
+     - +0.728
+     - 0
+     - -0.182 fast, before repair
+     -
+     -
+     - 25,993 cells
+     - ``mud_lane_route.rst``
+   * - lane
+     - SRAM branch as clock net on Metal4 and Metal5
+     - clock tree
+     - +0.626
+     - 0
+     - +0.105 fast, before repair
+     -
+     -
+     -
+     - ``mud_lane_route.rst``
+   * - lane
+     - routed, whole sign-off
+     - GDS
+     - +0.270
+     - 0
+     - +0.088 fast
+     - adjusted capacity only
+     - 0
+     - 1.0625 mm2, 64.0%
+     - ``mud_lane_route.rst``
+   * - top
+     - first placement, stand-in lane views
+     - placement
+     - +0.953
+     - 0
+     -
+     - route did not finish
+     -
+     - 27,440 cells
+     - ``mud_top_place.rst``
+   * - top
+     - region beside lane 3 kept free
+     - placement
+     - -0.310
+     - -0.310
+     -
+     - 33 tracks on 31 edges
+     -
+     - 27,014 cells
+     - ``mud_top_place.rst``
+   * - top
+     - the lane's own views
+     - placement
+     - +0.856
+     - 0
+     - -0.61 before repair
+     - 146 tracks on 93 edges
+     -
+     - 27,247 cells, L 6.40 mm2
+     - ``mud_top_place.rst``
+   * - top
+     - result FIFO at the spine's east end, seed 3
+     - global route
+     - 
+     - 0
+     - 
+     - 122 tracks on 119 edges, all with free tracks
+     -
+     - L 6.40 mm2
+     - ``mud_top_route.rst``
+   * - top
+     - routed, final layout, failed groups of sign-off run again
+     - GDS
+     - +0.603
+     - 0
+     - +0.091 fast
+     - as above
+     - 70 at the notch
+     - L 6.40 mm2
+     - ``mud_top_route.rst``
+

@@ -1,0 +1,88 @@
+# Chickadee-MUD
+
+Chickadee-MUD is the four-lane chirp spread-spectrum multi-user demodulator bank of a
+satellite IoT gateway, in IHP SG13G2 at 130 MHz. The window stager sends it symbol windows
+of SF7 to SF10. Each window goes to one of four identical lanes, which dechirps it, takes
+its FFT, finds up to four peaks with three-bin interpolation and cancels each one after it
+has been matched to a user. The top level matches every peak to one of 64 users by its
+residue modulo 16 bins, tracks each user's timing and frequency offsets, and delivers one
+32-bit result word per peak through a result FIFO. Settings and user state are reached
+through a request/acknowledge register port on its own clock.
+
+The lane `mud_lane` is hardened once and placed four times under the L-shaped top
+`mud_top`.
+
+<img src="runs/mud_top_placed.png" width="360" alt="Placed top level: four lanes, the spine and the waist band">
+
+The design is **not signed off**. See [Status](#status).
+
+## Targets and results
+
+Figures are at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
+uncertainty, unless the row says otherwise. Each names the run that gave it; the records
+are in `runs/`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Main clock, setup | 130 MHz (7.692 ns), 0.23 ns uncertainty, slow corner | lane +0.270 ns; top +0.603 ns, both TNS 0 | lane and top sign-off, `runs/mud_lane_route.rst`, `runs/mud_top_route.rst` |
+| Main clock, hold | 0.05 ns uncertainty, fast corner | lane +0.088 ns; top +0.091 ns | same |
+| Flat timing across both levels | both modes, extracted parasitics | func: setup +0.045 ns slow, hold +0.083 ns fast; shift: setup +4.94 ns, hold +0.083 ns | `make flat-timing` on the routed databases of commit cd24350 |
+| Register port clock | 50 MHz, asynchronous, 0.6 ns setup uncertainty | timed in the top's sign-off, no miss | top sign-off |
+| Scan shift | 25 MHz | lane shift setup +13.2 ns; top +5.45 ns; every chain shifts in simulation | sign-off, `make lane-scan top-scan` |
+| Window input / `win_ready` | 3.1 ns input and output delay | in the SDC, met | top sign-off |
+| Result output | 3.8 ns output delay | in the SDC, met | top sign-off |
+| Register port | 9 ns input and output delay on `reg_clk` | in the SDC, met | top sign-off |
+| Peak-match round trip | at most 10 cycles, uncontended | 8 cycles | testbench, workload run |
+| 1,024-point window, four users | 8,192 cycles at 2 bins per cycle (16,384 bin-cycles) | 13,554 cycles at 1 bin per cycle (13,554 bin-cycles) | testbench, workload run |
+| 128-point window, four users | 1,024 cycles at 2 bins per cycle (2,048 bin-cycles) | 1,493 cycles at 1 bin per cycle | testbench, workload run |
+| Lane utilization | 62% at RTL freeze (cells over the core less the SRAMs) | 61.8% placed, 64.0% routed | `runs/mud_lane_place.rst`, `runs/mud_lane_route.rst` |
+| Channels between lanes | at most 40 um | 38.88 um | `make top-check` |
+| Outline | within the 7 mm2 slot | L of 6.40 mm2 (2,916.48 x 2,925.72 um box) | `runs/mud_top_place.rst` |
+| Static IR drop | 3% per rail, 1.5% in each level | lane 0.07%, top 0.30% (estimate: lanes by their Liberty power) | lane and top sign-off |
+| SRAM reads | registered at once | every SRAM behind a wrapper whose read data goes straight into a register | `rtl/mud_sram_*.sv` |
+| Cells | at most 48,000 a level | lane 22,342, top 22,296 at synthesis | first synthesis, `doc/plan.rst` |
+
+## Status
+
+Both levels are routed to GDS and have been through the whole sign-off. Neither is
+signed off. What stands open is listed with its figure and cause in `signoff/pending`:
+
+- The lane's mutant check catches 24 of 30 mutants, against 26 needed. The six survivors
+  are registers without reset that are always loaded before use, a clip that the
+  quotient's range never reaches, a memory write select that is never active with the
+  other, and an intake condition that the top never exercises.
+- The top's DRC finds 12,288 off-grid Metal1 pin shapes inside the kit's 512x64 SRAMs,
+  which sit inside the lanes' GDS. The lane's own DRC passes on the same SRAMs. This row
+  is marked as a fault of the sign-off command.
+- The top's LVS inside the lanes and its level check wait for a lane run that passes, so
+  they stay open while the lane's mutant check does.
+- The router counts 70 markers where the window pins meet the notch of the L, which the
+  flow gate lists; sign-off's own routing check passes.
+
+RTL freeze is declared in `doc/plan.rst`.
+
+## Using the repository
+
+You need the installed tools that `tools/README.rst` lists (the synthesis, layout,
+simulation and equivalence tools, OpenROAD and its flow scripts), the IHP SG13G2 kit in
+`$PDK_ROOT`, Yosys, Verilator, Python 3 with numpy and pytest, and the sign-off command
+`signoff`, which judges every level. Everything that names a particular tool stays in
+`tools/`.
+
+| Command | What it does |
+|---|---|
+| `make test` | the checks that CI runs: documents, model, lane unit test, testbench and mutants through the sign-off command, both levels through placement, early sign-off, floorplan check, equivalence, four-state reset simulation |
+| `make place` | both levels through placement |
+| `make cases` | regenerates `tests/cases/` from the reference model |
+
+`build/` holds every result and is never committed.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/plan.rst` | the specification: units, arithmetic, memories, clocks, floorplan, budgets |
+| `doc/interface.rst` | ports, formats, arithmetic, register map and resets, enough to verify from |
+| `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
+| `tools/README.rst` | the tools, their versions and which one runs each step |
+| `runs/` | the table of runs and a record of each run that decided something |
