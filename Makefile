@@ -3,6 +3,7 @@
 #   make test        the checks that CI runs on every landing
 #   make place       both levels through placement
 #   make signoff     every level through the whole sign-off
+#   make handoff     the hand-off views and the pin map
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -15,7 +16,7 @@ include tools/eqcheck.mk
 include tools/reset4.mk
 include scripts/checks.mk
 
-.PHONY: all test model-test cases lane-test lane-bench top-bench place early docs-check
+.PHONY: all test model-test cases lane-test lane-bench top-bench place route early docs-check handoff
 
 all: place
 
@@ -51,7 +52,8 @@ docs-check:
 CHECKS = docs-check model-test lane-test top-bench lane-bench \
   lane-place lane-report lane-early lane-final lane-views lane-flow-check \
   top-place top-report top-early top-check top-final top-flow-check flow-check-bad \
-  lane-eqcheck top-eqcheck reset4 reset4-netlist lane-scan lane-scan-bad top-scan flat-timing
+  lane-eqcheck top-eqcheck reset4 reset4-netlist lane-scan lane-scan-bad top-scan flat-timing \
+  top-check-bad handoff
 
 # The equivalence, scan and flat timing checks read each level's routed database
 ROUTED_DATABASES = LANE_EQCHECK_DB=$(SIGNOFF_LANE_DB) TOP_EQCHECK_DB=$(SIGNOFF_TOP_DB) \
@@ -62,3 +64,23 @@ ROUTED_DATABASES = LANE_EQCHECK_DB=$(SIGNOFF_LANE_DB) TOP_EQCHECK_DB=$(SIGNOFF_T
 
 test:
 	$(ROUTED_DATABASES) scripts/run_checks.sh $(CHECKS)
+
+# Hand-off views: the lane's abstract, GDS, timing views, netlist, parasitics and
+# constraints, the top's GDS, netlist, parasitics and constraints, and the pin map
+HANDOFF = build/handoff
+
+handoff: lane-final lane-views top-final
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/mud_lane $(HANDOFF)/mud_top
+	cp $(LANE_BUILD)/views/*.lef $(LANE_BUILD)/views/*.lib $(HANDOFF)/mud_lane/
+	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/mud_lane/mud_lane.gds
+	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/mud_lane/mud_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/mud_lane/mud_lane.spef
+	cp constraints/mud_lane.func.sdc constraints/mud_lane.shift.sdc $(HANDOFF)/mud_lane/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mud_top/mud_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mud_top/mud_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/mud_top/mud_top.spef
+	cp constraints/mud_top.func.sdc constraints/mud_top.shift.sdc $(HANDOFF)/mud_top/
+	$(PYTHON) scripts/pin_map.py --lane-lef $(LANE_BUILD)/views/mud_lane.lef \
+	  --top-def $(TOP_RESULTS)/6_final.def --out $(HANDOFF)/pin_map.csv
+	@echo "hand-off views in $(HANDOFF)"

@@ -72,7 +72,9 @@ simulation and equivalence tools, OpenROAD and its flow scripts), the IHP SG13G2
 | Command | What it does |
 |---|---|
 | `make test` | the checks that CI runs: documents, model, lane unit test, testbench and mutants through the sign-off command, both levels through placement, early sign-off, floorplan check, equivalence, four-state reset simulation |
-| `make place` | both levels through placement |
+| `make place`, `make route` | both levels through placement, or through routing to GDS |
+| `make signoff` | rebuilds every level from a clean build folder to GDS, runs the whole sign-off on each and then the project's own checks (floorplan, scan shift, flat timing, four-state reset, equivalence, flow gate); it takes over an hour |
+| `make handoff` | the hand-off views in `build/handoff/`: the lane's LEF, GDS, Liberty for each mode and corner, netlist, SPEF and SDC, the top's GDS, netlist, SPEF and SDC, and `pin_map.csv` with every pin's place and port budget |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds every result and is never committed.
