@@ -4,7 +4,8 @@ Design review
 This table holds every fault that the two reviews of the plan found, with
 the failing case, its severity, the fix that the plan and the interface
 specification now carry, and the test or run that covers it. Rows 1 to 10
-come from the first review and rows 11 to 16 from the second.
+come from the first review and rows 11 to 16 from the second. Rows 17 and 18
+are faults of the floorplan that the layout runs found later.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,22 @@ come from the first review and rows 11 to 16 from the second.
      - The ``win_first`` input marks descriptors. After ``rst_n`` is
        released, beats are discarded until one with ``win_first`` high.
      - framing, reset_clk
+   * - 17
+     - The result FIFO's SRAM stood in the top's region beside lane 3. The
+       two user-state SRAMs span that region's whole width and block Metal1
+       to Metal4, so every wire into it crossed a 21.9 um channel at the
+       elbow or TopMetal1. Global routing of the placed top missed by 146
+       tracks on 93 edges.
+     - serious
+     - The FIFO sits at the east end of the spine, pins down, and the
+       region beside lane 3 holds no cells. The results run along the spine
+       to the corridor and keep 0.97 ns of setup.
+     - global route of the top, ``runs/mud_top_route.rst``; floorplan check
+   * - 18
+     - The two 64x64 user-state SRAMs, stacked with pins down, take
+       128.72 um and their pin access, more than the upper half (125 um) of
+       the 250 um band.
+     - medium
+     - They stand at y 1,546 and 1,641 um, with the matcher below them in
+       the band's lower part.
+     - floorplan check (overlaps, halos, pin sides)

@@ -592,15 +592,15 @@ Top
 ::
 
    y=2850 +------------------+------------+
-          | lane 3, R0       | top:       |
-          | pins down        | result     |     notch: channelizer
-          |                  | FIFO, regs |     and window stager
+          | lane 3, R0       | top's      |
+          | pins down        | region,    |     notch: channelizer
+          |                  | no cells   |     and window stager
    y=1675 +-------------+----+------------+
           | band relays | user-state      |
           |             | SRAMs           |     window pins, clk, rst_n
    y=1425 +-------------+-----------------+------------------------------+
           | spine: dispatch, matcher and tracker at the elbow, boundary  |
-          | registers and relays                                         |
+          | registers and relays, result FIFO SRAM at the east end       |
    y=1175 +-----+----------------+--+----------------+--+----------------+
           |cor- | lane 2         |ch| lane 1         |ch| lane 0         |
           |ridor| MX             |  | MX             |  | MX             |
@@ -619,9 +619,13 @@ beside lane 3 against the notch.
 The two user-state SRAMs lie in the band at x 675 to 1,460, stacked with
 their pins down towards the matcher. The upper one needs a gap of about
 20 um for access to its pins, so together they take y 1,526 to 1,675. The
-result FIFO SRAM (416.64 um wide) fits neither the corridor nor the spine
-above lane 2's pins, so it sits in the top's region. Results are registered
-on their way down the corridor.
+result FIFO SRAM (416.64 um wide) sits at the east end of the spine with its
+pins down, where only lane 0's own wires pass beneath it. The top's region
+beside lane 3 holds no cells: every wire into it would have to cross the
+21.9 um channel at the elbow, because the user-state SRAMs span its whole
+width and block Metal1 to Metal4 (row 17 of the design review). The results
+run along the spine to the corridor with 0.97 ns of setup to spare, so they
+need no register on the way.
 
 The spine carries the window broadcast and the four report and answer buses
 on Metal3 and Metal5, which run horizontally at a pitch of 0.42 um (about
