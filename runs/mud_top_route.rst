@@ -146,7 +146,8 @@ record          no figures of the top in runs/signoff.csv yet         pending
 The groups that failed were run again on the final layout (``build/signoff-top-fix2``), with
 placement, grid, routing, antenna, clocks, sdc and constrained, and all pass. Synthesis ran
 again for the constraints of scan chain 18, and equiv, rtl, macros and corners pass on the new
-netlist (``build/signoff-top-fix3``). The bench, the gate-level simulation, coverage and
+netlist (``build/signoff-top-fix3``). On the final GDS, drc again finds only the off-grid
+pins inside the lanes' SRAMs, and lvs passes every item but the lane's own run. The bench, the gate-level simulation, coverage and
 mutants were not run again on it.
 
 The project's own flow check (``make top-flow-check``) fails on two counts. Its
