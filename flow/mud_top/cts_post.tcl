@@ -13,7 +13,6 @@ foreach net [$block getNets] {
     set leaf [$term getInst]
     if {[$leaf findITerm X] eq "NULL"} continue
     set feed [[$leaf findITerm A] getNet]
-    if {[llength [$feed getITerms]] > 8} continue
     lappend leaves [list $leaf $feed {*}[$leaf getLocation]]
   }
 }
@@ -25,6 +24,8 @@ foreach inst [$block getInsts] {
   set best ""
   foreach leaf $leaves {
     lassign $leaf buffer feed x y
+    # Keep each feed within the library's fanout of 8, counting SRAM buffers already added
+    if {[llength [$feed getITerms]] - 1 >= 8} continue
     set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
     if {$best eq "" || $distance < [lindex $best 2]} {
       set best [list $buffer $feed $distance]
