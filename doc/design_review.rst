@@ -80,7 +80,8 @@ are faults of the floorplan that the layout runs found later.
        reached 204 um under lane 3's pin edge and blocked Metal1 to Metal4
        at the elbow.
      - serious
-     - The FIFO SRAM sits in the top's region beside lane 3. The
+     - The FIFO SRAM first sat in the top's region beside lane 3, and
+       later moved to the spine's east end (row 17). The
        user-state SRAMs lie at x 675 to 1,460 in a waist band raised to
        250 um, with pins towards the matcher. Lane pins are kept between
        40 and 640 um of the pin edge.
