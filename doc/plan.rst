@@ -836,7 +836,7 @@ reason from a report, a review or a failing test.
    * - Lane outline
      - 878.4 x 1,209.6 um (1.0625 mm2), core 874.56 x 1,202.04 um
    * - Lane utilization, cells over the core less the SRAMs
-     - 61.8% placed, 64.0% routed
+     - 61.8% placed, 63.9% routed
    * - Top bounding box
      - 2,916.48 x 2,925.72 um, elbow at (1,458.24, 1,462.86) um
    * - Top die, the L

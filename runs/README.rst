@@ -142,4 +142,34 @@ fix.
      - 70 at the notch
      - L 6.40 mm2
      - ``mud_top_route.rst``
+   * - lane
+     - make signoff, clean rebuild (be0d874), verdict OPEN on mutants
+     - GDS
+     - +0.496
+     - 0
+     - +0.077 fast
+     - adjusted capacity only
+     - 0
+     - 1.0625 mm2, 63.9%
+     - ``signoff.csv``
+   * - top
+     - make signoff, clean rebuild (be0d874), verdict FAIL: electrical, clock fanout 9 and SRAM output 69.45 fF
+     - GDS
+     - pass
+     - 0
+     - pass
+     - as above
+     - 70 at the notch
+     - L 6.40 mm2
+     - this table
+   * - top
+     - SRAM clock feeds within fanout 8, read registers beside their pins (9121cf6), verdict FAIL: slack
+     - GDS
+     - -0.197
+     - -0.220
+     - +0.015 fast
+     - as above
+     - 70 at the notch
+     - L 6.40 mm2
+     - ``signoff.csv``
 

@@ -12,7 +12,7 @@ through a request/acknowledge register port on its own clock.
 The lane `mud_lane` is hardened once and placed four times under the L-shaped top
 `mud_top`.
 
-<img src="runs/mud_top_placed.png" width="360" alt="Placed top level: four lanes, the spine and the waist band">
+<img src="runs/mud_top_routed.png" width="360" alt="Routed top level: four lanes, the spine and the waist band">
 
 The design is **not signed off**. See [Status](#status).
 
@@ -24,42 +24,45 @@ are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 130 MHz (7.692 ns), 0.23 ns uncertainty, slow corner | lane +0.270 ns; top +0.603 ns, both TNS 0 | lane and top sign-off, `runs/mud_lane_route.rst`, `runs/mud_top_route.rst` |
-| Main clock, hold | 0.05 ns uncertainty, fast corner | lane +0.088 ns; top +0.091 ns | same |
-| Flat timing across both levels | both modes, extracted parasitics | func: setup +0.045 ns slow, hold +0.083 ns fast; shift: setup +4.94 ns, hold +0.083 ns | `make flat-timing` on the routed databases of commit cd24350 |
+| Main clock, setup | 130 MHz (7.692 ns), 0.23 ns uncertainty, slow corner | lane +0.496 ns, TNS 0; top **-0.197 ns** on 2 matcher endpoints (TNS -0.220 ns), listed | `make signoff` at commit 9121cf6 (lane run of be0d874, same lane) |
+| Main clock, hold | 0.05 ns uncertainty, fast corner | lane +0.077 ns; top +0.015 ns | same |
+| Flat timing across both levels | both modes, extracted parasitics | reported in `build/flat/flat_timing.rpt`; the script passed on the routed databases of 9121cf6, and on cd24350 read func setup +0.045 ns slow, hold +0.083 ns fast, shift setup +4.94 ns | `make flat-timing` |
 | Register port clock | 50 MHz, asynchronous, 0.6 ns setup uncertainty | timed in the top's sign-off, no miss | top sign-off |
-| Scan shift | 25 MHz | lane shift setup +13.2 ns; top +5.45 ns; every chain shifts in simulation | sign-off, `make lane-scan top-scan` |
+| Scan shift | 25 MHz | lane shift setup +13.48 ns; top +2.33 ns; all 19 chains shift and capture in simulation | `make signoff` at 9121cf6 |
 | Window input / `win_ready` | 3.1 ns input and output delay | in the SDC, met | top sign-off |
 | Result output | 3.8 ns output delay | in the SDC, met | top sign-off |
 | Register port | 9 ns input and output delay on `reg_clk` | in the SDC, met | top sign-off |
 | Peak-match round trip | at most 10 cycles, uncontended | 8 cycles | testbench, workload run |
 | 1,024-point window, four users | 8,192 cycles at 2 bins per cycle (16,384 bin-cycles) | 13,554 cycles at 1 bin per cycle (13,554 bin-cycles) | testbench, workload run |
 | 128-point window, four users | 1,024 cycles at 2 bins per cycle (2,048 bin-cycles) | 1,493 cycles at 1 bin per cycle | testbench, workload run |
-| Lane utilization | 62% at RTL freeze (cells over the core less the SRAMs) | 61.8% placed, 64.0% routed | `runs/mud_lane_place.rst`, `runs/mud_lane_route.rst` |
+| Lane utilization | 62% at RTL freeze (cells over the core less the SRAMs) | 61.8% placed, 63.9% routed | `runs/mud_lane_place.rst`, `make signoff` |
 | Channels between lanes | at most 40 um | 38.88 um | `make top-check` |
 | Outline | within the 7 mm2 slot | L of 6.40 mm2 (2,916.48 x 2,925.72 um box) | `runs/mud_top_place.rst` |
-| Static IR drop | 3% per rail, 1.5% in each level | lane 0.07%, top 0.30% (estimate: lanes by their Liberty power) | lane and top sign-off |
+| Static IR drop | 3% per rail, 1.5% in each level | lane 0.06%, top 0.21% (estimate: lanes by their Liberty power) | `make signoff` at 9121cf6 |
 | SRAM reads | registered at once | every SRAM behind a wrapper whose read data goes straight into a register | `rtl/mud_sram_*.sv` |
 | Cells | at most 48,000 a level | lane 22,342, top 22,296 at synthesis | first synthesis, `doc/plan.rst` |
 
 ## Status
 
-Both levels are routed to GDS and have been through the whole sign-off. Neither is
-signed off. What stands open is listed with its figure and cause in `signoff/pending`:
+Both levels are routed to GDS and have been through the whole sign-off, from a clean
+rebuild (`make signoff`, commit 9121cf6 for the top; the lane's run is of the same lane
+layout). Neither is signed off:
 
-- The lane's mutant check catches 24 of 30 mutants, against 26 needed. The six survivors
-  are registers without reset that are always loaded before use, a clip that the
-  quotient's range never reaches, a memory write select that is never active with the
-  other, and an intake condition that the top never exercises.
-- The top's DRC finds 12,288 off-grid Metal1 pin shapes inside the kit's 512x64 SRAMs,
-  which sit inside the lanes' GDS. The lane's own DRC passes on the same SRAMs. This row
-  is marked as a fault of the sign-off command.
-- The top's LVS inside the lanes and its level check wait for a lane run that passes, so
-  they stay open while the lane's mutant check does.
-- The router counts 70 markers where the window pins meet the notch of the L, which the
-  flow gate lists; sign-off's own routing check passes.
+- `mud_lane`: **SIGNOFF OPEN**. Every check passes except mutants, where the benches
+  catch 24 of 30 against 26 needed. The six survivors are registers without reset that
+  are always loaded before use, a clip that the quotient's range never reaches, a memory
+  write select that is never active with the other, and an intake condition that the
+  top never exercises.
+- `mud_top`: **SIGNOFF FAIL** on slack: two matcher endpoints miss setup by up to
+  0.197 ns at the slow corner. The layout before, which met setup with +0.603 ns, had one
+  SRAM output over its capacitance limit and one clock buffer over a fanout of 8; the fix
+  of those moved the matcher. Its level check stays open while the lane is open.
+- The flow gate lists the top's 19 unconstrained endpoints (inputs that no logic reads
+  and the lanes' reset pins) and 70 router markers where the window pins meet the notch;
+  sign-off's own routing check passes.
 
-RTL freeze is declared in `doc/plan.rst`.
+Every open item stands in `signoff/pending` with its figure and cause. RTL freeze is
+declared in `doc/plan.rst`.
 
 ## Using the repository
 
