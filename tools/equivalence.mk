@@ -19,9 +19,12 @@ EQCHECK_THREADS ?= 4
 EQCHECK_WALL ?= 1800
 EQCHECK_BUILD = build/eqcheck
 
-# Last database of each level's flow; move these on as the flows go further
-LANE_EQCHECK_DB ?= $(LANE_RESULTS)/3_place.odb
-TOP_EQCHECK_DB ?= $(TOP_RESULTS)/3_place.odb
+# Last database of each level's flow; the rest of the project names it LANE_EQUIV_DB and
+# TOP_EQUIV_DB, and the targets lane-equivalence and top-equivalence
+LANE_EQUIV_DB ?= $(LANE_RESULTS)/3_place.odb
+TOP_EQUIV_DB ?= $(TOP_RESULTS)/3_place.odb
+LANE_EQCHECK_DB ?= $(LANE_EQUIV_DB)
+TOP_EQCHECK_DB ?= $(TOP_EQUIV_DB)
 
 STDCELL_SLOW_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
@@ -33,7 +36,11 @@ TOP_EQCHECK_LIBS = $(STDCELL_SLOW_LIB) \
 EQCHECK_FUNC = --constant scan_en=0 --constant test_mode=0 --remove-port scan_out \
   --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL)
 
-.PHONY: lane-eqcheck top-eqcheck lane-eqcheck-bad
+.PHONY: lane-eqcheck top-eqcheck lane-eqcheck-bad lane-equivalence top-equivalence tools-check
+
+lane-equivalence: lane-eqcheck
+
+top-equivalence: top-eqcheck
 
 # References: the RTL as word-level cells, nothing optimised
 $(EQCHECK_BUILD)/mud_lane/reference.v: $(LANE_FILES) designs/mud_lane.json
@@ -79,3 +86,11 @@ lane-eqcheck-bad: $(EQCHECK_BUILD)/mud_lane/reference.v $(EQCHECK_BUILD)/mud_lan
 	  --reference $(EQCHECK_BUILD)/mud_lane/reference.v --netlist $(EQCHECK_BUILD)/mud_lane/netlist.v \
 	  $(addprefix --lib ,$(LANE_EQCHECK_LIBS)) --clock clk --hints $(LANE_BUILD)/synth/stages \
 	  $(EQCHECK_FUNC)
+
+# Tools that the flow and the checks call
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools: gatesyn, laypnr, poppy and eqcheck found"
+
