@@ -12,7 +12,7 @@ SIGNOFF_JOBS ?= 8
 include tools/tools.mk
 include flow/mud_lane/mud_lane.mk
 include flow/mud_top/mud_top.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/reset4.mk
 include scripts/checks.mk
 
@@ -52,11 +52,11 @@ docs-check:
 CHECKS = docs-check model-test lane-test top-bench lane-bench \
   lane-place lane-report lane-early lane-final lane-views lane-flow-check \
   top-place top-report top-early top-check top-final top-flow-check flow-check-bad \
-  lane-eqcheck top-eqcheck reset4 reset4-netlist lane-scan lane-scan-bad top-scan flat-timing \
+  lane-equivalence top-equivalence reset4 reset4-netlist lane-scan lane-scan-bad top-scan flat-timing \
   top-check-bad handoff
 
 # The equivalence, scan and flat timing checks read each level's routed database
-ROUTED_DATABASES = LANE_EQCHECK_DB=$(SIGNOFF_LANE_DB) TOP_EQCHECK_DB=$(SIGNOFF_TOP_DB) \
+ROUTED_DATABASES = LANE_EQUIV_DB=$(SIGNOFF_LANE_DB) TOP_EQUIV_DB=$(SIGNOFF_TOP_DB) \
   SCAN_LANE_DB=$(SIGNOFF_LANE_DB) SCAN_TOP_DB=$(SIGNOFF_TOP_DB) \
   FLAT_LANE_DB=$(SIGNOFF_LANE_DB) FLAT_TOP_DB=$(SIGNOFF_TOP_DB) FLAT_CLOCKS=propagated \
   FLAT_LANE_SPEF=$(LANE_RESULTS)/6_final.spef FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \

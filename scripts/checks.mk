@@ -74,7 +74,7 @@ TOP_SIGNOFF_OUT = build/signoff/mud_top
 SIGNOFF_LANE_DB = $(LANE_RESULTS)/6_final.odb
 SIGNOFF_TOP_DB = $(TOP_RESULTS)/6_final.odb
 SIGNOFF_CHECKS = lane-signoff top-signoff top-check lane-scan top-scan flat-timing reset4 \
-  lane-eqcheck top-eqcheck lane-flow-check top-flow-check
+  lane-equivalence top-equivalence lane-flow-check top-flow-check
 
 signoff:
 	$(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) lane-clean top-clean
@@ -84,7 +84,7 @@ signoff:
 	  FLAT_LANE_DB=$(SIGNOFF_LANE_DB) FLAT_TOP_DB=$(SIGNOFF_TOP_DB) FLAT_CLOCKS=propagated \
 	  FLAT_LANE_SPEF=$(LANE_RESULTS)/6_final.spef FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  FLAT_PARASITICS="extracted from each level's routed database by the flow's final report" \
-	  LANE_EQCHECK_DB=$(SIGNOFF_LANE_DB) TOP_EQCHECK_DB=$(SIGNOFF_TOP_DB) \
+	  LANE_EQUIV_DB=$(SIGNOFF_LANE_DB) TOP_EQUIV_DB=$(SIGNOFF_TOP_DB) \
 	  scripts/run_checks.sh $(SIGNOFF_CHECKS)
 
 signoff-build:
