@@ -39,7 +39,7 @@ are in `runs/`.
 | Channels between lanes | at most 40 um | 38.88 um | `make top-check` |
 | Outline | within the 7 mm2 slot | L of 6.40 mm2 (2,916.48 x 2,925.72 um box) | `runs/mud_top_place.rst` |
 | Static IR drop | 3% per rail, 1.5% in each level | lane 0.06%, top 0.21% (estimate: lanes by their Liberty power) | `make signoff` at 9121cf6 |
-| SRAM reads | registered at once | every SRAM behind a wrapper whose read data goes straight into a register | `rtl/mud_sram_*.sv` |
+| SRAM reads | registered at once | in the RTL, every SRAM's read data goes straight into a register of its wrapper; in the top's layout, timing repair has put buffers on some of these nets | `rtl/mud_sram_*.sv`, routed top |
 | Cells | at most 48,000 a level | lane 22,342, top 22,296 at synthesis | first synthesis, `doc/plan.rst` |
 
 ## Status
