@@ -56,28 +56,26 @@ set_output_delay {*}$reg_outside -min 0.0 $register_outputs
 set_max_delay -ignore_clock_latency 7.692 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
-# rst_n drops reg_ack through gates alone. The register port's master sees that edge on
-# reg_clk, so bound it to one clk period beyond the port's output budget.
-set_max_delay -ignore_clock_latency 16.692 -from [get_ports rst_n] -to [get_ports reg_ack]
-
 # Scan ports
 # The tester uses them in shift mode alone. A small budget on each chain's clock keeps scan_out,
-# a copy of a functional flop, timed here without binding any functional path. Chain 18
+# a copy of a functional flop, timed here without binding any functional path. Chain 22
 # shifts on reg_clk.
 set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
   scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
-  scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
+  scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]
+  scan_in[21]}]
 set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
   scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
-  scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]}]
+  scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]
+  scan_out[19] scan_out[20] scan_out[21]}]
 set_input_delay {*}$clk_outside -max 1.0 $clk_scan_in
 set_input_delay {*}$clk_outside -min 0.0 $clk_scan_in
 set_output_delay {*}$clk_outside -max 1.0 $clk_scan_out
 set_output_delay {*}$clk_outside -min 0.0 $clk_scan_out
-set_input_delay {*}$reg_outside -max 1.0 [get_ports scan_in[18]]
-set_input_delay {*}$reg_outside -min 0.0 [get_ports scan_in[18]]
-set_output_delay {*}$reg_outside -max 1.0 [get_ports scan_out[18]]
-set_output_delay {*}$reg_outside -min 0.0 [get_ports scan_out[18]]
+set_input_delay {*}$reg_outside -max 1.0 [get_ports scan_in[22]]
+set_input_delay {*}$reg_outside -min 0.0 [get_ports scan_in[22]]
+set_output_delay {*}$reg_outside -max 1.0 [get_ports scan_out[22]]
+set_output_delay {*}$reg_outside -min 0.0 [get_ports scan_out[22]]
 
 # Register port crossings
 # The handshake crosses through two-stage synchronizers, and the address, data and read data

@@ -177,3 +177,29 @@ are faults of the floorplan that the layout runs found later.
      - They stand at y 1,546 and 1,641 um, with the matcher below them in
        the band's lower part.
      - floorplan check (overlaps, halos, pin sides)
+   * - 19
+     - ``reg_ack`` was gated by the raw ``rst_n`` through logic alone, so
+       it could fall at any moment against ``reg_clk``. A master that
+       samples it on ``reg_clk`` could go metastable, and the maximum
+       delay that bounded the path could not prevent that.
+     - medium
+     - ``reg_ack`` comes straight from a register of the ``reg_clk``
+       domain, which the synchronized ``clk``-side reset clears. An access
+       that the ``clk`` side completed just before ``rst_n`` has taken
+       effect, so it may still be acknowledged in the first three
+       ``reg_clk`` cycles of that reset. The timing exception on the path
+       was removed.
+     - reset_min, which asserts ``rst_n`` in every ``clk`` cycle of a
+       transfer and checks that each acknowledged write reads back and each
+       acknowledged read is right, and reset_clk
+   * - 20
+     - The top's own ``clk`` flops were stitched into two chains of 1,917
+       and 1,918 flops, against 665 in a lane chain, so a scan pattern
+       took almost three times the shift cycles that the lanes need.
+     - medium
+     - The top's ``clk`` flops are cut into six chains of 639 or 640
+       flops (16 to 21), and chain 22 keeps the ``reg_clk`` flops. The
+       longest lane chain now sets the shift at 665 cycles. The new ports
+       lie on the bottom edge with the other scan ports.
+     - scan shift simulation of the routed top, which flushes every chain
+       and fails on a chain longer than the longest lane chain

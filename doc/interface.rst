@@ -35,14 +35,12 @@ Port                  Dir    Clock     Meaning
 ``reg_rdata[31:0]``   out    reg_clk   read data, valid while ``reg_ack`` is high
 ``scan_en``           in               scan shift enable
 ``test_mode``         in               test mode, bypasses the reset synchronizers
-``scan_in[18:0]``     in               scan chain inputs
-``scan_out[18:0]``    out              scan chain outputs
+``scan_in[22:0]``     in               scan chain inputs
+``scan_out[22:0]``    out              scan chain outputs
 ====================  =====  ========  ==========================================
 
-Scan chains 0 to 15 belong to the lanes (lane ``L`` owns chains ``4L`` to
-``4L+3``), chains 16 and 17 to the ``clk`` domain of the top and chain 18 to
-the ``reg_clk`` domain. In functional mode ``scan_en`` and ``test_mode`` are
-held low.
+In functional mode ``scan_en`` and ``test_mode`` are held low. The scan
+chains are described under "Scan" below.
 
 Window input
 ------------
@@ -315,14 +313,22 @@ Event                      Behaviour
                            registers of the ``clk`` domain are cleared.
                            Windows in the lanes and results in the FIFO are
                            lost. ``win_ready`` and ``res_valid`` go low at
-                           once. ``reg_ack`` goes low within three
-                           ``reg_clk`` cycles and stays low.
+                           once. ``reg_ack`` is low from the fourth rising
+                           edge of ``reg_clk`` after the assertion and stays
+                           low.
 ``reg_rst_n`` asserted     The ``reg_clk`` side of the register port is
                            cleared. ``reg_ack`` goes low at once. Window and
                            result traffic is not affected.
-transfer in flight         It takes effect once or not at all, and is never
-                           acknowledged. An access that the ``clk`` side
-                           has started is always completed.
+transfer in flight         It takes effect once or not at all, and an
+                           acknowledged transfer has always taken effect.
+                           One cut by ``reg_rst_n`` is never acknowledged,
+                           and an access that the ``clk`` side has started
+                           is still completed. One cut by ``rst_n`` is
+                           acknowledged only if the ``clk`` side completed
+                           it before ``rst_n`` was asserted. ``reg_ack``
+                           then rises on one of the first three rising
+                           edges of ``reg_clk`` after the assertion, with
+                           ``reg_rdata`` valid for a read.
 after both are released    ``reg_ack`` stays low until both domains are out of
                            reset and the ``reg_clk`` side has seen the
                            ``clk`` side idle. ``reg_req`` still high then is
@@ -333,12 +339,41 @@ after both are released    ``reg_ack`` stays low until both domains are out of
 
 Each domain learns of the other's reset through a synchronizer, and its own
 registers are cleared only by its own reset, so that no register of a
-running domain changes asynchronously. ``test_mode`` makes each reset
-synchronizer pass its reset input straight through.
+running domain changes asynchronously. ``reg_ack`` comes straight from a
+register of the ``reg_clk`` domain, so it changes only on ``reg_clk``
+edges and when ``reg_rst_n`` clears it. This is why an access completed
+just before ``rst_n`` can still be acknowledged in the first cycles of
+that reset. ``test_mode`` makes each reset synchronizer pass its reset
+input straight through.
 
 While ``rst_n`` is asserted no port of the ``clk`` domain accepts a
-transfer: ``win_ready``, ``res_valid`` and ``reg_ack`` are low. While
-``reg_rst_n`` is asserted ``reg_ack`` is low.
+transfer: ``win_ready`` and ``res_valid`` are low, and the register port
+carries out no access. While ``reg_rst_n`` is asserted ``reg_ack`` is low.
+
+Scan
+----
+
+Every flop except the synchronizer stages is a scan flop, and the layout
+stitches the chains by location. With ``test_mode`` high, a chain shifts
+one bit from ``scan_in[k]`` towards ``scan_out[k]`` on each rising edge of
+its clock while ``scan_en`` is high. No chain ends on a synchronizer's first
+stage.
+
+=========  ========  ========  ==============================================
+Chains     Owner     Clock     Flops in each chain
+=========  ========  ========  ==============================================
+0 to 15    lanes     clk       lane ``L`` owns ``4L`` to ``4L+3``: 665, 665,
+                               665 and 662
+16 to 21   top       clk       639 or 640, the top's 3,835 ``clk`` flops cut
+                               into six equal runs
+22         top       reg_clk   71
+=========  ========  ========  ==============================================
+
+No chain of the top is longer than a lane chain, so the longest lane chain
+sets the shift: 665 cycles a pattern, 26.6 us at the 25 MHz shift clock.
+The counts are those that the scan shift simulation traced in the routed
+top of this revision. A new layout can move a few flops between the top's
+``clk`` chains but keeps them equal.
 
 Lane ports
 ----------

@@ -729,8 +729,8 @@ Scan
 
 Full scan, with chains per clock domain, stitched by location after the
 first global placement. No chain ends on the first stage of a synchronizer.
-``scan_en`` gets a buffer tree. The numbering of the 19 chains at the
-top is given in the interface specification, section Top-level ports.
+``scan_en`` gets a buffer tree. The numbering of the 23 chains at the
+top is given in the interface specification, sections Top-level ports and Scan.
 
 .. list-table::
    :header-rows: 1
@@ -743,7 +743,7 @@ top is given in the interface specification, section Top-level ports.
      - ``clk``
      - the lane's ``scan_in[3:0]`` and ``scan_out[3:0]``, passed by the top
        to its bottom-edge scan ports
-   * - 2
+   * - 6
      - ``clk``
      - the top's ``clk`` flops
    * - 1
@@ -751,7 +751,8 @@ top is given in the interface specification, section Top-level ports.
      - the register port's ``reg_clk`` side
 
 Chain lengths follow from the flop counts of the first synthesis, a lane's
-flops over 4 and the top's ``clk`` flops over 2.
+flops over 4 and the top's ``clk`` flops over 6, so that no top chain is longer
+than a lane's and a pattern shifts in about 665 cycles.
 
 Power grid
 ----------

@@ -8,7 +8,7 @@ package mud_pkg;
   localparam int USERS = 64;
   localparam int CHANNELS = 8;
   localparam int LANE_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS = 3;
+  localparam int TOP_SCAN_CHAINS = 7;
   localparam int SCAN_CHAINS = LANES * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   localparam int REPORT_BITS = 56;

@@ -4,7 +4,6 @@ module mud_reg_port (
   input  logic        reg_rst_n,
   input  logic        clk,
   input  logic        clk_rst_n,
-  input  logic        rst_n,
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -59,20 +58,22 @@ module mud_reg_port (
   } port_state_t;
 
   port_state_t state;
-  logic        ack_raised;
   logic        hold_write;
   logic [15:2] hold_addr;
   logic [31:0] hold_wdata;
 
+  // reg_ack comes straight from this register, so it never moves against reg_clk. An access
+  // that the clk side finished just before rst_n can therefore still be acknowledged in the
+  // first reg_clk cycles of that reset, until clk_up falls.
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       state <= WAIT_IDLE;
       request <= 1'b0;
-      ack_raised <= 1'b0;
+      reg_ack <= 1'b0;
     end else if (!clk_up) begin
       state <= WAIT_IDLE;
       request <= 1'b0;
-      ack_raised <= 1'b0;
+      reg_ack <= 1'b0;
     end else begin
       case (state)
         WAIT_IDLE: begin
@@ -90,13 +91,13 @@ module mud_reg_port (
           if (ack_seen) begin
             state <= DONE;
             request <= 1'b0;
-            ack_raised <= 1'b1;
+            reg_ack <= 1'b1;
           end
         end
         default: begin
           if (!reg_req) begin
             state <= WAIT_IDLE;
-            ack_raised <= 1'b0;
+            reg_ack <= 1'b0;
           end
         end
       endcase
@@ -117,11 +118,6 @@ module mud_reg_port (
       reg_rdata <= access_rdata;
     end
   end
-
-  // Gate the acknowledge with the raw rst_n as well, because an access that
-  // the clk side finished just before its reset can still reach ack_seen
-  // ahead of clk_up falling; no register of this domain sees rst_n
-  assign reg_ack = ack_raised && clk_up && rst_n;
 
   // clk side
   logic busy;

@@ -335,7 +335,6 @@ module mud_top
     .reg_rst_n(reg_side_rst_n),
     .clk(clk),
     .clk_rst_n(clk_rst_n),
-    .rst_n(rst_n),
     .reg_req(reg_req),
     .reg_we(reg_we),
     .reg_addr(reg_addr),

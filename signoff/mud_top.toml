@@ -90,7 +90,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps the top's flops for scan flops and links chains 16 to 18"
+reason = "the layout swaps the top's flops for scan flops and links chains 16 to 22"
 
 # Resets
 # The lanes take rst_n at their pins and release it through their own reset synchronizers,

@@ -110,13 +110,28 @@ proc stitch {block chain insts} {
   puts "scan: chain $chain has [llength $insts] flops"
 }
 
-# Two chains on clk, halves of one snake, and one on reg_clk
-set clk_order [snake [dict get $flops clk] $dbu]
-set half [expr {[llength $clk_order] / 2}]
+# Cut the clk snake into equal runs, one on each top chain but the last, which takes reg_clk.
+# The chain count follows the scan ports, so that the top's chains stay as short as the lanes'.
+set scan_ports 0
+foreach term [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$term getName]]} {
+    incr scan_ports
+  }
+}
 set first_chain $::env(SCAN_TOP_FIRST_CHAIN)
-stitch $block $first_chain [lrange $clk_order 0 [expr {$half - 1}]]
-stitch $block [expr {$first_chain + 1}] [lrange $clk_order $half end]
-stitch $block [expr {$first_chain + 2}] [snake [dict get $flops reg_clk] $dbu]
+set last_chain [expr {$scan_ports - 1}]
+set clk_chains [expr {$last_chain - $first_chain}]
+if {$clk_chains < 1} {
+  error "scan: no scan ports for the top's chains from $first_chain"
+}
+set clk_order [snake [dict get $flops clk] $dbu]
+set count [llength $clk_order]
+for {set index 0} {$index < $clk_chains} {incr index} {
+  set start [expr {$index * $count / $clk_chains}]
+  set end [expr {($index + 1) * $count / $clk_chains - 1}]
+  stitch $block [expr {$first_chain + $index}] [lrange $clk_order $start $end]
+}
+stitch $block $last_chain [snake [dict get $flops reg_clk] $dbu]
 
 set other [lsearch -all -inline -not -regexp [dict keys $flops] {^(clk|reg_clk)$}]
 if {[llength $other]} {

@@ -6,7 +6,6 @@ module reset4_tb;
   localparam real CLK_PERIOD = 7.692;
   localparam real REG_CLK_PERIOD = 20.0;
   localparam real RESET_LENGTH = 80.0;
-  localparam int SCAN_CHAINS = 19;
   localparam int RESULT_TIMEOUT = 20000;
   localparam logic [31:0] IDENTIFICATION = 32'h4D55_4401;
 
@@ -29,8 +28,8 @@ module reset4_tb;
   logic [31:0] reg_wdata = '0;
   logic        reg_ack;
   logic [31:0] reg_rdata;
-  logic [SCAN_CHAINS-1:0] scan_in = '0;
-  logic [SCAN_CHAINS-1:0] scan_out;
+  logic [mud_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [mud_pkg::SCAN_CHAINS-1:0] scan_out;
 
   // The clock phases are offset so that the resets end at no common edge
   initial begin

@@ -114,6 +114,17 @@ def main():
             sys.exit(f"scan: chain {chain} is on no known clock ({entry['domain']})")
         print(f"scan: chain {chain} on {entry['domain']}, {entry['length']} flops")
 
+    # The longest chain sets the shift cycles of a pattern; none may be longer than a block's own
+    longest = max(entry["length"] for entry in chains.values())
+    print(f"scan: {len(chains)} chains, the longest has {longest} flops, so a pattern takes {longest} shift cycles")
+    if block_chains:
+        limit = max(entry["length"] for entry in block_chains.values())
+        over = [chain for chain in sorted(chains) if chains[chain]["length"] > limit]
+        if over:
+            sys.exit(f"scan: chains {', '.join(map(str, over))} are longer than the longest block chain "
+                     f"({limit} flops)")
+        print(f"scan: no chain is longer than the longest block chain ({limit} flops)")
+
     # Copy the netlists, with one chain broken where asked
     break_flop = None
     if args.break_chain is not None:

@@ -4,7 +4,7 @@
 module scan_tb;
 
 `ifdef SCAN_TOP
-  localparam int Chains = 19;
+  localparam int Chains = 23;
 `else
   localparam int Chains = 4;
 `endif
@@ -274,6 +274,14 @@ module scan_tb;
 
     for (int which = 0; which < Domains; which++) begin
       shift_test(which);
+    end
+
+    // Clock each domain twice more, since a synchronizer is no scan flop and its first domain's
+    // shift saw the other domain's flops before they were loaded
+    for (int step = 0; step < 2; step++) begin
+      for (int which = 0; which < Domains; which++) begin
+        pulse(which);
+      end
     end
 
     // Capture once in each domain and shift the result out, for the pattern that the shift

@@ -20,7 +20,7 @@ module top_smoke;
   logic [31:0] reg_wdata = '0;
   logic        reg_ack;
   logic [31:0] reg_rdata;
-  logic [18:0] scan_out;
+  logic [mud_pkg::SCAN_CHAINS-1:0] scan_out;
 
   always #3846 clk = !clk;
   always #10000 reg_clk = !reg_clk;
@@ -531,10 +531,10 @@ module top_smoke;
         check("res_valid low at once", 32'(res_valid), 32'd0);
         check("win_ready low at once", 32'(win_ready), 32'd0);
         low_cycles = 0;
-        repeat (3) @(posedge reg_clk);
+        repeat (4) @(posedge reg_clk);
         #1;
-        check("reg_ack low within three reg_clk cycles", 32'(reg_ack), 32'd0);
-        repeat (2) @(posedge reg_clk);
+        check("reg_ack low within four reg_clk cycles", 32'(reg_ack), 32'd0);
+        repeat (1) @(posedge reg_clk);
         #1000;
         rst_n = 1'b1;
       end
