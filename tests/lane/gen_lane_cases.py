@@ -29,6 +29,7 @@ class Window:
     answers: list = field(default_factory=list)
     abort_before: int = 0
     trailing: int = 0
+    trailing_waits: bool = False
     killed: bool = False
     reset_before: bool = False
 
@@ -152,6 +153,20 @@ def build_runs():
                reset_before=True),
     ]
     runs.append(Run("lane_reset", threshold=1024, users=4, windows=windows))
+
+    # Sample beats after a complete window that waits for the lane; an SF10 window's count has
+    # reached 512 there, which wraps to word 0 of the window memory
+    windows = [
+        Window(sf=8, channel=1, freq=int(rng.integers(0, 1 << 20)), seq=300, half=0, tag=1,
+               tones=random_tones(rng, 8, 4, 6000.0), noise=40.0, answers=random_answers(rng)),
+        Window(sf=10, channel=4, freq=int(rng.integers(0, 1 << 20)), seq=301, half=1, tag=0,
+               tones=random_tones(rng, 10, 3, 6000.0), noise=40.0, answers=random_answers(rng),
+               trailing=6, trailing_waits=True),
+        Window(sf=9, channel=6, freq=int(rng.integers(0, 1 << 20)), seq=302, half=0, tag=1,
+               tones=random_tones(rng, 9, 2, 6000.0), noise=40.0, answers=random_answers(rng),
+               trailing=4, trailing_waits=True),
+    ]
+    runs.append(Run("lane_trailing", threshold=1024, users=4, windows=windows))
     return runs
 
 
@@ -165,21 +180,21 @@ def write_run(run, folder):
     for window in run.windows:
         if window.reset_before:
             for k in range(3):
-                beats.append((0, 2 if k == 0 else 0, 0x3333000033330000 + k))
+                beats.append((0, 4 if k == 0 else 0, 0x3333000033330000 + k))
         if window.abort_before:
             junk = Window(window.sf, window.channel, window.freq, 0xDEAD, 0, window.tag, [])
-            beats.append((1, 1, descriptor(junk)))
+            beats.append((1, 2, descriptor(junk)))
             for k in range(window.abort_before):
                 beats.append((0, 0, 0x1234000056780000 + k))
             beats.append((1, 0, descriptor(window)))
         else:
-            beats.append((1, 1, descriptor(window)))
+            beats.append((1, 2, descriptor(window)))
         rng = np.random.default_rng(window.seq)
         i_samples, q_samples = window_samples(window.sf, window.freq, window.tones, window.noise, rng)
         for word in sample_beats(i_samples, q_samples):
             beats.append((0, 0, word))
         for k in range(window.trailing):
-            beats.append((0, 0, 0x7777000077770000 + k))
+            beats.append((0, 1 if window.trailing_waits else 0, 0x7777000077770000 + k))
         if window.killed:
             print(f"{run.name}: window {window.seq} SF{window.sf}: cut by a reset")
             continue
@@ -193,7 +208,8 @@ def write_run(run, folder):
         path = folder / f"{run.name}.{suffix}.hex"
         path.write_text(HEADER + "\n" + "".join(f"{value:0{digits}x}\n" for value in values))
 
-    dump("beats", [(flags << 66) | (first << 64) | data for first, flags, data in beats], 17)
+    # Flags from bit 65: a complete window must be waiting, wait for win_ready, reset first
+    dump("beats", [(flags << 65) | (first << 64) | data for first, flags, data in beats], 17)
     processed = [window for window in run.windows if not window.killed]
     dump("reports", reports, 14)
     dump("answers", answers, 8)

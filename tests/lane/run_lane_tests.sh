@@ -3,12 +3,13 @@
 #
 # Usage: tests/lane/run_lane_tests.sh [BINS_PER_CYCLE]
 # With an argument, the shared package is copied into the build folder with
-# that value, so that the committed package is never changed.
+# that value, so that the committed package is never changed. LANE_BUILD
+# moves the build folder away from build/lane_rtl.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 bins=${1:-}
-build=build/lane_rtl/sim${bins}
+build=${LANE_BUILD:-build/lane_rtl}/sim${bins}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
@@ -29,7 +30,7 @@ verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-TI
 
 total_passed=0
 total_failed=0
-for case in lane_users lane_stop lane_reset; do
+for case in lane_users lane_stop lane_reset lane_trailing; do
   echo "running $case"
   "$build/tb_lane" +case=$case | tee "$build/$case.log" | grep -E "FAIL|FIGURE|passed" || true
   line=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$build/$case.log" || echo "0 passed, 1 failed")

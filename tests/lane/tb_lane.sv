@@ -208,6 +208,13 @@ module tb_lane;
         win_valid <= 1'b0;
         do @(posedge clk); while (!win_ready);
       end
+
+      // Check that an extra sample beat finds a complete window waiting for the lane
+      if (beats[beat][65]) begin
+        check(sts_busy && !win_ready, $sformatf("beat %0d: no complete window waiting", beat));
+        $display("beat %0d after a complete window, lane busy %0d, win_ready %0d, cycle %0d", beat, sts_busy,
+                 win_ready, cycle);
+      end
       win_valid <= 1'b1;
       win_first <= beats[beat][64];
       win_data <= beats[beat][63:0];
