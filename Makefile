@@ -15,6 +15,9 @@ include flow/mud_top/mud_top.mk
 include tools/equivalence.mk
 include tools/reset4.mk
 include scripts/checks.mk
+include scripts/sram_check.mk
+include scripts/handoff.mk
+include scripts/pictures.mk
 
 .PHONY: all test model-test cases lane-test lane-bench top-bench place route early docs-check handoff
 
@@ -52,35 +55,15 @@ docs-check:
 CHECKS = docs-check model-test lane-test top-bench lane-bench \
   lane-place lane-report lane-early lane-final lane-views lane-flow-check \
   top-place top-report top-early top-check top-final top-flow-check flow-check-bad \
+  lane-sram-check top-sram-check sram-check-bad \
   lane-equivalence top-equivalence reset4 reset4-netlist lane-scan lane-scan-bad top-scan flat-timing \
   top-check-bad handoff
 
 # The equivalence, scan and flat timing checks read each level's routed database
 ROUTED_DATABASES = LANE_EQUIV_DB=$(SIGNOFF_LANE_DB) TOP_EQUIV_DB=$(SIGNOFF_TOP_DB) \
   SCAN_LANE_DB=$(SIGNOFF_LANE_DB) SCAN_TOP_DB=$(SIGNOFF_TOP_DB) \
-  FLAT_LANE_DB=$(SIGNOFF_LANE_DB) FLAT_TOP_DB=$(SIGNOFF_TOP_DB) FLAT_CLOCKS=propagated \
-  FLAT_LANE_SPEF=$(LANE_RESULTS)/6_final.spef FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
-  FLAT_PARASITICS="extracted from each level's routed database by the flow's final report"
+  FLAT_LANE_DB=$(SIGNOFF_LANE_DB) FLAT_TOP_DB=$(SIGNOFF_TOP_DB) FLAT_CLOCKS=propagated
 
 test:
 	$(ROUTED_DATABASES) scripts/run_checks.sh $(CHECKS)
 
-# Hand-off views: the lane's abstract, GDS, timing views, netlist, parasitics and
-# constraints, the top's GDS, netlist, parasitics and constraints, and the pin map
-HANDOFF = build/handoff
-
-handoff: lane-final lane-views top-final
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/mud_lane $(HANDOFF)/mud_top
-	cp $(LANE_BUILD)/views/*.lef $(LANE_BUILD)/views/*.lib $(HANDOFF)/mud_lane/
-	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/mud_lane/mud_lane.gds
-	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/mud_lane/mud_lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/mud_lane/mud_lane.spef
-	cp constraints/mud_lane.func.sdc constraints/mud_lane.shift.sdc $(HANDOFF)/mud_lane/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mud_top/mud_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mud_top/mud_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/mud_top/mud_top.spef
-	cp constraints/mud_top.func.sdc constraints/mud_top.shift.sdc $(HANDOFF)/mud_top/
-	$(PYTHON) scripts/pin_map.py --lane-lef $(LANE_BUILD)/views/mud_lane.lef \
-	  --top-def $(TOP_RESULTS)/6_final.def --out $(HANDOFF)/pin_map.csv
-	@echo "hand-off views in $(HANDOFF)"

@@ -8,6 +8,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 # Stage databases of the flow, in order
 STAGES = ["1_synth", "2_floorplan", "3_place", "4_cts", "5_1_grt", "5_2_route", "5_route", "6_final"]
@@ -135,6 +136,7 @@ class Level:
         if not self.modes:
             raise Missing(f"no constraints {args.constraints}/{self.name}.MODE.sdc")
         self.pending = read_pending(args.pending)
+        self.signoff = args.signoff or os.path.join(os.path.dirname(args.pending), f"{self.name}.toml")
         self.database = None
         for name, report in [("layout", "layout.rpt")] + [(mode, "timing.rpt") for mode in self.modes]:
             path = os.path.join(self.reports, name, report)
@@ -182,8 +184,10 @@ class Level:
                 endpoint = next((line.strip() for line in section if line.startswith("Endpoint:")), "")
                 faults.append(f"6_finish.rpt: unconstrained path {endpoint}")
             notes.append("6_finish.rpt: no unconstrained path")
+        allowed = allowed_unread_inputs(self.signoff)
         for mode in self.modes:
-            session(self.reports, mode, "timing.rpt")
+            timing = session(self.reports, mode, "timing.rpt")
+            unread = unread_inputs(timing, f"{mode}/timing.rpt")
             count = 0
             names = []
             listing = False
@@ -199,10 +203,17 @@ class Level:
                         names.append(line.strip())
                 elif line.strip():
                     raise Missing(f"{mode}/check_setup.rpt: line not understood: {line.strip()}")
-            notes.append(f"{mode} check_setup {count}")
-            if count:
-                faults.append(f"{mode}: {count} unconstrained endpoint{'s' if count > 1 else ''}, "
-                              f"such as {', '.join(names[:3])}")
+            if len(names) != count:
+                raise Missing(f"{mode}/check_setup.rpt counts {count} unconstrained endpoints and names {len(names)}")
+
+            # An input that no cell reads is left out where the sign-off configuration allows it
+            left_out = [name for name in names
+                        if name in unread and any(fnmatch.fnmatchcase(name, bus_pattern(pattern)) for pattern in allowed)]
+            endpoints = [name for name in names if name not in left_out]
+            notes.append(f"{mode} check_setup {len(endpoints)}, besides {len(left_out)} allowed unread inputs")
+            if endpoints:
+                faults.append(f"{mode}: {len(endpoints)} unconstrained endpoint{'s' if len(endpoints) > 1 else ''}, "
+                              f"such as {', '.join(endpoints[:3])}, besides {len(left_out)} allowed unread inputs")
         return faults, "; ".join(note for note in notes if note)
 
     # Constraints that match nothing: STA warnings in the flow's logs and while the check read each mode's SDC
@@ -397,6 +408,38 @@ def read_pending(path):
     return keys
 
 
+def allowed_unread_inputs(path):
+    """Names of the inputs that the level's sign-off configuration allows to go unread."""
+    if not os.path.isfile(path):
+        raise Missing(f"sign-off configuration ({path}) is missing")
+    try:
+        with open(path, "rb") as handle:
+            config = tomllib.load(handle)
+    except tomllib.TOMLDecodeError as error:
+        raise Missing(f"sign-off configuration {path} can't be read ({error})")
+    names = []
+    for entry in config.get("allow", []):
+        if entry.get("what") == "unread_input":
+            if not isinstance(entry.get("names"), list):
+                raise Missing(f"{path}: an unread_input entry has no list of names")
+            names += entry["names"]
+    return names
+
+
+def bus_pattern(name):
+    """A name pattern in which brackets are a bus index, not a set of characters."""
+    return re.sub(r"([\[\]])", r"[\1]", name)
+
+
+def unread_inputs(lines, report):
+    """Inputs that the session found no cell reading."""
+    count = int(field(lines, "unread_inputs", report)[0])
+    names = [line.split()[1] for line in lines if line.startswith("unread_input ")]
+    if len(names) != count:
+        raise Missing(f"{report} counts {count} unread inputs and names {len(names)}")
+    return set(names)
+
+
 def report_section(lines, title):
     for index, line in enumerate(lines):
         if line.strip().endswith(title):
@@ -476,6 +519,7 @@ def main():
     parser.add_argument("build", help="the level's flow folder (logs, reports, results)")
     parser.add_argument("--reports", help="folder of the check's own sessions")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--signoff", help="the level's sign-off configuration (default: LEVEL.toml beside the pending list)")
     parser.add_argument("--constraints", default="constraints", help="folder of LEVEL.MODE.sdc")
     parser.add_argument("--modes", nargs="*", help="modes to require (default: from the constraints folder)")
     parser.add_argument("--print", dest="query", choices=["database", "libraries"],

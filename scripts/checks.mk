@@ -15,7 +15,7 @@ endif
 ifndef TOP_RESULTS
 include flow/mud_top/mud_top.mk
 endif
-ifndef FLAT_BUILD
+ifeq ($(filter flow/flat/flat.mk,$(MAKEFILE_LIST)),)
 include flow/flat/flat.mk
 endif
 ifndef SCAN_BUILD
@@ -74,7 +74,7 @@ TOP_SIGNOFF_OUT = build/signoff/mud_top
 SIGNOFF_LANE_DB = $(LANE_RESULTS)/6_final.odb
 SIGNOFF_TOP_DB = $(TOP_RESULTS)/6_final.odb
 SIGNOFF_CHECKS = lane-signoff top-signoff top-check lane-scan top-scan flat-timing reset4 \
-  lane-equivalence top-equivalence lane-flow-check top-flow-check
+  lane-equivalence top-equivalence lane-flow-check top-flow-check lane-sram-check top-sram-check
 
 signoff:
 	$(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) lane-clean top-clean
@@ -82,8 +82,6 @@ signoff:
 	$(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) signoff-build
 	SCAN_LANE_DB=$(SIGNOFF_LANE_DB) SCAN_TOP_DB=$(SIGNOFF_TOP_DB) \
 	  FLAT_LANE_DB=$(SIGNOFF_LANE_DB) FLAT_TOP_DB=$(SIGNOFF_TOP_DB) FLAT_CLOCKS=propagated \
-	  FLAT_LANE_SPEF=$(LANE_RESULTS)/6_final.spef FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  FLAT_PARASITICS="extracted from each level's routed database by the flow's final report" \
 	  LANE_EQUIV_DB=$(SIGNOFF_LANE_DB) TOP_EQUIV_DB=$(SIGNOFF_TOP_DB) \
 	  scripts/run_checks.sh $(SIGNOFF_CHECKS)
 

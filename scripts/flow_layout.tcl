@@ -91,13 +91,16 @@ foreach net [$block getNets] {
 }
 puts $summary "signal_nets $signal_nets routed $routed_nets"
 
-# Extract the wires for the timing sessions once the router has run
-# A wire that misses its pins stops the extraction, so its failure counts against the routing.
+# Extract the wires for the timing sessions once the router has run, with the technology LEF's
+# via resistance as sign-off takes it. A wire that misses its pins stops the extraction, so its
+# failure counts against the routing.
 file delete $out/parasitics.spef
 if {$routed_nets == 0} {
   puts $summary "parasitics none"
 } elseif {[catch {
-  define_process_corner -ext_model_index 0 X
+  source [file dirname [file normalize [info script]]]/../flow/common/rc_corners.tcl
+  rc_corner_via_resistance [file dirname $::env(FLOWCHECK_RCX)]/lef/sg13g2_tech.lef
+  define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(FLOWCHECK_RCX)
   write_spef $out/parasitics.spef
 } message]} {

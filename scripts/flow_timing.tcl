@@ -30,12 +30,13 @@ if {$built} {
   set_propagated_clock [all_clocks]
 }
 
-# Take the extracted wires, or estimate them before the router has run
+# Take the extracted wires at each corner's RC, or estimate them before the router has run
 set summary [open $out/timing.rpt w]
 puts $summary "database $database"
 puts $summary "sdc $sdc"
 if {[file exists $::env(FLOWCHECK_SPEF)]} {
-  read_spef $::env(FLOWCHECK_SPEF)
+  source [file dirname [file normalize [info script]]]/../flow/common/rc_corners.tcl
+  rc_corner_read_spef $::env(FLOWCHECK_SPEF) $out
   puts $summary "parasitics extracted"
 } else {
   source $::env(FLOWCHECK_RC)
@@ -52,6 +53,19 @@ foreach corner $corners {
   puts $summary "slack hold $corner [worst_slack -min -corner $corner]"
   report_checks -path_delay max -corner $corner -group_path_count 5 -format end > $out/setup_$corner.rpt
   report_checks -path_delay min -corner $corner -group_path_count 5 -format end > $out/hold_$corner.rpt
+}
+
+# List the inputs that no cell reads, which check_setup counts as unconstrained endpoints
+set unread {}
+foreach port [all_inputs] {
+  set net [get_nets -of_objects $port]
+  if {![llength $net] || ![llength [get_pins -of_objects $net -filter "direction == input"]]} {
+    lappend unread [get_full_name $port]
+  }
+}
+puts $summary "unread_inputs [llength $unread]"
+foreach name $unread {
+  puts $summary "unread_input $name"
 }
 
 # Gaps in the constraints

@@ -1,7 +1,8 @@
 # Flat timing of mud_top with the four lanes as netlists
 #
 #   make flat-timing     setup and hold in func and shift, slow and fast corners, with the
-#                        paths across the lane boundary and the skew at its registers
+#                        paths across the lane boundary, the skew at its registers and the
+#                        release of rst_n at each lane's reset synchronizer
 
 ifndef TOOLS_DIR
 include tools/tools.mk
@@ -20,13 +21,11 @@ FLAT_THREADS ?= 4
 FLAT_LANE_DB ?= $(LANE_RESULTS)/3_place.odb
 FLAT_TOP_DB ?= $(TOP_RESULTS)/3_place.odb
 
-# Clocks stay ideal until both levels have their trees. Parasitics are estimated from the
-# placement until both levels are routed; then point FLAT_LANE_SPEF and FLAT_TOP_SPEF at the
-# extracted files and describe them in FLAT_PARASITICS.
+# Clocks stay ideal until both levels have their trees
 FLAT_CLOCKS ?= ideal
-FLAT_LANE_SPEF ?= $(FLAT_BUILD)/mud_lane.spef
-FLAT_TOP_SPEF ?= $(FLAT_BUILD)/mud_top.spef
-FLAT_PARASITICS ?= estimated from the placed databases (estimate_parasitics -placement), not extracted
+
+# Constraints of the top, one file a mode
+FLAT_SDC_DIR ?= constraints
 
 FLAT_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLAT_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -42,7 +41,7 @@ FLAT_VIEWS = func_slow func_fast shift_slow shift_fast
 # The layout steps of this file run on FLAT_THREADS, which the flows behind them do not inherit
 $(FLAT_BUILD)/%: private LAYOUT_THREADS = $(FLAT_THREADS)
 
-# Netlist and estimated parasitics of each level
+# Netlist of each level
 $(FLAT_BUILD)/mud_lane.v: $(FLAT_LANE_DB) flow/common/write_netlist.tcl
 	mkdir -p $(@D)
 	NETLIST_DB=$(abspath $<) NETLIST_OUT=$(abspath $@) \
@@ -53,31 +52,45 @@ $(FLAT_BUILD)/mud_top.v: $(FLAT_TOP_DB) flow/common/write_netlist.tcl
 	NETLIST_DB=$(abspath $<) NETLIST_OUT=$(abspath $@) \
 	  $(call layout_script,flow/common/write_netlist.tcl,$(@D)/mud_top_netlist.log)
 
-$(FLAT_BUILD)/mud_lane.spef: $(FLAT_LANE_DB) flow/flat/write_parasitics.tcl
-	mkdir -p $(@D)
-	FLAT_DB=$(abspath $<) FLAT_SPEF=$(abspath $@) FLAT_KIT=$(FLAT_KIT) FLAT_LIBS="$(FLAT_LIBS_slow)" \
-	  $(call layout_script,flow/flat/write_parasitics.tcl,$(@D)/mud_lane_parasitics.log)
+# Parasitics of each level at sign-off's RC corners: slow with the most wire capacitance, fast
+# with the least
+FLAT_RC_CORNERS = flow/common/rc_corners.tcl
+FLAT_RC = slow fast
 
-$(FLAT_BUILD)/mud_top.spef: $(FLAT_TOP_DB) flow/flat/write_parasitics.tcl
-	mkdir -p $(@D)
-	FLAT_DB=$(abspath $<) FLAT_SPEF=$(abspath $@) FLAT_KIT=$(FLAT_KIT) FLAT_LIBS="$(FLAT_LIBS_slow)" \
-	  $(call layout_script,flow/flat/write_parasitics.tcl,$(@D)/mud_top_parasitics.log)
+# $(call flat_parasitics,LEVEL,DATABASE)
+define flat_parasitics
+mkdir -p $(FLAT_BUILD)
+FLAT_LEVEL=$(1) FLAT_DB=$(abspath $(2)) FLAT_SPEF_DIR=$(abspath $(FLAT_BUILD)) FLAT_RC="$(FLAT_RC)" \
+  FLAT_RC_CORNERS=$(abspath $(FLAT_RC_CORNERS)) FLAT_KIT=$(FLAT_KIT) FLAT_LIBS="$(FLAT_LIBS_slow)" \
+  $(call layout_script,flow/flat/write_parasitics.tcl,$(FLAT_BUILD)/$(1)_parasitics.log)
+endef
+
+$(foreach corner,$(FLAT_RC),$(FLAT_BUILD)/mud_lane_$(corner).spef) &: $(FLAT_LANE_DB) \
+    flow/flat/write_parasitics.tcl $(FLAT_RC_CORNERS)
+	$(call flat_parasitics,mud_lane,$(FLAT_LANE_DB))
+
+$(foreach corner,$(FLAT_RC),$(FLAT_BUILD)/mud_top_$(corner).spef) &: $(FLAT_TOP_DB) \
+    flow/flat/write_parasitics.tcl $(FLAT_RC_CORNERS)
+	$(call flat_parasitics,mud_top,$(FLAT_TOP_DB))
 
 # One session for each mode and corner, rerun on every call, since a pass is never taken from an
 # earlier run
-FLAT_INPUTS = $(FLAT_BUILD)/mud_lane.v $(FLAT_BUILD)/mud_top.v $(FLAT_LANE_SPEF) $(FLAT_TOP_SPEF) \
-  flow/flat/flat_timing.tcl constraints/mud_top.func.sdc constraints/mud_top.shift.sdc
+# $(call flat_view,MODE,CORNER)
+define flat_view
+$(FLAT_BUILD)/$(1)_$(2)/summary.rpt: $(FLAT_BUILD)/mud_lane.v $(FLAT_BUILD)/mud_top.v \
+    $(FLAT_BUILD)/mud_lane_$(2).spef $(FLAT_BUILD)/mud_top_$(2).spef $(FLAT_SDC_DIR)/mud_top.$(1).sdc \
+    flow/flat/flat_timing.tcl flat-always
+	mkdir -p $$(@D)
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$$(abspath $(FLAT_SDC_DIR)/mud_top.$(1).sdc) \
+	  FLAT_LIBS="$$(FLAT_LIBS_$(2))" FLAT_OUT=$$(abspath $$(@D)) \
+	  FLAT_LANE_NETLIST=$$(abspath $(FLAT_BUILD)/mud_lane.v) FLAT_TOP_NETLIST=$$(abspath $(FLAT_BUILD)/mud_top.v) \
+	  FLAT_LANE_SPEF=$$(abspath $(FLAT_BUILD)/mud_lane_$(2).spef) FLAT_TOP_SPEF=$$(abspath $(FLAT_BUILD)/mud_top_$(2).spef) \
+	  FLAT_PARASITICS="$$(abspath $(FLAT_BUILD)/mud_lane_parasitics.txt $(FLAT_BUILD)/mud_top_parasitics.txt)" \
+	  FLAT_CLOCKS=$$(FLAT_CLOCKS) \
+	  $$(call layout_script,flow/flat/flat_timing.tcl,$$(@D)/timing.log)
+endef
+$(foreach view,$(FLAT_VIEWS),$(eval $(call flat_view,$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view))))))
 
-$(FLAT_BUILD)/%/summary.rpt: $(FLAT_INPUTS) flat-always
-	mkdir -p $(@D)
-	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	  FLAT_SDC=$(abspath constraints/mud_top.$(word 1,$(subst _, ,$*)).sdc) \
-	  FLAT_LIBS="$(FLAT_LIBS_$(word 2,$(subst _, ,$*)))" FLAT_OUT=$(abspath $(@D)) \
-	  FLAT_LANE_NETLIST=$(abspath $(FLAT_BUILD)/mud_lane.v) FLAT_TOP_NETLIST=$(abspath $(FLAT_BUILD)/mud_top.v) \
-	  FLAT_LANE_SPEF=$(abspath $(FLAT_LANE_SPEF)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) \
-	  FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PARASITICS="$(FLAT_PARASITICS)" \
-	  $(call layout_script,flow/flat/flat_timing.tcl,$(@D)/timing.log)
-
-# Report of all four, failing where any slack is negative
+# Report of all four, failing where any slack is negative or a section is missing
 flat-timing: $(foreach view,$(FLAT_VIEWS),$(FLAT_BUILD)/$(view)/summary.rpt)
 	$(PYTHON) flow/flat/flat_report.py --out $(FLAT_BUILD)/flat_timing.rpt $^

@@ -47,7 +47,15 @@ proc endpoint_count {delay} {
 set summary [open $out_dir/summary.rpt w]
 puts $summary "mode $mode, corner $corner"
 puts $summary "clocks: $::env(FLAT_CLOCKS)"
-puts $summary "parasitics: $::env(FLAT_PARASITICS)"
+foreach description $::env(FLAT_PARASITICS) {
+  set file [open $description]
+  set line [lsearch -inline [split [read $file] \n] "$corner *"]
+  close $file
+  if {$line eq ""} {
+    error "flat: $description does not describe the $corner corner"
+  }
+  puts $summary "parasitics: [file rootname [file tail $description]] [lrange $line 1 end]"
+}
 puts $summary "drivers without parasitics: [llength $missing], of which $ties tie cells"
 puts $summary ""
 puts $summary [format "%-8s %9s %11s %11s" check "wns (ns)" "tns (ns)" "failing"]
@@ -56,9 +64,11 @@ puts $summary [format "%-8s %9.3f %11.3f %11d" setup [worst_slack -max] [total_n
 puts $summary [format "%-8s %9.3f %11.3f %11d" hold [worst_slack -min] [total_negative_slack -min] \
   [endpoint_count min]]
 
-# Worst endpoint of each path group, then the worst twenty
-report_checks -path_delay max -group_path_count 1 -format end > $out_dir/groups.rpt
-report_checks -path_delay min -group_path_count 1 -format end >> $out_dir/groups.rpt
+# Five worst endpoints of each path group, the worst path of each in full, then the worst twenty
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end > $out_dir/groups.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end >> $out_dir/groups.rpt
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded > $out_dir/group_paths.rpt
+report_checks -path_delay min -group_path_count 1 -format full_clock_expanded >> $out_dir/group_paths.rpt
 set file [open $out_dir/groups.rpt]
 puts $summary ""
 puts $summary [string trim [read $file]]
@@ -100,6 +110,40 @@ report_checks -through $all_pins -path_delay max -group_path_count 20 -endpoint_
   -sort_by_slack -format end > $out_dir/boundary_endpoints.rpt
 report_checks -through $all_pins -path_delay min -group_path_count 20 -endpoint_path_count 1 \
   -sort_by_slack -format end >> $out_dir/boundary_endpoints.rpt
+
+# Release of rst_n at each lane's reset synchronizer, and the worst of all reset pins that the
+# lane's rst_n reaches (in shift, through the synchronizer's bypass)
+puts $summary ""
+puts $summary [format "%-6s %-12s %12s %8s  %s" lane reset "slack (ns)" pins endpoint]
+close [open $out_dir/reset_paths.rpt w]
+foreach lane $lanes {
+  set lane_pin [get_pins "g_lane?$lane?.u_lane/rst_n"]
+  set synchronizer [get_pins "g_lane?$lane?.u_lane/u_reset_sync.*/RESET_B"]
+  if {[llength $lane_pin] != 1 || [llength $synchronizer] != 2} {
+    error "flat: lane $lane has no rst_n pin or no two-stage reset synchronizer"
+  }
+  foreach {kind to} [list synchronizer $synchronizer lane {}] {
+    set options [list -from [get_ports rst_n] -through $lane_pin -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1]
+    if {[llength $to]} {
+      lappend options -to $to
+    }
+    set ends [find_timing_paths {*}$options]
+    if {![llength $ends]} {
+      error "flat: no timed path from rst_n to the $kind reset pins of lane $lane"
+    }
+    set worst [lindex $ends 0]
+    foreach end $ends {
+      if {[$end slack] < [$worst slack]} {
+        set worst $end
+      }
+    }
+    puts $summary [format "%-6s %-12s %12s %8d  %s" $lane $kind [ns [$worst slack]] [llength $ends] \
+      [get_full_name [get_property $worst endpoint]]]
+    report_checks {*}[lreplace $options 7 7 1] -format full_clock_expanded \
+      >> $out_dir/reset_paths.rpt
+  }
+}
 
 # Skew on the hops between the spine's relay registers and the lane's port registers: the
 # capture register's clock latency less the launch register's, both as late rising arrivals at
@@ -182,5 +226,6 @@ if {$propagated} {
 } else {
   puts $summary "clocks are ideal: skew and insertion delay wait for both levels' clock trees"
 }
+puts $summary "done"
 close $summary
 puts "flat: wrote $out_dir/summary.rpt"

@@ -45,7 +45,7 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(LANE_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LANE_DIR)/place_post.tcl
 
 # Clock tree
 # The SRAMs leave the tree before it is built and get their own branch after; the flow's

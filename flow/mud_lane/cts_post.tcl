@@ -53,6 +53,12 @@ set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Repair the scan enable's nets too, which the functional mode holds constant and the timer
+# then passes over: the shift mode found one of their buffers over its capacitance limit
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -30,7 +30,9 @@ LANE_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 LANE_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 LANE_SYNTH_LIBS = $(LANE_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(LANE_SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
-LANE_SETTINGS = $(LANE_CONFIG) flow/common/platform.mk flow/common/cells.mk
+ECO_HOLD_MARGIN ?= 0.03
+LANE_SETTINGS = $(LANE_CONFIG) flow/common/platform.mk flow/common/cells.mk \
+  flow/common/layer_rc.tcl flow/common/rc_corners.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-report lane-cts lane-grt lane-route lane-final lane-views \
   lane-early lane-clean
@@ -69,7 +71,7 @@ $(LANE_BUILD)/floorplan/floorplan.tcl: $(LANE_BUILD)/synth/mud_lane.v flow/mud_l
 
 $(LANE_RESULTS)/2_1_floorplan.odb: $(LANE_RESULTS)/1_synth.odb $(LANE_BUILD)/floorplan/floorplan.tcl \
   flow/mud_lane/floorplan.tcl flow/mud_lane/pins.tcl flow/mud_lane/scan_swap.tcl \
-  flow/common/make_tracks.tcl flow/common/fastroute.tcl
+  flow/common/make_tracks.tcl flow/common/fastroute.tcl flow/common/read_nets.tcl
 	$(LANE_FLOW) do-2_1_floorplan
 
 $(LANE_RESULTS)/2_2_floorplan_macro.odb: $(LANE_RESULTS)/2_1_floorplan.odb flow/mud_lane/macros.tcl
@@ -82,7 +84,8 @@ $(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/2_4_floorplan_pdn.odb
 	$(LANE_FLOW) do-2_floorplan do-2_floorplan.sdc
 
 # Placement
-$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb flow/mud_lane/scan_stitch.tcl
+$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb flow/mud_lane/place_post.tcl \
+  flow/mud_lane/scan_stitch.tcl flow/common/read_registers.tcl
 	$(LANE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(LANE_RESULTS)/3_4_place_resized.odb: $(LANE_RESULTS)/3_3_place_gp.odb
@@ -107,9 +110,15 @@ $(LANE_BUILD)/reports/4_cts_%/timing.rpt: $(LANE_RESULTS)/4_cts.odb flow/mud_lan
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb flow/mud_lane/port_diodes.tcl
 	$(LANE_FLOW) do-5_1_grt
 
-# Detailed route, antenna repair and fill cells
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
-	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed route, antenna repair and fill cells, then timing repair on the extracted wires with
+# a hold margin of 0.03 ns, about three times the largest difference measured against sign-off
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb flow/common/eco.tcl
+	$(LANE_FLOW) do-5_2_route do-5_3_fillcell
+	rm -f $(LANE_RESULTS)/5_4_eco.odb
+	$(LANE_FLOW) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	test -f $(LANE_RESULTS)/5_4_eco.odb || (tail -20 $(LANE_BUILD)/logs/5_4_eco.log; exit 1)
+	cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb
+	$(LANE_FLOW) do-5_route.sdc
 
 # Final database, DEF and netlist, then the GDS
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
@@ -125,7 +134,8 @@ runs/mud_lane_routed.png: $(LANE_RESULTS)/6_final.odb flow/mud_lane/picture.tcl
 # Placed lane: DEF, timing, utilization and picture
 LANE_SCRIPT_ENV = LANE_RESULTS=$(abspath $(LANE_RESULTS)) LANE_BUILD=$(abspath $(LANE_BUILD)) \
   LANE_SDC=$(abspath $(LANE_SDC)) LANE_SHIFT_SDC=$(abspath $(LANE_SHIFT_SDC)) \
-  LANE_KIT=$(LANE_KIT) LANE_SRAM_DIR=$(LANE_SRAM_DIR) LANE_SRAM=$(LANE_SRAM)
+  LANE_KIT=$(LANE_KIT) LANE_SRAM_DIR=$(LANE_SRAM_DIR) LANE_SRAM=$(LANE_SRAM) \
+  PLATFORM_DIR=$(LANE_KIT) LAYER_RC_TCL=$(abspath flow/common/layer_rc.tcl)
 
 $(LANE_BUILD)/placed/mud_lane.def: $(LANE_RESULTS)/3_place.odb flow/mud_lane/write_placed.tcl
 	mkdir -p $(@D)
@@ -152,7 +162,7 @@ $(LANE_BUILD)/views/mud_lane.lef: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/mu
 	$(LANE_SCRIPT_ENV) LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) LANE_VIEW=abstract \
 	  $(call layout_script,flow/mud_lane/views.tcl,$(@D)/abstract.log)
 
-$(LANE_BUILD)/views/mud_lane_%.lib: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/mud_lane/views.tcl \
+$(LANE_BUILD)/views/mud_lane_%.lib: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/mud_lane/views.tcl flow/common/rc_corners.tcl \
   $(LANE_SDC) $(LANE_SHIFT_SDC)
 	mkdir -p $(@D)
 	$(LANE_SCRIPT_ENV) LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) LANE_VIEW=$* \

@@ -17,7 +17,8 @@ read_sdc $::env([dict get {func LANE_SDC shift LANE_SHIFT_SDC} $::env(LANE_MODE)
 if {$stage ne "3_place"} {
   set_propagated_clock [all_clocks]
 }
-source $::env(LANE_KIT)/setRC.tcl
+set ::env(RC_CORNER) slow
+source $::env(LAYER_RC_TCL)
 estimate_parasitics -placement
 
 # Utilization: placed standard cells over the core less the SRAM footprints

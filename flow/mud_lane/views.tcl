@@ -43,10 +43,43 @@ if {$stage ne "3_place"} {
 }
 source $::env(LANE_KIT)/setRC.tcl
 if {$stage eq "6_final"} {
-  extract_parasitics -for_timing -ext_model_file $::env(LANE_KIT)/rcx_patterns.rules
+  # Extract the routed wires at the corner's RC, as sign-off does
+  source [file dirname [file normalize [info script]]]/../common/rc_corners.tcl
+  rc_corner_via_resistance $::env(LANE_KIT)/lef/sg13g2_tech.lef
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(LANE_KIT)/rcx_patterns.rules
+  write_spef $views/mud_lane_$view.nominal.spef
+  rc_corner_spef $views/mud_lane_$view.nominal.spef $corner $views/mud_lane_$view.spef
+  read_spef $views/mud_lane_$view.spef
+  file delete $views/mud_lane_$view.nominal.spef $views/mud_lane_$view.spef
 } else {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name mud_lane_$view -cell_name mud_lane $views/mud_lane_$view.lib
-puts "views: wrote $views/mud_lane_$view.lib"
+set library $views/mud_lane_$view.lib
+write_timing_model -library_name mud_lane_$view -cell_name mud_lane $library
+
+# Name the check on rst_n as the recovery and removal check of the lane's reset synchronizer.
+# The model writer calls every input check setup or hold, and the top then counts the pin,
+# whose release comes from an unclocked port, as an unconstrained endpoint.
+set file [open $library]
+set text [read $file]
+close $file
+if {![regexp -indices {\n\s*pin\("?rst_n"?\)\s*\{} $text pin_start]} {
+  error "views: $library has no pin rst_n"
+}
+set start [lindex $pin_start 0]
+if {![regexp -indices -start [expr {$start + 1}] {\n\s*(pin|bus)\(} $text next]} {
+  set next [list [string length $text]]
+}
+set end [expr {[lindex $next 0] - 1}]
+set pin [string range $text $start $end]
+set checks [regexp -all {timing_type\s*:\s*(setup|hold)_rising\s*;} $pin]
+if {!$checks} {
+  error "views: $library has no check on rst_n against clk"
+}
+set pin [string map {setup_rising recovery_rising hold_rising removal_rising} $pin]
+set file [open $library w]
+puts -nonewline $file [string replace $text $start $end $pin]
+close $file
+puts "views: wrote $library, with $checks recovery or removal check on rst_n"

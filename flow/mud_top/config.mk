@@ -45,18 +45,11 @@ export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 
 # Placement
-# The top's cells fill a fifth of its free area; a density well above that keeps them near the
-# lane pins, SRAM pins and port edges that they serve instead of spreading over the region.
+# The top's cells fill about half of its free area; a density above that keeps them near the
+# lane pins, SRAM pins and port edges that they serve. At 0.58 the matcher spread and global
+# route overflowed by 1,021 tracks.
 export PLACE_DENSITY = 0.65
-
-# Repair
-# Setup is repaired to 0.4 ns on estimated wires: sign-off's extraction at its highest RC read
-# the routed top 0.6 ns worse than the flow's own.
-export SETUP_SLACK_MARGIN = 0.4
 export GPL_TIMING_DRIVEN = 1
-# The overflow left at global route moves with the placement: over seeds 1 to 5 it was 122 to
-# 1,355 tracks, and this draw gave the least
-export GLOBAL_PLACEMENT_ARGS = -random_seed 3
 export SCAN_TOP_FIRST_CHAIN = 16
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/port_buffers.tcl
@@ -74,3 +67,9 @@ export TOP_SDC = $(PROJECT_DIR)/constraints/mud_top.func.sdc
 # Global routing
 # Diodes go beside the lanes' pins first, since the lane's abstract has no antenna figures.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/lane_diodes.tcl
+
+# Detailed routing
+# The router works on the L's bounding box, since it marks pins on the notch's edge, and the
+# L is restored after it.
+export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/route_outline.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/route_restore.tcl

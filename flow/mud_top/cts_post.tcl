@@ -61,6 +61,12 @@ estimate_parasitics -placement
 set_max_transition 0.75 [current_design]
 repair_design
 
+# Repair the scan enable's nets too, which the functional mode holds constant and the timer
+# then passes over: the shift mode found their buffers over the capacitance limit
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # Repair setup and hold at both corners; the SRAM inputs take their hold margin from the flow
 repair_timing_helper
 detailed_placement

@@ -9,8 +9,8 @@ import re
 import sys
 
 # Fixed widths of the plan's floorplan
-CORRIDOR = 200.0
-CHANNEL = 40.0
+CORRIDOR = 236.0
+CHANNEL = 20.0
 SPINE = 250.0
 BAND = 250.0
 
@@ -113,10 +113,10 @@ def build(lane_w, lane_h, usr_w, usr_h, fifo_w, fifo_h):
     # go there
     soft_blockages = [(round(usr_x + usr_w + SRAM_HALO, 3), usr0_y, elbow_x, round(usr1_y + usr_h, 3))]
 
-    # Thin out the corridor above the bottom ports, up to the waist, since it carries the
+    # Thin out the corridor above the bottom ports, up to the spine, since it carries the
     # results, the register port and scan down to the bottom edge: the matcher must not spread
-    # into it
-    sparse = [(0.0, CORRIDOR_PORTS, lane_x[2], elbow_y)]
+    # into it. The spine keeps its whole length, corridor included, for the top's logic.
+    sparse = [(0.0, CORRIDOR_PORTS, lane_x[2], lane_h)]
 
     outline = [(0.0, 0.0), (width, 0.0), (width, elbow_y), (elbow_x, elbow_y),
                (elbow_x, height), (0.0, height)]

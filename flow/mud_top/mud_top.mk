@@ -32,7 +32,9 @@ TOP_SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 TOP_SYNTH_LIBS = $(TOP_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
   $(LANE_VIEWS)/mud_lane_slow.lib
-TOP_SETTINGS = $(TOP_CONFIG) flow/common/platform.mk flow/common/cells.mk
+ECO_HOLD_MARGIN ?= 0.03
+TOP_SETTINGS = $(TOP_CONFIG) flow/common/platform.mk flow/common/cells.mk \
+  flow/common/layer_rc.tcl flow/common/rc_corners.tcl
 TOP_LANE_VIEWS = $(LANE_VIEWS)/mud_lane.lef $(LANE_VIEWS)/mud_lane_slow.lib $(LANE_VIEWS)/mud_lane_fast.lib
 
 .PHONY: top-synth top-floorplan top-place top-report top-cts top-grt top-route top-final top-early \
@@ -70,7 +72,7 @@ $(TOP_BUILD)/floorplan/floorplan.tcl: flow/mud_top/floorplan.py $(LANE_VIEWS)/mu
 
 $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/floorplan/floorplan.tcl \
   flow/mud_top/floorplan.tcl flow/mud_top/pins.tcl flow/mud_lane/scan_swap.tcl \
-  flow/common/make_tracks.tcl flow/mud_top/fastroute.tcl
+  flow/common/make_tracks.tcl flow/mud_top/fastroute.tcl flow/common/read_nets.tcl
 	$(TOP_FLOW) do-2_1_floorplan
 
 $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(TOP_RESULTS)/2_1_floorplan.odb flow/mud_top/macros.tcl
@@ -84,7 +86,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_4_floorplan_pdn.odb
 
 # Placement
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb flow/mud_top/scan_stitch.tcl \
-  flow/mud_top/port_buffers.tcl
+  flow/mud_top/port_buffers.tcl flow/common/read_registers.tcl
 	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TOP_RESULTS)/3_4_place_resized.odb: $(TOP_RESULTS)/3_3_place_gp.odb
@@ -101,9 +103,15 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/mud_top/cts_pre.tcl fl
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/mud_top/lane_diodes.tcl
 	$(TOP_FLOW) do-5_1_grt
 
-# Detailed route, antenna repair and fill cells
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed route, antenna repair and fill cells, then timing repair on the extracted wires with
+# a hold margin of 0.03 ns, about three times the largest difference measured against sign-off
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/mud_top/route_outline.tcl flow/mud_top/route_restore.tcl flow/common/eco.tcl
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell
+	rm -f $(TOP_RESULTS)/5_4_eco.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	test -f $(TOP_RESULTS)/5_4_eco.odb || (tail -20 $(TOP_BUILD)/logs/5_4_eco.log; exit 1)
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) do-5_route.sdc
 
 # Final database, DEF and netlist, then the GDS with the lanes' own layout merged in and every
 # pin shape, the lanes' too, drawn as metal
@@ -116,7 +124,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb build/mud_lane/results/6_
 	$(PYTHON) flow/mud_top/pin_shapes.py $(TOP_RESULTS)/6_1_merged.gds $@
 
 # Routed timing at each corner, from extracted wires
-$(TOP_BUILD)/reports/routed_%.rpt: $(TOP_RESULTS)/6_final.odb flow/mud_top/report_stage.tcl $(TOP_SDC)
+$(TOP_BUILD)/reports/routed_%.rpt: $(TOP_RESULTS)/6_final.odb flow/mud_top/report_stage.tcl $(TOP_SDC) \
+  flow/common/layer_rc.tcl flow/common/rc_corners.tcl
 	$(TOP_SCRIPT_ENV) TOP_STAGE=6_final TOP_CORNER=$* \
 	  $(call layout_script,flow/mud_top/report_stage.tcl,$(TOP_BUILD)/reports/report_routed_$*.log)
 	cat $@
@@ -129,7 +138,8 @@ runs/mud_top_routed.png: $(TOP_RESULTS)/6_final.odb flow/mud_top/picture.tcl
 TOP_SCRIPT_ENV = TOP_RESULTS=$(abspath $(TOP_RESULTS)) TOP_BUILD=$(abspath $(TOP_BUILD)) \
   TOP_SDC=$(abspath $(TOP_SDC)) TOP_KIT=$(TOP_KIT) TOP_SRAM_DIR=$(TOP_SRAM_DIR) \
   TOP_SRAMS="$(TOP_SRAMS)" LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
-  TOP_FASTROUTE=$(abspath flow/mud_top/fastroute.tcl) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1
+  TOP_FASTROUTE=$(abspath flow/mud_top/fastroute.tcl) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+  PLATFORM_DIR=$(TOP_KIT) LAYER_RC_TCL=$(abspath flow/common/layer_rc.tcl)
 
 $(TOP_BUILD)/reports/placed_timing.rpt $(TOP_BUILD)/placed/mud_top.def: $(TOP_RESULTS)/3_place.odb \
   flow/mud_top/report_placed.tcl $(TOP_SDC)

@@ -61,29 +61,5 @@ foreach term [$block getBTerms] {
 }
 puts "ports: $moved port buffers moved beside their pins"
 
-# Move each SRAM's read-data register beside its data pin, just outside the SRAM's halo, as
-# the plan places it. Left where
-# the placer put it, one register of the counter memory sat far enough away that the SRAM's
-# output pin carried 69 fF at sign-off, over the macro's 64 fF.
-set registers 0
-# The floorplan keeps a 10 um halo round each SRAM (SRAM_HALO in floorplan.py)
-set halo 10.0
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    set pin [$iterm getBBox]
-    foreach load [$net getITerms] {
-      set register [$load getInst]
-      if {$register eq $inst || ![[$register getMaster] isSequential]} continue
-      set height [[$register getMaster] getHeight]
-      $register setLocation [$pin xMin] [expr {[$pin yMin] - round(($halo + 1.0) * $dbu) - $height}]
-      $register setPlacementStatus PLACED
-      incr registers
-    }
-  }
-}
-puts "srams: $registers read-data registers moved beside their pins"
-
+# SRAM read registers beside their pins
+source $::env(READ_REGISTERS_TCL)

@@ -10,7 +10,8 @@ foreach sram $::env(TOP_SRAMS) {
 }
 read_db $results/3_place.odb
 read_sdc $::env(TOP_SDC)
-source $kit/setRC.tcl
+set ::env(RC_CORNER) slow
+source $::env(LAYER_RC_TCL)
 estimate_parasitics -placement
 
 # Cells of the top's own, by kind

@@ -20,9 +20,12 @@ read_db $::env(TOP_RESULTS)/$::env(TOP_STAGE).odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-source $kit/setRC.tcl
+set ::env(RC_CORNER) $corner
+source $::env(LAYER_RC_TCL)
 if {$::env(TOP_STAGE) eq "6_final"} {
-  extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+  rc_corner_spef $::env(TOP_RESULTS)/6_final.spef $corner $reports/routed_$corner.spef
+  read_spef $reports/routed_$corner.spef
+  file delete $reports/routed_$corner.spef
 } else {
   estimate_parasitics -placement
 }

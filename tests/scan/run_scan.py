@@ -204,11 +204,18 @@ def main():
                               if len({b[k] for b in runs}) > 1})
             if unknown:
                 listed = [flops[chain][entry["length"] - 1 - k] for k in unknown]
-                from_memory = sum(source == "memory" for _, source in listed)
-                problems.append(f"{len(unknown)} captured bits unknown ({from_memory} at memory read registers), "
-                                f"for example {', '.join(name for name, _ in listed[:2])}")
                 with open(build / f"unknown_chain{chain}.txt", "w") as listing:
                     listing.writelines(f"{name} {source}\n" for name, source in listed)
+
+                # A read register captures what its SRAM holds, which is not scan state: mask
+                # those bits, as a pattern generator would, and fail on any other
+                from_logic = [name for name, source in listed if source != "memory"]
+                masked = len(listed) - len(from_logic)
+                if masked:
+                    print(f"scan: chain {chain}: {masked} captured bits at SRAM read registers masked")
+                if from_logic:
+                    problems.append(f"{len(from_logic)} captured bits unknown outside the SRAM read registers, "
+                                    f"for example {', '.join(from_logic[:2])}")
         if problems:
             failed += 1
             if any(p.startswith("shift") for p in problems):

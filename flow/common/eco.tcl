@@ -1,0 +1,72 @@
+# Timing repair of a routed level
+
+# Repair what the extracted wires still miss, on the routed and filled database: hold at the
+# fast corner into the SRAMs' inputs moved by up to 0.17 ns from global route to extraction.
+# New and resized cells alone move, and only their nets are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Time the routed wires at sign-off's RC corners
+proc eco_extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  rc_corner_read_spef $::env(RESULTS_DIR)/$name.spef $::env(RESULTS_DIR)
+  file delete $::env(RESULTS_DIR)/$name.spef
+  puts [format "eco: %s, setup %.3f ns, hold %.3f ns" $name [worst_slack -max] [worst_slack -min]]
+}
+eco_extract before
+
+set hold_margin $::env(ECO_HOLD_MARGIN)
+if {[worst_slack -min] < $hold_margin || [worst_slack -max] < 0} {
+  remove_fillers
+  global_route -start_incremental
+
+  # Keep every placed cell where it stands while repair adds and resizes cells
+  set masters {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Route again the nets of every new or resized cell
+  set nets {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: $changed cells new or resized, [dict size $nets] nets to route again"
+  global_route -end_incremental
+
+  source_env_var_if_exists PRE_DETAIL_ROUTE_TCL
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  source_env_var_if_exists POST_DETAIL_ROUTE_TCL
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  eco_extract after
+}
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
