@@ -1,48 +1,30 @@
 #!/usr/bin/env python3
 # Pin map of both levels
-"""Write the pin map of the lane and the top, with each pin's place and port budget.
+"""Write the pin map of the lane and the top, with each pin's place, clock and port budget.
 
-The lane's pins come from its abstract (LEF), the top's from its routed DEF. The budget of
-each pin in functional mode is the most specific [[timing.port]] entry of the level's
-sign-off configuration and the limits that it includes.
+The lane's pins come from its abstract (LEF), the top's from its routed DEF. The budgets are
+the input and output delays of each mode's constraints, counted from the clock's mean
+arrival at the registers.
 """
 
 import argparse
 import csv
-import fnmatch
 import re
 import sys
-import tomllib
 from pathlib import Path
 
 
-def read_config(path):
-    config = tomllib.loads(Path(path).read_text())
-    entries = list(config.get("timing", {}).get("port", []))
-    includes = config.get("include", [])
-    if isinstance(includes, str):
-        includes = [includes]
-    for include in includes:
-        entries += tomllib.loads(Path(include).read_text()).get("timing", {}).get("port", [])
-    return entries
-
-
-def budget(entries, pin, mode):
-    best = None
-    for entry in entries:
-        if "modes" in entry and mode not in entry["modes"]:
-            continue
-        names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
-        bare = re.sub(r"\[\d+\]$", "", pin)
-        for name in names:
-            if fnmatch.fnmatchcase(pin, name) or fnmatch.fnmatchcase(bare, name):
-                rank = 0 if name == "*" else 1
-                if best is None or rank > best[0]:
-                    best = (rank, entry)
-    if best is None:
-        return "", ""
-    entry = best[1]
-    return entry.get("input_ns", ["", ""])[1], entry.get("output_ns", ["", ""])[1]
+def read_budgets(paths):
+    """Port delays of each level and mode, from the resolved constraints' budget tables"""
+    budgets = {}
+    for path in paths:
+        level, mode = Path(path).parent.name.split(".")[:2]
+        with open(path) as handle:
+            for row in csv.DictReader(handle, delimiter="\t"):
+                entry = budgets.setdefault((level, row["port"]), {})
+                entry.setdefault("clock", row["clock"])
+                entry[f"{mode}_{row['side']}"] = row["budget_ns"]
+    return budgets
 
 
 def lef_pins(path, macro):
@@ -90,24 +72,25 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lane-lef", required=True)
     parser.add_argument("--top-def", required=True)
+    parser.add_argument("--budgets", nargs="+", required=True, help="budgets.tsv of each level and mode")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    budgets = read_budgets(args.budgets)
 
     rows = []
-    for level, config, (pins, width, height) in (
-        ("mud_lane", "signoff/mud_lane.toml", lef_pins(args.lane_lef, "mud_lane")),
-        ("mud_top", "signoff/mud_top.toml", def_pins(args.top_def)),
+    for level, (pins, width, height) in (
+        ("mud_lane", lef_pins(args.lane_lef, "mud_lane")),
+        ("mud_top", def_pins(args.top_def)),
     ):
-        entries = read_config(config)
         for name, direction, layer, x, y in pins:
             side = edge(x, y, width, height)
             if level == "mud_top" and side == "right" and y > height / 2 - 5:
                 side = "notch"
             if level == "mud_top" and abs(y - height / 2) < 5 and x > width / 2:
                 side = "notch"
-            input_ns, output_ns = budget(entries, name, "func")
-            rows.append([level, name, direction.lower(), layer, f"{x:.2f}", f"{y:.2f}", side,
-                         input_ns if direction == "INPUT" else "", output_ns if direction == "OUTPUT" else ""])
+            entry = budgets.get((level, name), {})
+            rows.append([level, name, direction.lower(), layer, f"{x:.2f}", f"{y:.2f}", side, entry.get("clock", "")]
+                        + [entry.get(key, "") for key in ("func_max", "func_min", "shift_max", "shift_min")])
         print(f"pin map: {level}: {len(pins)} pins")
 
     if not rows:
@@ -116,8 +99,8 @@ def main():
     out.parent.mkdir(parents=True, exist_ok=True)
     with out.open("w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["level", "pin", "direction", "layer", "x_um", "y_um", "edge",
-                         "input_delay_max_ns", "output_delay_max_ns"])
+        writer.writerow(["level", "pin", "direction", "layer", "x_um", "y_um", "edge", "clock",
+                         "func_max_ns", "func_min_ns", "shift_max_ns", "shift_min_ns"])
         writer.writerows(rows)
     print(f"pin map: wrote {len(rows)} pins to {out}")
 

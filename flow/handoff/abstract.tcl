@@ -1,0 +1,4 @@
+# Abstract of a routed level
+read_db $::env(HANDOFF_DB)
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
+puts "abstract: wrote $::env(HANDOFF_LEF)"

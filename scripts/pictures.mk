@@ -1,0 +1,37 @@
+# Layout pictures coloured by unit
+#
+#   make pictures    runs/mud_top_units.png and runs/mud_lane_units.png from the routed databases
+
+ifndef TOOLS_DIR
+include tools/tools.mk
+endif
+
+PICTURE_TOP_ODB ?= build/mud_top/results/6_final.odb
+PICTURE_LANE_ODB ?= build/mud_lane/results/6_final.odb
+PICTURE_BUILD ?= build/pictures
+PICTURE_WIDTH ?= 1600
+PICTURE_SCRIPTS = flow/handoff/pictures
+
+.PHONY: pictures
+
+pictures: runs/mud_top_units.png runs/mud_lane_units.png
+
+# Cell tables, one session of the layout tool a level
+$(PICTURE_BUILD)/mud_top.cells: LAYOUT_THREADS = 4
+$(PICTURE_BUILD)/mud_top.cells: $(PICTURE_TOP_ODB) $(PICTURE_SCRIPTS)/cells.tcl
+	mkdir -p $(@D)
+	PICTURE_DB=$(abspath $<) PICTURE_TABLE=$(abspath $@) \
+	  $(call layout_script,$(PICTURE_SCRIPTS)/cells.tcl,$(@D)/mud_top_cells.log)
+
+$(PICTURE_BUILD)/mud_lane.cells: LAYOUT_THREADS = 4
+$(PICTURE_BUILD)/mud_lane.cells: $(PICTURE_LANE_ODB) $(PICTURE_SCRIPTS)/cells.tcl
+	mkdir -p $(@D)
+	PICTURE_DB=$(abspath $<) PICTURE_TABLE=$(abspath $@) \
+	  $(call layout_script,$(PICTURE_SCRIPTS)/cells.tcl,$(@D)/mud_lane_cells.log)
+
+# Pictures; the top's lanes get their pins from the lane's table
+runs/mud_top_units.png: $(PICTURE_BUILD)/mud_top.cells $(PICTURE_BUILD)/mud_lane.cells $(PICTURE_SCRIPTS)/draw_units.py
+	$(PYTHON) $(PICTURE_SCRIPTS)/draw_units.py $< $@ --block-table $(PICTURE_BUILD)/mud_lane.cells --width $(PICTURE_WIDTH)
+
+runs/mud_lane_units.png: $(PICTURE_BUILD)/mud_lane.cells $(PICTURE_SCRIPTS)/draw_units.py
+	$(PYTHON) $(PICTURE_SCRIPTS)/draw_units.py $< $@ --width $(PICTURE_WIDTH)
