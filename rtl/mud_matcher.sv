@@ -365,12 +365,19 @@ module mud_matcher
       end
     end
     winner = '0;
-    winner_matched = 1'b0;
     for (int group = 0; group < GROUPS; group++) begin
       if (group_wins[group]) begin
         winner = winner | {3'(group), group_index[group]};
-        winner_matched = winner_matched | !group_distance[group][8];
       end
+    end
+  end
+
+  // The nearest user is within the tolerance exactly when any group's nearest is, so the
+  // match flag skips the compares
+  always_comb begin
+    winner_matched = 1'b0;
+    for (int group = 0; group < GROUPS; group++) begin
+      winner_matched = winner_matched | !group_distance[group][8];
     end
   end
 
