@@ -206,11 +206,14 @@ class Level:
             if len(names) != count:
                 raise Missing(f"{mode}/check_setup.rpt counts {count} unconstrained endpoints and names {len(names)}")
 
-            # An input that no cell reads is left out where the sign-off configuration allows it
+            # An input that no cell reads is left out where the sign-off configuration allows it,
+            # and so is a pin whose one path from an unclocked input a maximum delay bounds
             left_out = [name for name in names
                         if name in unread and any(fnmatch.fnmatchcase(name, bus_pattern(pattern)) for pattern in allowed)]
-            endpoints = [name for name in names if name not in left_out]
-            notes.append(f"{mode} check_setup {len(endpoints)}, besides {len(left_out)} allowed unread inputs")
+            bounded = bounded_endpoints(timing, f"{mode}/timing.rpt")
+            endpoints = [name for name in names if name not in left_out and name not in bounded]
+            notes.append(f"{mode} check_setup {len(endpoints)}, besides {len(left_out)} allowed unread inputs"
+                         f" and {len([name for name in names if name in bounded])} pins bounded by a maximum delay")
             if endpoints:
                 faults.append(f"{mode}: {len(endpoints)} unconstrained endpoint{'s' if len(endpoints) > 1 else ''}, "
                               f"such as {', '.join(endpoints[:3])}, besides {len(left_out)} allowed unread inputs")
@@ -438,6 +441,18 @@ def unread_inputs(lines, report):
     if len(names) != count:
         raise Missing(f"{report} counts {count} unread inputs and names {len(names)}")
     return set(names)
+
+
+def bounded_endpoints(lines, report):
+    """Pins that check_setup lists, whose one path a maximum delay bounds, by the session."""
+    bounded = {}
+    for line in lines:
+        if line.startswith("bounded "):
+            words = line.split()
+            if len(words) != 3:
+                raise Missing(f"{report}: line not understood: {line.strip()}")
+            bounded[words[1]] = float(words[2])
+    return bounded
 
 
 def report_section(lines, title):

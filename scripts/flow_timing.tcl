@@ -72,6 +72,25 @@ foreach name $unread {
 check_setup -verbose > $out/check_setup.rpt
 puts $summary "check_setup $out/check_setup.rpt"
 
+# check_setup also lists a register pin whose only path starts at an unclocked input, such as
+# a synchronizer fed straight from a reset port in shift mode. Note each that a maximum delay
+# bounds, with its slack.
+set listing [open $out/check_setup.rpt]
+foreach line [split [read $listing] "\n"] {
+  set name [string trim $line]
+  if {![string match "  *" $line] || [string first / $name] < 0} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} continue
+  set path [find_timing_paths -to $pin -path_delay max]
+  if {[llength $path]} {
+    set slack [get_property $path slack]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      puts $summary "bounded $name $slack"
+    }
+  }
+}
+close $listing
+
 puts $summary "done"
 close $summary
 puts "flowcheck: wrote $out/timing.rpt"
