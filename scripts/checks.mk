@@ -4,7 +4,8 @@
 #   make top-flow-check    the same for the top, as far as its flow has gone
 #   make flow-check-bad    must fail each check once on the reports in tests/cases/flow_bad
 #   make signoff           every level rebuilt to GDS from an empty build folder, the sign-off
-#                          command on each, then the project's own checks
+#                          command on each, then the project's own checks; SIGNOFF_ARGS=--record
+#                          writes the figures of both runs to runs/signoff.csv
 
 ifndef TOOLS_DIR
 include tools/tools.mk
@@ -92,7 +93,7 @@ signoff-build:
 	  top-final
 
 lane-signoff:
-	$(SIGNOFF) run signoff/mud_lane.toml -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/mud_lane.toml -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 top-signoff:
-	$(SIGNOFF) run signoff/mud_top.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/mud_top.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) $(SIGNOFF_ARGS)

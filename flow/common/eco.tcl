@@ -19,7 +19,9 @@ proc eco_extract {name} {
 eco_extract before
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
-if {[worst_slack -min] < $hold_margin || [worst_slack -max] < 0} {
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+if {$hold_before < $hold_margin || $setup_before < 0} {
   remove_fillers
   global_route -start_incremental
 
@@ -67,6 +69,13 @@ if {[worst_slack -min] < $hold_margin || [worst_slack -max] < 0} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   eco_extract after
+
+  # Keep the routed database as it was where the repair left either check worse
+  if {[worst_slack -max] < min($setup_before, 0.0) - 0.01 || [worst_slack -min] < min($hold_before, $hold_margin) - 0.01} {
+    puts "eco: the repair left timing worse, so the routed database stands as it was"
+    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
+    exit
+  }
 }
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
