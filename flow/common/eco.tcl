@@ -1,8 +1,10 @@
 # Timing repair of a routed level
 
 # Repair what the extracted wires still miss, on the routed and filled database: hold at the
-# fast corner into the SRAMs' inputs moved by up to 0.17 ns from global route to extraction.
-# New and resized cells alone move, and only their nets are routed again.
+# fast corner into the SRAMs' inputs moved by up to 0.17 ns from global route to extraction,
+# and a hold buffer left on a long wire drove an SRAM input at 1.4 ns of slew. Slew,
+# capacitance and fanout are judged with the scan enable free, as in shift mode. New and
+# resized cells alone move, and only their nets are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -14,14 +16,20 @@ proc eco_extract {name} {
   write_spef $::env(RESULTS_DIR)/$name.spef
   rc_corner_read_spef $::env(RESULTS_DIR)/$name.spef $::env(RESULTS_DIR)
   file delete $::env(RESULTS_DIR)/$name.spef
-  puts [format "eco: %s, setup %.3f ns, hold %.3f ns" $name [worst_slack -max] [worst_slack -min]]
+  unset_case_analysis [get_ports scan_en]
+  set ::eco_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  set_case_analysis 0 [get_ports scan_en]
+  puts [format "eco: %s, setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violations" $name \
+    [worst_slack -max] [worst_slack -min] $::eco_electrical]
 }
 eco_extract before
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-if {$hold_before < $hold_margin || $setup_before < 0} {
+set electrical_before $::eco_electrical
+if {$hold_before < $hold_margin || $setup_before < 0 || $electrical_before > 0} {
   remove_fillers
   global_route -start_incremental
 
@@ -35,7 +43,15 @@ if {$hold_before < $hold_margin || $setup_before < 0} {
       lappend locked $inst
     }
   }
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin
+
+  # Repair the slews of the hold buffers just added, which the SRAMs' inputs limit to 0.6 ns
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -71,7 +87,8 @@ if {$hold_before < $hold_margin || $setup_before < 0} {
   eco_extract after
 
   # Keep the routed database as it was where the repair left either check worse
-  if {[worst_slack -max] < min($setup_before, 0.0) - 0.01 || [worst_slack -min] < min($hold_before, $hold_margin) - 0.01} {
+  if {[worst_slack -max] < min($setup_before, 0.0) - 0.01 || [worst_slack -min] < min($hold_before, $hold_margin) - 0.01
+      || $::eco_electrical > $electrical_before} {
     puts "eco: the repair left timing worse, so the routed database stands as it was"
     file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
     exit

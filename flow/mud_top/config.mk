@@ -49,7 +49,11 @@ export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 # lane pins, SRAM pins and port edges that they serve. At 0.58 the matcher spread and global
 # route overflowed by 1,021 tracks.
 export PLACE_DENSITY = 0.65
-export GPL_TIMING_DRIVEN = 1
+
+# Place by wire length and density alone, and leave timing to the repairs. Timing-driven
+# placement buffered nets as it went (7.4% of the area) and packed the matcher into the spine's
+# west end, where global route then overflowed by 196 tracks; without it, 3.
+export GPL_TIMING_DRIVEN = 0
 export SCAN_TOP_FIRST_CHAIN = 16
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/port_buffers.tcl

@@ -37,6 +37,11 @@ WINDOW_PIN_PITCH = 3.36
 GRID_X = 3.36
 GRID_Y = 3.78
 
+# The global router's cell, 15 Metal2 pitches. The notch's edges lie on its grid: a cell that
+# the notch cuts keeps too few tracks for the window pins inside it, and clk's wide wire
+# overflowed there.
+GCELL = 7.2
+
 # Plan's first lane estimate, for use before the lane has an abstract
 PLAN_LANE = (880.0, 1175.0)
 
@@ -70,9 +75,9 @@ def build(lane_w, lane_h, usr_w, usr_h, fifo_w, fifo_h):
     width = up(lane_x[0] + lane_w, GRID_X)
 
     # Spine over the lower lanes, band and lane 3 above it
-    elbow_y = up(lane_h + SPINE, GRID_Y)
+    elbow_y = up(lane_h + SPINE, GCELL)
     height = up(elbow_y + BAND + lane_h, GRID_Y)
-    elbow_x = down(width / 2, GRID_X)
+    elbow_x = down(width / 2, GCELL)
     band_top = down(height - lane_h, GRID_Y)
 
     macros = []
