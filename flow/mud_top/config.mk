@@ -77,3 +77,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/lane_diodes.tcl
 # L is restored after it.
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/route_outline.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/route_restore.tcl
+
+# Fill cells
+export PRE_FILLCELL_TCL = $(TOP_DIR)/fill_pre.tcl

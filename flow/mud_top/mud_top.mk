@@ -105,7 +105,8 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/mud_top/lane_diodes.tc
 
 # Detailed route, antenna repair and fill cells, then timing repair on the extracted wires with
 # a hold margin of 0.03 ns, about three times the largest difference measured against sign-off
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/mud_top/route_outline.tcl flow/mud_top/route_restore.tcl flow/common/eco.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/mud_top/route_outline.tcl flow/mud_top/route_restore.tcl flow/mud_top/fill_pre.tcl \
+  flow/common/eco.tcl
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell
 	rm -f $(TOP_RESULTS)/5_4_eco.odb
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
