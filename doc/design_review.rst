@@ -5,7 +5,9 @@ This table holds every fault that the two reviews of the plan found, with
 the failing case, its severity, the fix that the plan and the interface
 specification now carry, and the test or run that covers it. Rows 1 to 10
 come from the first review and rows 11 to 16 from the second. Rows 17 and 18
-are faults of the floorplan that the layout runs found later.
+are faults of the floorplan that the layout runs found later. Rows 19 to 29
+come from the review of the first full sign-off; their runs are recorded in
+``runs/closure.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +205,87 @@ are faults of the floorplan that the layout runs found later.
        lie on the bottom edge with the other scan ports.
      - scan shift simulation of the routed top, which flushes every chain
        and fails on a chain longer than the longest lane chain
+   * - 21
+     - The top missed setup by 0.197 ns from ``u_matcher.group_distance``
+       to ``u_matcher.s3_matched``: the match flag waited for the last
+       level's 9-bit compares (4.3 ns of cells) and 2 ns of wire.
+     - serious
+     - The flag is the OR of the eight groups' tolerance bits, which equals
+       the nearest user's own bit, so it skips the compares. The flow now
+       repairs at sign-off's RC corners (row 22).
+     - the testbench's matched and unmatched reports; sign-off of the top
+   * - 22
+     - The flow read long wires up to 0.6 ns faster than sign-off: its
+       extraction took 2 ohm per via where the LEF and sign-off take 20, it
+       used the nominal capacitance at both corners, and its estimates gave
+       TopMetal1 no resistance or capacitance.
+     - serious
+     - Estimates, extraction, the lane's views and flat timing use the LEF's
+       via resistance and sign-off's corners (capacitance 12% up at slow and
+       down at fast). A repair on the routed wires mends the rest.
+     - the flow's routed report against sign-off on the same layout
+       (``runs/closure.rst``)
+   * - 23
+     - Repair and timing-driven placement put buffers between SRAM outputs
+       and their read registers (41 in the lane, 42 at the top), and the
+       legalizer left one register 90 um from its pin, at 73.4 fF against
+       the SRAM's 64 fF.
+     - serious
+     - SRAM output nets are kept from repair from the floorplan on, and each
+       read register is fixed beside its pin after global placement.
+     - ``lane-sram-check``, ``top-sram-check`` and ``sram-check-bad``
+   * - 24
+     - Global route of the top overflowed by 122 tracks at a chosen seed,
+       and by up to 1,355 at others, where the matcher packed the spine's
+       west end.
+     - medium
+     - Placement without timing-driven spreading and the notch on the
+       router's cell grid leave 1 track on 1 edge (1 and 3 at seeds 2 and
+       3). Not closed: global route still ends with overflow.
+     - global route of the top, ``runs/closure.rst``
+   * - 25
+     - The router counted the L's notch as an obstruction touching the 70
+       window pins and reported a marker at each.
+     - medium
+     - The router works on the bounding box with the notch blocked from the
+       L's edge and a window round each window pin; the L is restored after
+       routing.
+     - the flow gate's router check and sign-off's routing check
+   * - 26
+     - Each lane's ``rst_n`` pin was an unconstrained endpoint at the top,
+       because the lane's timing view held its reset check as a setup check.
+     - medium
+     - The view names the check a recovery and removal check; the flow gate
+       leaves out only inputs that sign-off lists as unread and pins that a
+       maximum delay bounds.
+     - the flow gate and its failing demonstration, flat timing's reset
+       table
+   * - 27
+     - Six lane mutants survived; the intake's FILL condition was never
+       reached, since no bench sent a sample beat while a complete window
+       waited.
+     - low
+     - The lane case ``lane_trailing`` sends such beats and catches it. The
+       other five change no lane output; the command's proof leaves them
+       undecided.
+     - sign-off's mutants check of the lane
+   * - 28
+     - Flat timing read one nominal parasitics file at both corners, so it
+       could neither confirm setup at the slow corner with maximum RC nor
+       hold at the fast corner with minimum RC.
+     - medium
+     - Each level is extracted at each corner, and flat timing times both
+       modes at both corners, with the paths across each lane's boundary,
+       the skew at its registers and the reset into each lane.
+     - ``make flat-timing``
+   * - 29
+     - The functional mode's case analysis hid the scan enable's nets from
+       repair, and the shift mode found a buffer at 378 fF against 300 fF;
+       hold buffers left on long wires drove SRAM inputs at up to 1.4 ns
+       against 0.6 ns.
+     - medium
+     - The clock tree step repairs the scan enable's nets with it free, and
+       the repair on routed wires repairs slew, capacitance and fanout before
+       and after its timing repair.
+     - sign-off's electrical check of both levels
+

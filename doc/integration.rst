@@ -7,95 +7,118 @@ logic, and it is routed to GDS with the lanes merged. These notes tell you
 how to place it, supply it, clock and reset it, hook up its scan chains and
 time it. The ports and their behaviour are specified in the interface
 specification. ``make handoff`` writes every view into ``build/handoff/``
-and reads each one back, as described at the end.
+and reads each one back, as described under Hand-off views.
 
-The design is not signed off. The figures below come from the last complete
-rebuild, ``make signoff`` at commit 9121cf6 (the lane's run of be0d874, same
-lane layout), unless a row names another run. The open items are listed at
-the end.
+Every figure below comes from one release build, ``make signoff`` at commit
+3c95129, and from ``make handoff`` run on its routed databases. The design
+is not signed off at that commit. The open items are listed at the end.
 
 Outline and pins
 ----------------
 
-The block is an L inside a bounding box of 2,916.48 x 2,925.72 um (6.40 mm2).
-The upper-right quarter of the box, above y = 1,462.86 um and right of
-x = 1,458.24 um, is not part of the block: it is the notch in which you place
-the channelizer and the window stager. The abstract ``mud_top.lef`` gives the
-outline as a polygon on the ``OVERLAP`` layer and blocks every layer from
-Metal1 to TopMetal2 over the L only, so the notch is free for your cells and
-wires. The layout tool reads the polygon as two rectangles that cover the L
-and nothing of the notch.
+The block is an L inside a bounding box of 2,913.12 x 2,921.94 um
+(8.51 mm2). The upper-right quarter of the box, above y = 1,461.6 um and
+right of x = 1,454.4 um, is not part of the block. It is the notch in which
+you place the channelizer and the window stager. The L covers 6.38 mm2. The
+abstract ``mud_top.lef`` gives the outline as a polygon on the ``OVERLAP``
+layer and blocks every layer from Metal1 to TopMetal2 over the L only, so the
+notch is free for your cells and wires. The layout tool reads the polygon as
+two rectangles that cover the L and nothing of the notch. The GDS's boundary
+layer (189/4) holds the same L.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 34 10 56
 
    * - Edge
      - Pins
      - Ports
-   * - notch's inner horizontal edge, y = 1,462.86 um, x from 1,488 um
+   * - notch's inner horizontal edge, y = 1,461.6 um, x 1,484.64 to
+       1,716.48 um
      - 70
      - ``clk``, ``rst_n``, ``win_valid``, ``win_first``, ``win_last``,
        ``win_data[63:0]``, ``win_ready``
-   * - bottom edge, x 0 to 200 um
-     - 159
-     - results, register port, ``reg_clk``, ``reg_rst_n``, scan
+   * - bottom edge, x 10.08 to 228.48 um
+     - 167
+     - results, register port, ``reg_clk``, ``reg_rst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in[22:0]``, ``scan_out[22:0]``
 
-Signal pins are on Metal2 and Metal4, alternating. ``pin_map.csv`` in the
-hand-off folder gives every pin of the top and of the lane with its edge,
-position, layer, clock and budget. The GDS carries a few shapes of the cell
-rows up to 0.63 um beyond the outline at its outer edges, so keep 1 um of
-halo around the block. The GDS's boundary layer (189/4) is a rectangle over
-the whole bounding box, notch included, so exclude that layer where your
-flow checks overlaps.
+Pin positions are the centres of the pin shapes. Signal pins are on Metal2
+and Metal4, alternating. ``pin_map.csv`` in the hand-off folder gives every
+pin of the top and of the lane with its edge, position, layer, clock and
+budget. The GDS carries a few shapes of the cell rows up to 0.63 um beyond
+the outer edges of the outline, so keep 1 um of halo around the block.
 
-The lane, which you need only to time the top flat or to read its GDS, is
-878.4 x 1,209.6 um with all 233 pins on its bottom edge between x 40 and
-640 um.
+You need the lane only to time the top flat or to read its GDS. It is
+878.4 x 1,209.6 um with all 233 pins on its bottom edge, between x 40.32 and
+504.0 um. Lanes 2, 1 and 0 are placed mirrored (``MX``) with their lower
+left corners at x = 238.56, 1,135.68 and 2,032.8 um on the bottom edge, so
+their pins face up into the spine. Lane 3 is placed unmirrored at (0,
+1,712.34) um with its pins down.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V nominal.
 TopMetal2 carries power only. Its straps run horizontally, 5 um wide, VDD and
-VSS alternating at a pitch of 75.6 um for each net, from the left edge
-(x = 0) to the right edge of each arm: x = 2,916.48 um in the lower arm and
-the notch's vertical edge in the upper arm. The abstract gives every strap as
-a pin shape of its net. You connect the block by continuing your own
-TopMetal2 straps onto the strap ends at the left edge and at the right edges,
-on the same pitch, because no metal lies above TopMetal2 to reach the straps
-from inside the outline. Below TopMetal2 the top has TopMetal1 straps
-outside the lanes and joins each lane's TopMetal1 supply pins.
+VSS alternating at a pitch of 75.6 um for each net (38 VDD and 39 VSS
+straps). In the lower arm they run from x = 0 to x = 2,913.12 um. In the
+upper arm they run from x = 0 to x = 1,452.4 um, which is 2 um short of the
+notch's vertical edge. The abstract gives every strap as a pin shape of its
+net. You connect the block by continuing your own TopMetal2 straps onto the
+strap ends on the same pitch, because no metal lies above TopMetal2 to reach
+the straps from inside the outline. Below TopMetal2 the top has TopMetal1
+straps outside the lanes and joins each lane's TopMetal1 supply pins.
 
-The specification allows a static IR drop of 3% of each rail, shared between
-the levels because their drops add. Sign-off measured 0.06% (0.71 mV) in the
-lane and 0.21% (2.57 mV) in the top, fed over all top straps, so 0.27% is
-used and 2.73% (32.8 mV) of each rail is left to your grid and package.
-The top's figure rests on the lanes' power from their Liberty views and is
-an estimate.
-
-Sign-off's power check, on the testbench's sustained workload at the typical
-corner, gave these figures:
+The specification allows a static IR drop of 3% of each rail. The drops of
+the two levels add, so the budget is shared between them, and each level is
+held to 1.5% in its own sign-off. Both analyses assume ideal supplies at the
+level's own supply pins, and the top's analysis draws each lane's power at
+that lane's pins. The rest of the 3% is left to your grid and package.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 12 22 22 22 22
+
+   * - Rail
+     - Lane
+     - Top
+     - Both levels
+     - Left to the SoC
+   * - ``VDD``
+     - 0.062% (0.74 mV)
+     - 0.094% (1.12 mV)
+     - 0.155% (1.87 mV)
+     - 2.845% (34.1 mV)
+   * - ``VSS``
+     - 0.061% (0.74 mV)
+     - 0.079% (0.95 mV)
+     - 0.140% (1.68 mV)
+     - 2.860% (34.3 mV)
+
+Sign-off's power check runs the testbench's sustained workload at the
+typical corner in functional mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
 
    * - Part
      - Power (mW)
-     - Run
+     - Leakage (uW)
    * - one lane (``mud_lane``)
-     - 18.61
-     - lane sign-off, be0d874
+     - 18.54
+     - 6
    * - the top's own logic and its three SRAMs
-     - 19.80
-     - top sign-off, 9121cf6
+     - 19.61
+     - 7
    * - the whole bank, four lanes and the top
-     - 94.25
-     - top sign-off, 9121cf6
+     - 93.77
+     -
 
-Leakage is 6 uW in a lane and 7 uW in the top's own logic. The activity
-comes from a simulation without cell delays, so glitch power is not counted.
+The top's check counts each lane at the 18.54 mW of the lane's own run, so
+the top's own share is the bank's total less four lanes. The activity comes
+from a simulation without cell delays, so glitch power is not counted.
 
 Clocks
 ------
@@ -109,11 +132,11 @@ Clocks
      - Notes
    * - ``clk``
      - 7.692 ns
-     - enters at the notch edge beside the window pins; 25 MHz (40 ns) in
+     - enters at the notch edge beside the window pins, 40 ns (25 MHz) in
        scan shift
    * - ``reg_clk``
      - 20 ns
-     - asynchronous to ``clk``, enters at the bottom edge; 40 ns in scan
+     - asynchronous to ``clk``, enters at the bottom edge, 40 ns in scan
        shift
 
 Every port budget counts from the mean arrival of its clock at the
@@ -121,38 +144,58 @@ registers, not from the clock port, so that a port's budget does not depend
 on where the tree taps it. The original constraints (``mud_top.func.sdc``,
 ``mud_top.shift.sdc``) measure that arrival with a procedure of the sign-off
 tool. The resolved constraints ``mud_top.MODE.CORNER.sdc`` hold the same
-budgets as plain numbers: each input and output delay is the budget plus
-the arrival that it assumes, counted from the edge at the clock port, and the
-file's header states the arrival. For the routed top these are:
+budgets as plain numbers. Each input and output delay is the budget plus the
+arrival that it assumes, counted from the edge at the clock port, and the
+file's header states that arrival. It is taken at one reference register and
+includes the 5% derates. The table also gives the insertion delay that
+sign-off measured, the mean over the port registers without derate. Both
+modes give the same figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 16 14 24 23 23
 
    * - Clock
      - Corner
-     - Early arrival (ns)
-     - Late arrival (ns)
+     - Insertion delay, mean (ns)
+     - Assumed arrival, early (ns)
+     - Assumed arrival, late (ns)
    * - ``clk``
      - slow
-     - 2.369
-     - 2.619
+     - 1.809
+     - 1.773
+     - 1.960
+   * - ``clk``
+     - typical
+     - 1.142
+     - 1.121
+     - 1.239
    * - ``clk``
      - fast
-     - 0.942
-     - 1.041
+     - 0.773
+     - 0.756
+     - 0.836
    * - ``reg_clk``
      - slow
-     - 0.363
-     - 0.401
+     - 0.353
+     - 0.339
+     - 0.375
+   * - ``reg_clk``
+     - typical
+     - 0.227
+     - 0.218
+     - 0.241
    * - ``reg_clk``
      - fast
-     - 0.149
-     - 0.164
+     - 0.157
+     - 0.151
+     - 0.167
 
-Late and early include the 5% derates. These are the insertion delays that
-your clock must allow for at the ports: the stager's and fabric's registers
-see the window and result ports as if clocked at that arrival.
+Your clock must allow for these delays at the ports: the stager's and the
+fabric's registers see the window and result ports as if they were clocked
+at the assumed arrival. Sign-off measured a skew of at most 0.079 ns among
+the top's ``clk`` port registers and 0.004 ns among its ``reg_clk`` port
+registers in functional mode.
 
 Resets
 ------
@@ -162,29 +205,58 @@ domain. Both are active low, asserted asynchronously and released through a
 two-stage synchronizer in their own domain. Each must be held low for at
 least 80 ns (four ``reg_clk`` cycles, ten ``clk`` cycles), with both clocks
 running. The two may be asserted and released in any order and may overlap
-in any way. While ``rst_n`` is low, ``win_ready``, ``res_valid`` and
-``reg_ack`` are low; while ``reg_rst_n`` is low, ``reg_ack`` is low. After
-both are released, ``reg_ack`` stays low until both domains are out of reset.
-The interface specification, section Resets, gives the behaviour of a
-transfer in flight. ``rst_n`` is bounded to one ``clk`` period from the port,
-so that every lane leaves reset on the same edge.
+in any way.
+
+While ``rst_n`` is low, ``win_ready`` and ``res_valid`` are low. ``reg_ack``
+comes from a ``reg_clk`` register, so it changes only on ``reg_clk`` edges:
+it is low from the fourth rising edge of ``reg_clk`` after ``rst_n`` falls.
+An access that the ``clk`` side finished just before ``rst_n`` fell can
+still be acknowledged on one of the first three edges. While ``reg_rst_n``
+is low, ``reg_ack`` is low. After both are released, ``reg_ack`` stays low
+until both domains are out of reset. The interface specification, section
+Resets, gives the behaviour of a transfer in flight.
+
+``rst_n`` is bounded to one ``clk`` period from the port, so that every lane
+leaves reset on the same edge. Flat timing meets that bound into every
+lane with at least 5.898 ns of slack at the slow corner. The lane's timing view carries ``rst_n`` as a
+recovery check against the lane's clock, so a top timed with the views also
+times the lanes' resets.
 
 Scan
 ----
 
-The block has full scan with chains per clock domain. In the database handed
-off, there are 19 chains on ``scan_in[18:0]`` and ``scan_out[18:0]``: chains
-0 to 15 are the lanes' (lane ``L`` owns ``4L`` to ``4L+3``), 16 and 17 the
-top's ``clk`` flops and 18 its ``reg_clk`` flops. A change that splits the
-top's ``clk`` flops into more chains is in progress in the constraints, so
-read the chain count from the interface specification of the release that you
-integrate. The split was not checked against a layout here.
+The block has full scan with chains per clock domain and 23 chains on
+``scan_in[22:0]`` and ``scan_out[22:0]``. The scan shift simulation of the
+release traced every chain through the routed top and shifted and captured
+on all 23.
 
-To shift, hold ``test_mode`` at 1, which makes the reset synchronizers pass
-``rst_n`` and ``reg_rst_n`` straight through, raise ``scan_en`` and clock
-``clk`` and ``reg_clk`` at 25 MHz (40 ns). ``scan_en`` is timed as an input
-on the shift clocks, with a buffer tree inside the block. In functional mode
-hold ``scan_en`` and ``test_mode`` at 0.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Chains
+     - Owner
+     - Clock
+     - Flops in each chain
+   * - 0 to 15
+     - lanes
+     - ``clk``
+     - lane ``L`` owns ``4L`` to ``4L+3``, with 665, 665, 665 and 662
+   * - 16 to 21
+     - top
+     - ``clk``
+     - 639, and 640 in chain 21
+   * - 22
+     - top
+     - ``reg_clk``
+     - 71
+
+A pattern therefore shifts in 665 cycles, 26.6 us at 25 MHz. To shift, hold
+``test_mode`` at 1, which makes the reset synchronizers pass ``rst_n`` and
+``reg_rst_n`` straight through, raise ``scan_en`` and clock ``clk`` and
+``reg_clk`` at 25 MHz (40 ns). ``scan_en`` is timed as an input on both
+shift clocks, with a buffer tree inside the block. In functional mode hold
+``scan_en`` and ``test_mode`` at 0.
 
 Timing
 ------
@@ -208,7 +280,7 @@ routed layout at sign-off's RC corners.
    * - typical
      - 1.20 V, 25 C
      - nominal
-     - setup, hold
+     - setup, hold, power
    * - fast
      - 1.32 V, -40 C
      - 12% under nominal capacitance
@@ -240,164 +312,99 @@ and loaded with 10 fF in the budgets.
      - ``reg_clk``
      - 9.0 / 0
      - 9.0 / 0
-   * - ``scan_in``; ``scan_out`` (chain 18 on ``reg_clk``)
+   * - ``scan_in[21:0]``; ``scan_out[21:0]``
      - ``clk``
      - 1.0 / 0 in ``func``, 8.0 / 0 in ``shift``
      - 1.0 / 0 in ``func``, 8.0 / 0 in ``shift``
+   * - ``scan_in[22]``; ``scan_out[22]``
+     - ``reg_clk``
+     - 1.0 / 0 in ``func``, 8.0 / 0 in ``shift``
+     - 1.0 / 0 in ``func``, 8.0 / 0 in ``shift``
+   * - ``scan_en``
+     - ``clk`` and ``reg_clk``
+     - 8.0 / 0 in ``shift``, held at 0 in ``func``
+     -
 
-For the top's port slacks in each mode, read the top's Liberty view
-``mud_top_CORNER.lib`` (``mud_top_shift_CORNER.lib`` in shift) with the
-resolved constraints of that mode and corner. The flat timing report
-``flat/flat_timing.rpt`` covers both levels in both modes at the slow and
+The worst slacks of each level's sign-off, and of the flat timing across
+both levels with the lanes as netlists, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check
+     - ``mud_lane`` (ns)
+     - ``mud_top`` (ns)
+     - Flat (ns)
+   * - ``func`` setup, slow
+     - 0.793
+     - 0.468
+     - 0.379
+   * - ``func`` hold, fast
+     - 0.082
+     - 0.087
+     - 0.087
+   * - ``shift`` setup, slow
+     - 13.841
+     - 5.115
+     - 5.100
+   * - ``shift`` hold, fast
+     - 0.082
+     - 0.087
+     - 0.087
+
+Sign-off times the top with the lanes by their timing views, and flat timing
+reads every lane's netlist and parasitics, so the flat figures are the ones
+to trust where the two differ. For the top's port slacks in each mode, read
+the top's Liberty view ``mud_top_CORNER.lib`` (``mud_top_shift_CORNER.lib``
+in shift) with the resolved constraints of that mode and corner. The flat
+timing report ``flat/flat_timing.rpt`` covers both modes at the slow and
 fast corners.
 
 Lane budgets
 ------------
 
 Every lane pin is registered next to the pin inside the lane, and its partner
-register sits in the top's spine beside the lane. The lane keeps 2.46 ns of
-the period for its side of each hop, and the top gets 5.0 ns; the minimum
-input delay of 0.1 ns is the hold that the lane counts on. The table gives,
-for each lane instance and pin group, the worst slack that flat timing
-measured on the paths through those pins (setup at the slow corner, hold at
-the fast corner, ``func`` mode). It is the hand-off's own flat session on the
-routed databases of 9121cf6 and be0d874, with parasitics at sign-off's RC
-corners.
+register sits in the top's spine beside the lane. The top gets 5.0 ns of the
+period for its side of each hop, and the lane keeps 2.46 ns after the setup
+uncertainty. The minimum input delay of 0.1 ns is the hold that the lane
+counts on. The table gives, for each lane and pin group, the worst slack that
+flat timing measured on the paths through those pins, setup at the slow
+corner and hold at the fast corner in ``func`` mode (``lane_budgets.csv``).
+Each group's budget is the top's 5.0 ns in each direction that the group has.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 12 12 22 21 21
+=====  ========  ====  ====================  ===================
+Lane   Group     Pins  Setup slack, slow     Hold slack, fast
+=====  ========  ====  ====================  ===================
+0      ``win_``  67    5.454                 0.211
+0      ``rpt_``  58    5.475                 0.221
+0      ``ans_``  33    5.558                 0.197
+0      ``cfg_``  20    3.692                 0.563
+0      ``sts_``  43    5.349                 0.211
+0      scan      9     3.168                 0.645
+1      ``win_``  67    5.527                 0.244
+1      ``rpt_``  58    5.554                 0.246
+1      ``ans_``  33    5.991                 0.241
+1      ``cfg_``  20    4.626                 0.312
+1      ``sts_``  43    6.032                 0.204
+1      scan      9     3.834                 0.505
+2      ``win_``  67    5.353                 0.161
+2      ``rpt_``  58    4.225                 0.224
+2      ``ans_``  33    4.652                 0.206
+2      ``cfg_``  20    4.205                 0.466
+2      ``sts_``  43    5.343                 0.204
+2      scan      9     4.122                 0.338
+3      ``win_``  67    4.837                 0.188
+3      ``rpt_``  58    4.271                 0.421
+3      ``ans_``  33    5.352                 0.209
+3      ``cfg_``  20    3.773                 0.608
+3      ``sts_``  43    5.502                 0.205
+3      scan      9     4.353                 0.265
+=====  ========  ====  ====================  ===================
 
-   * - Lane
-     - Group
-     - Pins
-     - Budget, top's share (ns)
-     - Setup slack, slow (ns)
-     - Hold slack, fast (ns)
-   * - 0
-     - ``win_``
-     - 67
-     - 5.0 in, 5.0 out
-     - 4.027
-     - 0.272
-   * - 0
-     - ``rpt_``
-     - 58
-     - 5.0 in, 5.0 out
-     - 5.960
-     - 0.165
-   * - 0
-     - ``ans_``
-     - 33
-     - 5.0 in
-     - 4.828
-     - 0.310
-   * - 0
-     - ``cfg_``
-     - 20
-     - 5.0 in
-     - 3.376
-     - 0.609
-   * - 0
-     - ``sts_``
-     - 43
-     - 5.0 out
-     - 5.530
-     - 0.161
-   * - 1
-     - ``win_``
-     - 67
-     - 5.0 in, 5.0 out
-     - 4.795
-     - 0.157
-   * - 1
-     - ``rpt_``
-     - 58
-     - 5.0 in, 5.0 out
-     - 5.568
-     - 0.171
-   * - 1
-     - ``ans_``
-     - 33
-     - 5.0 in
-     - 5.781
-     - 0.297
-   * - 1
-     - ``cfg_``
-     - 20
-     - 5.0 in
-     - 4.401
-     - 0.406
-   * - 1
-     - ``sts_``
-     - 43
-     - 5.0 out
-     - 5.904
-     - 0.085
-   * - 2
-     - ``win_``
-     - 67
-     - 5.0 in, 5.0 out
-     - 4.469
-     - 0.294
-   * - 2
-     - ``rpt_``
-     - 58
-     - 5.0 in, 5.0 out
-     - 4.351
-     - 0.218
-   * - 2
-     - ``ans_``
-     - 33
-     - 5.0 in
-     - 5.337
-     - 0.254
-   * - 2
-     - ``cfg_``
-     - 20
-     - 5.0 in
-     - 4.294
-     - 0.457
-   * - 2
-     - ``sts_``
-     - 43
-     - 5.0 out
-     - 5.548
-     - 0.190
-   * - 3
-     - ``win_``
-     - 67
-     - 5.0 in, 5.0 out
-     - 4.249
-     - 0.244
-   * - 3
-     - ``rpt_``
-     - 58
-     - 5.0 in, 5.0 out
-     - 4.415
-     - 0.308
-   * - 3
-     - ``ans_``
-     - 33
-     - 5.0 in
-     - 4.547
-     - 0.287
-   * - 3
-     - ``cfg_``
-     - 20
-     - 5.0 in
-     - 3.714
-     - 0.663
-   * - 3
-     - ``sts_``
-     - 43
-     - 5.0 out
-     - 4.555
-     - 0.230
-
-The ``win_`` and ``rpt_`` groups hold one pin of the other direction each
-(``win_ready``, ``rpt_ready``). ``lane_budgets.csv`` in the hand-off folder
-holds the same table with the scan pins.
+Slacks are in ns. The ``win_`` and ``rpt_`` groups each hold one pin of the
+other direction (``win_ready``, ``rpt_ready``). The scan group holds
+``scan_in[3:0]``, ``scan_out[3:0]`` and ``scan_en``.
 
 Hand-off views
 --------------
@@ -420,7 +427,7 @@ release.
      - abstracts
    * - ``LEVEL/LEVEL_CORNER.lib``, ``LEVEL/LEVEL_shift_CORNER.lib``
      - timing views of ``func`` and ``shift`` at slow, typ and fast, one
-       corner a session; the top's with its lanes by their own views
+       corner a session, the top's with its lanes by their own views
    * - ``LEVEL/LEVEL.v``
      - netlist without supply nets or physical cells
    * - ``LEVEL/LEVEL_CORNER.spef``
@@ -428,65 +435,75 @@ release.
    * - ``LEVEL/LEVEL.MODE.sdc``, ``LEVEL/LEVEL.MODE.CORNER.sdc``
      - constraints as signed off, and resolved for each corner
    * - ``pin_map.csv``, ``lane_budgets.csv``
-     - pins with edge, position, layer, clock and budget; the lane budgets
-       against flat timing
+     - pins with edge, position, layer, clock and budget, and the lane
+       budgets against flat timing
    * - ``flat/``
      - the flat timing report of both modes at slow and fast
    * - ``readback.rpt``
      - the read-back of every view
 
 Each view is read back once, and ``make handoff`` fails when one does not
-read back as expected:
+read back as expected. On the release every check passed:
 
-* Both abstracts and all twelve Liberty views are read into the layout tool.
-  Every signal pin must lie on the outline's edge and inside it, every layer
-  from Metal1 to Metal5 must be blocked, and both supplies must have pins.
-  ``make handoff-bad`` shows the check refusing a lane abstract with a pin in
-  the middle of the block (``tests/cases/handoff_bad_lane.lef``).
-* Each GDS is read with KLayout's Python module: its top cell must be the
-  block alone, its box must match the abstract within 1 um, no shape may lie
-  more than 1 um into the notch, and every signal pin of the abstract must
-  have its pin shape and label there.
-* The resolved constraints are read on the routed database at their corner.
-  Without clock reconvergence credit, every port slack must equal the
-  original's within 1 ps. With it, inputs must still agree, and outputs may
-  only lose the credit that the launching register shared with the
-  reference register in the original, up to 0.052 ns in the lane and
-  0.228 ns in the top at the slow corner.
-* Each Liberty view of the lane and of the top, of both modes at the slow
-  and fast corners, is read into OpenSTA with the resolved constraints and
-  the cell library. The lane's port slacks are compared with those of the
-  routed lane, and the top's with flat timing of the same constraints, with
-  the lanes as netlists. A port slack of a view must lie within 0.030 ns of
-  the layout's. The setup check of ``rst_n`` and ``reg_rst_n`` is not
-  compared, because a view cannot hold their bounds that ignore clock
-  latency.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - Resolved constraints against the originals, both levels, both modes,
+       three corners, on the routed database. Without clock reconvergence
+       credit every port slack must agree within 1 ps. With it, inputs must
+       still agree, and outputs may only lose the credit that the launching
+       register shared with the reference register.
+     - 12 of 12 pass. The largest difference without credit is 0.000 ns.
+       With credit, outputs are lower by up to 0.098 ns in the lane and
+       0.126 ns in the top, both at the slow corner.
+   * - Timing views of both levels in both modes at slow and fast, read into
+       OpenSTA with the resolved constraints. The lane's port slacks are
+       compared with the routed lane's, the top's with flat timing. Every
+       slack must lie within 0.030 ns.
+     - 8 of 8 pass, with 446 (``func``) and 448 (``shift``) checks in the
+       lane and 432 and 434 in the top, none beyond the tolerance. The
+       largest difference is 0.009 ns for setup and 0.006 ns for hold.
+   * - Both abstracts and all twelve Liberty views in the layout tool. Every
+       signal pin must lie on the outline's edge, every layer from Metal1 to
+       Metal5 must be blocked, and both supplies must have pins.
+     - Pass. Lane 878.4 x 1,209.6 um with 233 pins on its bottom edge, top
+       an L of 6.382 mm2 with 167 pins on the bottom edge and 70 on the
+       notch's edge.
+   * - Each GDS against its abstract with KLayout's Python module. The top
+       cell must be the block alone, its box must match the abstract within
+       1 um, no shape may lie more than 1 um outside the outline, and every
+       signal pin must have its shape and label.
+     - Pass. The lane's box matches exactly, 233 of 233 pins. The top's box
+       overhangs by 0.63 um, no shape is more than 1 um outside, 237 of 237
+       pins.
+
+``make handoff-bad`` shows the abstract check refusing a lane abstract with a
+pin in the middle of the block (``tests/cases/handoff_bad_lane.lef``).
+
+The setup checks of ``rst_n`` and ``reg_rst_n`` are not compared, because a
+view cannot hold their bounds that ignore clock latency. The views are
+optimistic there by up to 1.62 ns (the top's ``rst_n`` at the slow corner),
+so time the reset inputs from the netlists and parasitics, as flat timing
+does. ``scan_en`` and ``test_mode`` are not compared in a mode that holds
+them constant.
 
 Open items
 ----------
 
-* The design is not signed off: the top misses setup by 0.197 ns on two
-  matcher endpoints at the slow corner, and the lane's mutation score is
-  below its limit. ``signoff/pending`` lists both with their figures.
-* The timing views do not yet read back within their tolerance, so
-  ``make handoff`` fails. The lane's views are extracted by the lane flow at
-  nominal RC instead of sign-off's RC corners, and at the slow corner they
-  give the lane's clock insertion about 0.07 to 0.09 ns less than the routed
-  lane has. Every port of the lane's slow views misses by up to 0.116 ns
-  (0.35 ns for ``scan_en`` in ``shift``); at the fast corner 37 of 446 port
-  checks miss, by up to 0.039 ns. Input hold is up to 0.07 ns optimistic in
-  the lane's slow views. The top's views hold the lanes' views, so 64 of 416
-  port checks miss at the slow corner (up to 0.116 ns, 0.36 ns for
-  ``scan_en`` in ``shift``) and 11 at the fast corner (up to 0.038 ns), all
-  on the lanes' scan ports, whose paths end inside a lane. Until
-  the lane's views are written from its parasitics at each RC corner, time
-  the block from the netlists and parasitics.
-* The view of ``reg_rst_n`` is 0.30 ns optimistic on setup at the slow
-  corner, because of the bound that it does not hold. Time the reset inputs
-  from the netlist and parasitics.
-* The parasitics are extracted by the hand-off's own session. They were not
-  compared net by net with sign-off's.
-* Pictures of the units on the floorplan are not yet generated.
-* The read-back figures above come from the hand-off built on the routed
-  databases of 9121cf6 and be0d874 with the constraints that they were
-  signed off with.
+The design is not signed off at 3c95129. The two sign-off reports give these
+verdicts:
+
+* ``mud_lane``: SIGNOFF OPEN. Every check passes except mutants, where the
+  benches catch 25 of 30 against the 85% required. The five survivors change
+  no lane output for any input, and the sign-off's proof leaves them
+  undecided. ``signoff/pending`` lists them with their causes.
+* ``mud_top``: SIGNOFF OPEN. Every check passes except levels, which is open
+  while the lane is open, as ``signoff/pending`` lists.
+
+Global route of the top ends with 1 track of overflow on 1 edge, with free
+tracks on it. Detailed routing ends without a violation, and sign-off's
+routing check passes. No check of the project judges the global route's
+overflow; ``signoff/pending`` lists it, with the attempts that reduced it.

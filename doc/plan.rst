@@ -844,3 +844,34 @@ reason from a report, a review or a failing test.
      - 6.40 mm2 of the 7 mm2 slot
    * - Channels between lanes
      - 38.88 um
+
+Changes after RTL freeze
+------------------------
+
+The review of the first full sign-off (design review, rows 19 to 29) led to three changes of
+the RTL and a revision of the top's floorplan. The lane's RTL and outline are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - ``reg_ack`` driven by a ``reg_clk`` register
+     - the raw ``rst_n`` gated it through logic, so it could fall at any moment against
+       ``reg_clk`` (row 19)
+   * - the top's ``clk`` flops in six scan chains, 23 scan ports in all
+     - the two chains of about 1,950 flops took three times a lane chain's shift (row 20)
+   * - the matcher's match flag from the groups' tolerance bits
+     - the path through the last compares missed setup by 0.197 ns (row 21)
+   * - corridor 238.56 um wide, channels between lanes 18.72 um
+     - the corridor carries every wire to the bottom ports; the plain channels carry only
+       the power grid, and their limit is 40 um
+   * - the notch's inner corner at (1,454.4, 1,461.6) um, on the global router's 7.2 um
+       grid
+     - a router cell cut by the notch held too few tracks for the window pins in it
+       (row 24)
+
+The bounding box is now 2,913.12 x 2,921.94 um (8.51 mm2, within the 8.53 mm2 of RTL
+freeze) and the L covers 6.38 mm2 of the 7 mm2 slot. The channel at the elbow, between the
+user-state SRAMs and the notch, is 18.08 um wide.

@@ -4,7 +4,8 @@ Runs
 Each row is a run that decided something, at the slow corner (1.08 V, 125 C) with 5%
 derates and 0.23 ns of setup uncertainty. Placement runs time ideal clocks, so their hold
 column is empty or marked as before repair; routed runs are timed by the sign-off command
-with extracted parasitics. Overflow is the global router's count against the capacity
+with extracted parasitics. A figure marked CTS is the flow's own after the clock tree, and
+one marked flow is the flow's own routed report. Overflow is the global router's count against the capacity
 that the layer adjustments leave. The record names the file that tells the cause and the
 fix.
 
@@ -148,7 +149,7 @@ fix.
      - +0.496
      - 0
      - +0.077 fast
-     - adjusted capacity only
+     - 2,001 tracks on 807 edges, all with free tracks
      - 0
      - 1.0625 mm2, 63.9%
      - ``signoff.csv``
@@ -172,4 +173,153 @@ fix.
      - 70 at the notch
      - L 6.40 mm2
      - ``signoff.csv``
-
+   * - top
+     - a: no setup margin, estimates at sign-off's RC corners, default seed
+     - global route
+     - +0.942 CTS
+     -
+     -
+     - 11 tracks
+     -
+     -
+     - ``closure.rst``
+   * - top
+     - b: Metal3 reserve 0.15; sign-off slack on the routed layout
+     - GDS
+     - +0.618
+     - 0
+     - +0.067 fast
+     - 1 track
+     - 0
+     - L 6.40 mm2
+     - ``closure.rst``
+   * - top
+     - c: match flag change, read registers moved, not fixed
+     - GDS
+     - +0.760
+     - 0
+     - -0.014 fast
+     - 67 tracks
+     - 0
+     -
+     - ``closure.rst``
+   * - top
+     - e: placement density 0.58
+     - global route
+     - +0.334 CTS
+     -
+     -
+     - 1,021 tracks
+     -
+     -
+     - ``closure.rst``
+   * - top
+     - f: read registers fixed beside their pins
+     - GDS
+     - -0.167 flow
+     - -0.546 flow
+     -
+     - 611 tracks
+     - 0
+     -
+     - ``closure.rst``
+   * - top
+     - g: corridor's sparse region up to the waist
+     - global route
+     - -2.800 CTS
+     -
+     -
+     - 660 tracks
+     -
+     -
+     - ``closure.rst``
+   * - top
+     - i: fence for the matcher's registers
+     - global route
+     - -6.895 CTS
+     -
+     -
+     - failed
+     -
+     -
+     - ``closure.rst``
+   * - top
+     - j: spine's west end at most 55% dense
+     - global route
+     - -3.054 CTS
+     -
+     -
+     - 2,792 tracks
+     -
+     -
+     - ``closure.rst``
+   * - top
+     - k: LEF via resistance in estimates
+     - GDS
+     - +0.120
+     - 0
+     - +0.064 fast
+     - 375 tracks
+     - 0
+     -
+     - ``closure.rst``
+   * - top
+     - l: corridor 238.56 um, channels 18.72 um, scan enable repaired
+     - GDS
+     - -0.015 flow
+     - -0.017 flow
+     - -0.075 flow
+     - 196 tracks
+     - 0
+     -
+     - ``closure.rst``
+   * - lane
+     - bcd55df, make signoff, verdict FAIL: record (figures moved), mutants open
+     - GDS
+     - +0.793
+     - 0
+     - +0.082 fast
+     -
+     - 0
+     - 1.0625 mm2
+     - ``closure.rst``
+   * - top
+     - bcd55df, make signoff, verdict FAIL: routing (4 markers at the notch's edge), record
+     - GDS
+     - +0.378
+     - 0
+     - +0.087 fast
+     - 196 tracks
+     - 0
+     - L 6.39 mm2
+     - ``closure.rst``
+   * - top
+     - y: placement without timing-driven spreading, notch on the router's grid, slews repaired on routed wires
+     - GDS
+     - +0.473
+     - 0
+     - +0.087 fast
+     - 1 track
+     - 0
+     - L 6.38 mm2
+     - ``closure.rst``
+   * - lane
+     - 3c95129, make signoff --record, verdict OPEN on mutants
+     - GDS
+     - +0.793
+     - 0
+     - +0.082 fast
+     - 1,563 tracks on 679 edges, all with free tracks
+     - 0
+     - 1.0625 mm2, 64.7%
+     - ``signoff.csv``
+   * - top
+     - 3c95129, make signoff --record, verdict OPEN on levels
+     - GDS
+     - +0.468
+     - 0
+     - +0.087 fast
+     - 1 track on 1 edge, with free tracks
+     - 0
+     - L 6.38 mm2
+     - ``signoff.csv``

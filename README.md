@@ -14,80 +14,104 @@ The lane `mud_lane` is hardened once and placed four times under the L-shaped to
 
 <img src="runs/mud_top_routed.png" width="360" alt="Routed top level: four lanes, the spine and the waist band">
 
-The design is **not signed off**. See [Status](#status).
+The design is **not signed off**: the lane's sign-off is OPEN on its mutant score (25 of 30 caught, 26 needed), the top's is OPEN because its level check waits on the lane, and global route of the top ends with one track of overflow. See [Status](#status).
 
 ## Targets and results
 
-Figures are at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
-uncertainty, unless the row says otherwise. Each names the run that gave it; the records
-are in `runs/`.
+Figures come from `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
+3c95129 (the release run), at the slow corner (1.08 V, 125 C) with 5% OCV and the
+specification's uncertainty, unless the row says otherwise. The records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 130 MHz (7.692 ns), 0.23 ns uncertainty, slow corner | lane +0.496 ns, TNS 0; top **-0.197 ns** on 2 matcher endpoints (TNS -0.220 ns), listed | `make signoff` at commit 9121cf6 (lane run of be0d874, same lane) |
-| Main clock, hold | 0.05 ns uncertainty, fast corner | lane +0.077 ns; top +0.015 ns | same |
-| Flat timing across both levels | both modes, extracted parasitics | reported in `build/flat/flat_timing.rpt`; the script passed on the routed databases of 9121cf6, and on cd24350 read func setup +0.045 ns slow, hold +0.083 ns fast, shift setup +4.94 ns | `make flat-timing` |
-| Register port clock | 50 MHz, asynchronous, 0.6 ns setup uncertainty | timed in the top's sign-off, no miss | top sign-off |
-| Scan shift | 25 MHz | lane shift setup +13.48 ns; top +2.33 ns; all 19 chains shift and capture in simulation | `make signoff` at 9121cf6 |
-| Window input / `win_ready` | 3.1 ns input and output delay | in the SDC, met | top sign-off |
-| Result output | 3.8 ns output delay | in the SDC, met | top sign-off |
-| Register port | 9 ns input and output delay on `reg_clk` | in the SDC, met | top sign-off |
+| Main clock, setup | 130 MHz (7.692 ns), 0.23 ns uncertainty, slow corner | lane +0.793 ns, top +0.468 ns, TNS 0 at both | release run, sign-off |
+| Main clock, hold | 0.05 ns uncertainty, fast corner | lane +0.082 ns, top +0.087 ns | release run, sign-off |
+| Flat timing across both levels | both modes, extracted parasitics | functional setup +0.379 ns at the slow corner and hold +0.087 ns at the fast one, TNS 0; shift setup +5.100 ns; skew at the lane boundaries at most 0.198 ns; `rst_n` into each lane at least +5.898 ns | release run, `make flat-timing` |
+| Register port clock | 50 MHz, asynchronous, 0.6 ns setup uncertainty | timed in the top's sign-off, no miss | release run |
+| Scan shift | 25 MHz | shift setup lane +13.841 ns, top +5.115 ns; all 23 chains shift and capture in simulation, 665 cycles a pattern | release run, `make top-scan` |
+| Window input / `win_ready` | 3.1 ns input and output delay | in the SDC, met | release run |
+| Result output | 3.8 ns output delay | in the SDC, met | release run |
+| Register port | 9 ns input and output delay on `reg_clk` | in the SDC, met | release run |
 | Peak-match round trip | at most 10 cycles, uncontended | 8 cycles | testbench, workload run |
-| 1,024-point window, four users | 8,192 cycles at 2 bins per cycle (16,384 bin-cycles) | 13,554 cycles at 1 bin per cycle (13,554 bin-cycles) | testbench, workload run |
+| 1,024-point window, four users | 8,192 cycles at 2 bins per cycle (16,384 bin-cycles) | 13,554 cycles at 1 bin per cycle | testbench, workload run |
 | 128-point window, four users | 1,024 cycles at 2 bins per cycle (2,048 bin-cycles) | 1,493 cycles at 1 bin per cycle | testbench, workload run |
-| Lane utilization | 62% at RTL freeze (cells over the core less the SRAMs) | 61.8% placed, 63.9% routed | `runs/mud_lane_place.rst`, `make signoff` |
-| Channels between lanes | at most 40 um | 38.88 um | `make top-check` |
-| Outline | within the 7 mm2 slot | L of 6.40 mm2 (2,916.48 x 2,925.72 um box) | `runs/mud_top_place.rst` |
-| Static IR drop | 3% per rail, 1.5% in each level | lane 0.06%, top 0.21% (estimate: lanes by their Liberty power) | `make signoff` at 9121cf6 |
-| SRAM reads | registered at once | in the RTL, every SRAM's read data goes straight into a register of its wrapper; in the top's layout, timing repair has put buffers on some of these nets | `rtl/mud_sram_*.sv`, routed top |
-| Cells | at most 48,000 a level | lane 22,342, top 22,296 at synthesis | first synthesis, `doc/plan.rst` |
+| Lane utilization | 62% at RTL freeze (cells over the core less the SRAMs) | 61.8% placed, 64.7% routed (sign-off's cell area) | release run, `make lane-report` |
+| Channels between lanes | at most 40 um | 18.72 um | `make top-check` |
+| Outline | within the 7 mm2 slot | L of 6.38 mm2 in a 2,913.12 x 2,921.94 um box | `make top-check` |
+| Static IR drop | 3% per rail over both levels | VDD: lane 0.062% + top 0.094% = 0.156%; VSS: 0.061% + 0.079% = 0.140%; the top counts each lane at the 18.54 mW of its own workload run | release run, sign-off's ir check |
+| SRAM reads | registered at once | every used SRAM output drives one register's data pin, beside the SRAM, within 64 fF (192 lane outputs at most 33.5 fF, 88 read top outputs at most 36.3 fF) | release run, `make lane-sram-check top-sram-check` |
+| Cells | at most 48,000 a level | lane 22,339, top 22,270 at synthesis | release run |
+| Power on the workload | reported | lane 18.54 mW, bank 93.77 mW with four lanes | release run, sign-off's power check |
 
 ## Status
 
-Both levels are routed to GDS and have been through the whole sign-off, from a clean
-rebuild (`make signoff`, commit 9121cf6 for the top; the lane's run is of the same lane
-layout). Neither is signed off:
+Both levels are rebuilt from a clean clone to GDS by `make signoff`, which runs the whole
+sign-off on each level and then the project's own checks. At 3c95129:
 
-- `mud_lane`: **SIGNOFF OPEN**. Every check passes except mutants, where the benches
-  catch 24 of 30 against 26 needed. The six survivors are registers without reset that
-  are always loaded before use, a clip that the quotient's range never reaches, a memory
-  write select that is never active with the other, and an intake condition that the
-  top never exercises.
-- `mud_top`: **SIGNOFF FAIL** on slack: two matcher endpoints miss setup by up to
-  0.197 ns at the slow corner. The layout before, which met setup with +0.603 ns, had one
-  SRAM output over its capacitance limit and one clock buffer over a fanout of 8; the fix
-  of those moved the matcher. Its level check stays open while the lane is open.
-- The flow gate lists the top's 19 unconstrained endpoints (inputs that no logic reads
-  and the lanes' reset pins) and 70 router markers where the window pins meet the notch;
-  sign-off's own routing check passes.
+- `mud_lane`: **SIGNOFF OPEN**. Every check passes but mutants: the benches catch 25 of
+  30 against 26 needed. Each of the five survivors changes no lane output for any input
+  (registers without reset that are loaded before use, a clip that the quotient never
+  reaches, a write select that never meets a read), and the command's proof leaves them
+  undecided, so the row in `signoff/pending` begins with `tool:`.
+- `mud_top`: **SIGNOFF OPEN**. Every check passes but levels, which waits on the lane's
+  verdict.
+- The project's own checks all pass in the same run: floorplan, scan shift and capture of
+  all 23 chains, flat timing, four-state reset, equivalence, flow gates and SRAM reads.
+- Global route of the top ends with 1 track of overflow on 1 edge, on an edge with free
+  tracks; detailed routing ends without a violation and sign-off's routing check passes.
+  Three kinds of attempt took it down from 122 tracks (`runs/closure.rst`). The lane's
+  global route overflows only its reserve (1,563 tracks on 679 edges, all with free
+  tracks) and routes without a violation.
+- Known weaknesses: the strict antenna deck and metal density were not run, and the
+  kit's extra DRC rules are left out of the top's drc, as for a block of over 10,000 cells.
 
-Every open item stands in `signoff/pending` with its figure and cause. RTL freeze is
-declared in `doc/plan.rst`.
+Every open item stands in `signoff/pending` with its figure and cause, and
+`runs/closure.rst` records the work on each. RTL freeze and the changes after it are in
+`doc/plan.rst`.
 
 ## Using the repository
 
 You need the installed tools that `tools/README.rst` lists (the synthesis, layout,
 simulation and equivalence tools, OpenROAD and its flow scripts), the IHP SG13G2 kit in
-`$PDK_ROOT`, Yosys, Verilator, Python 3 with numpy and pytest, and the sign-off command
-`signoff`, which judges every level. Everything that names a particular tool stays in
-`tools/`.
+`$PDK_ROOT`, Yosys, Verilator, KLayout, Python 3 with numpy, pytest and docutils, and the
+sign-off command `signoff`, which judges every level. Everything that names a particular
+tool stays in `tools/`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that CI runs: documents, model, lane unit test, testbench and mutants through the sign-off command, both levels through placement, early sign-off, floorplan check, equivalence, four-state reset simulation |
+| `make test` | the checks that CI runs: documents, model, lane unit test, testbench, coverage and mutants through the sign-off command, both levels through routing, early sign-off, floorplan, flow, SRAM-read and scan checks with their failing demonstrations, equivalence, four-state reset simulation, flat timing and the hand-off |
 | `make place`, `make route` | both levels through placement, or through routing to GDS |
-| `make signoff` | rebuilds every level from a clean build folder to GDS, runs the whole sign-off on each and then the project's own checks (floorplan, scan shift, flat timing, four-state reset, equivalence, flow gate); it takes over an hour |
-| `make handoff` | the hand-off views in `build/handoff/`: the lane's LEF, GDS, Liberty for each mode and corner, netlist, SPEF and SDC, the top's GDS, netlist, SPEF and SDC, and `pin_map.csv` with every pin's place and port budget |
+| `make signoff` | rebuilds every level from a clean build folder to GDS, runs the whole sign-off on each and then the project's own checks; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`; it takes about 40 minutes |
+| `make handoff` | the hand-off views in `build/handoff/`, each read back (see `doc/integration.rst`) |
+| `make pictures` | the unit pictures in `runs/` from the routed layouts |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds every result and is never committed.
+
+### Hand-off views
+
+`make handoff` builds, for the lane and for the top: the LEF abstract (the top's outline is
+the L), the GDS (the top's with the lanes merged), the netlist, Liberty for the functional
+and shift modes at the slow, typical and fast corners, SPEF at sign-off's three RC corners,
+each mode's SDC and the same constraints resolved to plain numbers. It also writes the pin
+map with every pin's side, position, layer, clock and budget, the per-lane budgets against
+flat timing, and a copy of the flat timing report. Each view is read back: the LEF and
+Liberty by the layout tool, the Liberty by the timing tool against flat timing, and the GDS
+against the LEF. A view that does not read back fails the target.
+
+## Release 1.0
+
+Release 1.0 is the layout of commit 3c95129, built and judged by the release run above.
+It is not signed off: the lane's sign-off is OPEN on its mutant score (25 of 30 caught, 26 needed), the top's is OPEN because its level check waits on the lane, and global route of the top ends with one track of overflow. The hand-off views are built from it by `make handoff`,
+and `doc/integration.rst` tells the SoC team how to integrate it.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/plan.rst` | the specification: units, arithmetic, memories, clocks, floorplan, budgets |
-| `doc/interface.rst` | ports, formats, arithmetic, register map and resets, enough to verify from |
-| `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
+| `doc/plan.rst` | the specification: units, arithmetic, memories, clocks, floorplan, budgets, RTL freeze |
+| `doc/interface.rst` | ports, formats, arithmetic, register map, resets and scan, enough to verify from |
+| `doc/integration.rst` | how to place, supply, clock, reset, test and time the block in the SoC |
+| `doc/design_review.rst` | faults found in the plan and later, their fixes and the tests that cover them |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and the unit pictures |
