@@ -33,11 +33,13 @@ if {[dict size $slots] != [dict size $floorplan_macros]} {
   error "macros: found [dict keys $slots], the floorplan has [dict keys $floorplan_macros]"
 }
 
-# Place each macro in its slot and fix it
+# Place each macro in its slot and fix it. The lanes stand on the outline, outside the core
+# that is inset from it, so they are placed by location rather than by the macro placer.
+set dbu [$block getDbUnitsPerMicron]
 dict for {slot inst} $slots {
   set place [dict get $floorplan_macros $slot]
-  place_macro -macro_name [$inst getName] -location [list [dict get $place x] [dict get $place y]] \
-    -orientation [dict get $place orient] -exact
+  $inst setOrient [dict get $place orient]
+  $inst setLocation [expr {round([dict get $place x] * $dbu)}] [expr {round([dict get $place y] * $dbu)}]
   $inst setPlacementStatus FIRM
   puts "macros: $slot [$inst getName] [dict get $place orient] at [dict get $place x] [dict get $place y]"
 }
@@ -45,7 +47,6 @@ dict for {slot inst} $slots {
 # Keep cells out of a halo round each SRAM
 foreach slot {user0 user1 fifo} {
   set box [[dict get $slots $slot] getBBox]
-  set dbu [$block getDbUnitsPerMicron]
   set x0 [expr {max(0.0, [$box xMin] / double($dbu) - $floorplan_halo)}]
   set y0 [expr {max(0.0, [$box yMin] / double($dbu) - $floorplan_halo)}]
   set x1 [expr {[$box xMax] / double($dbu) + $floorplan_halo}]
