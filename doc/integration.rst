@@ -46,8 +46,9 @@ layer (189/4) holds the same L.
 Pin positions are the centres of the pin shapes. Signal pins are on Metal2
 and Metal4, alternating. ``pin_map.csv`` in the hand-off folder gives every
 pin of the top and of the lane with its edge, position, layer, clock and
-budget. The GDS carries a few shapes of the cell rows up to 0.63 um beyond
-the outer edges of the outline, so keep 1 um of halo around the block.
+budget. Every shape and label of the GDS lies inside the outline, since the
+cell rows are inset from it by one row at the bottom and top and by 1.92 um
+at the sides, so the block can abut its neighbours.
 
 You need the lane only to time the top flat or to read its GDS. It is
 878.4 x 1,209.6 um with all 233 pins on its bottom edge, between x 40.32 and
@@ -473,15 +474,17 @@ read back as expected. On the release every check passed:
        an L of 6.382 mm2 with 167 pins on the bottom edge and 70 on the
        notch's edge.
    * - Each GDS against its abstract with KLayout's Python module. The top
-       cell must be the block alone, its box must match the abstract within
-       1 um, no shape may lie more than 1 um outside the outline, and every
+       cell must be the block alone, every polygon and label on every layer
+       must lie inside the abstract's outline (the L for the top), and every
        signal pin must have its shape and label.
-     - Pass. The lane's box matches exactly, 233 of 233 pins. The top's box
-       overhangs by 0.63 um, no shape is more than 1 um outside, 237 of 237
-       pins.
+     - Pass. No shape or label of either GDS lies outside its outline. The
+       lane's box is 878.4 x 1,209.6 um, the top's 2,913.12 x 2,921.94 um,
+       with 233 of 233 and 237 of 237 pins.
 
 ``make handoff-bad`` shows the abstract check refusing a lane abstract with a
-pin in the middle of the block (``tests/cases/handoff_bad_lane.lef``).
+pin in the middle of the block (``tests/cases/handoff_bad_lane.lef``), and the
+GDS check refusing the lane's GDS with one Metal1 shape added below its bottom
+edge.
 
 The setup checks of ``rst_n`` and ``reg_rst_n`` are not compared, because a
 view cannot hold their bounds that ignore clock latency. The views are
@@ -497,9 +500,10 @@ The design is not signed off at 3c95129. The two sign-off reports give these
 verdicts:
 
 * ``mud_lane``: SIGNOFF OPEN. Every check passes except mutants, where the
-  benches catch 25 of 30 against the 85% required. The five survivors change
-  no lane output for any input, and the sign-off's proof leaves them
-  undecided. ``signoff/pending`` lists them with their causes.
+  benches catch 25 of 30 against the 85% required. The sign-off's proof
+  leaves the five survivors undecided. Reading the RTL, not a proof, finds
+  that none of them changes a lane output for any input.
+  ``signoff/pending`` lists them with that argument.
 * ``mud_top``: SIGNOFF OPEN. Every check passes except levels, which is open
   while the lane is open, as ``signoff/pending`` lists.
 

@@ -2,7 +2,8 @@
 #
 #   make handoff           views, resolved constraints, pin map and flat report in $(HANDOFF),
 #                          failing where a view does not read back
-#   make handoff-bad       the abstract check on a lane abstract with a pin off its edge
+#   make handoff-bad       the abstract check on a lane abstract with a pin off its edge, and
+#                          the GDS check on the lane's GDS with one shape outside its outline
 
 ifndef TOOLS_DIR
 include tools/tools.mk
@@ -279,7 +280,15 @@ handoff: $(foreach level,mud_lane mud_top,$(HANDOFF)/$(level)/$(level).v $(HANDO
 	@! grep -qE ': FAIL$$' $(HANDOFF)/readback.rpt
 	@echo "hand-off views in $(HANDOFF), read-back in $(HANDOFF)/readback.rpt"
 
-# The abstract check on a lane abstract with a pin in the middle of the block must fail
-handoff-bad:
+# The abstract check on a lane abstract with a pin in the middle of the block must fail, and so
+# must the GDS check on the lane's GDS with one Metal1 shape below its bottom edge
+handoff-bad: $(HANDOFF)/mud_lane/mud_lane.gds $(HANDOFF)/mud_lane/mud_lane.lef flow/handoff/stray_shape.py \
+  flow/handoff/check_gds.py
 	! ( $(call handoff_readback,tests/cases/handoff_bad_lane.lef,,mud_lane,$(HANDOFF_CHECKS)/bad) )
 	@echo "handoff-bad: the abstract with a pin off its edge was refused"
+	mkdir -p $(HANDOFF_CHECKS)/bad
+	$(PYTHON) flow/handoff/stray_shape.py --gds $< --cell mud_lane --out $(HANDOFF_CHECKS)/bad/mud_lane_stray.gds
+	! $(PYTHON) flow/handoff/check_gds.py --gds $(HANDOFF_CHECKS)/bad/mud_lane_stray.gds --lef $(word 2,$^) \
+	  --cell mud_lane --layer-map $(HANDOFF_KIT)/sg13g2.map --out $(HANDOFF_CHECKS)/bad/gds.rpt
+	grep -q "^  layer 8/0: 1 shapes of 0.8 um2 and 0 labels outside" $(HANDOFF_CHECKS)/bad/gds.rpt
+	@echo "handoff-bad: the GDS with a shape outside its outline was refused"

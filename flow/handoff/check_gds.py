@@ -43,8 +43,6 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--cell", required=True)
     parser.add_argument("--layer-map", required=True)
-    parser.add_argument("--margin", type=float, default=1.0, help="overhang of cell rows allowed, um")
-    parser.add_argument("--boundary", type=int, nargs=2, default=[189, 4], help="boundary marker layer")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -61,33 +59,53 @@ def main():
         sys.exit(f"gds: no cell {args.cell} in {args.gds}")
     dbu = layout.dbu
 
-    # Nothing may stand outside the L: check the bounding box and the part that it leaves out
-    box = cell.dbbox()
-    overhang = max(-box.left, -box.bottom, box.right - width, box.top - height, 0.0)
-    report = [f"{args.cell}: GDS box {box.left:g} {box.bottom:g} {box.right:g} {box.top:g}, "
-              f"abstract {width:g} x {height:g} um, overhang {overhang:.2f} um"]
-    if overhang > args.margin or box.left > args.margin or box.bottom > args.margin:
-        faults.append(f"the GDS box differs from the abstract's size by more than {args.margin} um")
-
-    # Count the shapes that reach into the bounding box's part that is not the block's, beyond
-    # the margin. The boundary marker layer is reported on its own, because it covers the box.
-    polygon = db.DPolygon([db.DPoint(x, y) for x, y in outline])
-    margin = round(args.margin / dbu)
-    region = db.Region(db.Box(0, 0, round(width / dbu), round(height / dbu))) - \
-        db.Region(polygon.to_itype(dbu)).sized(margin)
-    if not region.is_empty():
-        stray = 0
-        for index in layout.layer_indexes():
-            info = layout.get_info(index)
-            shapes = db.Region(cell.begin_shapes_rec_overlapping(index, region.bbox())) & region
-            if (info.layer, info.datatype) == tuple(args.boundary):
-                if not shapes.is_empty():
-                    report.append(f"  the boundary layer {info.layer}/{info.datatype} covers the whole box")
-                continue
-            stray += shapes.count()
-        report.append(f"  shapes more than {args.margin} um outside the outline: {stray}")
-        if stray:
-            faults.append(f"{stray} shapes lie outside the abstract's outline")
+    # Every shape and label of every layer lies inside the outline: look at the frame around it,
+    # and at the notch for the top, one layer at a time
+    outline_polygon = db.DPolygon([db.DPoint(x, y) for x, y in outline]).to_itype(dbu)
+    inside = db.Region(outline_polygon)
+    box = cell.bbox() + inside.bbox()
+    report = [f"{args.cell}: GDS box {box.left * dbu:g} {box.bottom * dbu:g} {box.right * dbu:g} {box.top * dbu:g}, "
+              f"abstract {width:g} x {height:g} um with {len(outline)} corners"]
+    # Probe the frame by strips along the outline's box and by the notch, so that each probe
+    # holds only the shapes along one edge
+    outer = box.enlarged(1, 1)
+    edge = inside.bbox()
+    probes = [db.Box(outer.left, outer.bottom, edge.left, outer.top),
+              db.Box(edge.right, outer.bottom, outer.right, outer.top),
+              db.Box(edge.left, outer.bottom, edge.right, edge.bottom),
+              db.Box(edge.left, edge.top, edge.right, outer.top)]
+    probes = [probe for probe in probes if not probe.empty() and probe.width() > 0 and probe.height() > 0]
+    probes += [polygon.bbox() for polygon in (db.Region(edge) - inside).each()]
+    frame = db.Region(outer) - inside
+    stray_shapes = 0
+    stray_labels = 0
+    for index in sorted(layout.layer_indexes(), key=lambda i: (layout.get_info(i).layer, layout.get_info(i).datatype)):
+        info = layout.get_info(index)
+        shapes = db.Region()
+        labels = []
+        for probe in probes:
+            shapes += db.Region(cell.begin_shapes_rec_overlapping(index, probe))
+            iterator = cell.begin_shapes_rec_touching(index, probe)
+            iterator.shape_flags = db.Shapes.STexts
+            for text in db.Texts(iterator).each():
+                if not outline_polygon.inside(text.position()):
+                    labels.append(text)
+        outside = (shapes & frame).merged()
+        labels = {(text.string, text.position().x, text.position().y): text for text in labels}
+        if outside.is_empty() and not labels:
+            continue
+        extent = outside.bbox() if not outside.is_empty() else db.Box()
+        for text in labels.values():
+            extent += db.Box(text.position(), text.position())
+        count = outside.count()
+        stray_shapes += count
+        stray_labels += len(labels)
+        report.append(f"  layer {info.layer}/{info.datatype}: {count} shapes of {outside.area() * dbu * dbu:.1f} um2 "
+                      f"and {len(labels)} labels outside, within x {extent.left * dbu:g} to {extent.right * dbu:g} um, "
+                      f"y {extent.bottom * dbu:g} to {extent.top * dbu:g} um")
+    report.append(f"  shapes outside the outline: {stray_shapes}, labels outside: {stray_labels}")
+    if stray_shapes or stray_labels:
+        faults.append(f"{stray_shapes} shapes and {stray_labels} labels lie outside the abstract's outline")
 
     # Every signal pin of the abstract has its shape and label in the GDS
     found = 0
