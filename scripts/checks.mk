@@ -6,6 +6,8 @@
 #   make signoff           every level rebuilt to GDS from an empty build folder, the sign-off
 #                          command on each, then the project's own checks; SIGNOFF_ARGS=--record
 #                          writes the figures of both runs to runs/signoff.csv
+#   make top-full-drc      the top's drc with the kit's extra rules, on the layout in build/,
+#                          outside the release sign-off (over an hour)
 
 ifndef TOOLS_DIR
 include tools/tools.mk
@@ -29,7 +31,7 @@ FLOWCHECK_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOWCHECK = $(PYTHON) scripts/check_flow.py
 flowcheck_modes = $(patsubst constraints/$(1).%.sdc,%,$(wildcard constraints/$(1).*.sdc))
 
-.PHONY: lane-flow-check top-flow-check flow-check-bad signoff signoff-build lane-signoff top-signoff
+.PHONY: lane-flow-check top-flow-check flow-check-bad signoff signoff-build lane-signoff top-signoff top-full-drc
 
 lane-flow-check top-flow-check: LAYOUT_THREADS = $(FLOWCHECK_THREADS)
 
@@ -97,3 +99,8 @@ lane-signoff:
 
 top-signoff:
 	$(SIGNOFF) run signoff/mud_top.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+TOP_FULL_DRC_OUT ?= build/signoff-top-full-drc
+
+top-full-drc:
+	$(SIGNOFF) run signoff/mud_top.toml -D decks=full_decks --only drc -j $(SIGNOFF_JOBS) --out $(TOP_FULL_DRC_OUT)

@@ -1,5 +1,5 @@
 # Sign-off of the top level
-include = "signoff/mud_top.limits.toml"
+include = ["signoff/mud_top.limits.toml", "signoff/mud_top.$decks.toml"]
 design = "designs/mud_top.json"
 
 # Time-outs grow with the die of 2.9 x 2.9 mm
@@ -7,16 +7,12 @@ patience = 3
 
 [vars]
 lane_views = "build/mud_lane/views"
+decks = "release_decks"
 
 [files]
 synth = "build/mud_top/synth/mud_top.v"
 def = "build/mud_top/results/6_final.def"
 gds = "build/mud_top/results/6_final.gds"
-
-# The top's drc leaves out the kit's extra rules, as a release of over 10,000 cells does: on a
-# die of 2.9 x 2.9 mm they take over an hour on one core, against 20 minutes without
-[decks]
-extra_rules = false
 
 [[mode]]
 name = "func"
