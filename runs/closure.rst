@@ -167,13 +167,21 @@ Lane mutants
 
 The benches caught 24 of 30 mutants. The new lane case ``lane_trailing`` sends sample beats
 while a complete window waits in the window memory and checks that the lane refuses them and
-that the window's reports stay exact; it catches the intake's FILL mutant (25 of 30). Each of
-the five survivors changes no lane output for any input: three registers without reset that
-are loaded before any use and flushed before the first write that reads them, a clip at a
-quotient that never exceeds 8 (where clipped and unclipped fractions agree), and spectrum B's
-write select, whose writes fall on odd cycles after a group's first read while reads of B fall
-on even ones. The command's proof left them undecided, also at three times its time limit, so
-the row in ``signoff/pending`` begins with 'tool:'.
+that the window's reports stay exact; it catches the intake's FILL mutant (25 of 30). The
+command's proof replaced six other mutants of the draw: 2, 7, 24, 25 and 28 of ``mutants.csv``
+were proved equivalent and 10 was set aside. It left the five survivors undecided, also at
+three times its time limit, so the row in ``signoff/pending`` begins with 'tool:'.
+
+That the survivors change no lane output for any input rests on reading the RTL, not on a
+proof:
+
+* 0, 26 and 29 (``u_fft.top_delay``, ``u_cancel.p_re`` and ``u_cancel.read_word`` without
+  reset): each register is loaded before any use and flushed ahead of the first write that
+  reads it.
+* 23 (the clip at ``lane_search.sv:294`` stuck off): the quotient reaches at most 8, where
+  clipped and unclipped fractions agree.
+* 14 (spectrum B written whenever spectrum A is): writes to A fall on odd cycles after a
+  group's first read and reads of B on even ones, for every spreading factor.
 
 Flat timing at sign-off's corners
 ---------------------------------

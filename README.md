@@ -49,10 +49,12 @@ Both levels are rebuilt from a clean clone to GDS by `make signoff`, which runs 
 sign-off on each level and then the project's own checks. At 3c95129:
 
 - `mud_lane`: **SIGNOFF OPEN**. Every check passes but mutants: the benches catch 25 of
-  30 against 26 needed. Each of the five survivors changes no lane output for any input
+  30 against 26 needed. The command's proof replaced six other mutants of the draw (five
+  proved equivalent, one set aside) and leaves the five survivors undecided. Reading the
+  RTL, though not a proof, finds that none of them changes a lane output for any input
   (registers without reset that are loaded before use, a clip that the quotient never
-  reaches, a write select that never meets a read), and the command's proof leaves them
-  undecided, so the row in `signoff/pending` begins with `tool:`.
+  reaches, a write select that never meets a read), so the row in `signoff/pending` begins
+  with `tool:`.
 - `mud_top`: **SIGNOFF OPEN**. Every check passes but levels, which waits on the lane's
   verdict.
 - The project's own checks all pass in the same run: floorplan, scan shift and capture of
