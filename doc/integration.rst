@@ -10,7 +10,7 @@ specification. ``make handoff`` writes every view into ``build/handoff/``
 and reads each one back, as described under Hand-off views.
 
 Every figure below comes from one release build, ``make signoff`` at commit
-3c95129, and from ``make handoff`` run on its routed databases. The design
+e1f1b87 (release 1.0.1), and from ``make handoff`` run on its routed databases. The design
 is not signed off at that commit. The open items are listed at the end.
 
 Outline and pins
@@ -89,13 +89,13 @@ that lane's pins. The rest of the 3% is left to your grid and package.
    * - ``VDD``
      - 0.062% (0.74 mV)
      - 0.094% (1.12 mV)
-     - 0.155% (1.87 mV)
+     - 0.155% (1.86 mV)
      - 2.845% (34.1 mV)
    * - ``VSS``
      - 0.061% (0.74 mV)
-     - 0.079% (0.95 mV)
-     - 0.140% (1.68 mV)
-     - 2.860% (34.3 mV)
+     - 0.086% (1.03 mV)
+     - 0.147% (1.77 mV)
+     - 2.853% (34.2 mV)
 
 Sign-off's power check runs the testbench's sustained workload at the
 typical corner in functional mode:
@@ -111,10 +111,10 @@ typical corner in functional mode:
      - 18.54
      - 6
    * - the top's own logic and its three SRAMs
-     - 19.61
+     - 19.40
      - 7
    * - the whole bank, four lanes and the top
-     - 93.77
+     - 93.57
      -
 
 The top's check counts each lane at the 18.54 mW of the lane's own run, so
@@ -163,39 +163,39 @@ modes give the same figures.
      - Assumed arrival, late (ns)
    * - ``clk``
      - slow
-     - 1.809
-     - 1.773
-     - 1.960
+     - 1.804
+     - 1.748
+     - 1.932
    * - ``clk``
      - typical
-     - 1.142
-     - 1.121
-     - 1.239
+     - 1.146
+     - 1.109
+     - 1.226
    * - ``clk``
      - fast
-     - 0.773
-     - 0.756
-     - 0.836
+     - 0.780
+     - 0.754
+     - 0.834
    * - ``reg_clk``
      - slow
-     - 0.353
-     - 0.339
-     - 0.375
+     - 0.362
+     - 0.348
+     - 0.384
    * - ``reg_clk``
      - typical
-     - 0.227
-     - 0.218
-     - 0.241
+     - 0.232
+     - 0.222
+     - 0.245
    * - ``reg_clk``
      - fast
-     - 0.157
+     - 0.158
      - 0.151
      - 0.167
 
 Your clock must allow for these delays at the ports: the stager's and the
 fabric's registers see the window and result ports as if they were clocked
 at the assumed arrival. Sign-off measured a skew of at most 0.079 ns among
-the top's ``clk`` port registers and 0.004 ns among its ``reg_clk`` port
+the top's ``clk`` port registers and 0.008 ns among its ``reg_clk`` port
 registers in functional mode.
 
 Resets
@@ -219,7 +219,7 @@ Resets, gives the behaviour of a transfer in flight.
 
 ``rst_n`` is bounded to one ``clk`` period from the port, so that every lane
 leaves reset on the same edge. Flat timing meets that bound into every
-lane with at least 5.898 ns of slack at the slow corner. The lane's timing view carries ``rst_n`` as a
+lane with at least 5.944 ns of slack at the slow corner. The lane's timing view carries ``rst_n`` as a
 recovery check against the lane's clock, so a top timed with the views also
 times the lanes' resets.
 
@@ -339,20 +339,20 @@ both levels with the lanes as netlists, are:
      - Flat (ns)
    * - ``func`` setup, slow
      - 0.793
-     - 0.468
-     - 0.379
+     - 0.891
+     - 0.713
    * - ``func`` hold, fast
      - 0.082
-     - 0.087
-     - 0.087
+     - 0.089
+     - 0.086
    * - ``shift`` setup, slow
      - 13.841
-     - 5.115
-     - 5.100
+     - 4.374
+     - 4.355
    * - ``shift`` hold, fast
      - 0.082
-     - 0.087
-     - 0.087
+     - 0.089
+     - 0.086
 
 Sign-off times the top with the lanes by their timing views, and flat timing
 reads every lane's netlist and parasitics, so the flat figures are the ones
@@ -377,30 +377,30 @@ Each group's budget is the top's 5.0 ns in each direction that the group has.
 =====  ========  ====  ====================  ===================
 Lane   Group     Pins  Setup slack, slow     Hold slack, fast
 =====  ========  ====  ====================  ===================
-0      ``win_``  67    5.454                 0.211
-0      ``rpt_``  58    5.475                 0.221
-0      ``ans_``  33    5.558                 0.197
-0      ``cfg_``  20    3.692                 0.563
-0      ``sts_``  43    5.349                 0.211
-0      scan      9     3.168                 0.645
-1      ``win_``  67    5.527                 0.244
-1      ``rpt_``  58    5.554                 0.246
-1      ``ans_``  33    5.991                 0.241
-1      ``cfg_``  20    4.626                 0.312
-1      ``sts_``  43    6.032                 0.204
-1      scan      9     3.834                 0.505
-2      ``win_``  67    5.353                 0.161
-2      ``rpt_``  58    4.225                 0.224
-2      ``ans_``  33    4.652                 0.206
-2      ``cfg_``  20    4.205                 0.466
-2      ``sts_``  43    5.343                 0.204
-2      scan      9     4.122                 0.338
-3      ``win_``  67    4.837                 0.188
-3      ``rpt_``  58    4.271                 0.421
-3      ``ans_``  33    5.352                 0.209
-3      ``cfg_``  20    3.773                 0.608
-3      ``sts_``  43    5.502                 0.205
-3      scan      9     4.353                 0.265
+0      ``win_``  67    5.500                 0.161
+0      ``rpt_``  58    5.441                 0.171
+0      ``ans_``  33    5.665                 0.172
+0      ``cfg_``  20    3.603                 0.435
+0      ``sts_``  43    5.448                 0.250
+0      scan      9     2.305                 0.760
+1      ``win_``  67    5.781                 0.169
+1      ``rpt_``  58    5.336                 0.224
+1      ``ans_``  33    6.012                 0.187
+1      ``cfg_``  20    4.296                 0.302
+1      ``sts_``  43    5.868                 0.217
+1      scan      9     2.917                 0.473
+2      ``win_``  67    5.268                 0.245
+2      ``rpt_``  58    4.579                 0.268
+2      ``ans_``  33    5.522                 0.269
+2      ``cfg_``  20    4.507                 0.483
+2      ``sts_``  43    5.260                 0.209
+2      scan      9     3.549                 0.301
+3      ``win_``  67    4.476                 0.167
+3      ``rpt_``  58    4.212                 0.198
+3      ``ans_``  33    5.629                 0.171
+3      ``cfg_``  20    3.732                 0.490
+3      ``sts_``  43    5.395                 0.231
+3      scan      9     3.293                 0.307
 =====  ========  ====  ====================  ===================
 
 Slacks are in ns. The ``win_`` and ``rpt_`` groups each hold one pin of the
@@ -459,14 +459,14 @@ read back as expected. On the release every check passed:
        register shared with the reference register.
      - 12 of 12 pass. The largest difference without credit is 0.000 ns.
        With credit, outputs are lower by up to 0.098 ns in the lane and
-       0.126 ns in the top, both at the slow corner.
+       0.112 ns in the top, both at the slow corner.
    * - Timing views of both levels in both modes at slow and fast, read into
        OpenSTA with the resolved constraints. The lane's port slacks are
        compared with the routed lane's, the top's with flat timing. Every
        slack must lie within 0.030 ns.
      - 8 of 8 pass, with 446 (``func``) and 448 (``shift``) checks in the
        lane and 432 and 434 in the top, none beyond the tolerance. The
-       largest difference is 0.009 ns for setup and 0.006 ns for hold.
+       largest difference is 0.010 ns for setup and 0.006 ns for hold.
    * - Both abstracts and all twelve Liberty views in the layout tool. Every
        signal pin must lie on the outline's edge, every layer from Metal1 to
        Metal5 must be blocked, and both supplies must have pins.
@@ -488,7 +488,7 @@ edge.
 
 The setup checks of ``rst_n`` and ``reg_rst_n`` are not compared, because a
 view cannot hold their bounds that ignore clock latency. The views are
-optimistic there by up to 1.62 ns (the top's ``rst_n`` at the slow corner),
+optimistic there by up to 1.69 ns (the top's ``rst_n`` at the slow corner),
 so time the reset inputs from the netlists and parasitics, as flat timing
 does. ``scan_en`` and ``test_mode`` are not compared in a mode that holds
 them constant.
@@ -496,7 +496,7 @@ them constant.
 Open items
 ----------
 
-The design is not signed off at 3c95129. The two sign-off reports give these
+The design is not signed off at e1f1b87. The two sign-off reports give these
 verdicts:
 
 * ``mud_lane``: SIGNOFF OPEN. Every check passes except mutants, where the

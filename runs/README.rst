@@ -323,3 +323,33 @@ fix.
      - 0
      - L 6.38 mm2
      - ``signoff.csv``
+   * - top
+     - afa2801, make signoff, core inset from the L, verdict FAIL: electrical (one SRAM input at 1.26 ns of slew)
+     - GDS
+     - +0.891
+     - 0
+     - +0.089 fast
+     - 1 track on 1 edge, with free tracks
+     - 0
+     - L 6.38 mm2
+     - ``release_1_0_1.rst``
+   * - lane
+     - e1f1b87, make signoff --record, release 1.0.1, verdict OPEN on mutants (layout as at 3c95129)
+     - GDS
+     - +0.793
+     - 0
+     - +0.082 fast
+     - 1,563 tracks on 679 edges, all with free tracks
+     - 0
+     - 1.0625 mm2, 64.7%
+     - ``signoff.csv``
+   * - top
+     - e1f1b87, make signoff --record, release 1.0.1, verdict OPEN on levels
+     - GDS
+     - +0.891
+     - 0
+     - +0.089 fast
+     - 1 track on 1 edge, with free tracks
+     - 0
+     - L 6.38 mm2
+     - ``signoff.csv``, ``release_1_0_1.rst``

@@ -7,7 +7,8 @@ figures before and after. Figures before come from ``make signoff`` at 9121cf6 (
 be0d874 (lane). Figures after come from ``make signoff SIGNOFF_ARGS=--record`` at
 3c95129 unless a line names an experiment. Experiments ran the flows on a separate
 checkout and were judged with ``signoff run ... --only slack,electrical,routing``; their
-letters (run a to run z) match the rows of the runs table.
+letters (run a to run z) match the rows of the runs table. Release 1.0.1 and its figures are
+recorded in ``release_1_0_1.rst``.
 
 Setup of the top's matcher
 --------------------------

@@ -19,16 +19,16 @@ The design is **not signed off**: the lane's sign-off is OPEN on its mutant scor
 ## Targets and results
 
 Figures come from `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
-3c95129 (the release run), at the slow corner (1.08 V, 125 C) with 5% OCV and the
+e1f1b87 (the release run of 1.0.1), at the slow corner (1.08 V, 125 C) with 5% OCV and the
 specification's uncertainty, unless the row says otherwise. The records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 130 MHz (7.692 ns), 0.23 ns uncertainty, slow corner | lane +0.793 ns, top +0.468 ns, TNS 0 at both | release run, sign-off |
-| Main clock, hold | 0.05 ns uncertainty, fast corner | lane +0.082 ns, top +0.087 ns | release run, sign-off |
-| Flat timing across both levels | both modes, extracted parasitics | functional setup +0.379 ns at the slow corner and hold +0.087 ns at the fast one, TNS 0; shift setup +5.100 ns; skew at the lane boundaries at most 0.198 ns; `rst_n` into each lane at least +5.898 ns | release run, `make flat-timing` |
+| Main clock, setup | 130 MHz (7.692 ns), 0.23 ns uncertainty, slow corner | lane +0.793 ns, top +0.891 ns, TNS 0 at both | release run, sign-off |
+| Main clock, hold | 0.05 ns uncertainty, fast corner | lane +0.082 ns, top +0.089 ns | release run, sign-off |
+| Flat timing across both levels | both modes, extracted parasitics | functional setup +0.713 ns at the slow corner and hold +0.086 ns at the fast one, TNS 0; shift setup +4.355 ns; skew at the lane boundaries at most 0.215 ns; `rst_n` into each lane at least +5.944 ns | release run, `make flat-timing` |
 | Register port clock | 50 MHz, asynchronous, 0.6 ns setup uncertainty | timed in the top's sign-off, no miss | release run |
-| Scan shift | 25 MHz | shift setup lane +13.841 ns, top +5.115 ns; all 23 chains shift and capture in simulation, 665 cycles a pattern | release run, `make top-scan` |
+| Scan shift | 25 MHz | shift setup lane +13.841 ns, top +4.374 ns; all 23 chains shift and capture in simulation, 665 cycles a pattern | release run, `make top-scan` |
 | Window input / `win_ready` | 3.1 ns input and output delay | in the SDC, met | release run |
 | Result output | 3.8 ns output delay | in the SDC, met | release run |
 | Register port | 9 ns input and output delay on `reg_clk` | in the SDC, met | release run |
@@ -38,15 +38,15 @@ specification's uncertainty, unless the row says otherwise. The records are in `
 | Lane utilization | 62% at RTL freeze (cells over the core less the SRAMs) | 61.8% placed, 64.7% routed (sign-off's cell area) | release run, `make lane-report` |
 | Channels between lanes | at most 40 um | 18.72 um | `make top-check` |
 | Outline | within the 7 mm2 slot | L of 6.38 mm2 in a 2,913.12 x 2,921.94 um box | `make top-check` |
-| Static IR drop | 3% per rail over both levels | VDD: lane 0.062% + top 0.094% = 0.156%; VSS: 0.061% + 0.079% = 0.140%; the top counts each lane at the 18.54 mW of its own workload run | release run, sign-off's ir check |
-| SRAM reads | registered at once | every used SRAM output drives one register's data pin, beside the SRAM, within 64 fF (192 lane outputs at most 33.5 fF, 88 read top outputs at most 36.3 fF) | release run, `make lane-sram-check top-sram-check` |
+| Static IR drop | 3% per rail over both levels | VDD: lane 0.062% + top 0.094% = 0.155%; VSS: 0.061% + 0.086% = 0.147%; the top counts each lane at the 18.54 mW of its own workload run | release run, sign-off's ir check |
+| SRAM reads | registered at once | every used SRAM output drives one register's data pin, beside the SRAM, within 64 fF (192 lane outputs at most 33.5 fF, 88 read top outputs at most 32.5 fF) | release run, `make lane-sram-check top-sram-check` |
 | Cells | at most 48,000 a level | lane 22,339, top 22,270 at synthesis | release run |
-| Power on the workload | reported | lane 18.54 mW, bank 93.77 mW with four lanes | release run, sign-off's power check |
+| Power on the workload | reported | lane 18.54 mW, bank 93.57 mW with four lanes | release run, sign-off's power check |
 
 ## Status
 
 Both levels are rebuilt from a clean clone to GDS by `make signoff`, which runs the whole
-sign-off on each level and then the project's own checks. At 3c95129:
+sign-off on each level and then the project's own checks. At e1f1b87:
 
 - `mud_lane`: **SIGNOFF OPEN**. Every check passes but mutants: the benches catch 25 of
   30 against 26 needed. The command's proof replaced six other mutants of the draw (five
@@ -64,8 +64,14 @@ sign-off on each level and then the project's own checks. At 3c95129:
   Three kinds of attempt took it down from 122 tracks (`runs/closure.rst`). The lane's
   global route overflows only its reserve (1,563 tracks on 679 edges, all with free
   tracks) and routes without a violation.
-- Known weaknesses: the strict antenna deck and metal density were not run, and the
-  kit's extra DRC rules are left out of the top's drc, as for a block of over 10,000 cells.
+- The kit's extra DRC rules are left out of the top's drc in the release sign-off, as for
+  a block of over 10,000 cells. `make top-full-drc` ran them once, with no marker, on the
+  first build of 1.0.1, whose layout differs from the release by one resized buffer; a run
+  on the release layout itself was stopped unfinished (`runs/release_1_0_1.rst`). The
+  strict antenna deck and metal density were not run.
+- The top's merged GDS has 24 Metal2 slivers of 5 nm inside the lanes near their pin
+  edges, which sign-off does not count inside the lanes' black boxes; they are listed in
+  `signoff/pending` and not fixed.
 
 Every open item stands in `signoff/pending` with its figure and cause, and
 `runs/closure.rst` records the work on each. RTL freeze and the changes after it are in
@@ -84,6 +90,7 @@ tool stays in `tools/`.
 | `make test` | the checks that CI runs: documents, model, lane unit test, testbench, coverage and mutants through the sign-off command, both levels through routing, early sign-off, floorplan, flow, SRAM-read and scan checks with their failing demonstrations, equivalence, four-state reset simulation, flat timing and the hand-off |
 | `make place`, `make route` | both levels through placement, or through routing to GDS |
 | `make signoff` | rebuilds every level from a clean build folder to GDS, runs the whole sign-off on each and then the project's own checks; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`; it takes about 40 minutes |
+| `make top-full-drc` | the top's drc with the kit's extra rules, outside the release sign-off; about 25 minutes on six cores |
 | `make handoff` | the hand-off views in `build/handoff/`, each read back (see `doc/integration.rst`) |
 | `make pictures` | the unit pictures in `runs/` from the routed layouts |
 | `make cases` | regenerates `tests/cases/` from the reference model |
@@ -101,10 +108,28 @@ flat timing, and a copy of the flat timing report. Each view is read back: the L
 Liberty by the layout tool, the Liberty by the timing tool against flat timing, and the GDS
 against the LEF. A view that does not read back fails the target.
 
+## Release 1.0.1
+
+Release 1.0.1 is the layout of commit e1f1b87, built and judged by the release run above.
+It changes no RTL and no testbench. Against release 1.0:
+
+- Every shape and label of the top's GDS lies inside its L (1,405 shapes and 64 labels lay
+  outside in 1.0), since the core is inset from the outline, and the hand-off's read-back
+  now fails on any shape outside a level's outline. The SoC needs no halo round the block.
+- The routed-wire repair resizes the driver of any macro input that the extracted wires
+  leave over its slew limit; the inset core had left one at 1.26 ns.
+- The kit's extra DRC rules were run once on the top (`make top-full-drc`), on the first
+  build of 1.0.1.
+- The surviving lane mutants are stated by their evidence, which is reading the RTL.
+
+Top setup rose from +0.468 to +0.891 ns and the other figures moved little; the record and
+the before-and-after table are in `runs/release_1_0_1.rst`. It is not signed off, for the
+same reasons as 1.0.
+
 ## Release 1.0
 
-Release 1.0 is the layout of commit 3c95129, built and judged by the release run above.
-It is not signed off: the lane's sign-off is OPEN on its mutant score (25 of 30 caught, 26 needed), the top's is OPEN because its level check waits on the lane, and global route of the top ends with one track of overflow. The hand-off views are built from it by `make handoff`,
+Release 1.0 is the layout of commit 3c95129, built and judged by `make signoff` on a clean
+clone of it, and stays buildable from that commit. It is not signed off: the lane's sign-off is OPEN on its mutant score (25 of 30 caught, 26 needed), the top's is OPEN because its level check waits on the lane, and global route of the top ends with one track of overflow. The hand-off views are built from it by `make handoff`,
 and `doc/integration.rst` tells the SoC team how to integrate it.
 
 ## Documents
