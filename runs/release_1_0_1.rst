@@ -91,8 +91,10 @@ the back-end deck (12 ``M2.a``, 12 ``M2.b``) that sign-off does not count, becau
 inside the lanes, which it reads as black boxes. They stand at three places in each lane,
 4.5 to 9.1 um inside its pin edge (in lane 2 at x 300.38, 417.5 and 429.225 um), each a
 Metal2 sliver 5 nm wide. The lane's GDS alone has none, so they come from the merge at the
-top, most likely from the lanes' pin shapes that the top's GDS step draws again as metal.
-They are not fixed in this release and are listed in ``signoff/pending``.
+top. Their cause is not found. The lanes' pin shapes, which the top's GDS step draws again
+as metal, are not it, since the nearest lane pins are on Metal4 and 1 um deep; the cells
+that both GDS files define have the same boxes in both. They are not fixed in this release
+and are listed in ``signoff/pending``.
 
 Lane mutants, run again
 -----------------------
