@@ -93,8 +93,10 @@ inside the lanes, which it reads as black boxes. They stand at three places in e
 Metal2 sliver 5 nm wide. The lane's GDS alone has none, so they come from the merge at the
 top. Their cause is not found. The lanes' pin shapes, which the top's GDS step draws again
 as metal, are not it, since the nearest lane pins are on Metal4 and 1 um deep; the cells
-that both GDS files define have the same boxes in both. They are not fixed in this release
-and are listed in ``signoff/pending``.
+that both GDS files define have the same boxes in both. At the marker in lane 3 the 5 nm
+shape is the lane's own (a Metal2 patch of the router between a Via1 and a Via2), where it
+merges with the vias' Metal2 and the lane's drc passes; in the top's run it is reported
+alone. They are not fixed in this release and are listed in ``signoff/pending``.
 
 Lane mutants, run again
 -----------------------
