@@ -81,10 +81,12 @@ section). It passed::
     deck pass ran 862 KLayout rules; markers in .../signoff-top-full-drc/drc
 
 The six decks of extra rules gave no marker, against 590 rules in the release sign-off's
-drc. A second run on the release layout itself (e1f1b87) was stopped unfinished: its
-three largest decks had run for over 50 minutes, one of them at 19 GB, against 16 minutes
-in the first run, and they left too little memory for the CI trial. The extra rules are
-therefore not confirmed on the release layout itself.
+drc. Two runs on the release layout itself (e1f1b87) were stopped unfinished. In the first,
+the three largest decks had run for over 50 minutes, one of them at 19 GB, against 16
+minutes in the run above; the second reached 41 GB of the machine's 47 GB within ten
+minutes. Both left too little memory for the runs beside them. The extra rules are
+therefore not confirmed on the release layout itself, and why its decks need so much more
+memory than the first build's is not known.
 
 Both runs, and the release sign-off of 1.0 and of 1.0.1 alike, list the same 24 markers of
 the back-end deck (12 ``M2.a``, 12 ``M2.b``) that sign-off does not count, because they lie
