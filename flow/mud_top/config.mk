@@ -19,8 +19,9 @@ TOP_SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # Macros: the lane and the top's SRAMs
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/mud_lane.lef $(foreach sram,$(TOP_SRAMS),$(KIT_SRAM)/lef/$(sram).lef)
-LANE_GDS ?= $(PROJECT_DIR)/build/mud_lane/results/6_final.gds
-export ADDITIONAL_GDS = $(LANE_GDS) $(foreach sram,$(TOP_SRAMS),$(KIT_SRAM)/gds/$(sram).gds)
+# The stock GDS step streams the top with the macros left empty; merge_macros.py then fills each
+# from its own GDS, so that no cell of one name gets the shapes of two files
+export ADDITIONAL_GDS =
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(LANE_VIEWS)/mud_lane_slow.lib $(foreach sram,$(TOP_SRAMS),$(KIT_SRAM)/lib/$(sram)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \

@@ -29,6 +29,9 @@ TOP_FLOW = $(call layout_flow,$(TOP_CONFIG),$(TOP_BUILD)) LANE_VIEWS=$(abspath $
 TOP_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+# Each macro of the top and the GDS that fills it
+TOP_MACRO_GDS = mud_lane=$(abspath build/mud_lane/results/6_final.gds) \
+  $(foreach sram,$(TOP_SRAMS),$(sram)=$(TOP_SRAM_DIR)/gds/$(sram).gds)
 TOP_SYNTH_LIBS = $(TOP_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
   $(LANE_VIEWS)/mud_lane_slow.lib
@@ -114,15 +117,19 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/mud_top/route_outlin
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-5_route.sdc
 
-# Final database, DEF and netlist, then the GDS with the lanes' own layout merged in and every
-# pin shape, the lanes' too, drawn as metal
+# Final database, DEF and netlist, then the GDS: the top's stream with its macros empty
+# (6_1_merged.gds), each macro filled from its own GDS (6_1_macros.gds), and every pin shape,
+# the lanes' too, drawn as metal
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb build/mud_lane/results/6_final.gds \
-  flow/mud_top/pin_shapes.py
-	$(TOP_FLOW) do-gds
-	$(PYTHON) flow/mud_top/pin_shapes.py $(TOP_RESULTS)/6_1_merged.gds $@
+  flow/mud_top/merge_macros.py flow/mud_top/pin_shapes.py
+	$(TOP_FLOW) do-gds GDS_ALLOW_EMPTY="mud_lane|RM_IHPSG13_"
+	$(PYTHON) flow/mud_top/merge_macros.py $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_1_macros.gds $(TOP_MACRO_GDS) \
+	  > $(TOP_BUILD)/logs/6_1_macros.log || (tail -5 $(TOP_BUILD)/logs/6_1_macros.log; exit 1)
+	grep -v " differs from " $(TOP_BUILD)/logs/6_1_macros.log
+	$(PYTHON) flow/mud_top/pin_shapes.py $(TOP_RESULTS)/6_1_macros.gds $@
 
 # Routed timing at each corner, from extracted wires
 $(TOP_BUILD)/reports/routed_%.rpt: $(TOP_RESULTS)/6_final.odb flow/mud_top/report_stage.tcl $(TOP_SDC) \
