@@ -2,8 +2,9 @@
 #
 #   make handoff           views, resolved constraints, pin map and flat report in $(HANDOFF),
 #                          failing where a view does not read back
-#   make handoff-bad       the abstract check on a lane abstract with a pin off its edge, and
-#                          the GDS check on the lane's GDS with one shape outside its outline
+#   make handoff-bad       the abstract check on a lane abstract with a pin off its edge, the
+#                          GDS check on the lane's GDS with one shape outside its outline, and
+#                          the merge check on the top's GDS with one shared via cell changed
 
 ifndef TOOLS_DIR
 include tools/tools.mk
@@ -245,6 +246,17 @@ $(HANDOFF_CHECKS)/%/gds.rpt: $(HANDOFF)/$$*/$$*.gds $(HANDOFF)/$$*/$$*.lef flow/
 	$(PYTHON) flow/handoff/check_gds.py --gds $< --lef $(word 2,$^) --cell $* \
 	  --layer-map $(HANDOFF_KIT)/sg13g2.map --out $@ || test -s $@
 
+# The top's merged GDS against its stream and each macro's own GDS, cell by cell
+HANDOFF_MERGE_SOURCES = --stream $(HANDOFF_TOP_RESULTS)/6_1_merged.gds --cell mud_top --block mud_lane \
+  $(foreach sram,$(HANDOFF_TOP_SRAMS),--macro $(sram)=$(HANDOFF_SRAM_DIR)/gds/$(sram).gds)
+
+$(HANDOFF_CHECKS)/mud_top/merge.rpt: $(HANDOFF)/mud_top/mud_top.gds $(HANDOFF)/mud_lane/mud_lane.gds \
+  $(HANDOFF_TOP_RESULTS)/6_1_merged.gds flow/handoff/check_merge.py
+	rm -f $@
+	mkdir -p $(@D)
+	$(PYTHON) flow/handoff/check_merge.py --gds $< --macro mud_lane=$(word 2,$^) $(HANDOFF_MERGE_SOURCES) \
+	  --out $@ || test -s $@
+
 # Flat timing report of the flows, both modes at the slow and fast corners
 $(HANDOFF)/flat/flat_timing.rpt: $(HANDOFF_FLAT)/flat_timing.rpt
 	mkdir -p $(@D)
@@ -269,7 +281,8 @@ $(HANDOFF)/lane_budgets.csv: $(HANDOFF_CHECKS)/flat.func.slow/ports.tsv $(HANDOF
 HANDOFF_REPORTS = $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_CHECKS)/$(stem)/sdc.rpt) \
   $(foreach stem,$(HANDOFF_FLAT_STEMS),$(HANDOFF_CHECKS)/liberty.$(stem)/compare.rpt \
   $(HANDOFF_CHECKS)/lane_liberty.$(stem)/compare.rpt) \
-  $(HANDOFF_CHECKS)/layout/abstract.rpt $(HANDOFF_CHECKS)/mud_lane/gds.rpt $(HANDOFF_CHECKS)/mud_top/gds.rpt
+  $(HANDOFF_CHECKS)/layout/abstract.rpt $(HANDOFF_CHECKS)/mud_lane/gds.rpt $(HANDOFF_CHECKS)/mud_top/gds.rpt \
+  $(HANDOFF_CHECKS)/mud_top/merge.rpt
 
 handoff: $(foreach level,mud_lane mud_top,$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level).gds \
   $(HANDOFF)/$(level)/$(level).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef) \
@@ -281,9 +294,13 @@ handoff: $(foreach level,mud_lane mud_top,$(HANDOFF)/$(level)/$(level).v $(HANDO
 	@echo "hand-off views in $(HANDOFF), read-back in $(HANDOFF)/readback.rpt"
 
 # The abstract check on a lane abstract with a pin in the middle of the block must fail, and so
-# must the GDS check on the lane's GDS with one Metal1 shape below its bottom edge
+# must the GDS check on the lane's GDS with one Metal1 shape below its bottom edge, and the merge
+# check on the top's GDS with the Metal2 of one via cell that the lanes and the top share widened.
+# The merge itself, given a lane GDS whose via cell of a top name has another shape, must give
+# that cell a name of its own and pass the merge check.
 handoff-bad: $(HANDOFF)/mud_lane/mud_lane.gds $(HANDOFF)/mud_lane/mud_lane.lef flow/handoff/stray_shape.py \
-  flow/handoff/check_gds.py
+  flow/handoff/check_gds.py $(HANDOFF)/mud_top/mud_top.gds $(HANDOFF_TOP_RESULTS)/6_1_merged.gds \
+  flow/handoff/check_merge.py flow/handoff/doctored_via.py flow/mud_top/merge_macros.py flow/mud_top/pin_shapes.py
 	! ( $(call handoff_readback,tests/cases/handoff_bad_lane.lef,,mud_lane,$(HANDOFF_CHECKS)/bad) )
 	@echo "handoff-bad: the abstract with a pin off its edge was refused"
 	mkdir -p $(HANDOFF_CHECKS)/bad
@@ -292,3 +309,24 @@ handoff-bad: $(HANDOFF)/mud_lane/mud_lane.gds $(HANDOFF)/mud_lane/mud_lane.lef f
 	  --cell mud_lane --layer-map $(HANDOFF_KIT)/sg13g2.map --out $(HANDOFF_CHECKS)/bad/gds.rpt
 	grep -q "^  layer 8/0: 1 shapes of 0.8 um2 and 0 labels outside" $(HANDOFF_CHECKS)/bad/gds.rpt
 	@echo "handoff-bad: the GDS with a shape outside its outline was refused"
+	$(PYTHON) flow/handoff/doctored_via.py --gds $(HANDOFF)/mud_top/mud_top.gds \
+	  --names-from $(HANDOFF_TOP_RESULTS)/6_1_merged.gds $< --out $(HANDOFF_CHECKS)/bad/mud_top_via.gds \
+	  | tee $(HANDOFF_CHECKS)/bad/mud_top_via.log
+	! $(PYTHON) flow/handoff/check_merge.py --gds $(HANDOFF_CHECKS)/bad/mud_top_via.gds --macro mud_lane=$< \
+	  $(HANDOFF_MERGE_SOURCES) --out $(HANDOFF_CHECKS)/bad/merge.rpt
+	via=$$(sed -n 's/.*: \(VIA_[^ ]*\) has its Metal2 widened.*/\1/p' $(HANDOFF_CHECKS)/bad/mud_top_via.log); \
+	  grep -q "^  mud_lane/$$via: layer 10/0: 1 shapes more and 1 fewer" $(HANDOFF_CHECKS)/bad/merge.rpt && \
+	  grep -q "^  mud_top/$$via: layer 10/0: 1 shapes more and 1 fewer" $(HANDOFF_CHECKS)/bad/merge.rpt
+	@echo "handoff-bad: the merged GDS with a changed via cell was refused"
+	$(PYTHON) flow/handoff/doctored_via.py --gds $< --names-from $(HANDOFF_TOP_RESULTS)/6_1_merged.gds \
+	  --out $(HANDOFF_CHECKS)/bad/mud_lane_via.gds | tee $(HANDOFF_CHECKS)/bad/mud_lane_via.log
+	$(PYTHON) flow/mud_top/merge_macros.py $(HANDOFF_TOP_RESULTS)/6_1_merged.gds $(HANDOFF_CHECKS)/bad/merged_via.gds \
+	  mud_lane=$(HANDOFF_CHECKS)/bad/mud_lane_via.gds \
+	  $(foreach sram,$(HANDOFF_TOP_SRAMS),$(sram)=$(HANDOFF_SRAM_DIR)/gds/$(sram).gds) > $(HANDOFF_CHECKS)/bad/merged_via.log
+	via=$$(sed -n 's/.*: \(VIA_[^ ]*\) has its Metal2 widened.*/\1/p' $(HANDOFF_CHECKS)/bad/mud_lane_via.log); \
+	  grep "^merge: mud_lane: $$via differs from the top's cell of its name, copied as mud_lane__$$via$$" \
+	  $(HANDOFF_CHECKS)/bad/merged_via.log
+	$(PYTHON) flow/mud_top/pin_shapes.py $(HANDOFF_CHECKS)/bad/merged_via.gds $(HANDOFF_CHECKS)/bad/merged_via_pins.gds
+	$(PYTHON) flow/handoff/check_merge.py --gds $(HANDOFF_CHECKS)/bad/merged_via_pins.gds \
+	  --macro mud_lane=$(HANDOFF_CHECKS)/bad/mud_lane_via.gds $(HANDOFF_MERGE_SOURCES) --out $(HANDOFF_CHECKS)/bad/merged_via.rpt
+	@echo "handoff-bad: the merge gave the lane's changed via cell a name of its own, and the merge check passed"
