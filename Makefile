@@ -57,7 +57,7 @@ CHECKS = docs-check model-test lane-test top-bench lane-bench \
   top-place top-report top-early top-check top-final top-flow-check flow-check-bad \
   lane-sram-check top-sram-check sram-check-bad \
   lane-equivalence top-equivalence reset4 reset4-netlist lane-scan lane-scan-bad top-scan flat-timing \
-  top-check-bad handoff handoff-bad
+  top-check-bad handoff handoff-bad lane-strict-antenna strict-antenna-bad
 
 # The equivalence, scan and flat timing checks read each level's routed database
 ROUTED_DATABASES = LANE_EQUIV_DB=$(SIGNOFF_LANE_DB) TOP_EQUIV_DB=$(SIGNOFF_TOP_DB) \

@@ -8,6 +8,13 @@
 #                          writes the figures of both runs to runs/signoff.csv
 #   make top-full-drc      the top's drc with the kit's extra rules, on the layout in build/,
 #                          outside the release sign-off (over an hour)
+#   make top-window-drc    the kit's main deck on the merged GDS round each Metal2 marker that
+#                          sign-off's drc of the top lists inside the lanes, after make signoff;
+#                          it must also fail on sign-off's own copy of the GDS
+#   make lane-strict-antenna, top-strict-antenna
+#                          the kit's antenna deck, with a diode counted only where it is joined,
+#                          on each level's GDS (the top's with the lanes merged)
+#   make strict-antenna-bad  the strict deck must flag a net whose diode only Metal2 joins
 
 ifndef TOOLS_DIR
 include tools/tools.mk
@@ -31,7 +38,8 @@ FLOWCHECK_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOWCHECK = $(PYTHON) scripts/check_flow.py
 flowcheck_modes = $(patsubst constraints/$(1).%.sdc,%,$(wildcard constraints/$(1).*.sdc))
 
-.PHONY: lane-flow-check top-flow-check flow-check-bad signoff signoff-build lane-signoff top-signoff top-full-drc
+.PHONY: lane-flow-check top-flow-check flow-check-bad signoff signoff-build lane-signoff top-signoff top-full-drc \
+  top-window-drc lane-strict-antenna top-strict-antenna strict-antenna-bad
 
 lane-flow-check top-flow-check: LAYOUT_THREADS = $(FLOWCHECK_THREADS)
 
@@ -104,3 +112,39 @@ TOP_FULL_DRC_OUT ?= build/signoff-top-full-drc
 
 top-full-drc:
 	$(SIGNOFF) run signoff/mud_top.toml -D decks=full_decks --only drc -j $(SIGNOFF_JOBS) --out $(TOP_FULL_DRC_OUT)
+
+# Sign-off reads each lane of the top as a black box that keeps some of the lane's own wires by
+# its edge and none of its via cells, so the router's 5 nm patches between a via and a wire stand
+# alone there and break M2.a and M2.b. The delivered GDS is checked round each such marker.
+WINDOW_DRC = build/checks/window_drc
+WINDOW_DRC_ARGS = --cell mud_top --markers $(TOP_SIGNOFF_OUT)/drc/back.lyrdb --rules M2.a M2.b \
+  --deck $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc --threads 4
+
+top-window-drc: $(TOP_RESULTS)/6_final.gds flow/handoff/window_drc.py
+	$(PYTHON) flow/handoff/window_drc.py --gds $< $(WINDOW_DRC_ARGS) --work $(WINDOW_DRC)/merged \
+	  --out $(WINDOW_DRC)/merged.rpt
+	! $(PYTHON) flow/handoff/window_drc.py --gds $(TOP_SIGNOFF_OUT)/drc/checked.gds $(WINDOW_DRC_ARGS) \
+	  --work $(WINDOW_DRC)/checked --out $(WINDOW_DRC)/checked.rpt
+	grep -q "inside the windows: FAIL" $(WINDOW_DRC)/checked.rpt
+	@echo "top-window-drc: the merged GDS passes round the markers, and sign-off's copy fails there"
+
+# Strict antenna deck on each level's GDS, outside sign-off
+STRICT_ANTENNA = build/checks/strict_antenna
+STRICT_ANTENNA_ARGS = --kit-deck $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc --threads 4
+
+lane-strict-antenna: $(LANE_RESULTS)/6_final.gds scripts/strict_antenna.py
+	$(PYTHON) scripts/strict_antenna.py --gds $< --cell mud_lane $(STRICT_ANTENNA_ARGS) \
+	  --work $(STRICT_ANTENNA)/mud_lane --out $(STRICT_ANTENNA)/mud_lane.rpt
+
+top-strict-antenna: $(TOP_RESULTS)/6_final.gds scripts/strict_antenna.py
+	$(PYTHON) scripts/strict_antenna.py --gds $< --cell mud_top $(STRICT_ANTENNA_ARGS) \
+	  --work $(STRICT_ANTENNA)/mud_top --out $(STRICT_ANTENNA)/mud_top.rpt
+
+strict-antenna-bad: scripts/strict_antenna.py scripts/antenna_case.py
+	mkdir -p $(STRICT_ANTENNA)/bad
+	$(PYTHON) scripts/antenna_case.py --cells $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  --out $(STRICT_ANTENNA)/bad/antenna_case.gds
+	! $(PYTHON) scripts/strict_antenna.py --gds $(STRICT_ANTENNA)/bad/antenna_case.gds --cell ANTENNA_CASE \
+	  $(STRICT_ANTENNA_ARGS) --work $(STRICT_ANTENNA)/bad --out $(STRICT_ANTENNA)/bad/antenna_case.rpt
+	grep -q "^  Ant.b_Metal1: 4 markers" $(STRICT_ANTENNA)/bad/antenna_case.rpt
+	@echo "strict-antenna-bad: both nets flagged, the one whose diode only Metal2 joins too"
