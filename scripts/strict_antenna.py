@@ -48,7 +48,8 @@ def main():
     args = parser.parse_args()
 
     # Write the strict copy of the deck
-    work = Path(args.work)
+    # The deck resolves relative paths against the input's folder
+    work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     deck = work / "antenna_strict.drc"
     write_deck(args.kit_deck, deck)
@@ -56,7 +57,7 @@ def main():
     # Run it on the whole layout
     report_path = work / "antenna_strict.lyrdb"
     report_path.unlink(missing_ok=True)
-    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={args.gds}", "-rd", f"topcell={args.cell}",
+    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={Path(args.gds).resolve()}", "-rd", f"topcell={args.cell}",
                "-rd", f"report={report_path}", "-rd", f"threads={args.threads}"]
     print("strict_antenna: " + " ".join(command), flush=True)
     with open(work / "antenna_strict.log", "w") as log:

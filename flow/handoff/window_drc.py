@@ -89,7 +89,8 @@ def main():
             target = top.shapes(windows.layer(info.layer, info.datatype))
             for shape in shapes.each():
                 target.insert(shape.dpolygon.moved(offset) if not shape.is_text() else shape.dtext.moved(offset))
-    work = Path(args.work)
+    # The deck resolves relative paths against the input's folder
+    work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     windows_gds = work / "windows.gds"
     windows.write(str(windows_gds))
