@@ -10,7 +10,7 @@ specification. ``make handoff`` writes every view into ``build/handoff/``
 and reads each one back, as described under Hand-off views.
 
 Every figure below comes from one release build, ``make signoff`` at commit
-e1f1b87 (release 1.0.1), and from ``make handoff`` run on its routed databases. The design
+6d0674b (release 1.0.2), and from ``make handoff`` run on its routed databases. The design
 is not signed off at that commit. The open items are listed at the end.
 
 Outline and pins
@@ -480,11 +480,27 @@ read back as expected. On the release every check passed:
      - Pass. No shape or label of either GDS lies outside its outline. The
        lane's box is 878.4 x 1,209.6 um, the top's 2,913.12 x 2,921.94 um,
        with 233 of 233 and 237 of 237 pins.
+   * - The top's merged GDS against its sources, shape by shape. Every cell
+       below a lane or an SRAM must hold exactly the shapes of its cell in
+       that macro's own GDS, every other cell those of the top's stream, and
+       the top cell's drawn metal in addition exactly the pin shapes of the
+       top and of the lanes.
+     - Pass. The lane's 216 cells, the SRAMs' 124 and 135, and the top's own
+       cells match their sources.
 
 ``make handoff-bad`` shows the abstract check refusing a lane abstract with a
-pin in the middle of the block (``tests/cases/handoff_bad_lane.lef``), and the
+pin in the middle of the block (``tests/cases/handoff_bad_lane.lef``), the
 GDS check refusing the lane's GDS with one Metal1 shape added below its bottom
-edge.
+edge, and the merge check refusing the top's GDS with the Metal2 of one via
+cell that the lanes and the top share widened by 50 nm.
+
+In the top's GDS each lane and SRAM refers to its own layout. The GDS step
+copies every cell of a macro's GDS once. Where the top already holds a cell of
+the same name and content, that cell serves. Where the content differs, the
+macro's cell is copied under the name ``MACRO__CELL`` (83 cells in this
+release, all inside the SRAMs, whose kit files define some leaf cells of one
+name with different texts or child cells). The lane's standard cells and vias
+are the top's.
 
 The setup checks of ``rst_n`` and ``reg_rst_n`` are not compared, because a
 view cannot hold their bounds that ignore clock latency. The views are
@@ -493,10 +509,33 @@ so time the reset inputs from the netlists and parasitics, as flat timing
 does. ``scan_en`` and ``test_mode`` are not compared in a mode that holds
 them constant.
 
+Fill and DRC
+------------
+
+The GDS carries no metal, active or poly fill, and its density was not
+checked. Fill the block with the rest of the SoC, keeping the kit's density
+rules over the whole die. The lanes' and the top's rows are closed with
+filler cells without decaps.
+
+The release sign-off runs the kit's main DRC deck on both levels. The kit's
+extra rules, which the release sign-off leaves out for a block of over
+10,000 cells, pass on the top's layout of this release (``make
+top-full-drc``). A stricter copy of the kit's antenna deck, in which a diode
+protects a gate only once the metals below the one being judged join it,
+finds no violation in the lane's GDS or in the top's with the lanes merged
+(``make lane-strict-antenna``, ``make top-strict-antenna``).
+
+Sign-off reads each lane of the top as a black box and checks spacing to the
+lane's metal by its edge. Its own copy of the GDS keeps some of the lane's
+wires there but not the lane's via cells, so its drc lists 24 Metal2 slivers
+of 5 nm inside the lanes, which it does not count. They are not in the GDS
+that you receive. ``make top-window-drc`` runs the kit's deck on the merged
+GDS round each of them and finds none.
+
 Open items
 ----------
 
-The design is not signed off at e1f1b87. The two sign-off reports give these
+The design is not signed off at 6d0674b. The two sign-off reports give these
 verdicts:
 
 * ``mud_lane``: SIGNOFF OPEN. Every check passes except mutants, where the

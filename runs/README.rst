@@ -353,3 +353,23 @@ fix.
      - 0
      - L 6.38 mm2
      - ``signoff.csv``, ``release_1_0_1.rst``
+   * - lane
+     - 6d0674b, make signoff --record, release 1.0.2, verdict OPEN on mutants (layout as at 3c95129)
+     - GDS
+     - +0.793
+     - 0
+     - +0.082 fast
+     - 1,563 tracks on 679 edges, all with free tracks
+     - 0
+     - 1.0625 mm2, 64.7%
+     - ``signoff.csv``, ``release_1_0_2.rst``
+   * - top
+     - 6d0674b, make signoff --record, release 1.0.2, macros merged once each, verdict OPEN on levels (layout as at e1f1b87)
+     - GDS
+     - +0.891
+     - 0
+     - +0.089 fast
+     - 1 track on 1 edge, with free tracks
+     - 0
+     - L 6.38 mm2
+     - ``signoff.csv``, ``release_1_0_2.rst``

@@ -19,7 +19,7 @@ The design is **not signed off**: the lane's sign-off is OPEN on its mutant scor
 ## Targets and results
 
 Figures come from `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
-e1f1b87 (the release run of 1.0.1), at the slow corner (1.08 V, 125 C) with 5% OCV and the
+6d0674b (the release run of 1.0.2, whose every figure equals that of 1.0.1), at the slow corner (1.08 V, 125 C) with 5% OCV and the
 specification's uncertainty, unless the row says otherwise. The records are in `runs/`.
 
 | Target | Specification | Measured | Run |
@@ -46,7 +46,7 @@ specification's uncertainty, unless the row says otherwise. The records are in `
 ## Status
 
 Both levels are rebuilt from a clean clone to GDS by `make signoff`, which runs the whole
-sign-off on each level and then the project's own checks. At e1f1b87:
+sign-off on each level and then the project's own checks. At 6d0674b:
 
 - `mud_lane`: **SIGNOFF OPEN**. Every check passes but mutants: the benches catch 25 of
   30 against 26 needed. The command's proof replaced six other mutants of the draw (five
@@ -54,7 +54,7 @@ sign-off on each level and then the project's own checks. At e1f1b87:
   RTL, though not a proof, finds that none of them changes a lane output for any input
   (registers without reset that are loaded before use, a clip that the quotient never
   reaches, a write select that never meets a read), so the row in `signoff/pending` begins
-  with `tool:`.
+  with `tool:`. Run again in the release run of 1.0.2, mutants gave the same 25 of 30.
 - `mud_top`: **SIGNOFF OPEN**. Every check passes but levels, which waits on the lane's
   verdict.
 - The project's own checks all pass in the same run: floorplan, scan shift and capture of
@@ -65,13 +65,15 @@ sign-off on each level and then the project's own checks. At e1f1b87:
   global route overflows only its reserve (1,563 tracks on 679 edges, all with free
   tracks) and routes without a violation.
 - The kit's extra DRC rules are left out of the top's drc in the release sign-off, as for
-  a block of over 10,000 cells. `make top-full-drc` ran them once, with no marker, on the
-  first build of 1.0.1, whose layout differs from the release by one resized buffer; a run
-  on the release layout itself was stopped unfinished (`runs/release_1_0_1.rst`). The
-  strict antenna deck and metal density were not run.
-- The top's merged GDS has 24 Metal2 slivers of 5 nm inside the lanes near their pin
-  edges, which sign-off does not count inside the lanes' black boxes; they are listed in
-  `signoff/pending` and not fixed.
+  a block of over 10,000 cells. `make top-full-drc` ran them on the release layout with
+  nothing else on the machine and passed in 19 minutes (`runs/release_1_0_2.rst`). A strict copy of the kit's antenna
+  deck finds no violation in either level's GDS. Metal density was not checked, because
+  the GDS carries no fill: the SoC fills the block (`doc/integration.rst`).
+- Sign-off's drc of the top lists 24 Metal2 slivers of 5 nm inside the lanes, which it
+  does not count. They lie in sign-off's own copy of the GDS, which keeps some of the
+  lanes' wires by their edges but not their via cells. The delivered GDS has the vias, and
+  the kit's deck on windows of it round each marker finds none (`make top-window-drc`).
+  The row in `signoff/pending` begins with `tool:`.
 
 Every open item stands in `signoff/pending` with its figure and cause, and
 `runs/closure.rst` records the work on each. RTL freeze and the changes after it are in
@@ -87,10 +89,12 @@ tool stays in `tools/`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that CI runs: documents, model, lane unit test, testbench, coverage and mutants through the sign-off command, both levels through routing, early sign-off, floorplan, flow, SRAM-read and scan checks with their failing demonstrations, equivalence, four-state reset simulation, flat timing and the hand-off |
+| `make test` | the checks that CI runs: documents, model, lane unit test, testbench, coverage and mutants through the sign-off command, both levels through routing, early sign-off, floorplan, flow, SRAM-read and scan checks with their failing demonstrations, equivalence, four-state reset simulation, flat timing, the hand-off and the lane's strict antenna deck |
 | `make place`, `make route` | both levels through placement, or through routing to GDS |
 | `make signoff` | rebuilds every level from a clean build folder to GDS, runs the whole sign-off on each and then the project's own checks; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`; it takes about 40 minutes |
-| `make top-full-drc` | the top's drc with the kit's extra rules, outside the release sign-off; about 25 minutes on six cores |
+| `make top-full-drc` | the top's drc with the kit's extra rules, outside the release sign-off; 19 minutes on six cores |
+| `make lane-strict-antenna`, `make top-strict-antenna` | a strict copy of the kit's antenna deck on each level's GDS (5 and 15 minutes); `make strict-antenna-bad` shows it failing |
+| `make top-window-drc` | after `make signoff`: the kit's main deck on the merged GDS round each marker that sign-off lists inside the lanes, and on sign-off's own copy, which must fail |
 | `make handoff` | the hand-off views in `build/handoff/`, each read back (see `doc/integration.rst`) |
 | `make pictures` | the unit pictures in `runs/` from the routed layouts |
 | `make cases` | regenerates `tests/cases/` from the reference model |
@@ -105,12 +109,32 @@ and shift modes at the slow, typical and fast corners, SPEF at sign-off's three 
 each mode's SDC and the same constraints resolved to plain numbers. It also writes the pin
 map with every pin's side, position, layer, clock and budget, the per-lane budgets against
 flat timing, and a copy of the flat timing report. Each view is read back: the LEF and
-Liberty by the layout tool, the Liberty by the timing tool against flat timing, and the GDS
-against the LEF. A view that does not read back fails the target.
+Liberty by the layout tool, the Liberty by the timing tool against flat timing, the GDS
+against the LEF, and the top's merged GDS, cell by cell and shape by shape, against the
+lane's and the SRAMs' own GDS and the top's stream. A view that does not read back fails
+the target.
+
+## Release 1.0.2
+
+Release 1.0.2 is the layout of commit 6d0674b, built and judged by the release run above;
+dc33761 mends the paths of two KLayout checks that ran after it on the same build. It
+changes no RTL, no testbench and no routed database. Against release 1.0.1:
+
+- The top's GDS step fills each lane and SRAM from its own GDS once. The stock merge had
+  given every shared cell its shapes two or three times and would have mixed two cells of
+  one name. `make handoff` now reads the merged GDS back cell by cell against its sources.
+- The 24 Metal2 slivers that sign-off's drc lists inside the lanes are shown to lie only in
+  sign-off's own copy of the GDS, and the delivered GDS is checked round each of them.
+- The kit's extra DRC rules passed on the release layout, and the strict antenna deck was
+  run on both levels with no violation.
+
+Every sign-off and hand-off figure is the same as 1.0.1's. The record is in
+`runs/release_1_0_2.rst`. It is not signed off, for the same reasons as 1.0.
 
 ## Release 1.0.1
 
-Release 1.0.1 is the layout of commit e1f1b87, built and judged by the release run above.
+Release 1.0.1 is the layout of commit e1f1b87, built and judged by `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of it, with the same figures as 1.0.2.
 It changes no RTL and no testbench. Against release 1.0:
 
 - Every shape and label of the top's GDS lies inside its L (1,405 shapes and 64 labels lay
