@@ -52,6 +52,48 @@ foreach inst [$block getInsts] {
   }
   if {![llength $reads]} continue
 
+  # Pins on an upright edge: each register in the row level with its pin, in the first sites
+  # clear of the halo, further out where the row's sites are taken
+  lassign [lindex $reads 0] pin_x pin_y
+  set height [[[lindex $reads 0 2] getMaster] getHeight]
+  set upright [expr {min($pin_x - [$outline xMin], [$outline xMax] - $pin_x) <
+                     min($pin_y - [$outline yMin], [$outline yMax] - $pin_y)}]
+  if {$upright} {
+    set east [expr {$pin_x - [$outline xMin] > [$outline xMax] - $pin_x}]
+    set taken {}
+    foreach read [lsort -integer -index 1 $reads] {
+      lassign $read pin_x pin_y register
+      set width [[$register getMaster] getWidth]
+      set placed 0
+      set nearest [lsort -real -index 1 [lmap y $row_ys { list $y [expr {abs($y + $height / 2.0 - $pin_y)}] }]]
+      foreach row [lrange $nearest 0 7] {
+        set y [lindex $row 0]
+        if {$east} {
+          set x [expr {[$outline xMax] + $sram_halo}]
+          set x [expr {$site_origin + (($x - $site_origin + $site_width - 1) / $site_width) * $site_width}]
+        } else {
+          set x [expr {[$outline xMin] - $sram_halo - $width}]
+          set x [expr {$site_origin + (($x - $site_origin) / $site_width) * $site_width}]
+        }
+        if {[dict exists $taken $y]} {
+          set x [expr {$east ? max($x, [dict get $taken $y]) : min($x, [dict get $taken $y] - $width)}]
+        }
+        if {[row_orient $row_boxes $y $x $width] eq ""} continue
+        $register setOrient [row_orient $row_boxes $y $x $width]
+        $register setLocation $x $y
+        $register setPlacementStatus FIRM
+        dict set taken $y [expr {$east ? $x + $width : $x}]
+        set placed 1
+        break
+      }
+      if {!$placed} {
+        error "srams: no room for [$register getName] beside [$inst getName]"
+      }
+      incr sram_registers
+    }
+    continue
+  }
+
   # Rows outward from the SRAM's edge nearest the pins
   set pin_y [lindex $reads 0 1]
   set height [[[lindex $reads 0 2] getMaster] getHeight]

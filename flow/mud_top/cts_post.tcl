@@ -36,7 +36,16 @@ foreach inst [$block getInsts] {
   set net [odb::dbNet_create $block ${name}_sram_clock]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block [$leaf getMaster] ${name}_sram_clock_buffer]
-  $buffer setLocation [$box xMin] [expr {[$box yMin] - 2 * $dbu - [[$leaf getMaster] getHeight]}]
+  # Stand the buffer just outside the SRAM's edge that holds the pin
+  set edge [$inst getBBox]
+  set master [$leaf getMaster]
+  set sides [list \
+    [list [expr {[$box xMin] - [$edge xMin]}] [expr {[$edge xMin] - 2 * $dbu - [$master getWidth]}] [$box yMin]] \
+    [list [expr {[$edge xMax] - [$box xMax]}] [expr {[$edge xMax] + 2 * $dbu}] [$box yMin]] \
+    [list [expr {[$box yMin] - [$edge yMin]}] [$box xMin] [expr {[$edge yMin] - 2 * $dbu - [$master getHeight]}]] \
+    [list [expr {[$edge yMax] - [$box yMax]}] [$box xMin] [expr {[$edge yMax] + 2 * $dbu}]]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] -> x y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $feed
   [$buffer findITerm X] connect $net
