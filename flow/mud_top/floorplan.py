@@ -8,18 +8,14 @@ import os
 import re
 import sys
 
-# Fixed widths of the plan's floorplan
+# Fixed widths of the plan's floorplan. The spine and the band have one height, so that the
+# notch stays the upper-right quarter of the box.
 CORRIDOR = 236.0
 CHANNEL = 20.0
-SPINE = 250.0
-BAND = 250.0
+WAIST = 150.0
 
-# Lane pins lie in this span of the lane's pin edge, from its left end
-LANE_PIN_SPAN = (40.0, 640.0)
-
-# Keep-outs around the top's SRAMs
+# Keep-out round the top's SRAMs
 SRAM_HALO = 10.0
-SRAM_PIN_CHANNEL = 30.0
 
 # Height at the corridor's foot left to the port logic, and the cell density allowed above it
 CORRIDOR_PORTS = 300.0
@@ -82,8 +78,8 @@ def build(lane_w, lane_h, usr_w, usr_h, fifo_w, fifo_h):
     width = up(lane_x[0] + lane_w, GRID_X)
 
     # Spine over the lower lanes, band and lane 3 above it
-    elbow_y = up(lane_h + SPINE, GCELL)
-    height = up(elbow_y + BAND + lane_h, GRID_Y)
+    elbow_y = up(lane_h + WAIST, GCELL)
+    height = up(elbow_y + WAIST + lane_h, GRID_Y)
     elbow_x = down(width / 2, GCELL)
     band_top = down(height - lane_h, GRID_Y)
 
@@ -94,41 +90,38 @@ def build(lane_w, lane_h, usr_w, usr_h, fifo_w, fifo_h):
     macros.append(dict(slot="lane3", kind="lane", x=0.0, y=band_top,
                        w=lane_w, h=lane_h, orient="R0", pins="down"))
 
-    # User-state SRAMs at the band's upper edge, pins down, as far left as lane 3's pins allow.
-    # They block Metal1 to Metal4 across the top's region beside lane 3, which only a 22 um
-    # channel at the elbow and TopMetal1 over the SRAMs can reach, so the region holds no logic.
-    usr_x = up(LANE_PIN_SPAN[1] + SRAM_HALO, GRID_X)
-    usr1_y = down(band_top - SRAM_HALO - usr_h, GRID_Y)
-    usr0_y = down(usr1_y - SRAM_PIN_CHANNEL - usr_h, GRID_Y)
-    macros.append(dict(slot="user0", kind="user_state", x=usr_x, y=usr0_y,
-                       w=usr_w, h=usr_h, orient="R0", pins="down"))
-    macros.append(dict(slot="user1", kind="user_state", x=usr_x, y=usr1_y,
-                       w=usr_w, h=usr_h, orient="R0", pins="down"))
+    # User-state SRAMs upright against both sides of the region beside lane 3, pins facing each
+    # other across it, bit 0 at the lower end. The loop memory takes the side at the elbow,
+    # since its read data drives the answers.
+    usr_y = up(band_top + SRAM_HALO, GRID_Y)
+    count_x = up(lane_w + SRAM_HALO, GRID_X)
+    loop_x = down(elbow_x - SRAM_HALO - usr_h, GRID_X)
+    macros.append(dict(slot="count_memory", kind="user_state", x=count_x, y=usr_y,
+                       w=usr_h, h=usr_w, orient="R90", pins="east"))
+    macros.append(dict(slot="loop_memory", kind="user_state", x=loop_x, y=usr_y,
+                       w=usr_h, h=usr_w, orient="MXR90", pins="west"))
 
-    # Result FIFO at the spine's upper edge at its east end, pins down, where only lane 0's own
-    # wires pass beneath it: the spine is the one way between the lanes and the elbow
-    fifo_x = down(width - SRAM_HALO - fifo_w, GRID_X)
-    fifo_y = down(elbow_y - SRAM_HALO - fifo_h, GRID_Y)
+    # Result FIFO upright in the corridor above its ports, pins facing the lanes
+    fifo_x = up(SRAM_HALO, GRID_X)
+    fifo_y = up(CORRIDOR_PORTS + SRAM_HALO, GRID_Y)
     macros.append(dict(slot="fifo", kind="fifo", x=fifo_x, y=fifo_y,
-                       w=fifo_w, h=fifo_h, orient="R0", pins="down"))
+                       w=fifo_h, h=fifo_w, orient="R90", pins="east"))
 
-    # Keep the region beside lane 3 free of cells
-    region_x0 = lane_w
-    blockages = [(region_x0, band_top, elbow_x, height)]
-    elbow_channel = round(elbow_x - (usr_x + usr_w), 3)
+    # Keep cells out of the slivers between the SRAM halos and the edges of the region, and
+    # between lane 0 and the die's edge, which only Metal2 along the sliver could reach
+    blockages = [(lane_w, band_top, round(count_x - SRAM_HALO, 3), height),
+                 (round(loop_x + usr_h + SRAM_HALO, 3), band_top, elbow_x, height)]
+    if width - (lane_x[0] + lane_w) > 0:
+        blockages.append((round(lane_x[0] + lane_w, 3), 0.0, width, lane_h))
 
     # Keep cells out of the channels between the lower lanes, which only carry wires
     for left, right in ((2, 1), (1, 0)):
         blockages.append((round(lane_x[left] + lane_w, 3), 0.0, lane_x[right], lane_h))
 
-    # Keep the placer from filling the channel at the elbow; repair and tree buffers may still
-    # go there
-    soft_blockages = [(round(usr_x + usr_w + SRAM_HALO, 3), usr0_y, elbow_x, round(usr1_y + usr_h, 3))]
-
-    # Thin out the corridor above the bottom ports, up to the spine, since it carries the
-    # results, the register port and scan down to the bottom edge: the matcher must not spread
-    # into it. The spine keeps its whole length, corridor included, for the top's logic.
-    sparse = [(0.0, CORRIDOR_PORTS, lane_x[2], lane_h)]
+    # Thin out the corridor above the FIFO, up to the spine, since it carries the results, the
+    # register port and scan down to the bottom edge. The FIFO's read registers stand fixed
+    # beside its pins, where no partial blockage may lie.
+    sparse = [(0.0, up(fifo_y + fifo_w + SRAM_HALO, GRID_Y), lane_x[2], lane_h)]
 
     outline = [(0.0, 0.0), (width, 0.0), (width, elbow_y), (elbow_x, elbow_y),
                (elbow_x, height), (0.0, height)]
@@ -145,16 +138,21 @@ def build(lane_w, lane_h, usr_w, usr_h, fifo_w, fifo_h):
 
     channels = [round(lane_x[1] - (lane_x[2] + lane_w), 3),
                 round(lane_x[0] - (lane_x[1] + lane_w), 3)]
+    between = round(loop_x - SRAM_HALO - (count_x + usr_h + SRAM_HALO), 3)
+
+    # Areas of the floorplan, for the trial reports and the floorplan check
+    zones = dict(corridor=(0.0, 0.0, lane_x[2], lane_h), spine=(0.0, lane_h, width, elbow_y),
+                 band=(0.0, elbow_y, elbow_x, band_top), region=(lane_w, band_top, elbow_x, height))
 
     errors = []
     if max(channels) > CHANNEL + 1e-6:
         errors.append(f"channel {max(channels)} um over {CHANNEL}")
-    if usr_x + usr_w > elbow_x:
-        errors.append(f"user-state SRAMs from x {usr_x} run past the elbow")
-    if usr0_y < elbow_y + SRAM_HALO:
-        errors.append("user-state SRAMs do not fit in the band")
-    if fifo_x + fifo_w > width - SRAM_HALO or fifo_y < lane_h + SRAM_HALO:
-        errors.append("result FIFO does not fit in the spine")
+    if between <= 0:
+        errors.append("user-state SRAMs overlap in the region beside lane 3")
+    if usr_y + usr_w > height - SRAM_HALO:
+        errors.append("user-state SRAMs do not fit in the region beside lane 3")
+    if fifo_x + fifo_h + SRAM_HALO > lane_x[2] or fifo_y + fifo_w > lane_h - SRAM_HALO:
+        errors.append("result FIFO does not fit in the corridor")
     misses = []
     if area / 1e6 > SLOT_MM2:
         misses.append(f"L area {area / 1e6:.3f} mm2 over the {SLOT_MM2:g} mm2 slot")
@@ -162,8 +160,8 @@ def build(lane_w, lane_h, usr_w, usr_h, fifo_w, fifo_h):
     return dict(lane=dict(w=lane_w, h=lane_h), width=width, height=height,
                 elbow=dict(x=elbow_x, y=elbow_y), band_top=band_top,
                 outline=outline, core=core, notch=notch, area_um2=round(area, 1),
-                channels=channels, elbow_channel=elbow_channel, corridor=lane_x[2], macros=macros,
-                blockages=blockages, soft_blockages=soft_blockages, sparse=sparse,
+                channels=channels, region_between=between, corridor=lane_x[2], macros=macros,
+                blockages=blockages, sparse=sparse, zones=zones,
                 edges=edges, halo=SRAM_HALO, errors=errors, misses=misses)
 
 
@@ -192,7 +190,6 @@ def write_tcl(plan, path):
         out.write(f"set floorplan_notch {{{' '.join(f'{v:g}' for v in plan['notch'])}}}\n")
         out.write(f"set floorplan_halo {plan['halo']:g}\n")
         out.write("set floorplan_blockages {}\n")
-        out.write("set floorplan_soft_blockages {}\n")
         for macro in plan["macros"]:
             out.write(f"dict set floorplan_macros {macro['slot']} "
                       f"{{kind {macro['kind']} x {macro['x']:g} y {macro['y']:g} "
@@ -203,8 +200,6 @@ def write_tcl(plan, path):
         out.write("set floorplan_sparse {}\n")
         for box in plan["sparse"]:
             out.write(f"lappend floorplan_sparse {{{' '.join(f'{v:g}' for v in box)}}}\n")
-        for box in plan["soft_blockages"]:
-            out.write(f"lappend floorplan_soft_blockages {{{' '.join(f'{v:g}' for v in box)}}}\n")
         for name, edge in plan["edges"].items():
             out.write(f"dict set floorplan_edges {name} "
                       f"{{y {edge['y']:g} x0 {edge['x0']:g} x1 {edge['x1']:g} "
@@ -247,7 +242,7 @@ def main():
           f"elbow at ({plan['elbow']['x']:g}, {plan['elbow']['y']:g})")
     print(f"floorplan: L area {plan['area_um2'] / 1e6:.3f} mm2 against {SLOT_MM2:g} mm2")
     print(f"floorplan: channels {', '.join(f'{c:g}' for c in plan['channels'])} um between lanes, "
-          f"{plan['elbow_channel']:g} um beside the user-state SRAMs at the elbow")
+          f"{plan['region_between']:g} um between the user-state SRAMs' halos")
     for macro in plan["macros"]:
         print(f"floorplan: {macro['slot']:6} {macro['orient']:3} at ({macro['x']:g}, {macro['y']:g})")
 

@@ -3,9 +3,8 @@ source $::env(FLOORPLAN_GEOMETRY)
 
 set block [ord::get_db_block]
 
-# Find the lanes and SRAMs by their masters
+# Find the lanes and SRAMs by their masters, and the two user-state SRAMs by their role
 set slots {}
-set user_states {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
@@ -15,18 +14,13 @@ foreach inst [$block getInsts] {
     }
     dict set slots lane$lane $inst
   } elseif {[string match RM_IHPSG13_1P_64x64_* $master]} {
-    lappend user_states $inst
+    if {![regexp {(loop|count)_memory} $name -> role]} {
+      error "macros: no role in $name"
+    }
+    dict set slots ${role}_memory $inst
   } elseif {[string match RM_IHPSG13_1P_256x32_* $master]} {
     dict set slots fifo $inst
   }
-}
-
-# Put the loop state nearest the matcher, since its read data drives the answer
-set user_states [lsort -command {apply {{a b} {
-  expr {[string match *loop* [$b getName]] - [string match *loop* [$a getName]]}
-}}} $user_states]
-foreach inst $user_states slot {user0 user1} {
-  dict set slots $slot $inst
 }
 
 if {[dict size $slots] != [dict size $floorplan_macros]} {
@@ -45,7 +39,7 @@ dict for {slot inst} $slots {
 }
 
 # Keep cells out of a halo round each SRAM
-foreach slot {user0 user1 fifo} {
+foreach slot {loop_memory count_memory fifo} {
   set box [[dict get $slots $slot] getBBox]
   set x0 [expr {max(0.0, [$box xMin] / double($dbu) - $floorplan_halo)}]
   set y0 [expr {max(0.0, [$box yMin] / double($dbu) - $floorplan_halo)}]
@@ -54,18 +48,12 @@ foreach slot {user0 user1 fifo} {
   create_blockage -region [list $x0 $y0 $x1 $y1] -inst [[dict get $slots $slot] getName]
 }
 
-# Keep the region beside lane 3 and the channels between lanes free of cells
+# Keep cells out of the channels between lanes and the slivers beside the SRAMs
 foreach box $floorplan_blockages {
   create_blockage -region $box
-}
-
-# Keep the placer out of the channel at the elbow
-foreach box $floorplan_soft_blockages {
-  create_blockage -region $box -soft
 }
 
 # Thin out the corridor above the bottom ports
 foreach box $floorplan_sparse {
   create_blockage -region $box -max_density $floorplan_sparse_density
 }
-

@@ -22,9 +22,11 @@ add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name lanes -macro -cells mud_lane -grid_over_boundary
 add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
-# Top SRAMs: Metal5 straps across their Metal4 supply pins, up to TopMetal1
+# Top SRAMs, upright: their Metal4 supply bars run across each column, so TopMetal1 straps
+# cross them, close enough that every column gets several of each net over both its VDD! part
+# by the pins and its VDDARRAY! part
 define_pdn_grid -name srams -macro -cells {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
-  -halo {2 2 2 2}
-add_pdn_stripe -grid srams -layer Metal5 -width 2.0 -pitch 12.0 -offset 4.0
-add_pdn_connect -grid srams -layers {Metal4 Metal5}
-add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
+  -orient {R90 MXR90} -halo {2 2 2 2}
+add_pdn_stripe -grid srams -layer TopMetal1 -width 2.2 -pitch 12.0 -offset 4.0
+add_pdn_connect -grid srams -layers {Metal4 TopMetal1}
+add_pdn_connect -grid srams -layers {TopMetal1 TopMetal2}
