@@ -101,8 +101,10 @@ def build(lane_w, lane_h, usr_w, usr_h, fifo_w, fifo_h):
     macros.append(dict(slot="loop_memory", kind="user_state", x=loop_x, y=usr_y,
                        w=usr_h, h=usr_w, orient="MXR90", pins="west"))
 
-    # Result FIFO upright in the corridor above its ports, pins facing the lanes
-    fifo_x = up(SRAM_HALO, GRID_X)
+    # Result FIFO upright in the corridor above its ports, pins facing the lanes. It stands
+    # against the west edge, where it has no pins, to leave the port wires that pass it the
+    # widest strip beside its read registers.
+    fifo_x = up(CORE_INSET_X, GRID_X)
     fifo_y = up(CORRIDOR_PORTS + SRAM_HALO, GRID_Y)
     macros.append(dict(slot="fifo", kind="fifo", x=fifo_x, y=fifo_y,
                        w=fifo_h, h=fifo_w, orient="R90", pins="east"))
