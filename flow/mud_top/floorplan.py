@@ -10,7 +10,7 @@ import sys
 
 # Fixed widths of the plan's floorplan. The spine and the band have one height, so that the
 # notch stays the upper-right quarter of the box.
-CORRIDOR = 236.0
+CORRIDOR = 266.0
 CHANNEL = 20.0
 WAIST = 150.0
 
