@@ -92,8 +92,9 @@ def build(lane_w, lane_h, usr_w, usr_h, fifo_w, fifo_h):
 
     # User-state SRAMs upright against both sides of the region beside lane 3, pins facing each
     # other across it, bit 0 at the lower end. The loop memory takes the side at the elbow,
-    # since its read data drives the answers.
-    usr_y = up(band_top + SRAM_HALO, GRID_Y)
+    # since its read data drives the answers. They stand at the region's top, so that the
+    # matcher has the region's whole width where the reports arrive from the band.
+    usr_y = down(height - CORE_INSET_Y - SRAM_HALO - usr_w, GRID_Y)
     count_x = up(lane_w + SRAM_HALO, GRID_X)
     loop_x = down(elbow_x - SRAM_HALO - usr_h, GRID_X)
     macros.append(dict(slot="count_memory", kind="user_state", x=count_x, y=usr_y,
