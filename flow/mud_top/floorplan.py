@@ -12,7 +12,7 @@ import sys
 # notch stays the upper-right quarter of the box.
 CORRIDOR = 266.0
 CHANNEL = 20.0
-WAIST = 136.0
+WAIST = 143.0
 
 # Keep-out round the top's SRAMs
 SRAM_HALO = 10.0
