@@ -22,8 +22,10 @@ CORRIDOR_PORTS = 300.0
 CORRIDOR_DENSITY = 30
 
 # Cell density allowed in the region beside lane 3, and the width beside each user-state SRAM's
-# halo that its fixed read registers take, where no partial blockage may lie
-REGION_DENSITY = 55
+# halo that its fixed read registers take, where no partial blockage may lie. The placer counts
+# the share that such a blockage takes against its own target density of 65%, so 90 leaves the
+# matcher about 55%; at 55 it left the region empty, as 30 empties the corridor.
+REGION_DENSITY = 90
 READ_REGISTERS = 40.0
 
 # Pins keep clear of corners and spread at most this far apart. The window pins get twice the
