@@ -21,13 +21,6 @@ SRAM_HALO = 10.0
 CORRIDOR_PORTS = 300.0
 CORRIDOR_DENSITY = 30
 
-# Cell density allowed in the region beside lane 3, and the width beside each user-state SRAM's
-# halo that its fixed read registers take, where no partial blockage may lie. The placer counts
-# the share that such a blockage takes against its own target density of 65%, so 90 leaves the
-# matcher about 55%; at 55 it left the region empty, as 30 empties the corridor.
-REGION_DENSITY = 90
-READ_REGISTERS = 40.0
-
 # Pins keep clear of corners and spread at most this far apart. The window pins get twice the
 # pitch, so that their port buffers stand in one row and each wire drops straight into the
 # spine, and keep further from the elbow, where the notch leaves few tracks along its edge.
@@ -131,16 +124,7 @@ def build(lane_w, lane_h, usr_w, usr_h, fifo_w, fifo_h):
     # Thin out the corridor above the FIFO, up to the spine, since it carries the results, the
     # register port and scan down to the bottom edge. The FIFO's read registers stand fixed
     # beside its pins, where no partial blockage may lie.
-    sparse = [(0.0, up(fifo_y + fifo_w + SRAM_HALO, GRID_Y), lane_x[2], lane_h, CORRIDOR_DENSITY)]
-
-    # Spread the matcher over the whole region beside lane 3. Placed at the flow's density, it
-    # packed the lower half to 70 to 90% and left the region between the SRAMs' upper halves
-    # empty, and global route overflowed in it at two of three seeds.
-    usr_bottom = round(usr_y - SRAM_HALO, 3)
-    sparse.append((round(count_x - SRAM_HALO, 3), band_top, round(loop_x + usr_h + SRAM_HALO, 3), usr_bottom,
-                   REGION_DENSITY))
-    sparse.append((round(count_x + usr_h + SRAM_HALO + READ_REGISTERS, 3), usr_bottom,
-                   round(loop_x - SRAM_HALO - READ_REGISTERS, 3), height, REGION_DENSITY))
+    sparse = [(0.0, up(fifo_y + fifo_w + SRAM_HALO, GRID_Y), lane_x[2], lane_h)]
 
     outline = [(0.0, 0.0), (width, 0.0), (width, elbow_y), (elbow_x, elbow_y),
                (elbow_x, height), (0.0, height)]
@@ -215,6 +199,7 @@ def write_tcl(plan, path):
                       f"orient {macro['orient']}}}\n")
         for box in plan["blockages"]:
             out.write(f"lappend floorplan_blockages {{{' '.join(f'{v:g}' for v in box)}}}\n")
+        out.write(f"set floorplan_sparse_density {CORRIDOR_DENSITY}\n")
         out.write("set floorplan_sparse {}\n")
         for box in plan["sparse"]:
             out.write(f"lappend floorplan_sparse {{{' '.join(f'{v:g}' for v in box)}}}\n")

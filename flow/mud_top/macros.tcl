@@ -53,7 +53,7 @@ foreach box $floorplan_blockages {
   create_blockage -region $box
 }
 
-# Thin out the corridor above the bottom ports and the region beside lane 3
+# Thin out the corridor above the bottom ports
 foreach box $floorplan_sparse {
-  create_blockage -region [lrange $box 0 3] -max_density [lindex $box 4]
+  create_blockage -region $box -max_density $floorplan_sparse_density
 }
