@@ -18,6 +18,15 @@ LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "T
 TOP_CHAINS = tuple(range(16, 23))
 LANE_CHAINS = (0, 1, 2, 3)
 LANE_ORIENT = {"lane0": "FS", "lane1": "FS", "lane2": "FS", "lane3": "N"}
+# Top SRAMs stand upright: the user-state SRAMs in the region beside lane 3 with their pins facing
+# each other, the result FIFO in the corridor with its pins facing the lanes
+TOP_SRAMS = {
+    "u_tracker.u_count_memory.u_macro": ("region", "east"),
+    "u_tracker.u_loop_memory.u_macro": ("region", "west"),
+    "u_result_fifo.u_memory.u_macro": ("corridor", "east"),
+}
+# The elbow lies within one cell of the global router from the box's centre
+ELBOW_TOLERANCE = 7.2
 NOTCH_PORTS = ("clk", "rst_n", "win_")
 BOTTOM_PORTS = ("res_", "reg_", "scan_", "test_mode")
 NOT_CELLS = ("fill", "decap", "tap", "antenna")
@@ -145,22 +154,40 @@ def box_of(component, macros):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
+def is_cell(component, macros):
+    """A placed standard cell, as against a lane or an SRAM."""
+    return component["x"] is not None and component["master"] in macros \
+        and macros[component["master"]]["kind"].startswith("CORE")
+
+
 def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+# DEF orientations as maps of a master's point (x, y) to the placed instance, before its shift
+ORIENT_MAPS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x),
+    "E": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
 
 
 def pin_side(component, macros):
     """Edge of the placed macro on which its signal pins lie."""
     width, height = macros[component["master"]]["size"]
-    ys = [(rect[1] + rect[3]) / 2 for rect in macros[component["master"]]["pins"].values()]
-    if not ys:
+    turn = ORIENT_MAPS[component["orient"]]
+    corners = [turn(x, y) for x, y in ((0, 0), (width, height))]
+    x0, x1 = sorted(c[0] for c in corners)
+    y0, y1 = sorted(c[1] for c in corners)
+    centres = [turn((r[0] + r[2]) / 2, (r[1] + r[3]) / 2) for r in macros[component["master"]]["pins"].values()]
+    if not centres:
         return None
-    low = all(y < height / 2 for y in ys)
-    high = all(y > height / 2 for y in ys)
-    if not (low or high):
-        return "both"
-    flipped = component["orient"] in ("FS", "S")
-    return "down" if low != flipped else "up"
+    sides = {"west": all(x - x0 < (x1 - x0) / 4 for x, _ in centres),
+             "east": all(x1 - x < (x1 - x0) / 4 for x, _ in centres),
+             "down": all(y - y0 < (y1 - y0) / 4 for _, y in centres),
+             "up": all(y1 - y < (y1 - y0) / 4 for _, y in centres)}
+    found = [side for side, held in sides.items() if held]
+    return found[0] if len(found) == 1 else "several"
 
 
 def lane_slots(design):
@@ -226,6 +253,11 @@ def check_top(checks, design, macros, settings):
     in_upper_right = (xs[-1], ys[-1]) not in die
     checks.report("notch is the upper-right corner", in_upper_right,
                   f"elbow at ({elbow_x:.2f}, {elbow_y:.2f})")
+    centre = (xs[0] + width / 2, ys[0] + height / 2)
+    quarter = abs(elbow_x - centre[0]) <= ELBOW_TOLERANCE and abs(elbow_y - centre[1]) <= ELBOW_TOLERANCE
+    checks.report("notch is a quarter of the box", quarter,
+                  f"elbow {elbow_x - centre[0]:+.2f}, {elbow_y - centre[1]:+.2f} um from the box's centre, "
+                  f"at most {ELBOW_TOLERANCE:g}")
     area = width * height - (xs[-1] - elbow_x) * (ys[-1] - elbow_y)
     checks.report("L area within the slot", area <= SLOT_UM2, f"{area / 1e6:.3f} mm2 against {SLOT_UM2 / 1e6:g} mm2")
 
@@ -256,6 +288,9 @@ def check_top(checks, design, macros, settings):
     for left, right in zip(lower, lower[1:]):
         gap = right["x"] - box_of(left, macros)[2]
         checks.report("channel between lanes", 0 < gap <= MAX_CHANNEL, f"{gap:.2f} um, at most {MAX_CHANNEL:g}")
+        channel = (box_of(left, macros)[2], 0.0, right["x"], box_of(right, macros)[3])
+        inside = [n for n, c in design["components"].items() if is_cell(c, macros) and overlap(box_of(c, macros), channel)]
+        checks.report("channel holds no cells", not inside, f"{len(inside)} cells in the channel")
     if lower:
         corridor = lower[0]["x"]
         spine_bottom = max(box_of(c, macros)[3] for c in lower)
@@ -264,18 +299,24 @@ def check_top(checks, design, macros, settings):
     else:
         corridor = 0.0
 
-    # Top SRAMs: orientation, halos and clearance of lane 3's pins
+    # Top SRAMs: place, pin side, halos and clearance of lane 3's pins
     srams = {name: c for name, c in design["components"].items()
              if c["master"].startswith("RM_IHPSG13") and c["x"] is not None}
-    checks.report("top SRAMs placed", len(srams) == 3, f"{len(srams)} of 3")
+    checks.report("top SRAMs placed", sorted(srams) == sorted(TOP_SRAMS), f"{len(srams)} of {len(TOP_SRAMS)}")
+    areas = {"corridor": (0.0, ys[0], corridor, min((box_of(c, macros)[3] for c in lower), default=0.0))}
+    if "lane3" in lanes:
+        areas["region"] = (box_of(lanes["lane3"], macros)[2], lanes["lane3"]["y"], elbow_x, ys[-1])
     for name, sram in srams.items():
-        checks.report(f"{name} pins down", pin_side(sram, macros) == "down",
-                      f"{sram['orient']}, pins {pin_side(sram, macros)}")
+        place, facing = TOP_SRAMS.get(name, (None, None))
         box = box_of(sram, macros)
+        area = areas.get(place)
+        within = area is not None and area[0] <= box[0] and box[2] <= area[2] and area[1] <= box[1] and box[3] <= area[3]
+        checks.report(f"{name} in the {place or 'plan'}", within, f"x {box[0]:.2f} to {box[2]:.2f}, y {box[1]:.2f} to {box[3]:.2f}")
+        side = pin_side(sram, macros)
+        checks.report(f"{name} pins face {facing}", side == facing, f"{sram['orient']}, pins {side}")
         halo = (box[0] - SRAM_HALO, box[1] - SRAM_HALO, box[2] + SRAM_HALO, box[3] + SRAM_HALO)
-        crowd = [n for n, c in design["components"].items()
-                 if c["x"] is not None and c["master"] not in macros
-                 and halo[0] < c["x"] < halo[2] and halo[1] < c["y"] < halo[3]]
+        crowd = [n for n, c in design["components"].items() if is_cell(c, macros) and overlap(box_of(c, macros), halo)
+                 and not any(word in c["master"] for word in NOT_CELLS)]
         checks.report(f"{name} halo of {SRAM_HALO:g} um", not crowd, f"{len(crowd)} cells inside")
         others = [n for n, c in design["components"].items()
                   if n != name and c["master"] in macros and c["x"] is not None
@@ -284,7 +325,8 @@ def check_top(checks, design, macros, settings):
         if "lane3" in lanes:
             pins_x0 = lanes["lane3"]["x"] + LANE_PIN_SPAN[0]
             pins_x1 = lanes["lane3"]["x"] + LANE_PIN_SPAN[1]
-            under = box[0] < pins_x1 and box[2] > pins_x0 and box[3] <= lanes["lane3"]["y"]
+            waist = (pins_x0, spine_bottom if lower else ys[0], pins_x1, lanes["lane3"]["y"])
+            under = overlap(box, waist)
             checks.report(f"{name} clear of lane 3's pins", not under, f"x {box[0]:.2f} to {box[2]:.2f}")
 
     # Ports by edge

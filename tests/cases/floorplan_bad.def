@@ -1,11 +1,11 @@
-# Floorplan check input that breaks the slot, notch, lane orientation, channel, SRAM pin side, port edge and scan targets
+# Floorplan check input that breaks the slot, notch, lane orientation, channel, keep-out, SRAM place and pin side, port edge and scan targets
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN mud_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 3100000 0 ) ( 3100000 1600000 ) ( 1550000 1600000 ) ( 1550000 3200000 ) ( 0 3200000 ) ;
-COMPONENTS 9 ;
+COMPONENTS 11 ;
     - g_lane\[0\].u_lane mud_lane + FIXED ( 2060000 0 ) FS ;
     - g_lane\[1\].u_lane mud_lane + FIXED ( 1140000 0 ) N ;
     - g_lane\[2\].u_lane mud_lane + FIXED ( 200000 0 ) FS ;
@@ -15,6 +15,8 @@ COMPONENTS 9 ;
     - u_result_fifo.u_memory.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 950000 2100000 ) N ;
     - stray sg13g2_buf_1 + PLACED ( 2000000 2500000 ) N ;
     - u_matcher.grant_reg sg13g2_sdfrbpq_1 + PLACED ( 1000000 1400000 ) N ;
+    - in_channel sg13g2_buf_1 + PLACED ( 1100000 500000 ) N ;
+    - in_halo sg13g2_buf_1 + PLACED ( 1000000 2225000 ) N ;
 END COMPONENTS
 PINS 4 ;
     - win_valid + NET win_valid + DIRECTION INPUT + USE SIGNAL
