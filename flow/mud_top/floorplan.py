@@ -8,8 +8,10 @@ import os
 import re
 import sys
 
-# Fixed widths of the plan's floorplan. The spine and the band have one height, so that the
-# notch stays the upper-right quarter of the box.
+# Fixed widths of the plan's floorplan. The corridor takes the upright FIFO beside the wires to
+# the bottom ports, and rounds up to 268.8 um. The spine and the band have one height, so that
+# the notch stays the upper-right quarter of the box; the router's grid makes 143 um a spine of
+# 144 um and a band of 143.28 um.
 CORRIDOR = 266.0
 CHANNEL = 20.0
 WAIST = 143.0
@@ -122,8 +124,9 @@ def build(lane_w, lane_h, usr_w, usr_h, fifo_w, fifo_h):
         blockages.append((round(lane_x[left] + lane_w, 3), 0.0, lane_x[right], lane_h))
 
     # Thin out the corridor above the FIFO, up to the spine, since it carries the results, the
-    # register port and scan down to the bottom edge. The FIFO's read registers stand fixed
-    # beside its pins, where no partial blockage may lie.
+    # register port and scan down to the bottom edge. The placer leaves such an area all but
+    # empty. The FIFO's read registers stand fixed beside its pins, where no partial blockage
+    # may lie.
     sparse = [(0.0, up(fifo_y + fifo_w + SRAM_HALO, GRID_Y), lane_x[2], lane_h)]
 
     outline = [(0.0, 0.0), (width, 0.0), (width, elbow_y), (elbow_x, elbow_y),
@@ -143,7 +146,7 @@ def build(lane_w, lane_h, usr_w, usr_h, fifo_w, fifo_h):
                 round(lane_x[0] - (lane_x[1] + lane_w), 3)]
     between = round(loop_x - SRAM_HALO - (count_x + usr_h + SRAM_HALO), 3)
 
-    # Areas of the floorplan, for the trial reports and the floorplan check
+    # Areas of the floorplan, for reports on the placed design
     zones = dict(corridor=(0.0, 0.0, lane_x[2], lane_h), spine=(0.0, lane_h, width, elbow_y),
                  band=(0.0, elbow_y, elbow_x, band_top), region=(lane_w, band_top, elbow_x, height))
 
