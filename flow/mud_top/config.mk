@@ -48,7 +48,7 @@ export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 # The top's cells fill about half of its free area; a density above that keeps them near the
 # lane pins, SRAM pins and port edges that they serve. At 0.58 the matcher spread and global
 # route overflowed by 1,021 tracks.
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.65
 
 # Place by wire length and density alone, and leave timing to the repairs. Timing-driven
 # placement buffered nets as it went (7.4% of the area) and packed the matcher into the spine's
