@@ -541,7 +541,7 @@ load of each port:
      - elbow, bottom
      -
    * - scan
-     - ``scan_en``, ``test_mode``, ``scan_in[18:0]``, ``scan_out[18:0]``
+     - ``scan_en``, ``test_mode``, ``scan_in[22:0]``, ``scan_out[22:0]``
      - bottom
      - input delay on the shift clocks in ``shift``
 
@@ -875,3 +875,224 @@ the RTL and a revision of the top's floorplan. The lane's RTL and outline are un
 The bounding box is now 2,913.12 x 2,921.94 um (8.51 mm2, within the 8.53 mm2 of RTL
 freeze) and the L covers 6.38 mm2 of the 7 mm2 slot. The channel at the elbow, between the
 user-state SRAMs and the notch, is 18.08 um wide.
+
+Floorplan of release 1.1 (proposed)
+-----------------------------------
+
+This floorplan is proposed for release 1.1. It is not the layout of any
+release yet, and the figures below come from trial runs through global
+routing and one detailed routing, not from sign-off. The lane, the RTL, the
+testbench and every target of the specification are unchanged.
+
+The matcher and the tracker move into the top's region beside lane 3, which
+held no cell in release 1.0.1. The two user-state SRAMs stand upright against
+the region's sides, with their pins facing each other across it, and the
+result FIFO stands upright in the corridor above the bottom ports. The spine
+and the band then carry the relays, dispatch, the register file and the
+wires between them, so each is 144 um high instead of about 250 um. The L
+covers 5.97 mm2 in a box of 2,943.36 x 2,706.48 um.
+
+::
+
+   y=2706.48 +------------------+--+-----------+--+
+             | lane 3, R0       |C | matcher,  |L |
+             | pins down        |  | upper     |  |   notch: channelizer
+             |                  |  | part free |  |   and window stager
+             |                  +--+-----------+--+
+             |                  | matcher, tracker|
+   y=1496.88 +------------------+-----------------+
+             | lane 3 relays, register file, matcher's foot | window pins
+   y=1353.6  +-----------------------------------------------+-----------------+
+             | spine: relays of lanes 2, 1, 0, dispatch under the window pins  |
+   y=1209.6  +-----+--------------+--+--------------+--+--------------+--+
+             |FIFO | lane 2       |ch| lane 1       |ch| lane 0       |  |
+             |     | MX, pins up  |  | MX, pins up  |  | MX, pins up  |  |
+             |ports|              |  |              |  |              |  |
+   y=0       +-----+--------------+--+--------------+--+--------------+--+
+             0   268.8        1147.2 1165.92    2044.32 2063.04   2943.36
+             C count memory, L loop memory, region x 878.4 to 1,468.8
+
+Outline
+~~~~~~~
+
+The width follows from the corridor and the three lower lanes. The corridor
+is 268.8 um (80 steps of the 3.36 um macro grid), the lanes 878.4 um and
+the channels between them 18.72 um, so lane 0 ends at 2,941.44 um and ``W``
+rounds up to 2,943.36 um. The 1.92 um sliver beside lane 0 is blocked for
+cells. The spine raises the elbow to 1,209.6 + 144 = 1,353.6 um, which is
+188 cells of the global router's 7.2 um grid. The band and lane 3 give ``H``
+= 1,353.6 + 143.28 + 1,209.6 = 2,706.48 um, 716 rows of 3.78 um. The elbow's
+x is 1,468.8 um, the last router grid line below ``W/2`` = 1,471.68 um.
+The notch is therefore 1,474.56 x 1,352.88 um, the upper-right quarter of
+the box to within 2.88 um in x and 0.36 um in y.
+
+The L covers 2,943.36 x 2,706.48 - 1,474.56 x 1,352.88 = 5,971,242 um2, that
+is 5.97 mm2 of the 7 mm2 slot and 0.41 mm2 less than release 1.0.1. The box
+shrinks from 8.51 to 7.97 mm2.
+
+Corridor
+~~~~~~~~
+
+The corridor holds the 167 bottom-edge pins, the register port and the port
+buffers at its foot (y 0 to 300 um), and the result FIFO above them. The
+FIFO stands upright against the west edge, where it has no pins, so its
+read registers and logic lie in the strip between its halo (x 132.14 um) and
+lane 2. Every wire between the bottom ports and the spine passes that strip.
+The trials counted 157 to 299 such wires across the corridor at the FIFO's
+height, depending on where the placer put the register port. At a corridor
+of 238.56 um the strip was 106 um wide, about 300 adjusted tracks of Metal2
+and Metal4, and global route overflowed along it. At 268.8 um the strip is
+136.7 um. Above the FIFO the corridor is held to 30% density, which the
+placer treats as nearly empty, so that only the wires pass there.
+
+Spine and band
+~~~~~~~~~~~~~~
+
+Across the spine and the band a wire runs on Metal3 or Metal5, which give
+0.85/0.42 + 0.95/0.42 = 4.29 adjusted tracks a micron of height. The spine
+carries the window broadcast, the four report, answer and status buses, the
+settings, scan and the corridor's wires; the band carries lane 3's buses
+and the shared ones. Measured on the global routes of the trial at 144 um,
+the busiest cuts are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cut
+     - Wires
+     - Share of the adjusted tracks
+   * - spine at x 810 um, east of lane 2's pins
+     - 388
+     - 63%
+   * - spine at x 1,480 um, beside the elbow
+     - 336
+     - 54%
+   * - band at x 860 um, at the region's foot
+     - 294
+     - 48%
+
+A share of 60% at the busiest cut asks for 388 / (0.6 x 4.29) = 151 um. The
+spine and the band routed without overflow at 151.2, 144 and 136.8 um; at
+136.8 um the busiest cut reached 68%. They are 144 um, which keeps that cut
+near 60% and leaves the relays, hold buffers and the router room. Cells,
+mostly relays and dispatch, take about 31% of the spine's area, and about
+43% of the band's, with the register file and the matcher's foot.
+
+Region beside lane 3
+~~~~~~~~~~~~~~~~~~~~
+
+The region is 590.4 x 1,209.6 um (0.71 mm2). The user-state SRAMs stand at
+its top, so that the matcher has the region's whole width where the reports
+arrive from the band. Below them it is 398.24 um high; between their halos
+it is 419.64 um wide. The matcher, the tracker and their buffers take about
+0.35 mm2 of cells. Placed at the flow's density of 0.65, they fill the lower
+region and the band and spine at the elbow to 65 to 90% in 50 um squares,
+and leave the region between the SRAMs' upper halves, about 0.2 mm2, empty.
+That spare room is the region's reserve. The slivers between the SRAM
+halos and lane 3 or the notch are blocked for cells.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 24 20 20
+
+   * - Macro
+     - Orientation
+     - Lower left corner, um
+     - Footprint, um
+     - Pins face
+   * - lanes 2, 1, 0
+     - ``MX``
+     - (268.8, 0), (1,165.92, 0), (2,063.04, 0)
+     - 878.4 x 1,209.6
+     - up, into the spine
+   * - lane 3
+     - ``R0``
+     - (0, 1,496.88)
+     - 878.4 x 1,209.6
+     - down, into the band
+   * - count memory
+     - ``R90``
+     - (890.4, 1,905.12)
+     - 64.36 x 784.48
+     - east
+   * - loop memory
+     - ``MXR90``
+     - (1,394.4, 1,905.12)
+     - 64.36 x 784.48
+     - west
+   * - result FIFO
+     - ``R90``
+     - (3.36, 313.74)
+     - 118.78 x 416.64
+     - east
+
+Both user-state SRAMs have bit 0 at their lower end. The read bits in use
+(the count memory's 31 to 0 and the loop memory's 23 to 0) lie at y 1,915.7
+to 2,264.2 um and the address pins at y 2,293 to 2,304 um. Each read
+register is fixed in the row level with its pin, just outside the 10 um
+halo, and the SRAM's clock buffer stands outside the edge that holds its
+clock pin. The upright SRAMs' supply bars run across each column on Metal4,
+so their grid has TopMetal1 straps at a 12 um pitch over them, joined to
+the bars and to the top's TopMetal2 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Edge
+     - Pins
+     - Ports and span
+   * - notch's inner edge, y = 1,353.6 um
+     - 70
+     - ``clk``, ``rst_n`` and the window bus, x 1,498.8 to 1,730.6 um at a
+       pitch of 3.36 um
+   * - bottom edge, y = 0
+     - 167
+     - results, register port, ``reg_clk``, ``reg_rst_n`` and scan, x 10
+       to 258.8 um at a pitch of 1.50 um
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Place in the trial layout
+   * - matcher
+     - region beside lane 3 below the user-state SRAMs, with its foot in the
+       band and the spine at the elbow
+   * - tracker
+     - region's lower west part, with its read registers along the SRAMs'
+       pin edges
+   * - dispatch
+     - spine under the window pins
+   * - register file
+     - band under lane 3's pins
+   * - relays
+     - spine beside the pins of lanes 2, 1 and 0, band beside lane 3's
+   * - result FIFO and register port
+     - corridor, the FIFO's logic beside its pins and the register port at
+       the foot
+
+The match round trip keeps its 8 cycles. In the placed timing of the trial
+the report hop into the matcher has at least 1.57 ns of slack (lane 0) and
+the answer hop into the relays at least 2.67 ns (lane 3).
+
+Before you adopt it
+~~~~~~~~~~~~~~~~~~~
+
+The trial layout met the layout targets of this release: global route ended
+without overflow at the flow's seed, 5,974 repair and hold buffers against
+7,327 on the release floorplan in the same flow, and setup at global route
++1.235 ns. Detailed routing ended with no violation, and routed setup read
++1.526 ns at the slow corner and hold +0.104 ns at the fast one in the
+flow's own report. At placement seeds 2 and 3 global route ended with 3 and
+6 tracks over, inside the matcher. The whole sign-off, flat timing, the
+static IR drop of the new SRAM grid, DRC and LVS of the merged GDS, and the
+integration notes are still to be done on it.
