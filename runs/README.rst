@@ -353,3 +353,23 @@ fix.
      - 0
      - L 6.38 mm2
      - ``signoff.csv``, ``release_1_0_1.rst``
+   * - top
+     - 1c6b48d to b58fc34, trials of the floorplan of release 1.1 (fixed seed, seeds 2 and 3 on 854ddb7)
+     - global route
+     - +0.648 to +1.348 flow
+     - 0
+     - +0.100 to +0.104 flow
+     - 0 to 6 tracks; 2 trials failed
+     -
+     - L 5.94 to 6.38 mm2
+     - Floorplan of release 1.1
+   * - top
+     - 854ddb7, proposed floorplan of release 1.1, flow only
+     - GDS
+     - +1.526 flow
+     - 0
+     - +0.104 fast, flow
+     - 0
+     - 0
+     - L 5.97 mm2
+     - Floorplan of release 1.1
