@@ -7,7 +7,9 @@ specification now carry, and the test or run that covers it. Rows 1 to 10
 come from the first review and rows 11 to 16 from the second. Rows 17 and 18
 are faults of the floorplan that the layout runs found later. Rows 19 to 29
 come from the review of the first full sign-off; their runs are recorded in
-``runs/closure.rst``.
+``runs/closure.rst``. Rows 30 to 37 come from the review of the first estimate of
+the floorplan proposed for release 1.1, and the trials that answer them are
+recorded in the run record Floorplan of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -288,4 +290,69 @@ come from the review of the first full sign-off; their runs are recorded in
        the repair on routed wires repairs slew, capacitance and fanout before
        and after its timing repair.
      - sign-off's electrical check of both levels
-
+   * - 30
+     - Spine and band cut to 151.2 um: the busiest cuts carry 328 to 351
+       wires, 69 to 74% of the tracks left above the relays, which is the
+       release's failing condition of cells under through wires.
+     - high
+     - The trials routed the spine and band at 151.2, 144 and 136.8 um without
+       overflow once the matcher had left them. They are 144 um, where the
+       busiest spine cut takes 63% of its tracks.
+     - global route of the top, trials 4 to 6 and seeds 2 and 3
+   * - 31
+     - Upright SRAMs: every signal pin is a small Metal2 shape under the
+       Metal3 obstruction, so on an upright edge each must leave on Metal2
+       against its preferred direction.
+     - medium
+     - Tried in detailed routing: the router reached every pin of the three
+       upright SRAMs with no violation. Read registers and clock buffers are
+       placed beside an upright pin edge.
+     - the one detailed routing of 854ddb7; ``top-sram-check``
+   * - 32
+     - The region beside lane 3 reaches about 69% density once all the top's
+       cells are counted, above the flow's 65%.
+     - medium
+     - Dispatch sits in the spine and the register file in the band; the
+       region holds the matcher and the tracker. They pack its lower part to
+       65 to 90% in 50 um squares, and seeds 2 and 3 overflow there by 3 and
+       6 tracks. Two ways to spread them failed. Open.
+     - global route at seeds 2 and 3, trials 7 to 9
+   * - 33
+     - The width formula gave 2,913.12 um for 2,911.20 um of lanes, and
+       slivers 1.92, 2.0 and 2.44 um wide were left beside lane 0 and the
+       SRAM halos.
+     - low
+     - ``W`` is lane 0's right edge rounded up to the 3.36 um grid, and each
+       sliver is blocked for cells.
+     - floorplan generator; floorplan check of the placed top
+   * - 34
+     - The bottom-edge pins at 1.32 um pitch did not fit the corridor with
+       10 um clearance at both ends.
+     - low
+     - The corridor is 268.8 um; the 167 pins run from 10 to 258.8 um at a
+       pitch of 1.50 um.
+     - floorplan check, ports on their edges
+   * - 35
+     - The round-trip distances were not quoted at the far ends of the pin
+       spans.
+     - low
+     - Measured instead: the report hop into the matcher keeps at least
+       1.57 ns and the answer hop at least 2.67 ns in the placed timing.
+     - placed round-trip report of 854ddb7
+   * - 36
+     - The FIFO's move to the corridor puts far clock sinks at the corridor's
+       foot, and the output ports pay for the longer tree.
+     - low
+     - No fix needed: in the routed trial the results keep at least 2.62 ns
+       at the slow corner (0.97 ns in release 1.0.1) and ``win_ready``
+       3.65 ns, on the flow's own extraction.
+     - routed timing of 854ddb7; sign-off still to run
+   * - 37
+     - The plan's port table listed 19 scan chains against the 23 of the
+       interface specification, and its synthesis table gives the top
+       0.16 mm2 against 3,916 registers.
+     - low
+     - The port table lists 23 chains. The 0.16 mm2 is synthesis area before
+       the scan swap and repair; the floorplan sizes the region from the
+       placed area of 0.50 mm2.
+     - the plan

@@ -201,7 +201,9 @@ The upright SRAMs' pins were reached with no violation. The flow's routed report
 extraction at sign-off's RC corners, reads setup +1.526 ns (TNS 0) at the slow corner and
 hold +0.104 ns at the fast corner, and each lane's relays are clocked 1.24 to 1.34 ns after its
 clock pin at the slow corner. At global route the same layout read +1.235 ns, so setup at
-global route read 0.29 ns worse than routed. The SRAM read check passed: 88 read outputs of
+global route read 0.29 ns worse than routed. The results leave with at least 2.62 ns of setup
+to spare at the slow corner (0.97 ns in release 1.0.1), now that the FIFO stands in the
+corridor, and ``win_ready`` with 3.65 ns. The SRAM read check passed: 88 read outputs of
 the three SRAMs each drive one register's data pin, at most 27.9 fF against 64 fF. The
 floorplan check, updated for the upright SRAMs, passed 58 items on its placed DEF and still
 fails the bad floorplan.
