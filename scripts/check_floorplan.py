@@ -254,10 +254,11 @@ def check_top(checks, design, macros, settings):
     checks.report("notch is the upper-right corner", in_upper_right,
                   f"elbow at ({elbow_x:.2f}, {elbow_y:.2f})")
     centre = (xs[0] + width / 2, ys[0] + height / 2)
-    quarter = abs(elbow_x - centre[0]) <= ELBOW_TOLERANCE and abs(elbow_y - centre[1]) <= ELBOW_TOLERANCE
-    checks.report("notch is a quarter of the box", quarter,
+    # The notch holds the whole upper-right quarter and exceeds it by less than a router cell
+    quarter = (0 <= centre[0] - elbow_x <= ELBOW_TOLERANCE and 0 <= centre[1] - elbow_y <= ELBOW_TOLERANCE)
+    checks.report("notch holds the upper-right quarter of the box", quarter,
                   f"elbow {elbow_x - centre[0]:+.2f}, {elbow_y - centre[1]:+.2f} um from the box's centre, "
-                  f"at most {ELBOW_TOLERANCE:g}")
+                  f"from 0 to -{ELBOW_TOLERANCE:g}")
     area = width * height - (xs[-1] - elbow_x) * (ys[-1] - elbow_y)
     checks.report("L area within the slot", area <= SLOT_UM2, f"{area / 1e6:.3f} mm2 against {SLOT_UM2 / 1e6:g} mm2")
 

@@ -9,9 +9,10 @@ import re
 import sys
 
 # Fixed widths of the plan's floorplan. The corridor takes the upright FIFO beside the wires to
-# the bottom ports, and rounds up to 268.8 um. The spine and the band have one height, so that
-# the notch stays the upper-right quarter of the box; the router's grid makes 143 um a spine of
-# 144 um and a band of 143.28 um.
+# the bottom ports, and rounds up to 268.8 um. The router's grid makes a waist of 143 um a spine
+# of 144 um. The band is at least as high, so that the elbow lies on or below half the box's
+# height and the notch holds the whole upper-right quarter; an even number of rows keeps lane 3
+# on an even row, and the band becomes 150.84 um.
 CORRIDOR = 266.0
 CHANNEL = 20.0
 WAIST = 143.0
@@ -81,7 +82,7 @@ def build(lane_w, lane_h, usr_w, usr_h, fifo_w, fifo_h):
 
     # Spine over the lower lanes, band and lane 3 above it
     elbow_y = up(lane_h + WAIST, GCELL)
-    height = up(elbow_y + WAIST + lane_h, GRID_Y)
+    height = up(max(elbow_y + WAIST + lane_h, 2 * elbow_y), 2 * GRID_Y)
     elbow_x = down(width / 2, GCELL)
     band_top = down(height - lane_h, GRID_Y)
 
