@@ -41,6 +41,12 @@ foreach term [$block getBTerms] {
 }
 set windows [lsort -integer -index 1 $windows]
 foreach layer [$tech getLayers] {
+  # Block the via cuts from the L's edge, so that a via beside the edge keeps its cut
+  # spacing from the notch, as sign-off's routing check counts it
+  if {[$layer getType] eq "CUT"} {
+    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+    continue
+  }
   if {[$layer getType] ne "ROUTING"} continue
   set spacing [$layer getSpacing]
   odb::dbObstruction_create $block $layer $x0 [expr {$y0 + $spacing}] $x1 $y1
