@@ -9,7 +9,9 @@ are faults of the floorplan that the layout runs found later. Rows 19 to 29
 come from the review of the first full sign-off; their runs are recorded in
 ``runs/closure.rst``. Rows 30 to 37 come from the review of the first estimate of
 the floorplan proposed for release 1.1, and the trials that answer them are
-recorded in the run record Floorplan of release 1.1.
+recorded in the run record Floorplan of release 1.1. Rows 38 to 46 come from an
+independent review of that proposed floorplan, given only the specification and
+the plan; the release run of 1.1 answers those that need a layout.
 
 .. list-table::
    :header-rows: 1
@@ -355,4 +357,84 @@ recorded in the run record Floorplan of release 1.1.
      - The port table lists 23 chains. The 0.16 mm2 is synthesis area before
        the scan swap and repair; the floorplan sizes the region from the
        placed area of 0.50 mm2.
+     - the plan
+   * - 38
+     - The matcher packs the region's lower part to 65 to 90% in 50 um
+       squares, and global route overflowed there at placement seeds 2 and 3
+       (3 and 6 tracks) while about 0.2 mm2 between the SRAMs stayed empty.
+     - high
+     - With the band at 150.84 um (row 45) and the release's 8 threads, the
+       fixed seed and seed 3 route without overflow and seed 2 ends 1 track
+       over on 1 edge, with free tracks. Two ways to cap the density
+       (partial blockages, a lower target) failed in the trials. Seeds other
+       than the flow's stay a recorded weakness.
+     - global route at the fixed seed and seeds 2 and 3 (eeafaa2)
+   * - 39
+     - The plan gave the matcher and tracker about 0.35 mm2 of cells against
+       0.16 mm2 of synthesis area for the whole top, so the region's density
+       and reserve could not be checked.
+     - medium
+     - The plan now gives the placed standard-cell area of each zone from the
+       trial: 247 thousand um2 in the region (35% of it), 131 in the spine,
+       94 in the band and 27 in the corridor.
+     - the plan; trial eeafaa2
+   * - 40
+     - The strip beside the FIFO in the corridor is 136.66 um wide, about 387
+       tracks, and 157 to 299 wires cross it depending on where the placer
+       puts the register port.
+     - medium
+     - No region is set for the register port: partial blockages leave their
+       area nearly empty in this placer (trials 7 and 8). Global route at the
+       fixed seed ends without overflow in the corridor, and the release's
+       detailed routing has no violation.
+     - global route and sign-off's routing check of the release run
+   * - 41
+     - The outline changes against the die plan: 30.24 um wider, 207.9 um
+       lower, the notch 0.124 mm2 smaller and the elbow with the window pins
+       108 um lower.
+     - medium
+     - The slot is the 7 mm2 of the specification and the notch still holds
+       the upper-right quarter. The integration notes give the new outline,
+       pin positions and lane places for the SoC's die plan.
+     - floorplan check; the hand-off's abstract and pin map
+   * - 42
+     - The plan's power grid section asks for Metal5 straps across the top
+       SRAMs' Metal4 bars, which an upright SRAM turns parallel to Metal5;
+       the FIFO's grid and the IR drop were not stated.
+     - medium
+     - The three upright SRAMs (the two user-state memories and the FIFO's)
+       get TopMetal1 straps at a 12 um pitch across their bars, joined to the
+       top's TopMetal2 straps; the plan's power section says so.
+     - sign-off's grid and ir checks of the release run
+   * - 43
+     - The result write, the full flag and the bypass now run 1.6 to 3.0 mm
+       between the matcher's side and the FIFO in the corridor within one
+       cycle, and no slack was quoted for them.
+     - low
+     - They are timed in sign-off and in flat timing of both levels at both
+       corners; the release run gives their slack.
+     - sign-off's slack check; ``make flat-timing``
+   * - 44
+     - The farthest clock branch, to the corridor's foot, is 2.3 to 3.1 mm,
+       and the hops between each lane and its boundary register have about
+       0.05 to 0.1 ns of hold margin at the fast corner.
+     - low
+     - Flat timing of both levels reads the skew at the lane boundaries and
+       hold at the fast corner, and sign-off times hold at the top.
+     - ``make flat-timing``; sign-off's slack check
+   * - 45
+     - The elbow stood at y 1,353.6 um against half the box's height of
+       1,353.24 um, so the block took 0.36 um of the quarter that the notch
+       must leave to the channelizer.
+     - low
+     - The band is 150.84 um, lane 3 stands on row 398 and the box is
+       2,714.04 um high; the elbow lies 3.42 um below half the height. The
+       floorplan check requires the notch to hold the whole quarter.
+     - floorplan check
+   * - 46
+     - Figures in the plan's text disagreed: the busiest spine cut placed
+       inside lane 2's pin span, the bottom pins ending at 258.8 um, and
+       "near 60%" for a cut at 62.9%.
+     - low
+     - The plan's text is corrected.
      - the plan

@@ -769,10 +769,13 @@ Power grid
        band's wiring. TopMetal1 straps over the whole lane, with the supply
        pins on TopMetal1. Signals use Metal1 to Metal5.
    * - ``mud_top``
-     - Metal1 rails. Metal5 straps across the Metal4 supply pins of the
-       top's SRAMs. TopMetal1 straps outside the lanes, and TopMetal2 straps
-       everywhere, joined to each lane's TopMetal1 pins. Signals use up to
-       TopMetal1 outside the lanes. TopMetal2 carries power only.
+     - Metal1 rails. The top's three SRAMs stand upright from release 1.1,
+       so their Metal4 supply bars run along Metal5: TopMetal1 straps at a
+       12 um pitch cross the bars and join the TopMetal2 straps. TopMetal1
+       straps outside the lanes, and TopMetal2 straps everywhere, joined to
+       each lane's TopMetal1 pins. The top's supply pins are its TopMetal2
+       straps (``VDD`` and ``VSS``). Signals use up to TopMetal1 outside the
+       lanes. TopMetal2 carries power only.
 
 The static IR drops of the two levels add along the path from the top's
 supply to a lane's cells. Each level is therefore held to 1.5% of the
@@ -876,31 +879,31 @@ The bounding box is now 2,913.12 x 2,921.94 um (8.51 mm2, within the 8.53 mm2 of
 freeze) and the L covers 6.38 mm2 of the 7 mm2 slot. The channel at the elbow, between the
 user-state SRAMs and the notch, is 18.08 um wide.
 
-Floorplan of release 1.1 (proposed)
------------------------------------
+Floorplan of release 1.1
+------------------------
 
-This floorplan is proposed for release 1.1. It is not the layout of any
-release yet, and the figures below come from trial runs through global
-routing and one detailed routing, not from sign-off. The lane, the RTL, the
-testbench and every target of the specification are unchanged.
+This is the floorplan of release 1.1. It was first proposed from trial runs
+through global routing, reviewed (rows 30 to 46 of the design review) and
+then built and judged by the release run. The lane, the RTL, the testbench
+and every target of the specification are unchanged.
 
 The matcher and the tracker move into the top's region beside lane 3, which
 held no cell in release 1.0.1. The two user-state SRAMs stand upright against
 the region's sides, with their pins facing each other across it, and the
 result FIFO stands upright in the corridor above the bottom ports. The spine
 and the band then carry the relays, dispatch, the register file and the
-wires between them, so each is 144 um high instead of about 250 um. The L
-covers 5.97 mm2 in a box of 2,943.36 x 2,706.48 um.
+wires between them, so they are 144 and 150.84 um high instead of about
+250 um. The L covers 5.98 mm2 in a box of 2,943.36 x 2,714.04 um.
 
 ::
 
-   y=2706.48 +------------------+--+-----------+--+
+   y=2714.04 +------------------+--+-----------+--+
              | lane 3, R0       |C | matcher,  |L |
              | pins down        |  | upper     |  |   notch: channelizer
              |                  |  | part free |  |   and window stager
              |                  +--+-----------+--+
              |                  | matcher, tracker|
-   y=1496.88 +------------------+-----------------+
+   y=1504.44 +------------------+-----------------+
              | lane 3 relays, register file, matcher's foot | window pins
    y=1353.6  +-----------------------------------------------+-----------------+
              | spine: relays of lanes 2, 1, 0, dispatch under the window pins  |
@@ -920,15 +923,17 @@ is 268.8 um (80 steps of the 3.36 um macro grid), the lanes 878.4 um and
 the channels between them 18.72 um, so lane 0 ends at 2,941.44 um and ``W``
 rounds up to 2,943.36 um. The 1.92 um sliver beside lane 0 is blocked for
 cells. The spine raises the elbow to 1,209.6 + 144 = 1,353.6 um, which is
-188 cells of the global router's 7.2 um grid. The band and lane 3 give ``H``
-= 1,353.6 + 143.28 + 1,209.6 = 2,706.48 um, 716 rows of 3.78 um. The elbow's
-x is 1,468.8 um, the last router grid line below ``W/2`` = 1,471.68 um.
-The notch is therefore 1,474.56 x 1,352.88 um, the upper-right quarter of
-the box to within 2.88 um in x and 0.36 um in y.
+188 cells of the global router's 7.2 um grid. ``H`` must be at least twice
+the elbow's height, so that the notch holds the whole upper-right quarter,
+and an even number of rows, so that lane 3 stands on an even row: 2,714.04
+um, 718 rows of 3.78 um, which leaves the band 150.84 um and puts lane 3 at
+y = 1,504.44 um (row 398). The elbow's x is 1,468.8 um, the last router grid
+line below ``W/2`` = 1,471.68 um. The notch is therefore 1,474.56 x 1,360.44
+um, and the elbow lies 2.88 um left of and 3.42 um below the box's centre.
 
-The L covers 2,943.36 x 2,706.48 - 1,474.56 x 1,352.88 = 5,971,242 um2, that
-is 5.97 mm2 of the 7 mm2 slot and 0.41 mm2 less than release 1.0.1. The box
-shrinks from 8.51 to 7.97 mm2.
+The L covers 2,943.36 x 2,714.04 - 1,474.56 x 1,360.44 = 5,982,346 um2, that
+is 5.98 mm2 of the 7 mm2 slot and 0.40 mm2 less than release 1.0.1. The box
+shrinks from 8.51 to 7.99 mm2.
 
 Corridor
 ~~~~~~~~
@@ -962,9 +967,9 @@ the busiest cuts are:
    * - Cut
      - Wires
      - Share of the adjusted tracks
-   * - spine at x 810 um, east of lane 2's pins
+   * - spine at x 810 um, just east of lane 2's pins
      - 388
-     - 63%
+     - 62.9%
    * - spine at x 1,480 um, beside the elbow
      - 336
      - 54%
@@ -974,10 +979,11 @@ the busiest cuts are:
 
 A share of 60% at the busiest cut asks for 388 / (0.6 x 4.29) = 151 um. The
 spine and the band routed without overflow at 151.2, 144 and 136.8 um; at
-136.8 um the busiest cut reached 68%. They are 144 um, which keeps that cut
-near 60% and leaves the relays, hold buffers and the router room. Cells,
-mostly relays and dispatch, take about 31% of the spine's area, and about
-43% of the band's, with the register file and the matcher's foot.
+136.8 um the busiest cut reached 68%. The spine is 144 um, where that cut
+takes 62.9%, and the band 150.84 um, which the outline's height sets (see
+Outline). Standard cells, mostly relays and dispatch, fill 31% of the
+spine's area (131 thousand um2), and 42% of the band's (94 thousand um2),
+with the register file and the matcher's foot.
 
 Region beside lane 3
 ~~~~~~~~~~~~~~~~~~~~
@@ -985,11 +991,12 @@ Region beside lane 3
 The region is 590.4 x 1,209.6 um (0.71 mm2). The user-state SRAMs stand at
 its top, so that the matcher has the region's whole width where the reports
 arrive from the band. Below them it is 398.24 um high; between their halos
-it is 419.64 um wide. The matcher, the tracker and their buffers take about
-0.35 mm2 of cells. Placed at the flow's density of 0.65, they fill the lower
-region and the band and spine at the elbow to 65 to 90% in 50 um squares,
-and leave the region between the SRAMs' upper halves, about 0.2 mm2, empty.
-That spare room is the region's reserve. The slivers between the SRAM
+it is 419.64 um wide. The matcher, the tracker and their buffers place 247
+thousand um2 of standard cells in the region, 35% of its area (the corridor
+holds 27 thousand um2). Placed at the flow's density of 0.65, they fill the
+lower region and the band and spine at the elbow to 65 to 90% in 50 um
+squares, and leave the region between the SRAMs' upper halves, about 0.2
+mm2, empty. That spare room is the region's reserve. The slivers between the SRAM
 halos and lane 3 or the notch are blocked for cells.
 
 Macros and pins
@@ -1011,17 +1018,17 @@ Macros and pins
      - up, into the spine
    * - lane 3
      - ``R0``
-     - (0, 1,496.88)
+     - (0, 1,504.44)
      - 878.4 x 1,209.6
      - down, into the band
    * - count memory
      - ``R90``
-     - (890.4, 1,905.12)
+     - (890.4, 1,912.68)
      - 64.36 x 784.48
      - east
    * - loop memory
      - ``MXR90``
-     - (1,394.4, 1,905.12)
+     - (1,394.4, 1,912.68)
      - 64.36 x 784.48
      - west
    * - result FIFO
@@ -1031,8 +1038,8 @@ Macros and pins
      - east
 
 Both user-state SRAMs have bit 0 at their lower end. The read bits in use
-(the count memory's 31 to 0 and the loop memory's 23 to 0) lie at y 1,915.7
-to 2,264.2 um and the address pins at y 2,293 to 2,304 um. Each read
+(the count memory's 31 to 0 and the loop memory's 23 to 0) lie at y 1,923.3
+to 2,271.8 um and the address pins at y 2,300.6 to 2,311.6 um. Each read
 register is fixed in the row level with its pin, just outside the 10 um
 halo, and the SRAM's clock buffer stands outside the edge that holds its
 clock pin. The upright SRAMs' supply bars run across each column on Metal4,

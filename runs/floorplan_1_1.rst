@@ -223,9 +223,33 @@ Setup, hold at global route (ns)   +0.801, +0.100      +1.235, +0.100
 Overflow at seeds 2 and 3          not run here        3 and 6 tracks
 =================================  ==================  ==================
 
-Not run
--------
+Review and the band of 150.84 um
+--------------------------------
 
-Sign-off was not run on the proposed floorplan, nor flat timing, the static IR drop of the new
-SRAM grid, DRC and LVS of the merged GDS, the flow gate or the hand-off. Hold was read only in
-the flow's own report. The integration notes still describe release 1.0.1.
+An independent review of the proposed floorplan (rows 38 to 46 of the design review) found
+that the elbow stood 0.36 um above half the box's height, because the router's grid made the
+spine 144 um and the band 143.28 um. The box's height is now the larger of the lanes and
+waist and twice the elbow's height, rounded up to an even number of rows, so the band is
+150.84 um, lane 3 stands on row 398 at y 1,504.44 um, and the box is 2,943.36 x 2,714.04 um.
+The notch then holds the whole upper-right quarter (the elbow 2.88 um left of and 3.42 um
+below the box's centre), and the L covers 5.982 mm2.
+
+This floorplan (eeafaa2) was built as the release builds, with synthesis and layout on 8
+threads, which gives 22,270 cells as in the release::
+
+    fixed seed   no GRT-9010 line: global route ends without overflow
+    seed 2       [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+    seed 3       no GRT-9010 line: global route ends without overflow
+
+At the fixed seed the top placed 5,949 repair and hold buffers (265 of them hold), and the
+flow read setup +1.033 ns and hold +0.106 ns at global route; seeds 2 and 3 read +1.301 and
++0.958 ns. Standard cells fill 31% of the spine, 42% of the band and 35% of the region beside
+lane 3 (247 thousand um2). Seeds 2 and 3 were run once each, after the fixed seed had decided
+the floorplan.
+
+Not run here
+------------
+
+Sign-off, flat timing, the static IR drop of the new SRAM grid, DRC and LVS of the merged GDS,
+the flow gate and the hand-off were not run in these trials; the release run of 1.1
+(``release_1_1.rst``) runs them. Hold was read only in the flow's own report.
