@@ -133,6 +133,12 @@ def build(lane_w, lane_h, usr_w, usr_h, fifo_w, fifo_h):
     outline = [(0.0, 0.0), (width, 0.0), (width, elbow_y), (elbow_x, elbow_y),
                (elbow_x, height), (0.0, height)]
     core = inset(outline, CORE_INSET_X, CORE_INSET_Y)
+
+    # End the core under the notch on a row edge. The row generator keeps a row that only
+    # starts inside the core, and a row ending 0.36 um under the notch put its cells' pSD
+    # past the L's edge.
+    core[2] = (core[2][0], down(core[2][1], GRID_Y))
+    core[3] = (core[3][0], down(core[3][1], GRID_Y))
     notch = (elbow_x, elbow_y, width, height)
     area = width * height - (width - elbow_x) * (height - elbow_y)
 
