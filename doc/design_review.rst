@@ -364,11 +364,12 @@ the plan; the release run of 1.1 answers those that need a layout.
        (3 and 6 tracks) while about 0.2 mm2 between the SRAMs stayed empty.
      - high
      - With the band at 150.84 um (row 45) and the release's 8 threads, the
-       fixed seed and seed 3 route without overflow and seed 2 ends 1 track
-       over on 1 edge, with free tracks. Two ways to cap the density
-       (partial blockages, a lower target) failed in the trials. Seeds other
-       than the flow's stay a recorded weakness.
-     - global route at the fixed seed and seeds 2 and 3 (eeafaa2)
+       fixed seed routes without overflow. On the release layout seed 2 does
+       too, and seed 3 ends 2 tracks over on 2 edges in the matcher, with free
+       tracks. Two ways to cap the density (partial blockages, a lower
+       target) failed in the trials. Seeds other than the flow's stay a
+       recorded weakness.
+     - global route at the fixed seed and seeds 2 and 3 (eeafaa2, c17ed8e)
    * - 39
      - The plan gave the matcher and tracker about 0.35 mm2 of cells against
        0.16 mm2 of synthesis area for the whole top, so the region's density

@@ -1091,15 +1091,15 @@ The match round trip keeps its 8 cycles. In the placed timing of the trial
 the report hop into the matcher has at least 1.57 ns of slack (lane 0) and
 the answer hop into the relays at least 2.67 ns (lane 3).
 
-Before you adopt it
-~~~~~~~~~~~~~~~~~~~
+Results
+~~~~~~~
 
-The trial layout met the layout targets of this release: global route ended
-without overflow at the flow's seed, 5,974 repair and hold buffers against
-7,327 on the release floorplan in the same flow, and setup at global route
-+1.235 ns. Detailed routing ended with no violation, and routed setup read
-+1.526 ns at the slow corner and hold +0.104 ns at the fast one in the
-flow's own report. At placement seeds 2 and 3 global route ended with 3 and
-6 tracks over, inside the matcher. The whole sign-off, flat timing, the
-static IR drop of the new SRAM grid, DRC and LVS of the merged GDS, and the
-integration notes are still to be done on it.
+The trial layout met the layout targets of the release: global route ended
+without overflow at the flow's seed, with fewer repair and hold buffers than
+on the release floorplan in the same flow, and setup at global route of
++1.235 ns. In the release run of 1.1 (commit c17ed8e) global route ended
+without overflow, detailed routing without a violation, and sign-off gave
+setup +1.253 ns and hold +0.089 ns at the top, with 6,493 repair, hold and
+scan buffers against 7,366 in release 1.0.1. Placement seeds 2 and 3, run
+once on the release layout, ended without overflow and with 2 tracks over on
+2 edges inside the matcher.

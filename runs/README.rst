@@ -393,3 +393,43 @@ fix.
      - 0
      - L 5.97 mm2
      - ``floorplan_1_1.rst``
+   * - top
+     - ecfd2e2, make signoff, floorplan of release 1.1, verdict FAIL: routing (16 via cuts beside the notch)
+     - GDS
+     - not read
+     - 0
+     -
+     - 0
+     - 16 cut spacing
+     - L 5.98 mm2
+     - ``release_1_1.rst``
+   * - top
+     - d6a8304, make signoff and make handoff, verdict OPEN on levels; hand-off GDS check FAIL (one pSD shape 0.03 um past the notch's edge)
+     - GDS
+     - not read
+     - 0
+     -
+     - 0
+     - 0
+     - L 5.98 mm2
+     - ``release_1_1.rst``
+   * - lane
+     - c17ed8e, make signoff --record, release 1.1, verdict OPEN on mutants (layout as at 3c95129)
+     - GDS
+     - +0.793
+     - 0
+     - +0.082 fast
+     - 1,563 tracks on 679 edges, all with free tracks
+     - 0
+     - 1.0625 mm2, 64.7%
+     - ``signoff.csv``, ``release_1_1.rst``
+   * - top
+     - c17ed8e, make signoff --record, release 1.1, verdict OPEN on levels
+     - GDS
+     - +1.253
+     - 0
+     - +0.089 fast
+     - 0
+     - 0
+     - L 5.98 mm2
+     - ``signoff.csv``, ``release_1_1.rst``

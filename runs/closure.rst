@@ -7,8 +7,9 @@ figures before and after. Figures before come from ``make signoff`` at 9121cf6 (
 be0d874 (lane). Figures after come from ``make signoff SIGNOFF_ARGS=--record`` at
 3c95129 unless a line names an experiment. Experiments ran the flows on a separate
 checkout and were judged with ``signoff run ... --only slack,electrical,routing``; their
-letters (run a to run z) match the rows of the runs table. Release 1.0.1 and its figures are
-recorded in ``release_1_0_1.rst``.
+letters (run a to run z) match the rows of the runs table. Releases 1.0.1, 1.0.2 and 1.1 and
+their figures are recorded in ``release_1_0_1.rst``, ``release_1_0_2.rst`` and
+``release_1_1.rst``.
 
 Setup of the top's matcher
 --------------------------

@@ -245,7 +245,8 @@ At the fixed seed the top placed 5,949 repair and hold buffers (265 of them hold
 flow read setup +1.033 ns and hold +0.106 ns at global route; seeds 2 and 3 read +1.301 and
 +0.958 ns. Standard cells fill 31% of the spine, 42% of the band and 35% of the region beside
 lane 3 (247 thousand um2). Seeds 2 and 3 were run once each, after the fixed seed had decided
-the floorplan.
+the floorplan; on the release layout (c17ed8e) they gave none and 2 tracks
+(``release_1_1.rst``).
 
 Not run here
 ------------

@@ -20,18 +20,18 @@ mud_top,bench_bins_per_cycle,1
 mud_top,bench_lane_window_cycles,13554
 mud_top,bench_match_round_trip_cycles,8
 mud_top,bench_sf7_window_cycles,1493
-mud_top,cell_area_um2,513526
-mud_top,core_area_um2,8.47875e+06
-mud_top,die_area_um2,8.51196e+06
+mud_top,cell_area_um2,508542
+mud_top,core_area_um2,7.95575e+06
+mud_top,die_area_um2,7.9884e+06
 mud_top,excepted_endpoints,11863
 mud_top,exceptions,15
-mud_top,hold_slack_ns,0.088557
+mud_top,hold_slack_ns,0.088856
 mud_top,lane_window_bin_cycles,13554
 mud_top,max_delays_ns,47.692
 mud_top,period_ns,7.692
-mud_top,power_mw,93.5733
-mud_top,setup_slack_ns,0.89114
+mud_top,power_mw,93.5218
+mud_top,setup_slack_ns,1.25289
 mud_top,sf7_window_bin_cycles,1493
 mud_top,synth_cells,22270
 mud_top,timed_endpoints,28683
-mud_top,wire_length_um,2.64924e+06
+mud_top,wire_length_um,2.2343e+06

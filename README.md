@@ -14,21 +14,21 @@ The lane `mud_lane` is hardened once and placed four times under the L-shaped to
 
 <img src="runs/mud_top_routed.png" width="360" alt="Routed top level: four lanes, the spine and the waist band">
 
-The design is **not signed off**: the lane's sign-off is OPEN on its mutant score (25 of 30 caught, 26 needed), the top's is OPEN because its level check waits on the lane, and global route of the top ends with one track of overflow. See [Status](#status).
+The design is **not signed off**: the lane's sign-off is OPEN on its mutant score (25 of 30 caught, 26 needed), and the top's is OPEN because its level check waits on the lane. See [Status](#status).
 
 ## Targets and results
 
 Figures come from `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
-6d0674b (the release run of 1.0.2, whose every figure equals that of 1.0.1), at the slow corner (1.08 V, 125 C) with 5% OCV and the
+c17ed8e (the release run of 1.1), at the slow corner (1.08 V, 125 C) with 5% OCV and the
 specification's uncertainty, unless the row says otherwise. The records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 130 MHz (7.692 ns), 0.23 ns uncertainty, slow corner | lane +0.793 ns, top +0.891 ns, TNS 0 at both | release run, sign-off |
+| Main clock, setup | 130 MHz (7.692 ns), 0.23 ns uncertainty, slow corner | lane +0.793 ns, top +1.253 ns, TNS 0 at both | release run, sign-off |
 | Main clock, hold | 0.05 ns uncertainty, fast corner | lane +0.082 ns, top +0.089 ns | release run, sign-off |
-| Flat timing across both levels | both modes, extracted parasitics | functional setup +0.713 ns at the slow corner and hold +0.086 ns at the fast one, TNS 0; shift setup +4.355 ns; skew at the lane boundaries at most 0.215 ns; `rst_n` into each lane at least +5.944 ns | release run, `make flat-timing` |
+| Flat timing across both levels | both modes, extracted parasitics | functional setup +0.713 ns at the slow corner and hold +0.087 ns at the fast one, TNS 0; shift setup +5.733 ns; skew at the lane boundaries at most 0.133 ns; `rst_n` into each lane at least +5.691 ns | release run, `make flat-timing` |
 | Register port clock | 50 MHz, asynchronous, 0.6 ns setup uncertainty | timed in the top's sign-off, no miss | release run |
-| Scan shift | 25 MHz | shift setup lane +13.841 ns, top +4.374 ns; all 23 chains shift and capture in simulation, 665 cycles a pattern | release run, `make top-scan` |
+| Scan shift | 25 MHz | shift setup lane +13.841 ns, top +5.711 ns; all 23 chains shift and capture in simulation, 665 cycles a pattern | release run, `make top-scan` |
 | Window input / `win_ready` | 3.1 ns input and output delay | in the SDC, met | release run |
 | Result output | 3.8 ns output delay | in the SDC, met | release run |
 | Register port | 9 ns input and output delay on `reg_clk` | in the SDC, met | release run |
@@ -37,16 +37,16 @@ specification's uncertainty, unless the row says otherwise. The records are in `
 | 128-point window, four users | 1,024 cycles at 2 bins per cycle (2,048 bin-cycles) | 1,493 cycles at 1 bin per cycle | testbench, workload run |
 | Lane utilization | 62% at RTL freeze (cells over the core less the SRAMs) | 61.8% placed, 64.7% routed (sign-off's cell area) | release run, `make lane-report` |
 | Channels between lanes | at most 40 um | 18.72 um | `make top-check` |
-| Outline | within the 7 mm2 slot | L of 6.38 mm2 in a 2,913.12 x 2,921.94 um box | `make top-check` |
-| Static IR drop | 3% per rail over both levels | VDD: lane 0.062% + top 0.094% = 0.155%; VSS: 0.061% + 0.086% = 0.147%; the top counts each lane at the 18.54 mW of its own workload run | release run, sign-off's ir check |
-| SRAM reads | registered at once | every used SRAM output drives one register's data pin, beside the SRAM, within 64 fF (192 lane outputs at most 33.5 fF, 88 read top outputs at most 32.5 fF) | release run, `make lane-sram-check top-sram-check` |
+| Outline | within the 7 mm2 slot | L of 5.98 mm2 in a 2,943.36 x 2,714.04 um box, the notch holding the upper-right quarter | `make top-check` |
+| Static IR drop | 3% per rail over both levels | VDD: lane 0.062% + top 0.089% = 0.151%; VSS: 0.061% + 0.073% = 0.134%; the top counts each lane at the 18.54 mW of its own workload run | release run, sign-off's ir check |
+| SRAM reads | registered at once | every used SRAM output drives one register's data pin, beside the SRAM, within 64 fF (192 lane outputs at most 33.5 fF, 88 read top outputs at most 7.6 fF) | release run, `make lane-sram-check top-sram-check` |
 | Cells | at most 48,000 a level | lane 22,339, top 22,270 at synthesis | release run |
-| Power on the workload | reported | lane 18.54 mW, bank 93.57 mW with four lanes | release run, sign-off's power check |
+| Power on the workload | reported | lane 18.54 mW, bank 93.52 mW with four lanes | release run, sign-off's power check |
 
 ## Status
 
 Both levels are rebuilt from a clean clone to GDS by `make signoff`, which runs the whole
-sign-off on each level and then the project's own checks. At 6d0674b:
+sign-off on each level and then the project's own checks. At c17ed8e:
 
 - `mud_lane`: **SIGNOFF OPEN**. Every check passes but mutants: the benches catch 25 of
   30 against 26 needed. The command's proof replaced six other mutants of the draw (five
@@ -54,19 +54,20 @@ sign-off on each level and then the project's own checks. At 6d0674b:
   RTL, though not a proof, finds that none of them changes a lane output for any input
   (registers without reset that are loaded before use, a clip that the quotient never
   reaches, a write select that never meets a read), so the row in `signoff/pending` begins
-  with `tool:`. Run again in the release run of 1.0.2, mutants gave the same 25 of 30.
+  with `tool:`. Run again in the release runs of 1.0.2 and 1.1, mutants gave the same 25 of 30.
 - `mud_top`: **SIGNOFF OPEN**. Every check passes but levels, which waits on the lane's
   verdict.
 - The project's own checks all pass in the same run: floorplan, scan shift and capture of
   all 23 chains, flat timing, four-state reset, equivalence, flow gates and SRAM reads.
-- Global route of the top ends with 1 track of overflow on 1 edge, on an edge with free
-  tracks; detailed routing ends without a violation and sign-off's routing check passes.
-  Three kinds of attempt took it down from 122 tracks (`runs/closure.rst`). The lane's
+- Global route of the top ends without overflow at the flow's fixed seed since release
+  1.1's floorplan. Run once each on the release layout, placement seed 2 ended without
+  overflow and seed 3 with 2 tracks over on 2 edges, with free tracks, inside the matcher
+  (`runs/release_1_1.rst`). Detailed routing ends without a violation. The lane's
   global route overflows only its reserve (1,563 tracks on 679 edges, all with free
   tracks) and routes without a violation.
 - The kit's extra DRC rules are left out of the top's drc in the release sign-off, as for
   a block of over 10,000 cells. `make top-full-drc` ran them on the release layout with
-  nothing else on the machine and passed in 19 minutes (`runs/release_1_0_2.rst`). A strict copy of the kit's antenna
+  nothing else on the machine and passed in 17 minutes on the layout of 1.1 (`runs/release_1_1.rst`). A strict copy of the kit's antenna
   deck finds no violation in either level's GDS. Metal density was not checked, because
   the GDS carries no fill: the SoC fills the block (`doc/integration.rst`).
 - Sign-off's drc of the top lists 24 Metal2 slivers of 5 nm inside the lanes, which it
@@ -92,7 +93,7 @@ tool stays in `tools/`.
 | `make test` | the checks that CI runs: documents, model, lane unit test, testbench, coverage and mutants through the sign-off command, both levels through routing, early sign-off, floorplan, flow, SRAM-read and scan checks with their failing demonstrations, equivalence, four-state reset simulation, flat timing, the hand-off and the lane's strict antenna deck |
 | `make place`, `make route` | both levels through placement, or through routing to GDS |
 | `make signoff` | rebuilds every level from a clean build folder to GDS, runs the whole sign-off on each and then the project's own checks; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`; it takes about 40 minutes |
-| `make top-full-drc` | the top's drc with the kit's extra rules, outside the release sign-off; 19 minutes on six cores |
+| `make top-full-drc` | the top's drc with the kit's extra rules, outside the release sign-off; about 18 minutes on six cores |
 | `make lane-strict-antenna`, `make top-strict-antenna` | a strict copy of the kit's antenna deck on each level's GDS (5 and 15 minutes); `make strict-antenna-bad` shows it failing |
 | `make top-window-drc` | after `make signoff`: the kit's main deck on the merged GDS round each marker that sign-off lists inside the lanes, and on sign-off's own copy, which must fail |
 | `make handoff` | the hand-off views in `build/handoff/`, each read back (see `doc/integration.rst`) |
@@ -114,9 +115,31 @@ against the LEF, and the top's merged GDS, cell by cell and shape by shape, agai
 lane's and the SRAMs' own GDS and the top's stream. A view that does not read back fails
 the target.
 
+## Release 1.1
+
+Release 1.1 is the layout of commit c17ed8e, built and judged by the release run above. It
+changes the top's floorplan and outline only; the RTL, the testbench and the lane are those of
+1.0.2. Against release 1.0.2:
+
+- The matcher and the tracker stand in the region beside lane 3, between the two user-state
+  SRAMs upright at its top, and the result FIFO stands upright in a 268.8 um corridor. The
+  spine and the band shrink from about 250 um to 144 and 150.84 um.
+- The L shrinks from 6.38 to 5.98 mm2, in a box of 2,943.36 x 2,714.04 um (2,913.12 x
+  2,921.94 before). The window pins move 108 um down with the notch, which still holds the
+  upper-right quarter. `doc/integration.rst` gives the new outline, pins and lane places.
+- Global route of the top ends without overflow at the fixed seed (1 track before), with
+  6,493 repair, hold and scan buffers against 7,366.
+- Top setup rose from +0.891 to +1.253 ns and shift setup from +4.374 to +5.711 ns; the
+  other figures moved little. The plan was reviewed independently before the layout (rows
+  38 to 46 of `doc/design_review.rst`).
+
+The record, with the two release builds that failed on the way, is in
+`runs/release_1_1.rst`. It is not signed off, for the same reasons as 1.0.
+
 ## Release 1.0.2
 
-Release 1.0.2 is the layout of commit 6d0674b, built and judged by the release run above;
+Release 1.0.2 is the layout of commit 6d0674b, built and judged by `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of it;
 dc33761 mends the paths of two KLayout checks that ran after it on the same build. It
 changes no RTL, no testbench and no routed database. Against release 1.0.1:
 
@@ -134,7 +157,7 @@ Every sign-off and hand-off figure is the same as 1.0.1's. The record is in
 ## Release 1.0.1
 
 Release 1.0.1 is the layout of commit e1f1b87, built and judged by `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of it, with the same figures as 1.0.2.
+SIGNOFF_ARGS=--record` on a clean clone of it, with the same figures as 1.0.2 (`runs/release_1_0_2.rst`).
 It changes no RTL and no testbench. Against release 1.0:
 
 - Every shape and label of the top's GDS lies inside its L (1,405 shapes and 64 labels lay
