@@ -10,21 +10,28 @@ specification. ``make handoff`` writes every view into ``build/handoff/``
 and reads each one back, as described under Hand-off views.
 
 Every figure below comes from one release build, ``make signoff`` at commit
-6d0674b (release 1.0.2), and from ``make handoff`` run on its routed databases. The design
-is not signed off at that commit. The open items are listed at the end.
+c17ed8e (release 1.1), and from ``make handoff`` run on its routed databases.
+The design is not signed off at that commit. The open items are listed at the end.
 
 Outline and pins
 ----------------
 
-The block is an L inside a bounding box of 2,913.12 x 2,921.94 um
-(8.51 mm2). The upper-right quarter of the box, above y = 1,461.6 um and
-right of x = 1,454.4 um, is not part of the block. It is the notch in which
-you place the channelizer and the window stager. The L covers 6.38 mm2. The
+The block is an L inside a bounding box of 2,943.36 x 2,714.04 um
+(7.99 mm2). The upper-right quarter of the box, above y = 1,353.6 um and
+right of x = 1,468.8 um, is not part of the block. It is the notch in which
+you place the channelizer and the window stager. The L covers 5.98 mm2. The
 abstract ``mud_top.lef`` gives the outline as a polygon on the ``OVERLAP``
 layer and blocks every layer from Metal1 to TopMetal2 over the L only, so the
 notch is free for your cells and wires. The layout tool reads the polygon as
 two rectangles that cover the L and nothing of the notch. The GDS's boundary
 layer (189/4) holds the same L.
+
+The outline has changed since release 1.0.2, whose box was 2,913.12 x
+2,921.94 um with the notch's inner corner at (1,454.4, 1,461.6) um. The box
+is now 30.24 um wider and 207.9 um less tall. The inner corner is at
+(1,468.8, 1,353.6) um, so the notch and the window pins along its edge sit
+108 um lower than before, and the notch's vertical edge lies 14.4 um further
+right.
 
 .. list-table::
    :header-rows: 1
@@ -33,12 +40,12 @@ layer (189/4) holds the same L.
    * - Edge
      - Pins
      - Ports
-   * - notch's inner horizontal edge, y = 1,461.6 um, x 1,484.64 to
-       1,716.48 um
+   * - notch's inner horizontal edge, y = 1,353.6 um, x 1,499.04 to
+       1,730.4 um
      - 70
      - ``clk``, ``rst_n``, ``win_valid``, ``win_first``, ``win_last``,
        ``win_data[63:0]``, ``win_ready``
-   * - bottom edge, x 10.08 to 228.48 um
+   * - bottom edge, x 10.08 to 258.72 um
      - 167
      - results, register port, ``reg_clk``, ``reg_rst_n``, ``scan_en``,
        ``test_mode``, ``scan_in[22:0]``, ``scan_out[22:0]``
@@ -47,29 +54,32 @@ Pin positions are the centres of the pin shapes. Signal pins are on Metal2
 and Metal4, alternating. ``pin_map.csv`` in the hand-off folder gives every
 pin of the top and of the lane with its edge, position, layer, clock and
 budget. Every shape and label of the GDS lies inside the outline, since the
-cell rows are inset from it by one row at the bottom and top and by 1.92 um
-at the sides, so the block can abut its neighbours.
+cell rows are inset from it by one row at the bottom and top, by 4.14 um
+below the notch and by 1.92 um at the sides, so the block can abut its
+neighbours.
 
 You need the lane only to time the top flat or to read its GDS. It is
 878.4 x 1,209.6 um with all 233 pins on its bottom edge, between x 40.32 and
 504.0 um. Lanes 2, 1 and 0 are placed mirrored (``MX``) with their lower
-left corners at x = 238.56, 1,135.68 and 2,032.8 um on the bottom edge, so
+left corners at x = 268.8, 1,165.92 and 2,063.04 um on the bottom edge, so
 their pins face up into the spine. Lane 3 is placed unmirrored at (0,
-1,712.34) um with its pins down.
+1,504.44) um with its pins down.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V nominal.
 TopMetal2 carries power only. Its straps run horizontally, 5 um wide, VDD and
-VSS alternating at a pitch of 75.6 um for each net (38 VDD and 39 VSS
-straps). In the lower arm they run from x = 0 to x = 2,913.12 um. In the
-upper arm they run from x = 0 to x = 1,452.4 um, which is 2 um short of the
-notch's vertical edge. The abstract gives every strap as a pin shape of its
-net. You connect the block by continuing your own TopMetal2 straps onto the
-strap ends on the same pitch, because no metal lies above TopMetal2 to reach
-the straps from inside the outline. Below TopMetal2 the top has TopMetal1
-straps outside the lanes and joins each lane's TopMetal1 supply pins.
+VSS alternating at a pitch of 75.6 um for each net (36 VDD and 36 VSS
+straps, 18 of each in each arm). In the lower arm they run from x = 1.92 um
+to x = 2,941.44 um. In the upper arm they run from x = 1.92 um to x =
+1,466.8 um, which is 2 um short of the notch's vertical edge. The abstract
+gives every strap as a pin shape of its net. You connect the block by
+continuing your own TopMetal2 straps onto the strap ends on the same pitch,
+because no metal lies above TopMetal2 to reach the straps from inside the
+outline. Below TopMetal2 the top has TopMetal1 straps outside the lanes,
+with straps at a 12 um pitch for each net over its three SRAMs, and joins
+each lane's TopMetal1 supply pins.
 
 The specification allows a static IR drop of 3% of each rail. The drops of
 the two levels add, so the budget is shared between them, and each level is
@@ -88,14 +98,14 @@ that lane's pins. The rest of the 3% is left to your grid and package.
      - Left to the SoC
    * - ``VDD``
      - 0.062% (0.74 mV)
-     - 0.094% (1.12 mV)
-     - 0.155% (1.86 mV)
-     - 2.845% (34.1 mV)
+     - 0.089% (1.07 mV)
+     - 0.151% (1.81 mV)
+     - 2.849% (34.2 mV)
    * - ``VSS``
      - 0.061% (0.74 mV)
-     - 0.086% (1.03 mV)
-     - 0.147% (1.77 mV)
-     - 2.853% (34.2 mV)
+     - 0.073% (0.87 mV)
+     - 0.134% (1.61 mV)
+     - 2.866% (34.4 mV)
 
 Sign-off's power check runs the testbench's sustained workload at the
 typical corner in functional mode:
@@ -111,10 +121,10 @@ typical corner in functional mode:
      - 18.54
      - 6
    * - the top's own logic and its three SRAMs
-     - 19.40
+     - 19.35
      - 7
    * - the whole bank, four lanes and the top
-     - 93.57
+     - 93.52
      -
 
 The top's check counts each lane at the 18.54 mW of the lane's own run, so
@@ -163,39 +173,39 @@ modes give the same figures.
      - Assumed arrival, late (ns)
    * - ``clk``
      - slow
-     - 1.804
-     - 1.748
-     - 1.932
+     - 1.933
+     - 1.894
+     - 2.093
    * - ``clk``
      - typical
-     - 1.146
-     - 1.109
-     - 1.226
+     - 1.216
+     - 1.191
+     - 1.316
    * - ``clk``
      - fast
-     - 0.780
-     - 0.754
-     - 0.834
+     - 0.808
+     - 0.788
+     - 0.871
    * - ``reg_clk``
      - slow
-     - 0.362
-     - 0.348
-     - 0.384
+     - 0.691
+     - 0.688
+     - 0.761
    * - ``reg_clk``
      - typical
-     - 0.232
-     - 0.222
-     - 0.245
+     - 0.433
+     - 0.429
+     - 0.475
    * - ``reg_clk``
      - fast
-     - 0.158
-     - 0.151
-     - 0.167
+     - 0.290
+     - 0.286
+     - 0.316
 
 Your clock must allow for these delays at the ports: the stager's and the
 fabric's registers see the window and result ports as if they were clocked
-at the assumed arrival. Sign-off measured a skew of at most 0.079 ns among
-the top's ``clk`` port registers and 0.008 ns among its ``reg_clk`` port
+at the assumed arrival. Sign-off measured a skew of at most 0.064 ns among
+the top's ``clk`` port registers and 0.015 ns among its ``reg_clk`` port
 registers in functional mode.
 
 Resets
@@ -219,7 +229,7 @@ Resets, gives the behaviour of a transfer in flight.
 
 ``rst_n`` is bounded to one ``clk`` period from the port, so that every lane
 leaves reset on the same edge. Flat timing meets that bound into every
-lane with at least 5.944 ns of slack at the slow corner. The lane's timing view carries ``rst_n`` as a
+lane with at least 5.691 ns of slack at the slow corner. The lane's timing view carries ``rst_n`` as a
 recovery check against the lane's clock, so a top timed with the views also
 times the lanes' resets.
 
@@ -339,20 +349,20 @@ both levels with the lanes as netlists, are:
      - Flat (ns)
    * - ``func`` setup, slow
      - 0.793
-     - 0.891
+     - 1.253
      - 0.713
    * - ``func`` hold, fast
      - 0.082
      - 0.089
-     - 0.086
+     - 0.087
    * - ``shift`` setup, slow
      - 13.841
-     - 4.374
-     - 4.355
+     - 5.711
+     - 5.733
    * - ``shift`` hold, fast
      - 0.082
      - 0.089
-     - 0.086
+     - 0.087
 
 Sign-off times the top with the lanes by their timing views, and flat timing
 reads every lane's netlist and parasitics, so the flat figures are the ones
@@ -377,30 +387,30 @@ Each group's budget is the top's 5.0 ns in each direction that the group has.
 =====  ========  ====  ====================  ===================
 Lane   Group     Pins  Setup slack, slow     Hold slack, fast
 =====  ========  ====  ====================  ===================
-0      ``win_``  67    5.500                 0.161
-0      ``rpt_``  58    5.441                 0.171
-0      ``ans_``  33    5.665                 0.172
-0      ``cfg_``  20    3.603                 0.435
-0      ``sts_``  43    5.448                 0.250
-0      scan      9     2.305                 0.760
-1      ``win_``  67    5.781                 0.169
-1      ``rpt_``  58    5.336                 0.224
-1      ``ans_``  33    6.012                 0.187
-1      ``cfg_``  20    4.296                 0.302
-1      ``sts_``  43    5.868                 0.217
-1      scan      9     2.917                 0.473
-2      ``win_``  67    5.268                 0.245
-2      ``rpt_``  58    4.579                 0.268
-2      ``ans_``  33    5.522                 0.269
-2      ``cfg_``  20    4.507                 0.483
-2      ``sts_``  43    5.260                 0.209
-2      scan      9     3.549                 0.301
-3      ``win_``  67    4.476                 0.167
-3      ``rpt_``  58    4.212                 0.198
-3      ``ans_``  33    5.629                 0.171
-3      ``cfg_``  20    3.732                 0.490
-3      ``sts_``  43    5.395                 0.231
-3      scan      9     3.293                 0.307
+0      ``win_``  67    5.420                 0.187
+0      ``rpt_``  58    4.462                 0.194
+0      ``ans_``  33    4.655                 0.204
+0      ``cfg_``  20    4.023                 0.516
+0      ``sts_``  43    5.144                 0.320
+0      scan      9     3.216                 0.519
+1      ``win_``  67    5.911                 0.189
+1      ``rpt_``  58    5.098                 0.222
+1      ``ans_``  33    5.636                 0.203
+1      ``cfg_``  20    4.494                 0.397
+1      ``sts_``  43    5.517                 0.329
+1      scan      9     3.520                 0.476
+2      ``win_``  67    5.336                 0.195
+2      ``rpt_``  58    6.090                 0.214
+2      ``ans_``  33    6.004                 0.208
+2      ``cfg_``  20    4.890                 0.250
+2      ``sts_``  43    6.058                 0.227
+2      scan      9     4.210                 0.393
+3      ``win_``  67    5.707                 0.199
+3      ``rpt_``  58    6.000                 0.199
+3      ``ans_``  33    5.985                 0.179
+3      ``cfg_``  20    4.727                 0.313
+3      ``sts_``  43    6.002                 0.211
+3      scan      9     4.404                 0.317
 =====  ========  ====  ====================  ===================
 
 Slacks are in ns. The ``win_`` and ``rpt_`` groups each hold one pin of the
@@ -459,34 +469,34 @@ read back as expected. On the release every check passed:
        register shared with the reference register.
      - 12 of 12 pass. The largest difference without credit is 0.000 ns.
        With credit, outputs are lower by up to 0.098 ns in the lane and
-       0.112 ns in the top, both at the slow corner.
+       0.162 ns in the top, both at the slow corner.
    * - Timing views of both levels in both modes at slow and fast, read into
        OpenSTA with the resolved constraints. The lane's port slacks are
        compared with the routed lane's, the top's with flat timing. Every
        slack must lie within 0.030 ns.
      - 8 of 8 pass, with 446 (``func``) and 448 (``shift``) checks in the
        lane and 432 and 434 in the top, none beyond the tolerance. The
-       largest difference is 0.010 ns for setup and 0.006 ns for hold.
+       largest difference is 0.014 ns for setup and 0.009 ns for hold.
    * - Both abstracts and all twelve Liberty views in the layout tool. Every
        signal pin must lie on the outline's edge, every layer from Metal1 to
        Metal5 must be blocked, and both supplies must have pins.
      - Pass. Lane 878.4 x 1,209.6 um with 233 pins on its bottom edge, top
-       an L of 6.382 mm2 with 167 pins on the bottom edge and 70 on the
+       an L of 5.982 mm2 with 167 pins on the bottom edge and 70 on the
        notch's edge.
    * - Each GDS against its abstract with KLayout's Python module. The top
        cell must be the block alone, every polygon and label on every layer
        must lie inside the abstract's outline (the L for the top), and every
        signal pin must have its shape and label.
      - Pass. No shape or label of either GDS lies outside its outline. The
-       lane's box is 878.4 x 1,209.6 um, the top's 2,913.12 x 2,921.94 um,
+       lane's box is 878.4 x 1,209.6 um, the top's 2,943.36 x 2,714.04 um,
        with 233 of 233 and 237 of 237 pins.
    * - The top's merged GDS against its sources, shape by shape. Every cell
        below a lane or an SRAM must hold exactly the shapes of its cell in
        that macro's own GDS, every other cell those of the top's stream, and
        the top cell's drawn metal in addition exactly the pin shapes of the
        top and of the lanes.
-     - Pass. The lane's 216 cells, the SRAMs' 124 and 135, and the top's own
-       cells match their sources.
+     - Pass. The merged GDS holds 433 cells. The lane's 216 cells, the
+       SRAMs' 124 and 135, and the top's own cells match their sources.
 
 ``make handoff-bad`` shows the abstract check refusing a lane abstract with a
 pin in the middle of the block (``tests/cases/handoff_bad_lane.lef``), the
@@ -504,7 +514,7 @@ are the top's.
 
 The setup checks of ``rst_n`` and ``reg_rst_n`` are not compared, because a
 view cannot hold their bounds that ignore clock latency. The views are
-optimistic there by up to 1.69 ns (the top's ``rst_n`` at the slow corner),
+optimistic there by up to 1.75 ns (the top's ``rst_n`` at the slow corner),
 so time the reset inputs from the netlists and parasitics, as flat timing
 does. ``scan_en`` and ``test_mode`` are not compared in a mode that holds
 them constant.
@@ -535,7 +545,7 @@ GDS round each of them and finds none.
 Open items
 ----------
 
-The design is not signed off at 6d0674b. The two sign-off reports give these
+The design is not signed off at c17ed8e. The two sign-off reports give these
 verdicts:
 
 * ``mud_lane``: SIGNOFF OPEN. Every check passes except mutants, where the
@@ -546,7 +556,6 @@ verdicts:
 * ``mud_top``: SIGNOFF OPEN. Every check passes except levels, which is open
   while the lane is open, as ``signoff/pending`` lists.
 
-Global route of the top ends with 1 track of overflow on 1 edge, with free
-tracks on it. Detailed routing ends without a violation, and sign-off's
-routing check passes. No check of the project judges the global route's
-overflow; ``signoff/pending`` lists it, with the attempts that reduced it.
+Global route of the top ends without overflow in this release, so the one
+track of overflow that release 1.0.2 left is gone. Detailed routing ends
+without a violation, and sign-off's routing check passes.

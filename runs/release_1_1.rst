@@ -103,3 +103,10 @@ No deck of the extra rules gave a marker; the largest deck (extra0) took 752 s a
 and the machine held at most 7.3 GB. The back-end deck again lists the 24 Metal2 markers
 inside the lanes that lie only in sign-off's copy of the GDS, and ``make top-window-drc``
 found none of them in the merged GDS.
+
+The strict copy of the kit's antenna deck gave no marker on the top's GDS with the lanes
+merged (16 minutes, 2.9 GB), nor on the lane's::
+
+    mud_top strict antenna deck: 0 markers: PASS
+    mud_lane strict antenna deck: 0 markers: PASS
+
