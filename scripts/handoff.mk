@@ -290,6 +290,7 @@ handoff: $(foreach level,mud_lane mud_top,$(HANDOFF)/$(level)/$(level).v $(HANDO
   $(HANDOFF)/flat/flat_timing.rpt $(HANDOFF)/pin_map.csv $(HANDOFF)/lane_budgets.csv $(HANDOFF_REPORTS)
 	cat $(HANDOFF_REPORTS) > $(HANDOFF)/readback.rpt
 	@grep -E ': (PASS|FAIL)$$' $(HANDOFF)/readback.rpt
+	@awk '/: FAIL$$/ { print "failed: " $$0; show = 1; next } /^[^ ]/ { show = 0 } show' $(HANDOFF)/readback.rpt
 	@! grep -qE ': FAIL$$' $(HANDOFF)/readback.rpt
 	@echo "hand-off views in $(HANDOFF), read-back in $(HANDOFF)/readback.rpt"
 
