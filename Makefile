@@ -53,11 +53,11 @@ docs-check:
 	$(PYTHON) -c 'import docutils.core, sys; [docutils.core.publish_string(open(f).read(), writer_name="null", settings_overrides={"report_level": 2, "halt_level": 2}) for f in sys.argv[1:]]; print("documents render")' doc/*.rst
 
 CHECKS = docs-check model-test lane-test top-bench lane-bench \
-  lane-place lane-report lane-early lane-final lane-views lane-flow-check \
+  lane-place lane-report lane-early lane-final +lane-strict-antenna lane-views lane-flow-check \
   top-place top-report top-early top-check top-final top-flow-check flow-check-bad \
   lane-sram-check top-sram-check sram-check-bad \
   lane-equivalence top-equivalence reset4 reset4-netlist lane-scan lane-scan-bad top-scan flat-timing \
-  top-check-bad handoff handoff-bad lane-strict-antenna strict-antenna-bad
+  top-check-bad handoff handoff-bad strict-antenna-bad
 
 # The equivalence, scan and flat timing checks read each level's routed database
 ROUTED_DATABASES = LANE_EQUIV_DB=$(SIGNOFF_LANE_DB) TOP_EQUIV_DB=$(SIGNOFF_TOP_DB) \

@@ -6,6 +6,10 @@
 # and the runner exits 1, after the others have run, unless signoff/pending
 # lists the target by its own name (a key without a colon): it is then
 # counted as a listed miss and printed with its reason.
+#
+# A target written as +NAME starts in the background beside the targets after
+# it, once those before it have ended; its verdict is taken at the end. Use it
+# only for a target that reads nothing the later targets write.
 set -u
 
 cd "$(dirname "$0")/.."
@@ -16,11 +20,12 @@ passed=0
 failed=0
 listed=0
 failures=()
+background=()
+declare -A started_at pids
 
-for target in "$@"; do
-  start=$(date +%s)
-  echo "== $target"
-  if make --no-print-directory "$target" >"$log_dir/$target.log" 2>&1; then
+verdict() {
+  local target=$1 status=$2 start=$3
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "   passed in $(( $(date +%s) - start )) s"
   elif grep -q "^$target[[:space:]]" signoff/pending 2>/dev/null; then
@@ -33,6 +38,29 @@ for target in "$@"; do
     echo "   FAILED in $(( $(date +%s) - start )) s; last lines of $log_dir/$target.log:"
     tail -25 "$log_dir/$target.log" | sed 's/^/   | /'
   fi
+}
+
+for target in "$@"; do
+  if [ "${target#+}" != "$target" ]; then
+    target=${target#+}
+    echo "== $target (started beside the next checks)"
+    started_at[$target]=$(date +%s)
+    make --no-print-directory "$target" >"$log_dir/$target.log" 2>&1 &
+    pids[$target]=$!
+    background+=("$target")
+    continue
+  fi
+  start=$(date +%s)
+  echo "== $target"
+  make --no-print-directory "$target" >"$log_dir/$target.log" 2>&1
+  verdict "$target" $? "$start"
+done
+
+for target in "${background[@]}"; do
+  wait "${pids[$target]}"
+  status=$?
+  echo "== $target (started beside the checks above)"
+  verdict "$target" "$status" "${started_at[$target]}"
 done
 
 if [ "$failed" -gt 0 ]; then
