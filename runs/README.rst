@@ -433,3 +433,23 @@ fix.
      - 0
      - L 5.98 mm2
      - ``signoff.csv``, ``release_1_1.rst``
+   * - lane
+     - 1ada393, make signoff --record on a replaced machine, repeat of release 1.1, verdict OPEN on mutants; DEF and figures unchanged
+     - GDS
+     - +0.793
+     - 0
+     - +0.082 fast
+     - 1,563 tracks on 679 edges, all with free tracks
+     - 0
+     - 1.0625 mm2, 64.7%
+     - ``release_1_1.rst``
+   * - top
+     - 1ada393, make signoff --record on a replaced machine, repeat of release 1.1, verdict OPEN on levels; DEF and figures unchanged
+     - GDS
+     - +1.253
+     - 0
+     - +0.089 fast
+     - 0
+     - 0
+     - L 5.98 mm2
+     - ``release_1_1.rst``

@@ -110,3 +110,23 @@ merged (16 minutes, 2.9 GB), nor on the lane's::
     mud_top strict antenna deck: 0 markers: PASS
     mud_lane strict antenna deck: 0 markers: PASS
 
+
+Repeat on a replaced machine
+----------------------------
+
+The release chain ran once more on a clean clone of 1ada393 (records after c17ed8e only),
+on a replaced machine of 15 cores under Debian 13: ``make signoff SIGNOFF_ARGS=--record``
+(31 minutes), then ``make handoff``, ``make handoff-bad``, ``make pictures`` and
+``make top-window-drc`` (4 minutes together). Both levels' routed DEFs have the same content
+as the release run's (equal MD5 sums), ``--record`` left ``runs/signoff.csv`` unchanged,
+and the verdicts are the release's::
+
+    SIGNOFF OPEN mud_lane (not signed off): 27 passed; open: mutants
+    SIGNOFF OPEN mud_top (not signed off): 28 passed; open: levels
+
+The lane's mutants, run again, gave the same draw and the same five survivors (25 of 30).
+All 24 hand-off read-backs passed, and the window DRC again found no marker in the merged
+GDS and the 24 Metal2 markers in sign-off's copy. A trial of ``.ci/run`` with an empty
+environment on a clean clone of 0954990, which starts the lane's strict antenna deck beside
+the later checks, ended "34 passed, 0 failed" in 21.5 minutes, with the repeat running beside
+it for most of that time.
