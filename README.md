@@ -54,7 +54,8 @@ sign-off on each level and then the project's own checks. At c17ed8e:
   RTL, though not a proof, finds that none of them changes a lane output for any input
   (registers without reset that are loaded before use, a clip that the quotient never
   reaches, a write select that never meets a read), so the row in `signoff/pending` begins
-  with `tool:`. Run again in the release runs of 1.0.2 and 1.1, mutants gave the same 25 of 30.
+  with `tool:`. Run again in the release runs of 1.0.2 and 1.1, and in the repeat of 1.1 on a
+  replaced machine (`runs/release_1_1.rst`), mutants gave the same 25 of 30.
 - `mud_top`: **SIGNOFF OPEN**. Every check passes but levels, which waits on the lane's
   verdict.
 - The project's own checks all pass in the same run: floorplan, scan shift and capture of
