@@ -17,7 +17,7 @@ endif
 GATESYN ?= gatesyn
 EQCHECK_THREADS ?= 4
 EQCHECK_WALL ?= 1800
-EQCHECK_BUILD = build/eqcheck
+EQCHECK_BUILD = $(BUILD_ROOT)/eqcheck
 
 # Last database of each level's flow; the rest of the project names it LANE_EQUIV_DB and
 # TOP_EQUIV_DB, and the targets lane-equivalence and top-equivalence
@@ -43,12 +43,12 @@ lane-equivalence: lane-eqcheck
 top-equivalence: top-eqcheck
 
 # References: the RTL as word-level cells, nothing optimised
-$(EQCHECK_BUILD)/mud_lane/reference.v: $(LANE_FILES) designs/mud_lane.json
+$(EQCHECK_BUILD)/mud_lane/reference.v: $(LANE_FILES) designs/$(LANE_NAME).json
 	mkdir -p $(@D)
 	$(GATESYN) ref --top mud_lane $(addprefix --lib ,$(LANE_EQCHECK_LIBS)) --remove-port scan_out \
 	  --findings $@.findings -o $@ $(LANE_FILES) > $(@D)/reference.log 2>&1 || (tail -20 $(@D)/reference.log; exit 1)
 
-$(EQCHECK_BUILD)/mud_top/reference.v: $(TOP_FILES) designs/mud_top.json
+$(EQCHECK_BUILD)/mud_top/reference.v: $(TOP_FILES) designs/$(TOP_NAME).json
 	mkdir -p $(@D)
 	$(GATESYN) ref --top mud_top $(addprefix --lib ,$(TOP_EQCHECK_LIBS)) --blackbox mud_lane \
 	  --remove-port scan_out --findings $@.findings -o $@ $(TOP_FILES) \

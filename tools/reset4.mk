@@ -11,9 +11,10 @@ ifndef LANE_BUILD
 include flow/mud_lane/mud_lane.mk
 endif
 
-RESET4_BUILD = build/reset4
+RESET4_BUILD = $(BUILD_ROOT)/reset4
 RESET4_THREADS ?= 4
-RESET4_RUN = $(PYTHON) tools/reset4.py --threads $(RESET4_THREADS)
+RESET4_RUN = $(PYTHON) tools/reset4.py --threads $(RESET4_THREADS) \
+  --design designs/$(TOP_NAME).json --lane-design designs/$(LANE_NAME).json
 
 .PHONY: reset4 reset4-netlist reset4-bad
 

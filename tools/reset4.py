@@ -18,6 +18,7 @@ def parse_args():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True, help="work folder")
     parser.add_argument("--design", default="designs/mud_top.json")
+    parser.add_argument("--lane-design", default="designs/mud_lane.json")
     parser.add_argument("--lane-netlist", help="synthesized lane in place of its RTL")
     parser.add_argument("--drop-reset", metavar="FILE:SIGNAL",
                         help="simulate a copy of the RTL in which SIGNAL of FILE has lost its reset")
@@ -65,9 +66,9 @@ def main():
     with open(args.design) as handle:
         files = json.load(handle)["files"]
     if args.lane_netlist:
-        with open("designs/mud_lane.json") as handle:
-            lane_only = set(json.load(handle)["files"]) - {"rtl/mud_pkg.sv", "rtl/mud_reset_sync.sv",
-                                                          "rtl/mud_clock_gate.sv"}
+        with open(args.lane_design) as handle:
+            lane_only = {path for path in json.load(handle)["files"]
+                         if not path.startswith("rtl/mud_pkg")} - {"rtl/mud_reset_sync.sv", "rtl/mud_clock_gate.sv"}
         files = [path for path in files if path not in lane_only] + [os.path.abspath(args.lane_netlist)]
     if args.drop_reset:
         files = drop_reset(files, build, args.drop_reset)
