@@ -9,6 +9,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
+include flow/common/grade.mk
 include tools/tools.mk
 include flow/mud_lane/mud_lane.mk
 include flow/mud_top/mud_top.mk
@@ -36,10 +37,10 @@ lane-test:
 
 # Testbench, coverage and mutants on the RTL, through the sign-off command
 lane-bench:
-	$(SIGNOFF) run signoff/mud_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-bench-lane
+	$(SIGNOFF) run signoff/$(LANE_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/signoff-bench-lane
 
 top-bench:
-	$(SIGNOFF) run signoff/mud_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-bench-top
+	$(SIGNOFF) run signoff/$(TOP_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/signoff-bench-top
 
 # Layout through placement and through routing
 place: lane-place top-place

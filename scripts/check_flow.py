@@ -130,11 +130,12 @@ class Level:
         self.name = args.level
         self.build = args.build
         self.reports = args.reports
+        design = args.design or self.name
         self.modes = args.modes or sorted(
-            os.path.basename(path)[len(self.name) + 1:-len(".sdc")]
-            for path in glob.glob(os.path.join(args.constraints, f"{self.name}.*.sdc")))
+            os.path.basename(path)[len(design) + 1:-len(".sdc")]
+            for path in glob.glob(os.path.join(args.constraints, f"{design}.*.sdc")))
         if not self.modes:
-            raise Missing(f"no constraints {args.constraints}/{self.name}.MODE.sdc")
+            raise Missing(f"no constraints {args.constraints}/{design}.MODE.sdc")
         self.pending = read_pending(args.pending)
         self.signoff = args.signoff or os.path.join(os.path.dirname(args.pending), f"{self.name}.toml")
         self.database = None
@@ -535,7 +536,8 @@ def main():
     parser.add_argument("--reports", help="folder of the check's own sessions")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--signoff", help="the level's sign-off configuration (default: LEVEL.toml beside the pending list)")
-    parser.add_argument("--constraints", default="constraints", help="folder of LEVEL.MODE.sdc")
+    parser.add_argument("--constraints", default="constraints", help="folder of DESIGN.MODE.sdc")
+    parser.add_argument("--design", help="the level's design, where its constraints take another name (default: LEVEL)")
     parser.add_argument("--modes", nargs="*", help="modes to require (default: from the constraints folder)")
     parser.add_argument("--print", dest="query", choices=["database", "libraries"],
                         help="print the last database or the Liberty files (corner, file pairs) and stop")

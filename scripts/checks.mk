@@ -32,7 +32,7 @@ ifndef SCAN_BUILD
 include tests/scan/scan.mk
 endif
 
-FLOWCHECK_BUILD = build/flowcheck
+FLOWCHECK_BUILD = $(BUILD_ROOT)/flowcheck
 FLOWCHECK_THREADS ?= 4
 FLOWCHECK_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOWCHECK = $(PYTHON) scripts/check_flow.py
@@ -43,8 +43,8 @@ flowcheck_modes = $(patsubst constraints/$(1).%.sdc,%,$(wildcard constraints/$(1
 
 lane-flow-check top-flow-check: LAYOUT_THREADS = $(FLOWCHECK_THREADS)
 
-# $(call flow_check,LEVEL,BUILD): layout and timing sessions on the level's last database, then
-# the check. A session that fails leaves its report missing, and the check then fails on that.
+# $(call flow_check,DESIGN,BUILD,LEVEL): layout and timing sessions on the level's last database,
+# then the check. A session that fails leaves its report missing, and the check then fails on that.
 define flow_check
 rm -rf $(FLOWCHECK_BUILD)/$(1)
 mkdir -p $(FLOWCHECK_BUILD)/$(1)/layout $(foreach mode,$(call flowcheck_modes,$(1)),$(FLOWCHECK_BUILD)/$(1)/$(mode))
@@ -53,7 +53,7 @@ mkdir -p $(FLOWCHECK_BUILD)/$(1)/layout $(foreach mode,$(call flowcheck_modes,$(
   FLOWCHECK_OUT=$(abspath $(FLOWCHECK_BUILD)/$(1))/layout FLOWCHECK_RCX=$(FLOWCHECK_KIT)/rcx_patterns.rules \
   $(call layout_script,scripts/flow_layout.tcl,$(FLOWCHECK_BUILD)/$(1)/layout/session.log)
 $(foreach mode,$(call flowcheck_modes,$(1)),$(call flow_check_mode,$(1),$(2),$(mode))
-)$(FLOWCHECK) $(1) $(2) --reports $(FLOWCHECK_BUILD)/$(1) --pending signoff/pending
+)$(FLOWCHECK) $(3) $(2) --design $(1) --reports $(FLOWCHECK_BUILD)/$(1) --pending signoff/pending
 endef
 
 define flow_check_mode
@@ -65,10 +65,10 @@ define flow_check_mode
 endef
 
 lane-flow-check:
-	$(call flow_check,mud_lane,$(LANE_BUILD))
+	$(call flow_check,mud_lane,$(LANE_BUILD),$(LANE_NAME))
 
 top-flow-check:
-	$(call flow_check,mud_top,$(TOP_BUILD))
+	$(call flow_check,mud_top,$(TOP_BUILD),$(TOP_NAME))
 
 # Each check must fail on its own fault among the doctored reports
 flow-check-bad:
@@ -80,8 +80,8 @@ flow-check-bad:
 # and GDS. The scan, flat timing and equivalence checks then read the routed databases.
 SIGNOFF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 SIGNOFF_JOBS ?= 8
-LANE_SIGNOFF_OUT = build/signoff/mud_lane
-TOP_SIGNOFF_OUT = build/signoff/mud_top
+LANE_SIGNOFF_OUT = $(BUILD_ROOT)/signoff/mud_lane
+TOP_SIGNOFF_OUT = $(BUILD_ROOT)/signoff/mud_top
 SIGNOFF_LANE_DB = $(LANE_RESULTS)/6_final.odb
 SIGNOFF_TOP_DB = $(TOP_RESULTS)/6_final.odb
 SIGNOFF_CHECKS = lane-signoff top-signoff top-check lane-scan top-scan flat-timing reset4 \
@@ -103,20 +103,20 @@ signoff-build:
 	  top-final
 
 lane-signoff:
-	$(SIGNOFF) run signoff/mud_lane.toml -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/$(LANE_NAME).toml -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 top-signoff:
-	$(SIGNOFF) run signoff/mud_top.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/$(TOP_NAME).toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
-TOP_FULL_DRC_OUT ?= build/signoff-top-full-drc
+TOP_FULL_DRC_OUT ?= $(BUILD_ROOT)/signoff-top-full-drc
 
 top-full-drc:
-	$(SIGNOFF) run signoff/mud_top.toml -D decks=full_decks --only drc -j $(SIGNOFF_JOBS) --out $(TOP_FULL_DRC_OUT)
+	$(SIGNOFF) run signoff/$(TOP_NAME).toml -D decks=full_decks --only drc -j $(SIGNOFF_JOBS) --out $(TOP_FULL_DRC_OUT)
 
 # Sign-off reads each lane of the top as a black box that keeps some of the lane's own wires by
 # its edge and none of its via cells, so the router's 5 nm patches between a via and a wire stand
 # alone there and break M2.a and M2.b. The delivered GDS is checked round each such marker.
-WINDOW_DRC = build/checks/window_drc
+WINDOW_DRC = $(BUILD_ROOT)/checks/window_drc
 WINDOW_DRC_ARGS = --cell mud_top --markers $(TOP_SIGNOFF_OUT)/drc/back.lyrdb --rules M2.a M2.b \
   --deck $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc --threads 4
 
@@ -129,7 +129,7 @@ top-window-drc: $(TOP_RESULTS)/6_final.gds flow/handoff/window_drc.py
 	@echo "top-window-drc: the merged GDS passes round the markers, and sign-off's copy fails there"
 
 # Strict antenna deck on each level's GDS, outside sign-off
-STRICT_ANTENNA = build/checks/strict_antenna
+STRICT_ANTENNA = $(BUILD_ROOT)/checks/strict_antenna
 STRICT_ANTENNA_ARGS = --kit-deck $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc --threads 4
 
 lane-strict-antenna: $(LANE_RESULTS)/6_final.gds scripts/strict_antenna.py

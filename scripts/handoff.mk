@@ -16,14 +16,14 @@ ifndef TOP_RESULTS
 include flow/mud_top/mud_top.mk
 endif
 
-HANDOFF ?= build/handoff
+HANDOFF ?= $(BUILD_ROOT)/handoff
 HANDOFF_THREADS ?= 4
 
 # Inputs: the routed databases and views that the flows leave in build/
 HANDOFF_LANE_RESULTS ?= $(LANE_RESULTS)
 HANDOFF_LANE_VIEWS ?= $(LANE_BUILD)/views
 HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
-HANDOFF_FLAT ?= build/flat
+HANDOFF_FLAT ?= $(BUILD_ROOT)/flat
 HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_RC_CORNERS ?= $(firstword $(wildcard flow/common/rc_corners.tcl) flow/handoff/rc_corners.tcl)
 HANDOFF_RC_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -6,15 +6,15 @@ ifndef TOOLS_DIR
 include tools/tools.mk
 endif
 
-PICTURE_TOP_ODB ?= build/mud_top/results/6_final.odb
-PICTURE_LANE_ODB ?= build/mud_lane/results/6_final.odb
-PICTURE_BUILD ?= build/pictures
+PICTURE_TOP_ODB ?= $(BUILD_ROOT)/mud_top/results/6_final.odb
+PICTURE_LANE_ODB ?= $(BUILD_ROOT)/mud_lane/results/6_final.odb
+PICTURE_BUILD ?= $(BUILD_ROOT)/pictures
 PICTURE_WIDTH ?= 1600
 PICTURE_SCRIPTS = flow/handoff/pictures
 
 .PHONY: pictures
 
-pictures: runs/mud_top_units.png runs/mud_lane_units.png
+pictures: runs/$(TOP_NAME)_units.png runs/$(LANE_NAME)_units.png
 
 # Cell tables, one session of the layout tool a level
 $(PICTURE_BUILD)/mud_top.cells: LAYOUT_THREADS = 4
@@ -30,8 +30,8 @@ $(PICTURE_BUILD)/mud_lane.cells: $(PICTURE_LANE_ODB) $(PICTURE_SCRIPTS)/cells.tc
 	  $(call layout_script,$(PICTURE_SCRIPTS)/cells.tcl,$(@D)/mud_lane_cells.log)
 
 # Pictures; the top's lanes get their pins from the lane's table
-runs/mud_top_units.png: $(PICTURE_BUILD)/mud_top.cells $(PICTURE_BUILD)/mud_lane.cells $(PICTURE_SCRIPTS)/draw_units.py
+runs/$(TOP_NAME)_units.png: $(PICTURE_BUILD)/mud_top.cells $(PICTURE_BUILD)/mud_lane.cells $(PICTURE_SCRIPTS)/draw_units.py
 	$(PYTHON) $(PICTURE_SCRIPTS)/draw_units.py $< $@ --block-table $(PICTURE_BUILD)/mud_lane.cells --width $(PICTURE_WIDTH)
 
-runs/mud_lane_units.png: $(PICTURE_BUILD)/mud_lane.cells $(PICTURE_SCRIPTS)/draw_units.py
+runs/$(LANE_NAME)_units.png: $(PICTURE_BUILD)/mud_lane.cells $(PICTURE_SCRIPTS)/draw_units.py
 	$(PYTHON) $(PICTURE_SCRIPTS)/draw_units.py $< $@ --width $(PICTURE_WIDTH)

@@ -13,7 +13,14 @@
 set -u
 
 cd "$(dirname "$0")/.."
-log_dir=build/checks
+# The wide grade keeps its logs apart, and its own checks are listed as wide-NAME
+if [ "${GRADE:-released}" = released ]; then
+  log_dir=build/checks
+  key_prefix=
+else
+  log_dir=build/$GRADE/checks
+  key_prefix=$GRADE-
+fi
 mkdir -p "$log_dir"
 
 passed=0
@@ -25,12 +32,13 @@ declare -A started_at pids
 
 verdict() {
   local target=$1 status=$2 start=$3
+  local key=$key_prefix$target
   if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "   passed in $(( $(date +%s) - start )) s"
-  elif grep -q "^$target[[:space:]]" signoff/pending 2>/dev/null; then
+  elif grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
     listed=$((listed + 1))
-    echo "   listed miss in $(( $(date +%s) - start )) s: $(grep "^$target[[:space:]]" signoff/pending | head -1)"
+    echo "   listed miss in $(( $(date +%s) - start )) s: $(grep "^$key[[:space:]]" signoff/pending | head -1)"
     tail -5 "$log_dir/$target.log" | sed 's/^/   | /'
   else
     failed=$((failed + 1))

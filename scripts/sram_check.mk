@@ -14,7 +14,7 @@ ifndef TOP_RESULTS
 include flow/mud_top/mud_top.mk
 endif
 
-SRAMCHECK_BUILD ?= build/sramcheck
+SRAMCHECK_BUILD ?= $(BUILD_ROOT)/sramcheck
 SRAMCHECK_THREADS ?= 4
 SRAMCHECK_LANE_DB ?= $(LANE_RESULTS)/6_final.odb
 SRAMCHECK_TOP_DB ?= $(TOP_RESULTS)/6_final.odb

@@ -14,7 +14,7 @@ ifndef TOP_RESULTS
 include flow/mud_top/mud_top.mk
 endif
 
-FLAT_BUILD = build/flat
+FLAT_BUILD = $(BUILD_ROOT)/flat
 FLAT_THREADS ?= 4
 
 # Last database of each level; move these on as the flows go further

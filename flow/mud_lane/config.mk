@@ -2,7 +2,8 @@
 
 LANE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(LANE_DIR)/../..)
-LANE_BUILD ?= $(PROJECT_DIR)/build/mud_lane
+include $(PROJECT_DIR)/flow/common/grade.mk
+LANE_BUILD ?= $(PROJECT_DIR)/$(BUILD_ROOT)/mud_lane
 
 include $(PROJECT_DIR)/flow/common/platform.mk
 

@@ -71,12 +71,66 @@ def netlist_cells(path):
         yield match.group(1), match.group(2)
 
 
+def netlist_pins(path):
+    """Each cell's name, master and the nets on its pins."""
+    text = open(path).read()
+    pattern = r"^\s*(sg13g2_\w+|RM_\w+)\s+\\?(\S+)\s*\((.*?)\);"
+    for match in re.finditer(pattern, text, re.M | re.S):
+        nets = [net.strip().lstrip("\\").strip() for net in
+                re.findall(r"\.\w+\(([^()]*)\)", match.group(3))]
+        yield match.group(1), match.group(2), [net for net in nets if net]
+
+
 def down(value, grid):
     return round(math.floor(value / grid + 1e-9) * grid, 3)
 
 
 def up(value, grid):
     return round(math.ceil(value / grid - 1e-9) * grid, 3)
+
+
+def band_of(name):
+    if name.startswith(LOGIC_UNITS):
+        return "logic"
+    if name.startswith(DATAPATH_UNITS):
+        return "datapath"
+    return "other"
+
+
+def band_areas(netlist, areas, passes=8, widest_net=40):
+    """Cell area of each band. A cell that synthesis left unnamed takes the band of most of the
+    named cells on its nets, in passes outward from them; clock, reset and scan nets are too
+    wide to vote."""
+    cells = list(netlist_pins(netlist))
+    band = {name: band_of(name) for _, name, _ in cells}
+    named = {name for _, name, _ in cells if not name.startswith("_")}
+    members = {}
+    for _, name, nets in cells:
+        for net in nets:
+            members.setdefault(net, []).append(name)
+    known = {name: band[name] for name in named}
+    for _ in range(passes):
+        found = {}
+        for _, name, nets in cells:
+            if name in known:
+                continue
+            votes = {}
+            for net in nets:
+                if len(members[net]) > widest_net:
+                    continue
+                for other in members[net]:
+                    if other in known:
+                        votes[known[other]] = votes.get(known[other], 0) + 1
+            if votes:
+                found[name] = max(sorted(votes), key=votes.get)
+        if not found:
+            break
+        known.update(found)
+    totals = {"logic": 0.0, "datapath": 0.0, "other": 0.0}
+    for cell, name, _ in cells:
+        if not cell.startswith("RM_"):
+            totals[known.get(name, "other")] += areas[cell]
+    return {key: round(value, 1) for key, value in totals.items()}
 
 
 def measure(netlist, areas):
@@ -101,27 +155,34 @@ def measure(netlist, areas):
     return dict(cell_area=cell_area, scan_area=scan_area, flops=flops, macros=macros)
 
 
-def build(cells, sram_w, sram_h):
+def build(cells, sram_w, sram_h, side_channels=(SIDE_CHANNEL, SIDE_CHANNEL), band_split="registers",
+          clear_channels=False):
     # Area to place, and the core that holds it at the target utilization
     placed = (cells["cell_area"] + cells["scan_area"]) * PLACEMENT_GROWTH
     sram_area = 3 * sram_w * sram_h
     core_area = placed / UTILIZATION + sram_area
 
-    die_w = up(sram_w + 2 * SIDE_CHANNEL + 2 * CORE_INSET_X, SITE_X)
+    die_w = up(sram_w + sum(side_channels) + 2 * CORE_INSET_X, SITE_X)
     core_w = die_w - 2 * CORE_INSET_X
     core_h = up(core_area / core_w, ROW_Y)
     die_h = round(core_h + 2 * CORE_INSET_Y, 3)
 
     # Split the height left over by the SRAMs between the bands, in the ratio of their registers
-    flops = cells["flops"]
-    logic_share = flops["logic"] / max(1, flops["logic"] + flops["datapath"])
+    # or of their cell area. Cells that only synthesis names (buffers, gates between units) count
+    # in neither.
+    if band_split == "area":
+        shares = cells["band_area"]
+    else:
+        shares = cells["flops"]
+    logic_share = shares["logic"] / max(1, shares["logic"] + shares["datapath"])
     band_total = core_h - 3 * sram_h - BACK_GAP
     logic_band = down(band_total * logic_share, ROW_Y)
 
     # Stack from the pin edge: logic band, window SRAM, spectrum A, datapath band, spectrum B
     x0 = CORE_INSET_X
     y0 = CORE_INSET_Y
-    sram_x = down(x0 + (core_w - sram_w) / 2, MACRO_GRID_X)
+    left_share = side_channels[0] / sum(side_channels)
+    sram_x = down(x0 + (core_w - sram_w) * left_share, MACRO_GRID_X)
     window_y = round(y0 + logic_band, 3)
     a_y = round(window_y + sram_h + BACK_GAP, 3)
     b_y = round(y0 + core_h - sram_h, 3)
@@ -146,6 +207,15 @@ def build(cells, sram_w, sram_h):
             min(y0 + core_h, macro["y"] + sram_h + HALO),
         ])
 
+    # Keep cells out of the side channels beside the back-to-back pair as well, which are the
+    # only way for vertical wires between the bands
+    channels = []
+    if clear_channels:
+        pair = (window_y - HALO, a_y + sram_h + HALO)
+        channels.append([x0, pair[0], sram_x - HALO, pair[1]])
+        channels.append([sram_x + sram_w + HALO, pair[0], x0 + core_w, pair[1]])
+        blockages.extend(channels)
+
     free_area = core_w * core_h - sram_area
     errors = []
     if logic_band < 2 * HALO or datapath_band < 2 * HALO:
@@ -158,10 +228,12 @@ def build(cells, sram_w, sram_h):
         core=[x0, y0, round(x0 + core_w, 3), round(y0 + core_h, 3)],
         macros=macros,
         blockages=[[round(value, 3) for value in box] for box in blockages],
+        channels=[[round(value, 3) for value in box] for box in channels],
         sram=dict(master=SRAM, width=sram_w, height=sram_h),
         pins=dict(edge="bottom", x0=PIN_SPAN[0], x1=PIN_SPAN[1], layers=["Metal2", "Metal4"]),
-        bands=dict(logic=logic_band, datapath=datapath_band, logic_share=round(logic_share, 3)),
-        side_channel=round(sram_x - x0, 3),
+        bands=dict(logic=logic_band, datapath=datapath_band, logic_share=round(logic_share, 3),
+                   split=band_split),
+        side_channels=[round(sram_x - x0, 3), round(x0 + core_w - sram_x - sram_w, 3)],
         estimate=dict(placed_cell_area=round(placed, 1), free_area=round(free_area, 1),
                       utilization=round(placed / free_area, 4), cells=cells),
         errors=errors,
@@ -185,6 +257,8 @@ def write_tcl(plan, path):
                       f"orient {macro['orient']}}}\n")
         for box in plan["blockages"]:
             out.write("lappend floorplan_blockages {%s}\n" % " ".join(f"{value:g}" for value in box))
+        for box in plan["channels"]:
+            out.write("lappend floorplan_channels {%s}\n" % " ".join(f"{value:g}" for value in box))
         pins = plan["pins"]
         out.write(f"set floorplan_pins {{x0 {pins['x0']:g} x1 {pins['x1']:g} "
                   f"layers {{{' '.join(pins['layers'])}}}}}\n")
@@ -196,13 +270,22 @@ def main():
     parser.add_argument("--liberty", required=True, help="standard-cell Liberty, for cell areas")
     parser.add_argument("--sram-lef", required=True)
     parser.add_argument("--out", required=True, help="folder for floorplan.mk, .tcl and .json")
+    parser.add_argument("--side-channels", type=float, nargs=2, default=(SIDE_CHANNEL, SIDE_CHANNEL),
+                        metavar=("LEFT", "RIGHT"), help="least widths of the channels beside the SRAM strip, um")
+    parser.add_argument("--band-split", choices=["registers", "area"], default="registers",
+                        help="what sets the ratio of the logic band to the datapath band")
+    parser.add_argument("--clear-channels", action="store_true",
+                        help="keep cells out of the side channels beside the window and spectrum A pair")
     args = parser.parse_args()
 
     sram_w, sram_h = lef_size(args.sram_lef, SRAM)
-    cells = measure(args.netlist, liberty_areas(args.liberty))
+    areas = liberty_areas(args.liberty)
+    cells = measure(args.netlist, areas)
+    if args.band_split == "area":
+        cells["band_area"] = band_areas(args.netlist, areas)
     if cells["macros"] != 3:
         sys.exit(f"floorplan: the netlist has {cells['macros']} SRAMs, not 3")
-    plan = build(cells, sram_w, sram_h)
+    plan = build(cells, sram_w, sram_h, args.side_channels, args.band_split, args.clear_channels)
 
     estimate = plan["estimate"]
     print(f"floorplan: {cells['cell_area']:.0f} um2 of cells, {cells['scan_area']:.0f} um2 more "
@@ -212,7 +295,9 @@ def main():
     print(f"floorplan: free area {estimate['free_area']:.0f} um2, expected utilization "
           f"{100 * estimate['utilization']:.1f}%")
     print(f"floorplan: logic band {plan['bands']['logic']:g} um, datapath band "
-          f"{plan['bands']['datapath']:g} um, side channels {plan['side_channel']:g} um")
+          f"{plan['bands']['datapath']:g} um, split by {args.band_split} "
+          f"(logic share {plan['bands']['logic_share']:g}), side channels "
+          f"{' and '.join(f'{width:g}' for width in plan['side_channels'])} um")
     for macro in plan["macros"]:
         print(f"floorplan: {macro['role']:10} {macro['orient']:2} at ({macro['x']:g}, {macro['y']:g}), "
               f"pins {macro['pins']}")

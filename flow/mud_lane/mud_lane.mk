@@ -13,17 +13,20 @@
 #
 # Each step starts again from the first stage whose inputs changed.
 
+ifndef BUILD_ROOT
+include flow/common/grade.mk
+endif
 ifndef TOOLS_DIR
 include tools/tools.mk
 endif
 include flow/common/cells.mk
 
 LANE_CONFIG = flow/mud_lane/config.mk
-LANE_BUILD = build/mud_lane
+LANE_BUILD = $(BUILD_ROOT)/mud_lane
 LANE_RESULTS = $(LANE_BUILD)/results
 LANE_SDC = constraints/mud_lane.func.sdc
 LANE_SHIFT_SDC = constraints/mud_lane.shift.sdc
-LANE_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/mud_lane.json"))["files"]))')
+LANE_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(LANE_NAME).json"))["files"]))')
 LANE_FLOW = $(call layout_flow,$(LANE_CONFIG),$(LANE_BUILD))
 LANE_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 LANE_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -41,16 +44,16 @@ lane-synth: $(LANE_BUILD)/synth/mud_lane.v
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb
 lane-report: $(LANE_BUILD)/reports/3_place_func/timing.rpt $(LANE_BUILD)/reports/3_place_shift/timing.rpt \
-  runs/mud_lane_placed.png
+  runs/$(LANE_NAME)_placed.png
 lane-cts: $(LANE_BUILD)/reports/4_cts_func/timing.rpt $(LANE_BUILD)/reports/4_cts_shift/timing.rpt
 lane-grt: $(LANE_RESULTS)/5_1_grt.odb
 lane-route: $(LANE_RESULTS)/5_route.odb
-lane-final: $(LANE_RESULTS)/6_final.gds runs/mud_lane_routed.png
+lane-final: $(LANE_RESULTS)/6_final.gds runs/$(LANE_NAME)_routed.png
 lane-views: $(LANE_BUILD)/views/mud_lane.lef \
   $(foreach view,slow typ fast shift_slow shift_typ shift_fast,$(LANE_BUILD)/views/mud_lane_$(view).lib)
 
 # Synthesis
-$(LANE_BUILD)/synth/mud_lane.v: $(LANE_FILES) $(LANE_SDC) designs/mud_lane.json tools/synth.tcl \
+$(LANE_BUILD)/synth/mud_lane.v: $(LANE_FILES) $(LANE_SDC) designs/$(LANE_NAME).json tools/synth.tcl \
   flow/common/cells.mk
 	mkdir -p $(@D)
 	printf '%s\n' $(LANE_FILES) > $(@D)/files.f
@@ -64,10 +67,17 @@ $(LANE_RESULTS)/1_synth.odb: $(LANE_BUILD)/synth/mud_lane.v $(LANE_SDC) $(LANE_S
 	$(LANE_FLOW) do-1_synth
 
 # Floorplan
+# The wide grade's dechirp holds twice the multipliers but few more registers, so its bands are
+# split by cell area. Its side channels carry the wider buses between the bands.
+LANE_SIDE_CHANNELS ?= 80 60
+LANE_FLOORPLAN_ARGS_released =
+LANE_FLOORPLAN_ARGS_wide = --band-split area --side-channels $(LANE_SIDE_CHANNELS) $(LANE_CLEAR_CHANNELS)
+LANE_CLEAR_CHANNELS ?= --clear-channels
+
 $(LANE_BUILD)/floorplan/floorplan.tcl: $(LANE_BUILD)/synth/mud_lane.v flow/mud_lane/floorplan.py
 	$(PYTHON) flow/mud_lane/floorplan.py --netlist $< \
 	  --liberty $(LANE_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --sram-lef $(LANE_SRAM_DIR)/lef/$(LANE_SRAM).lef --out $(@D)
+	  --sram-lef $(LANE_SRAM_DIR)/lef/$(LANE_SRAM).lef --out $(@D) $(LANE_FLOORPLAN_ARGS_$(GRADE))
 
 $(LANE_RESULTS)/2_1_floorplan.odb: $(LANE_RESULTS)/1_synth.odb $(LANE_BUILD)/floorplan/floorplan.tcl \
   flow/mud_lane/floorplan.tcl flow/mud_lane/pins.tcl flow/mud_lane/scan_swap.tcl \
@@ -127,7 +137,7 @@ $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
 	$(LANE_FLOW) do-gds
 
-runs/mud_lane_routed.png: $(LANE_RESULTS)/6_final.odb flow/mud_lane/picture.tcl
+runs/$(LANE_NAME)_routed.png: $(LANE_RESULTS)/6_final.odb flow/mud_lane/picture.tcl
 	$(LANE_SCRIPT_ENV) LANE_DEF=$(abspath $(LANE_RESULTS))/6_final.def LANE_PICTURE=$(abspath $@) \
 	  $(call picture,flow/mud_lane/picture.tcl,$(LANE_BUILD)/logs/picture_routed.log)
 
@@ -149,7 +159,7 @@ $(LANE_BUILD)/reports/3_place_%/timing.rpt: $(LANE_RESULTS)/3_place.odb flow/mud
 	cat $@
 	$(PYTHON) flow/mud_lane/path_table.py $(@D)/paths.rpt --count 10
 
-runs/mud_lane_placed.png: $(LANE_BUILD)/placed/mud_lane.def flow/mud_lane/picture.tcl
+runs/$(LANE_NAME)_placed.png: $(LANE_BUILD)/placed/mud_lane.def flow/mud_lane/picture.tcl
 	$(LANE_SCRIPT_ENV) LANE_PICTURE=$(abspath $@) \
 	  $(call picture,flow/mud_lane/picture.tcl,$(LANE_BUILD)/placed/picture.log)
 
@@ -170,7 +180,7 @@ $(LANE_BUILD)/views/mud_lane_%.lib: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/
 
 # Sign-off's early check of the constraints
 lane-early: $(LANE_BUILD)/placed/mud_lane.def
-	$(SIGNOFF) run signoff/mud_lane.toml --early $< --out build/signoff-early-lane
+	$(SIGNOFF) run signoff/$(LANE_NAME).toml --early $< --out $(BUILD_ROOT)/signoff-early-lane
 
 lane-clean:
 	rm -rf $(LANE_BUILD)

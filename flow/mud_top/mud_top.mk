@@ -14,23 +14,26 @@
 # Until the lane's abstract and timing views exist, point LANE_VIEWS at a folder that holds
 # mud_lane.lef, mud_lane_slow.lib and mud_lane_fast.lib.
 
+ifndef BUILD_ROOT
+include flow/common/grade.mk
+endif
 ifndef TOOLS_DIR
 include tools/tools.mk
 endif
 include flow/common/cells.mk
 
 TOP_CONFIG = flow/mud_top/config.mk
-TOP_BUILD = build/mud_top
+TOP_BUILD = $(BUILD_ROOT)/mud_top
 TOP_RESULTS = $(TOP_BUILD)/results
 TOP_SDC = constraints/mud_top.func.sdc
-LANE_VIEWS ?= build/mud_lane/views
-TOP_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/mud_top.json"))["files"]))')
+LANE_VIEWS ?= $(BUILD_ROOT)/mud_lane/views
+TOP_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(TOP_NAME).json"))["files"]))')
 TOP_FLOW = $(call layout_flow,$(TOP_CONFIG),$(TOP_BUILD)) LANE_VIEWS=$(abspath $(LANE_VIEWS))
 TOP_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 # Each macro of the top and the GDS that fills it
-TOP_MACRO_GDS = mud_lane=$(abspath build/mud_lane/results/6_final.gds) \
+TOP_MACRO_GDS = mud_lane=$(abspath $(BUILD_ROOT)/mud_lane/results/6_final.gds) \
   $(foreach sram,$(TOP_SRAMS),$(sram)=$(TOP_SRAM_DIR)/gds/$(sram).gds)
 TOP_SYNTH_LIBS = $(TOP_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
@@ -46,15 +49,15 @@ TOP_LANE_VIEWS = $(LANE_VIEWS)/mud_lane.lef $(LANE_VIEWS)/mud_lane_slow.lib $(LA
 top-synth: $(TOP_BUILD)/synth/mud_top.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
-top-report: $(TOP_BUILD)/reports/placed_timing.rpt runs/mud_top_placed.png
+top-report: $(TOP_BUILD)/reports/placed_timing.rpt runs/$(TOP_NAME)_placed.png
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/reports/routed_slow.rpt $(TOP_BUILD)/reports/routed_fast.rpt \
-  runs/mud_top_routed.png
+  runs/$(TOP_NAME)_routed.png
 
 # Synthesis: the lane's Liberty cell takes the place of its RTL, so the lane stays a black box
-$(TOP_BUILD)/synth/mud_top.v: $(TOP_FILES) $(TOP_SDC) designs/mud_top.json tools/synth.tcl \
+$(TOP_BUILD)/synth/mud_top.v: $(TOP_FILES) $(TOP_SDC) designs/$(TOP_NAME).json tools/synth.tcl \
   flow/common/cells.mk $(LANE_VIEWS)/mud_lane_slow.lib
 	mkdir -p $(@D)
 	printf '%s\n' $(TOP_FILES) > $(@D)/files.f
@@ -70,7 +73,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/synth/mud_top.v $(TOP_SDC) $(TOP_SETTIN
 # Floorplan: the L from the lane's outline, its abstract once it exists
 $(TOP_BUILD)/floorplan/floorplan.tcl: flow/mud_top/floorplan.py $(LANE_VIEWS)/mud_lane.lef
 	$(PYTHON) flow/mud_top/floorplan.py --lane-lef $(LANE_VIEWS)/mud_lane.lef \
-	  --lane-floorplan build/mud_lane/floorplan/floorplan.json \
+	  --lane-floorplan $(BUILD_ROOT)/mud_lane/floorplan/floorplan.json \
 	  --sram-lef-dir $(TOP_SRAM_DIR)/lef --out $(@D)
 
 $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/floorplan/floorplan.tcl \
@@ -123,7 +126,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/mud_top/route_outlin
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb build/mud_lane/results/6_final.gds \
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(BUILD_ROOT)/mud_lane/results/6_final.gds \
   flow/mud_top/merge_macros.py flow/mud_top/pin_shapes.py
 	$(TOP_FLOW) do-gds GDS_ALLOW_EMPTY="mud_lane|RM_IHPSG13_"
 	$(PYTHON) flow/mud_top/merge_macros.py $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_1_macros.gds $(TOP_MACRO_GDS) \
@@ -138,7 +141,7 @@ $(TOP_BUILD)/reports/routed_%.rpt: $(TOP_RESULTS)/6_final.odb flow/mud_top/repor
 	  $(call layout_script,flow/mud_top/report_stage.tcl,$(TOP_BUILD)/reports/report_routed_$*.log)
 	cat $@
 
-runs/mud_top_routed.png: $(TOP_RESULTS)/6_final.odb flow/mud_top/picture.tcl
+runs/$(TOP_NAME)_routed.png: $(TOP_RESULTS)/6_final.odb flow/mud_top/picture.tcl
 	$(TOP_SCRIPT_ENV) TOP_PICTURE=$(abspath $@) TOP_DEF=$(abspath $(TOP_RESULTS))/6_final.def \
 	  $(call picture,flow/mud_top/picture.tcl,$(TOP_BUILD)/logs/picture_routed.log)
 
@@ -158,13 +161,13 @@ $(TOP_BUILD)/reports/placed_timing.rpt $(TOP_BUILD)/placed/mud_top.def: $(TOP_RE
 	$(PYTHON) flow/mud_lane/path_table.py $(TOP_BUILD)/reports/placed_matcher.rpt --count 10
 	grep -E 'MET|VIOLATED' $(TOP_BUILD)/reports/placed_round_trip.rpt
 
-runs/mud_top_placed.png: $(TOP_BUILD)/placed/mud_top.def flow/mud_top/picture.tcl
+runs/$(TOP_NAME)_placed.png: $(TOP_BUILD)/placed/mud_top.def flow/mud_top/picture.tcl
 	$(TOP_SCRIPT_ENV) TOP_PICTURE=$(abspath $@) TOP_DEF=$(abspath $<) \
 	  $(call picture,flow/mud_top/picture.tcl,$(TOP_BUILD)/placed/picture.log)
 
 # Sign-off's early check of the constraints
 top-early: $(TOP_BUILD)/placed/mud_top.def
-	$(SIGNOFF) run signoff/mud_top.toml --early $< --out build/signoff-early-top
+	$(SIGNOFF) run signoff/$(TOP_NAME).toml --early $< --out $(BUILD_ROOT)/signoff-early-top
 
 # Floorplan and scan targets of both levels, on the placed layouts
 TOP_CHECK_LEFS = $(TOP_KIT)/lef/sg13g2_tech.lef $(TOP_KIT)/lef/sg13g2_stdcell.lef \
@@ -172,7 +175,7 @@ TOP_CHECK_LEFS = $(TOP_KIT)/lef/sg13g2_tech.lef $(TOP_KIT)/lef/sg13g2_stdcell.le
 
 top-check: $(TOP_BUILD)/placed/mud_top.def
 	$(PYTHON) scripts/check_floorplan.py --top-def $< --top-config $(TOP_CONFIG) \
-	  --lane-def build/mud_lane/placed/mud_lane.def --lane-config flow/mud_lane/config.mk \
+	  --lane-def $(BUILD_ROOT)/mud_lane/placed/mud_lane.def --lane-config flow/mud_lane/config.mk \
 	  --lef $(TOP_CHECK_LEFS) $(LANE_VIEWS)/mud_lane.lef
 
 # The check must fail on a floorplan that breaks its targets

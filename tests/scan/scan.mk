@@ -14,7 +14,7 @@ ifndef TOP_RESULTS
 include flow/mud_top/mud_top.mk
 endif
 
-SCAN_BUILD = build/scan
+SCAN_BUILD = $(BUILD_ROOT)/scan
 SCAN_THREADS ?= 4
 SCAN_RUNS ?= 6
 SCAN_BAD_CHAIN ?= 1

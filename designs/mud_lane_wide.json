@@ -1,0 +1,95 @@
+{
+  "top": "mud_lane",
+  "files": [
+    "rtl/mud_pkg_wide.sv",
+    "rtl/lane_tables_pkg.sv",
+    "rtl/mud_reset_sync.sv",
+    "rtl/mud_clock_gate.sv",
+    "rtl/mud_sram_512x64.sv",
+    "rtl/lane_multiply.sv",
+    "rtl/lane_sine.sv",
+    "rtl/lane_intake.sv",
+    "rtl/lane_dechirp.sv",
+    "rtl/lane_fft.sv",
+    "rtl/lane_search.sv",
+    "rtl/lane_cancel.sv",
+    "rtl/lane_ctrl.sv",
+    "rtl/mud_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.692,
+      "target_ns": 7.692
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "mud_tb",
+    "files": [
+      "rtl/mud_sync.sv",
+      "rtl/mud_sram_64x64.sv",
+      "rtl/mud_sram_256x32.sv",
+      "rtl/mud_spine_relay.sv",
+      "rtl/mud_dispatch.sv",
+      "rtl/mud_matcher.sv",
+      "rtl/mud_tracker.sv",
+      "rtl/mud_result_fifo.sv",
+      "rtl/mud_reg_port.sv",
+      "rtl/mud_regs.sv",
+      "rtl/mud_top.sv",
+      "tb/mud_tb_pkg.sv",
+      "tb/mud_tb_case_pkg.sv",
+      "tb/mud_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.g_lane[0].u_lane",
+    "plusargs": [
+      "+test=workload",
+      "+test=sf_sweep",
+      "+test=busy_channel",
+      "+test=unmatched",
+      "+test=halfstep",
+      "+test=silence",
+      "+test=backpressure",
+      "+test=reg_traffic",
+      "+test=framing",
+      "+test=reset_clk",
+      "+test=reset_reg",
+      "+test=reset_min +seed=3"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/lane.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/mud_lane/config.mk",
+    "sdc": [
+      "constraints/mud_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
