@@ -11,7 +11,9 @@ come from the review of the first full sign-off; their runs are recorded in
 the floorplan proposed for release 1.1, and the trials that answer them are
 recorded in the run record Floorplan of release 1.1. Rows 38 to 46 come from an
 independent review of that proposed floorplan, given only the specification and
-the plan; the release run of 1.1 answers those that need a layout.
+the plan; the release run of 1.1 answers those that need a layout. Rows 47 to 56
+come from an independent review of the wide grade's plan (the plan's section Wide
+grade), given only the specification and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -439,3 +441,80 @@ the plan; the release run of 1.1 answers those that need a layout.
      - low
      - The plan's text is corrected.
      - the plan
+   * - 47
+     - The wide lane keeps its side channels beside the window and spectrum A
+       strips free of cells, 79.68 and 60.32 um wide, so between two lower
+       lanes 163.04 um carry no cell at that height, four times the 40 um cap
+       on plain channels.
+     - low
+     - No change. The cap is on the plain channels between lanes, which are
+       19.2 um. The side channels lie inside the lane's outline and carry its
+       wires between its bands, as the released lane's 45 um channels do, and
+       without them global route failed (the plan's section Lane outline).
+     - floorplan check (channels between lanes)
+   * - 48
+     - The 61.9% utilization counts the 53,575 um2 of cleared channels as free
+       core, so the placer works at about 67% of the area that it may fill.
+     - medium
+     - The plan now gives both figures. Utilization keeps its definition, in
+       which every channel of the core counts, and placement measured 62.7%
+       against 61.8% in the released lane.
+     - ``make GRADE=wide lane-report``; floorplan check
+   * - 49
+     - The outline assumes that placement adds 5% of cell area, where the
+       released lane's figures imply 5 to 8%, so the wide lane could place at
+       up to 63.7%.
+     - medium
+     - The plan now quotes the measured placement, 62.7%, which lies within
+       the floorplan check's tolerance of 62%.
+     - floorplan check
+   * - 50
+     - The plan did not count the wires between the bands; read back from the
+       trials' overflow, the chosen channels are near their adjusted capacity,
+       not well inside it.
+     - medium
+     - The plan now gives the count from the placed layout, 328 nets across
+       about 350 adjusted tracks (583 raw), and says that the channels are
+       nearly full. Detailed routing is the test.
+     - ``make GRADE=wide lane-route``: no router violation
+   * - 51
+     - The plan said every script is shared and the released grade unchanged,
+       yet the lane's floorplan rules differ, with no settings by grade
+       described.
+     - medium
+     - The plan names the four settings that the lane's make file and
+       layout settings choose by grade. The released grade's floorplan files
+       were compared with release 1.1's and are the same.
+     - release run: the released grade's routed DEFs against release 1.1's
+   * - 52
+     - The interface specification fixed the lane chains at 665 flops and
+       26.6 us a pattern, and register 0x0004 had no value, for either grade.
+     - medium
+     - The interface specification gives the wide grade's chains (740, 740,
+       740 and 738 flops, 29.6 us a pattern) and register 0x0004 for both
+       grades.
+     - ``make GRADE=wide top-scan``; testbench
+   * - 53
+     - The plan spoke of two butterflies at 2 bins per cycle, where the lane
+       section has one whole butterfly a cycle, which one 64-bit SRAM word in
+       and one out can feed.
+     - low
+     - The text is corrected.
+     - the plan
+   * - 54
+     - The 1.5% IR share per level was asserted for the wide grade without a
+       figure, while the lane's cell area grows by 28%.
+     - low
+     - The plan quotes the released levels' drops (0.062% and 0.089% on VDD),
+       far below the share.
+     - sign-off's ir check of both wide levels
+   * - 55
+     - The window pins' positions on the moved notch were not stated.
+     - low
+     - The plan gives their start and pitch on the notch's edge.
+     - floorplan check (notch ports)
+   * - 56
+     - The plan named no limits files for the wide grade.
+     - low
+     - The plan names both.
+     - sign-off's lock check

@@ -268,7 +268,7 @@ to read-only registers are ignored, and both are acknowledged.
 Address        Acc    Reset               Contents
 =============  =====  ==================  ====================================
 0x0000         R      0x4D554401          identification
-0x0004         R      see text            bits 1:0 ``BINS_PER_CYCLE``, 15:8 lanes (4), 23:16 users (64)
+0x0004         R      see text            bits 1:0 ``BINS_PER_CYCLE``, 15:8 lanes (4), 23:16 users (64): 0x00400401, or 0x00400402 in the wide grade
 0x0008         RW     0x00000400          ``THRESHOLD``, bits 16:0, unsigned magnitude
 0x000C         RW     0x00000004          ``USERS``, bits 2:0, peaks a window at most (1 to 4; 0 acts as 1, above 4 as 4)
 0x0010         RW     0x00000018          ``TOLERANCE``, bits 7:0, sixteenths of a bin
@@ -363,14 +363,16 @@ stage.
 Chains     Owner     Clock     Flops in each chain
 =========  ========  ========  ==============================================
 0 to 15    lanes     clk       lane ``L`` owns ``4L`` to ``4L+3``: 665, 665,
-                               665 and 662
+                               665 and 662, or 740, 740, 740 and 738 in the
+                               wide grade
 16 to 21   top       clk       639 or 640, the top's 3,835 ``clk`` flops cut
                                into six equal runs
 22         top       reg_clk   71
 =========  ========  ========  ==============================================
 
 No chain of the top is longer than a lane chain, so the longest lane chain
-sets the shift: 665 cycles a pattern, 26.6 us at the 25 MHz shift clock.
+sets the shift: 665 cycles a pattern, 26.6 us at the 25 MHz shift clock,
+or 740 cycles and 29.6 us in the wide grade.
 The counts are those that the scan shift simulation traced in the routed
 top of this revision. A new layout can move a few flops between the top's
 ``clk`` chains but keeps them equal.

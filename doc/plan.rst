@@ -1103,3 +1103,156 @@ setup +1.253 ns and hold +0.089 ns at the top, with 6,493 repair, hold and
 scan buffers against 7,366 in release 1.0.1. Placement seeds 2 and 3, run
 once on the release layout, ended without overflow and with 2 tracks over on
 2 edges inside the matcher.
+
+Wide grade
+----------
+
+The wide grade runs each lane at the planned 2 bins per cycle, where the specification's
+throughput figures apply as written: a 1,024-point window with four users in at most 8,192
+cycles and 128 points in at most 1,024. It is a second build of the same RTL. The package
+``rtl/mud_pkg_wide.sv`` takes the place of ``rtl/mud_pkg.sv`` and sets ``BINS_PER_CYCLE``
+to 2, and every other source file, constraint and script is shared with the released grade.
+You select it with ``make GRADE=wide``, which builds into ``build/wide/`` and signs off with
+``signoff/mud_lane_wide.toml`` and ``signoff/mud_top_wide.toml``. Their limits are in
+``signoff/mud_lane_wide.limits.toml`` and ``signoff/mud_top_wide.limits.toml``.
+
+The lane's layout differs by grade in four settings, which the lane's make file and layout
+settings choose from ``GRADE``: the band split, the widths of the side channels, the channels
+kept clear of cells, and the port registers fixed beside the pins (see Lane outline). The
+released grade keeps the settings of release 1.1, and its floorplan files are the same.
+
+At 2 bins per cycle the lane has two dechirp multipliers and two cancellation lanes, and
+does a whole butterfly each cycle instead of half of one, so its datapath buses are twice as
+wide. The top, its ports, its clocks and the lane's pins are those of the released grade. Only
+register 0x0004 reads back 2 in its low bits (0x00400402). The testbench measures 6,876 cycles for a 1,024-point window with
+four users and 837 for 128 points, with the same round trip of 8 cycles.
+
+Lane outline
+~~~~~~~~~~~~
+
+The first synthesis at 2 bins per cycle gave 30,829 cells, 2,960 of them registers, and
+408,267 um2 of standard cells. Scan adds 43,168 um2 and placement about 5%, so the placed
+cells come to 474,007 um2. At 62% they need 764,528 um2 of free core, and with the three
+SRAMs (450,307 um2) a core of 1,214,835 um2.
+
+The released lane's layout could not route at this size. With the released floorplan stretched
+to 1,398.6 um, global route failed with 5,013 tracks of overflow, most of it in the side
+channels beside the window and spectrum A strips. Those channels are the only way for
+vertical wires between the two bands, since the strips block Metal1 to Metal4. Three causes
+were read from the placed layout and its congestion report:
+
+* The bands were split in the ratio of their registers, 0.399 for the logic band. The two
+  dechirp multipliers hold much logic and few registers, so dechirp spilled over into the
+  datapath band, and its pipelines crossed the channels. The wide grade splits the bands by
+  cell area instead (0.448), with each unnamed cell counted in the band of the registers on
+  its nets.
+* The placer filled the side channels with cells, whose nets then took the channels' vertical
+  tracks. The wide grade keeps the channels beside the back-to-back pair free of cells.
+* The left channel carried about three quarters of the overflow, because the pins, and with
+  them the port logic, lie in the left two thirds of the bottom edge.
+
+The placer also drew the report registers and their port buffers into the datapath band, up
+to 0.8 mm from their pins, and the top's load on those wires broke the slew limit at four lane
+outputs. The wide lane therefore moves every register and port buffer on a port's net into
+the rows along the pin edge after global placement, and the farthest of them then stands 54 um
+from its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Trial, through global route
+     - Lane
+     - Overflow, adjusted capacity
+     - Edges short of free tracks
+   * - released floorplan, channels 44.64 um
+     - 878.4 x 1,398.6 um
+     - 5,013
+     - 49, route failed
+   * - area split, channels cleared, 44.64 um each
+     - 878.4 x 1,398.6 um
+     - 3,309
+     - none
+   * - the same, 60 um each
+     - 908.64 x 1,353.24 um
+     - 2,406
+     - none
+   * - the same, 89.76 um left and 45.44 um right
+     - 923.52 x 1,330.56 um
+     - 891
+     - none
+   * - the same, 79.68 um left and 60.32 um right
+     - 928.32 x 1,323 um
+     - 254
+     - none
+   * - the same, with the port registers fixed beside the pins
+     - 928.32 x 1,323 um
+     - 759
+     - none
+
+The wide lane is therefore 928.32 x 1,323 um (1.228 mm2), with a core of 924.48 x 1,315.44
+um, side channels of 79.68 um on the left and 60.32 um on the right, a logic band of 328.86
+um and a datapath band of 408.78 um. The SRAM strips, their order and orientations, and the
+pin span from 40 to 640 um of the bottom edge are those of the released lane.
+
+Its expected utilization is 61.9%, and placement measured 62.7% (480,025 um2 of cells), where
+the released lane measured 61.8%. The cleared channels (53,575 um2) count as core, as every
+other channel does, so the placer works at 67.4% of the area that it may fill. With the port
+registers fixed, 328 nets have cells in both bands, and the two channels offer about 350
+vertical tracks after the router's reserve on Metal2 and Metal4 (583 before it). Global route
+overflows only that reserve, by 759 tracks, against 1,563 in the released lane, and the
+detailed route ends without a violation. The channels are therefore nearly full, and a wider
+datapath would need wider channels. Note that the specification's 40 um cap is on the plain
+channels between lanes, which are 19.2 um. The side channels lie inside the lane's own
+outline and carry its wires between its bands, as the released lane's 45 um channels do.
+
+Top outline
+~~~~~~~~~~~
+
+The top's floorplan script builds the L from the lane's outline exactly as for the released
+grade. The lanes stand 19.2 um apart after rounding to the macro grid, so ``W`` = 268.8 + 3
+x 928.32 + 2 x 19.2 rounds up to 3,094.56 um. The spine is 145.8 um and the band 149.04 um,
+and ``H`` is 2,940.84 um, 778 rows of 3.78 um. The elbow lies at (1,540.8, 1,468.8) um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Wide grade
+     - Limit
+   * - bounding box
+     - 3,094.56 x 2,940.84 um, 9,100,606 um2
+     - 9,333,333 um2
+   * - L, SRAMs included
+     - 6.813 mm2
+     - 7 mm2
+   * - channels between lanes
+     - 19.2 um
+     - 40 um
+   * - region beside lane 3
+     - 612.48 x 1,323 um
+     -
+   * - corridor
+     - 268.8 um
+     -
+
+The region beside lane 3 is 113 um taller than in the released grade, and the user-state
+SRAMs stand at its top as before, so the matcher has more room below them. The window pins
+move with the notch to y = 1,468.8 um and start 30 um east of the elbow, at x = 1,570.8 um,
+at a pitch of 3.36 um.
+
+Clocks, scan and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's clock tree grows from about 2,660 to 2,960 registers. The SRAM branch and the
+register tree are built by the same scripts, and the top's tree balances its boundary
+registers to the insertion delays of the wide lane's timing views. Flat timing at the fast
+corner reports the skew and hold at the lane boundaries. The lane's four scan chains hold
+740, 740, 740 and 738 flops, against 665 in the released grade, so a pattern shifts in 740
+cycles, or 29.6 us at 25 MHz. The top's seven chains are unchanged.
+
+The lane's power grid is that of the released lane, stretched to its outline. Its static drop
+is held to 1.5% of the supply at each level, as in the released grade, so that the two
+levels stay within 3% together. The released lane drops 0.062% on VDD and the top 0.089%, so
+the lane's 28% more cell area leaves a wide margin.
