@@ -20,7 +20,8 @@ include scripts/sram_check.mk
 include scripts/handoff.mk
 include scripts/pictures.mk
 
-.PHONY: all test model-test cases lane-test lane-bench top-bench place route early docs-check handoff
+.PHONY: all test wide-test grade-test model-test cases lane-test lane-bench top-bench place route early docs-check \
+  handoff
 
 all: place
 
@@ -33,7 +34,7 @@ cases:
 
 # Lane unit test against the model
 lane-test:
-	tests/lane/run_lane_tests.sh
+	tests/lane/run_lane_tests.sh $(if $(filter wide,$(GRADE)),2)
 
 # Testbench, coverage and mutants on the RTL, through the sign-off command
 lane-bench:
@@ -53,7 +54,7 @@ early: lane-early top-early
 docs-check:
 	$(PYTHON) -c 'import docutils.core, sys; [docutils.core.publish_string(open(f).read(), writer_name="null", settings_overrides={"report_level": 2, "halt_level": 2}) for f in sys.argv[1:]]; print("documents render")' doc/*.rst
 
-CHECKS = docs-check model-test lane-test top-bench lane-bench \
+CHECKS = +wide-test docs-check model-test lane-test top-bench lane-bench \
   lane-place lane-report lane-early lane-final +lane-strict-antenna lane-views lane-flow-check \
   top-place top-report top-early top-check top-final top-flow-check flow-check-bad \
   lane-sram-check top-sram-check sram-check-bad \
@@ -67,4 +68,17 @@ ROUTED_DATABASES = LANE_EQUIV_DB=$(SIGNOFF_LANE_DB) TOP_EQUIV_DB=$(SIGNOFF_TOP_D
 
 test:
 	$(ROUTED_DATABASES) scripts/run_checks.sh $(CHECKS)
+
+# The wide grade's checks in CI, started beside the released grade's: its testbench, coverage and
+# mutants, both levels through routing with the early sign-off, flow, floorplan and SRAM-read
+# checks, and equivalence. The rest of its checks run in make signoff.
+WIDE_CHECKS = lane-test lane-bench top-bench lane-place lane-report lane-early lane-final lane-views lane-flow-check \
+  top-place top-report top-early top-check top-final top-flow-check lane-sram-check top-sram-check \
+  lane-equivalence top-equivalence
+
+wide-test:
+	$(MAKE) --no-print-directory GRADE=wide grade-test GRADE_CHECKS="$(WIDE_CHECKS)"
+
+grade-test:
+	$(ROUTED_DATABASES) scripts/run_checks.sh $(GRADE_CHECKS)
 

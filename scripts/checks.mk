@@ -3,9 +3,10 @@
 #   make lane-flow-check   the lane's last database and flow reports after routing
 #   make top-flow-check    the same for the top, as far as its flow has gone
 #   make flow-check-bad    must fail each check once on the reports in tests/cases/flow_bad
-#   make signoff           every level rebuilt to GDS from an empty build folder, the sign-off
-#                          command on each, then the project's own checks; SIGNOFF_ARGS=--record
-#                          writes the figures of both runs to runs/signoff.csv
+#   make signoff           both grades, each level rebuilt to GDS from an empty build folder, the
+#                          sign-off command on each, then the project's own checks;
+#                          SIGNOFF_ARGS=--record writes the figures of every run to runs/signoff.csv
+#   make grade-signoff     the same for one grade (GRADE=released or wide)
 #   make top-full-drc      the top's drc with the kit's extra rules, on the layout in build/,
 #                          outside the release sign-off (over an hour)
 #   make top-window-drc    the kit's main deck on the merged GDS round each Metal2 marker that
@@ -38,7 +39,8 @@ FLOWCHECK_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOWCHECK = $(PYTHON) scripts/check_flow.py
 flowcheck_modes = $(patsubst constraints/$(1).%.sdc,%,$(wildcard constraints/$(1).*.sdc))
 
-.PHONY: lane-flow-check top-flow-check flow-check-bad signoff signoff-build lane-signoff top-signoff top-full-drc \
+.PHONY: lane-flow-check top-flow-check flow-check-bad signoff grade-signoff \
+  signoff-build lane-signoff top-signoff top-full-drc \
   top-window-drc lane-strict-antenna top-strict-antenna strict-antenna-bad
 
 lane-flow-check top-flow-check: LAYOUT_THREADS = $(FLOWCHECK_THREADS)
@@ -87,7 +89,20 @@ SIGNOFF_TOP_DB = $(TOP_RESULTS)/6_final.odb
 SIGNOFF_CHECKS = lane-signoff top-signoff top-check lane-scan top-scan flat-timing reset4 \
   lane-equivalence top-equivalence lane-flow-check top-flow-check lane-sram-check top-sram-check
 
+# Both grades side by side, the wide grade's log printed when both have ended. The sign-off
+# command runs one level at a time, since each run takes most of the machine and every run
+# writes runs/signoff.csv.
+SIGNOFF_LOCK = build/signoff.lock
+
 signoff:
+	mkdir -p build
+	$(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) GRADE=wide grade-signoff > build/signoff-wide.log 2>&1 & \
+	  $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) GRADE=released grade-signoff; released=$$?; \
+	  wait $$!; wide=$$?; \
+	  echo "== wide grade, from build/signoff-wide.log"; cat build/signoff-wide.log; \
+	  [ $$released -eq 0 ] && [ $$wide -eq 0 ]
+
+grade-signoff:
 	$(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) lane-clean top-clean
 	rm -rf $(LANE_SIGNOFF_OUT) $(TOP_SIGNOFF_OUT) $(FLOWCHECK_BUILD)
 	$(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) signoff-build
@@ -103,10 +118,12 @@ signoff-build:
 	  top-final
 
 lane-signoff:
-	$(SIGNOFF) run signoff/$(LANE_NAME).toml -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	mkdir -p build
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(LANE_NAME).toml -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 top-signoff:
-	$(SIGNOFF) run signoff/$(TOP_NAME).toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	mkdir -p build
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(TOP_NAME).toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 TOP_FULL_DRC_OUT ?= $(BUILD_ROOT)/signoff-top-full-drc
 
