@@ -86,8 +86,11 @@ LANE_SIGNOFF_OUT = $(BUILD_ROOT)/signoff/mud_lane
 TOP_SIGNOFF_OUT = $(BUILD_ROOT)/signoff/mud_top
 SIGNOFF_LANE_DB = $(LANE_RESULTS)/6_final.odb
 SIGNOFF_TOP_DB = $(TOP_RESULTS)/6_final.odb
-SIGNOFF_CHECKS = lane-signoff top-signoff top-check lane-scan top-scan flat-timing reset4 \
-  lane-equivalence top-equivalence lane-flow-check top-flow-check lane-sram-check top-sram-check
+# The project's own checks come first, so that each grade runs them while the other holds the
+# sign-off command
+SIGNOFF_CHECKS = top-check lane-scan top-scan flat-timing reset4 \
+  lane-equivalence top-equivalence lane-flow-check top-flow-check lane-sram-check top-sram-check \
+  lane-signoff top-signoff
 
 # Both grades side by side, the wide grade's log printed when both have ended. The sign-off
 # command runs one level at a time, since each run takes most of the machine and every run
