@@ -408,7 +408,7 @@ Port                      Dir    Meaning
 ``sts_trip[7:0]``         out    worst round trip of an answer that did not wait
 ``sts_busy``              out    a window is in processing
 ``sts_done``              out    one-cycle pulse: a window finished
-``sts_tag``               out    buffer tag of the window that finished
+``sts_tag``               out    buffer tag of the last window that finished, held until the next finishes, 0 after reset
 ========================  =====  ===================================================
 
 The lane's descriptor beat is the top's, with the dispatcher's additions:

@@ -78,4 +78,4 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [[extra_bench]]
 top = "tb_lane"
 files = ["tests/lane/tb_lane.sv"]
-plusargs = ["+case=lane_users", "+case=lane_stop", "+case=lane_reset", "+case=lane_trailing"]
+plusargs = ["+case=lane_users", "+case=lane_stop", "+case=lane_reset", "+case=lane_trailing", "+case=lane_tags"]

@@ -32,6 +32,7 @@ class Window:
     trailing_waits: bool = False
     killed: bool = False
     reset_before: bool = False
+    idle_before: bool = False
 
 
 @dataclass
@@ -167,6 +168,24 @@ def build_runs():
                trailing=4, trailing_waits=True),
     ]
     runs.append(Run("lane_trailing", threshold=1024, users=4, windows=windows))
+
+    # Buffer tags 0, 1, then 0 cut by a reset while the last finished tag is 1, then 1 and 0.
+    # The second window is silent, and with no threshold its flat spectrum is reported.
+    windows = [
+        Window(sf=7, channel=2, freq=int(rng.integers(0, 1 << 20)), seq=500, half=0, tag=0,
+               tones=random_tones(rng, 7, 2, 6000.0), noise=40.0, answers=random_answers(rng)),
+        Window(sf=7, channel=5, freq=int(rng.integers(0, 1 << 20)), seq=501, half=1, tag=1,
+               tones=[], answers=random_answers(rng)),
+        Window(sf=9, channel=1, freq=int(rng.integers(0, 1 << 20)), seq=502, half=0, tag=0,
+               tones=random_tones(rng, 9, 2, 6000.0), answers=random_answers(rng), killed=True,
+               idle_before=True),
+        Window(sf=8, channel=3, freq=int(rng.integers(0, 1 << 20)), seq=503, half=0, tag=1,
+               tones=random_tones(rng, 8, 3, 6000.0), noise=40.0, answers=random_answers(rng),
+               reset_before=True),
+        Window(sf=7, channel=0, freq=int(rng.integers(0, 1 << 20)), seq=504, half=1, tag=0,
+               tones=random_tones(rng, 7, 3, 6000.0), noise=40.0, answers=random_answers(rng)),
+    ]
+    runs.append(Run("lane_tags", threshold=0, users=3, windows=windows))
     return runs
 
 
@@ -188,7 +207,7 @@ def write_run(run, folder):
                 beats.append((0, 0, 0x1234000056780000 + k))
             beats.append((1, 0, descriptor(window)))
         else:
-            beats.append((1, 2, descriptor(window)))
+            beats.append((1, 10 if window.idle_before else 2, descriptor(window)))
         rng = np.random.default_rng(window.seq)
         i_samples, q_samples = window_samples(window.sf, window.freq, window.tones, window.noise, rng)
         for word in sample_beats(i_samples, q_samples):
@@ -208,7 +227,8 @@ def write_run(run, folder):
         path = folder / f"{run.name}.{suffix}.hex"
         path.write_text(HEADER + "\n" + "".join(f"{value:0{digits}x}\n" for value in values))
 
-    # Flags from bit 65: a complete window must be waiting, wait for win_ready, reset first
+    # Flags from bit 65: a complete window must be waiting, wait for win_ready, reset first,
+    # wait for the lane to go idle
     dump("beats", [(flags << 65) | (first << 64) | data for first, flags, data in beats], 17)
     processed = [window for window in run.windows if not window.killed]
     dump("reports", reports, 14)

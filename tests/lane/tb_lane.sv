@@ -58,7 +58,7 @@ module tb_lane;
     .sts_tag(sts_tag)
   );
 
-  logic [67:0] beats [MAX_BEATS];
+  logic [68:0] beats [MAX_BEATS];
   logic [55:0] expected [MAX_REPORTS];
   logic [31:0] answers [MAX_REPORTS];
   logic [15:0] windows [MAX_WINDOWS];
@@ -68,6 +68,7 @@ module tb_lane;
   int failed = 0;
   int report_count = 0;
   int done_count = 0;
+  int done_before_reset = 0;
   int trip_expected = 0;
   longint cycle = 0;
   string run_name;
@@ -122,10 +123,24 @@ module tb_lane;
   longint busy_start = 0;
   longint window_cycles [MAX_WINDOWS];
 
+  // sts_tag holds the tag of the last finished window, and reset clears it
+  logic finished_tag = 1'b0;
+  int tag_slips = 0;
+
   always @(posedge clk) begin
+    if (!rst_n) begin
+      finished_tag = 1'b0;
+    end
+    if (rst_n && !sts_done && sts_tag != finished_tag) begin
+      tag_slips++;
+      if (tag_slips == 1) begin
+        $display("sts_tag %0d at cycle %0d, but the last finished window had tag %0d", sts_tag, cycle, finished_tag);
+      end
+    end
     if (rst_n && sts_done) begin
       automatic logic [15:0] window = windows[done_count];
       check(sts_tag == window[12], $sformatf("window %0d tag %0d", done_count, sts_tag));
+      finished_tag = window[12];
       window_cycles[done_count] = cycle - busy_start;
       $display("window %0d SF%0d done at cycle %0d, busy for %0d cycles", done_count, window[11:8], cycle,
                cycle - busy_start);
@@ -163,6 +178,7 @@ module tb_lane;
     win_valid <= 1'b0;
     repeat (400) @(posedge clk);
     check(sts_busy, "window in processing before the reset");
+    done_before_reset = done_count;
     #1 rst_n = 1'b0;
     #1;
     check(!win_ready && !rpt_valid && !sts_busy && !sts_done, "outputs low at once in reset");
@@ -204,6 +220,10 @@ module tb_lane;
       if (beats[beat][67]) begin
         apply_reset();
       end
+      if (beats[beat][68]) begin
+        win_valid <= 1'b0;
+        do @(posedge clk); while (sts_busy || !win_ready);
+      end
       if (beats[beat][66]) begin
         win_valid <= 1'b0;
         do @(posedge clk); while (!win_ready);
@@ -242,10 +262,11 @@ module tb_lane;
     repeat (20) @(posedge clk);
 
     check(report_count == int'(info[1]), $sformatf("%0d reports, expected %0d", report_count, info[1]));
-    check(sts_windows == 16'(info[2]), $sformatf("sts_windows %0d", sts_windows));
+    check(sts_windows == 16'(int'(info[2]) - done_before_reset), $sformatf("sts_windows %0d", sts_windows));
     check(int'(sts_trip) == trip_expected, $sformatf("sts_trip %0d, expected %0d", sts_trip, trip_expected));
     check(!sts_busy && win_ready, "lane idle at the end");
     check(scan_out == 4'h0, "scan_out low");
+    check(tag_slips == 0, $sformatf("sts_tag left the last finished window's tag in %0d cycles", tag_slips));
     $display("FIGURE bins_per_cycle %0d", mud_pkg::BINS_PER_CYCLE);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
