@@ -26,6 +26,25 @@ caught 26 of 30, and the survivors are 24 (the clip at ``lane_search.sv:294`` st
 26 (``scan_en`` of a clock gate stuck high), 28 and 31 (``u_cancel.p_re`` and
 ``u_cancel.read_word`` without reset). The control draw left 93, 94 and 111.
 
+Survivor 94 of the control draw let ``sts_tag`` follow the window in processing, which the
+lane's testbench did not see, because it read ``sts_tag`` only on ``sts_done``. The lane
+testbench now checks ``sts_tag`` in every cycle and has a case, ``lane_tags``, that changes
+the tag and cuts a window by a reset. It catches 94 at both grades, and the control draw
+then gave 18 of 20. The other survivors were each simulated against the unmutated lane in a
+scratch testbench outside the repository, which compared every lane output in every cycle
+over random windows of SF7 to SF10, random answers, stalls and resets (90 runs a mutant at
+each grade), and none of them ever differed. A formal run on ``lane_ctrl`` alone found 111
+equivalent; a run on ``lane_cancel`` for 28 did not finish in 300 s, so 24, 26, 28, 31 and 93
+rest on simulation and reading:
+
+* 24 can act only if the quotient exceeds 8, and the peak's magnitude is at least both of
+  its neighbours', so the quotient is at most 8, where clipped and unclipped fractions agree.
+* 26 forces the FFT's clock gate open. Every register on that clock has its own enable or is
+  a pipeline stage whose value is used only in step with pipelines on the ungated clock.
+* 28 and 31 are loaded at the start of each cancellation pass before any write uses them,
+  and a reset clears the write and read pipelines, as in the released grade.
+* 93 is cleared by the first clock edge in reset, because the first issue is held low then.
+
 Lane floorplan
 --------------
 
