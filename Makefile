@@ -2,8 +2,9 @@
 #
 #   make test        the checks that CI runs on every landing
 #   make place       both levels through placement
-#   make signoff     every level through the whole sign-off
-#   make handoff     the hand-off views and the pin map
+#   make signoff     every level of both grades through the whole sign-off
+#   make handoff     the hand-off views and the pin map of both grades
+#   GRADE=wide       the wide grade, at 2 bins per cycle, for any other target
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -59,7 +60,7 @@ CHECKS = +wide-test docs-check model-test lane-test top-bench lane-bench \
   top-place top-report top-early top-check top-final top-flow-check flow-check-bad \
   lane-sram-check top-sram-check sram-check-bad \
   lane-equivalence top-equivalence reset4 reset4-netlist lane-scan lane-scan-bad top-scan flat-timing \
-  top-check-bad handoff handoff-bad strict-antenna-bad
+  top-check-bad grade-handoff handoff-bad strict-antenna-bad
 
 # The equivalence, scan and flat timing checks read each level's routed database
 ROUTED_DATABASES = LANE_EQUIV_DB=$(SIGNOFF_LANE_DB) TOP_EQUIV_DB=$(SIGNOFF_TOP_DB) \
@@ -71,10 +72,11 @@ test:
 
 # The wide grade's checks in CI, started beside the released grade's: its testbench, coverage and
 # mutants, both levels through routing with the early sign-off, flow, floorplan and SRAM-read
-# checks, and equivalence. The rest of its checks run in make signoff.
+# checks, equivalence, and its hand-off views with flat timing. The rest of its checks run in
+# make signoff.
 WIDE_CHECKS = lane-test lane-bench top-bench lane-place lane-report lane-early lane-final lane-views lane-flow-check \
   top-place top-report top-early top-check top-final top-flow-check lane-sram-check top-sram-check \
-  lane-equivalence top-equivalence
+  lane-equivalence top-equivalence grade-handoff
 
 wide-test:
 	$(MAKE) --no-print-directory GRADE=wide grade-test GRADE_CHECKS="$(WIDE_CHECKS)"

@@ -453,3 +453,93 @@ fix.
      - 0
      - L 5.98 mm2
      - ``release_1_1.rst``
+   * - lane
+     - wide grade, released floorplan stretched to 878.4 x 1,398.6 um, bands by registers
+     - global route
+     -
+     -
+     -
+     - 5,013, 49 edges short; failed
+     -
+     - 30,829 cells
+     - ``wide_grade.rst``
+   * - lane
+     - wide grade, bands by area, side channels cleared, 79.68 and 60.32 um
+     - global route
+     - +0.707 CTS
+     - 0
+     - +0.188 CTS
+     - 254 tracks, all with free tracks
+     -
+     - 1.228 mm2
+     - ``wide_grade.rst``
+   * - lane
+     - wide grade, the same, first detailed route; report outputs over their slew limit at the top
+     - GDS
+     -
+     -
+     -
+     - 282 tracks, all with free tracks
+     - 0
+     - 1.228 mm2
+     - ``wide_grade.rst``
+   * - lane
+     - wide grade, port registers fixed beside the pins
+     - GDS
+     - +0.728 flow
+     - 0
+     - +0.107 flow
+     - 759 tracks, all with free tracks
+     - 0
+     - 1.228 mm2, 62.7% placed
+     - ``wide_grade.rst``
+   * - top
+     - wide grade, first build on the wide lane
+     - GDS
+     - +1.601 flow
+     - 0
+     - +0.104 flow
+     - 0
+     - 0
+     - L 6.81 mm2
+     - ``wide_grade.rst``
+   * - lane
+     - wide grade, layout of 4339ba2, whole sign-off, verdict FAIL on record only (no row yet)
+     - GDS
+     - +0.857
+     - 0
+     - +0.105 fast
+     - 759 tracks, all with free tracks
+     - 0
+     - 1.228 mm2, 64.9%
+     - ``wide_grade.rst``
+   * - top
+     - wide grade, whole sign-off, verdict FAIL on record and levels only
+     - GDS
+     - +1.602
+     - 0
+     - +0.102 fast
+     - 0
+     - 0
+     - L 6.81 mm2
+     - ``wide_grade.rst``
+   * - top
+     - wide grade, placement seed 2, once
+     - global route
+     -
+     -
+     -
+     - 0
+     -
+     - L 6.81 mm2
+     - ``wide_grade.rst``
+   * - top
+     - wide grade, placement seed 3, once
+     - global route
+     -
+     -
+     -
+     - 1 track on 1 edge, with free tracks
+     -
+     - L 6.81 mm2
+     - ``wide_grade.rst``

@@ -1,6 +1,7 @@
 # Hand-off views of both levels, each read back once
 #
-#   make handoff           views, resolved constraints, pin map and flat report in $(HANDOFF),
+#   make handoff           both grades: views, resolved constraints, pin map and flat report in
+#                          build/handoff and build/wide/handoff (make grade-handoff does one),
 #                          failing where a view does not read back
 #   make handoff-bad       the abstract check on a lane abstract with a pin off its edge, the
 #                          GDS check on the lane's GDS with one shape outside its outline, and
@@ -58,7 +59,7 @@ HANDOFF_STEMS = $(foreach level,mud_lane mud_top,$(foreach mode,$(HANDOFF_MODES)
   $(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
 HANDOFF_FLAT_STEMS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(mode).$(corner)))
 
-.PHONY: handoff handoff-bad
+.PHONY: handoff grade-handoff handoff-bad
 
 .SECONDEXPANSION:
 
@@ -284,7 +285,12 @@ HANDOFF_REPORTS = $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_CHECKS)/$(stem)/sdc.
   $(HANDOFF_CHECKS)/layout/abstract.rpt $(HANDOFF_CHECKS)/mud_lane/gds.rpt $(HANDOFF_CHECKS)/mud_top/gds.rpt \
   $(HANDOFF_CHECKS)/mud_top/merge.rpt
 
-handoff: $(foreach level,mud_lane mud_top,$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level).gds \
+# Both grades' views, each in the grade's own build folder
+handoff:
+	$(MAKE) --no-print-directory GRADE=released grade-handoff
+	$(MAKE) --no-print-directory GRADE=wide grade-handoff
+
+grade-handoff: $(foreach level,mud_lane mud_top,$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level).gds \
   $(HANDOFF)/$(level)/$(level).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level).$(mode).sdc)) $(HANDOFF_LIBRARIES) \
   $(HANDOFF)/flat/flat_timing.rpt $(HANDOFF)/pin_map.csv $(HANDOFF)/lane_budgets.csv $(HANDOFF_REPORTS)
