@@ -1256,3 +1256,28 @@ The lane's power grid is that of the released lane, stretched to its outline. It
 is held to 1.5% of the supply at each level, as in the released grade, so that the two
 levels stay within 3% together. The released lane drops 0.062% on VDD and the top 0.089%, so
 the lane's 28% more cell area leaves a wide margin.
+
+RTL freeze of the wide grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wide grade's RTL is frozen at commit ``da737db``, which added ``rtl/mud_pkg_wide.sv``.
+No other RTL file changed for it, so the released grade's RTL and its proved netlists are
+untouched. The wide lane's outline joins its sign-off configuration as a goal at this
+freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure at freeze
+     - Value
+   * - Lane outline
+     - 928.32 x 1,323 um (1.2282 mm2), core 924.48 x 1,315.44 um
+   * - Lane utilization, cells over the core less the SRAMs
+     - 62.7% placed
+   * - Top bounding box
+     - 3,094.56 x 2,940.84 um (9.10 mm2), elbow at (1,540.8, 1,468.8) um
+   * - Top die, the L
+     - 6.813 mm2 of the 7 mm2 slot
+   * - Channels between lanes
+     - 19.2 um
