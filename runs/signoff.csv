@@ -16,6 +16,23 @@ mud_lane,setup_slack_ns,0.792809
 mud_lane,synth_cells,22339
 mud_lane,timed_endpoints,19282
 mud_lane,wire_length_um,1.26501e+06
+mud_lane_wide,bench_bins_per_cycle,2
+mud_lane_wide,bench_lane_window_cycles,6876
+mud_lane_wide,bench_match_round_trip_cycles,8
+mud_lane_wide,bench_sf7_window_cycles,837
+mud_lane_wide,cell_area_um2,496859
+mud_lane_wide,core_area_um2,1.2161e+06
+mud_lane_wide,die_area_um2,1.22817e+06
+mud_lane_wide,excepted_endpoints,5930
+mud_lane_wide,exceptions,7
+mud_lane_wide,hold_slack_ns,0.104649
+mud_lane_wide,max_delays_ns,27.692
+mud_lane_wide,period_ns,7.692
+mud_lane_wide,power_mw,22.1234
+mud_lane_wide,setup_slack_ns,0.856953
+mud_lane_wide,synth_cells,30826
+mud_lane_wide,timed_endpoints,21389
+mud_lane_wide,wire_length_um,1.73903e+06
 mud_top,bench_bins_per_cycle,1
 mud_top,bench_lane_window_cycles,13554
 mud_top,bench_match_round_trip_cycles,8
@@ -35,3 +52,20 @@ mud_top,sf7_window_bin_cycles,1493
 mud_top,synth_cells,22270
 mud_top,timed_endpoints,28683
 mud_top,wire_length_um,2.2343e+06
+mud_top_wide,bench_bins_per_cycle,2
+mud_top_wide,bench_lane_window_cycles,6876
+mud_top_wide,bench_match_round_trip_cycles,8
+mud_top_wide,bench_sf7_window_cycles,837
+mud_top_wide,cell_area_um2,508016
+mud_top_wide,core_area_um2,9.06595e+06
+mud_top_wide,die_area_um2,9.10061e+06
+mud_top_wide,excepted_endpoints,11863
+mud_top_wide,exceptions,15
+mud_top_wide,hold_slack_ns,0.101606
+mud_top_wide,max_delays_ns,47.692
+mud_top_wide,period_ns,7.692
+mud_top_wide,power_mw,108.481
+mud_top_wide,setup_slack_ns,1.6022
+mud_top_wide,synth_cells,22358
+mud_top_wide,timed_endpoints,28683
+mud_top_wide,wire_length_um,2.26522e+06
