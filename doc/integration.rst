@@ -542,6 +542,71 @@ of 5 nm inside the lanes, which it does not count. They are not in the GDS
 that you receive. ``make top-window-drc`` runs the kit's deck on the merged
 GDS round each of them and finds none.
 
+Wide grade
+----------
+
+The wide grade runs each lane at 2 bins per cycle and halves the cycles of a window. It has
+the same ports, clocks, resets, modes, budgets and register map as the released grade, and
+register 0x0004 reads 0x00400402. Everything above holds for it except the figures below,
+which come from the release run of 1.2 (``make signoff`` at commit 105a07d) and from
+``make handoff``, which writes the wide grade's views into ``build/wide/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Released grade
+     - Wide grade
+   * - bounding box
+     - 2,943.36 x 2,714.04 um
+     - 3,094.56 x 2,940.84 um (9.10 mm2)
+   * - notch, the part above and right of
+     - (1,468.8, 1,353.6) um
+     - (1,540.8, 1,468.8) um
+   * - L
+     - 5.98 mm2
+     - 6.813 mm2
+   * - lane outline
+     - 878.4 x 1,209.6 um
+     - 928.32 x 1,323 um
+   * - lanes 2, 1 and 0 (``MX``), lower left x
+     - 268.8, 1,165.92 and 2,063.04 um
+     - 268.8, 1,216.32 and 2,163.84 um
+   * - lane 3 (``R0``), lower left
+     - (0, 1,504.44) um
+     - (0, 1,617.84) um
+   * - notch pins, x on the notch's edge
+     - 1,498.8 to 1,730.6 um
+     - 1,571.04 to 1,802.4 um
+   * - bottom pins, x
+     - 10 to 258.8 um
+     - 10.08 to 258.72 um
+   * - lane scan chains
+     - 665, 665, 665 and 662 flops
+     - 740, 740, 740 and 738 flops
+   * - shift of a pattern at 25 MHz
+     - 665 cycles, 26.6 us
+     - 740 cycles, 29.6 us
+   * - power on the workload, typical corner
+     - lane 18.54 mW, block 93.52 mW
+     - lane 22.12 mW, block 108.48 mW
+   * - static IR drop, VDD, lane and top
+     - 0.062% and 0.089%
+     - 0.085% and 0.083%
+   * - flat timing, functional setup (slow) and hold (fast)
+     - +0.713 and +0.087 ns
+     - +1.048 and +0.090 ns
+   * - flat timing, shift setup (slow)
+     - +5.733 ns
+     - +5.576 ns
+
+The supply straps, the pin layers and their order along each edge follow the same rules as
+in the released grade, on the wide grade's outline. Read positions from the wide grade's
+``pin_map.csv`` and abstract rather than from the tables above for the released grade. Every
+lane pin keeps its budget of 5.0 ns for the top's side of each hop, and
+``lane_budgets.csv`` gives the slacks that flat timing measured for the wide grade.
+
 Open items
 ----------
 
@@ -555,6 +620,10 @@ verdicts:
   ``signoff/pending`` lists them with that argument.
 * ``mud_top``: SIGNOFF OPEN. Every check passes except levels, which is open
   while the lane is open, as ``signoff/pending`` lists.
+
+The release run of 1.2 at commit 105a07d gave the same verdicts for the
+released grade, whose layout is unchanged, and SIGNOFF PASS for both levels
+of the wide grade, ``mud_lane_wide`` and ``mud_top_wide``.
 
 Global route of the top ends without overflow in this release, so the one
 track of overflow that release 1.0.2 left is gone. Detailed routing ends

@@ -543,3 +543,43 @@ fix.
      -
      - L 6.81 mm2
      - ``wide_grade.rst``
+   * - lane
+     - 105a07d, make signoff --record, release 1.2, released grade, verdict OPEN on mutants; DEF as in 1.1
+     - GDS
+     - +0.793
+     - 0
+     - +0.082 fast
+     - 1,563 tracks on 679 edges, all with free tracks
+     - 0
+     - 1.0625 mm2, 64.7%
+     - ``signoff.csv``, ``release_1_2.rst``
+   * - top
+     - 105a07d, make signoff --record, release 1.2, released grade, verdict OPEN on levels; DEF as in 1.1
+     - GDS
+     - +1.253
+     - 0
+     - +0.089 fast
+     - 0
+     - 0
+     - L 5.98 mm2
+     - ``signoff.csv``, ``release_1_2.rst``
+   * - lane
+     - 105a07d, make signoff --record, release 1.2, wide grade, verdict PASS
+     - GDS
+     - +0.857
+     - 0
+     - +0.105 fast
+     - 759 tracks on 518 edges, all with free tracks
+     - 0
+     - 1.228 mm2, 64.9%
+     - ``signoff.csv``, ``release_1_2.rst``
+   * - top
+     - 105a07d, make signoff --record, release 1.2, wide grade, verdict PASS
+     - GDS
+     - +1.602
+     - 0
+     - +0.102 fast
+     - 0
+     - 0
+     - L 6.81 mm2
+     - ``signoff.csv``, ``release_1_2.rst``

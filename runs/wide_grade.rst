@@ -45,6 +45,23 @@ rest on simulation and reading:
   and a reset clears the write and read pipelines, as in the released grade.
 * 93 is cleared by the first clock edge in reset, because the first issue is held low then.
 
+The wide top's sign-off passed its mutants check (28 of 30, and 18 of 20 in the control
+draw). Its survivors were looked at in the same way, on patched copies of the RTL:
+
+* 4 flips bit 2 of the second dechirp lane's cosine, which moves a report's magnitude by one
+  or two. The top keeps only bits 38:0 of a report, so its testbench cannot see the
+  magnitude, but the lane's own testbench fails on this mutant in three cases. A magnitude
+  one below the threshold would change the top's results as well.
+* 9 (``u_dispatch.oldest[3]`` stuck at 1) changes the lane choice only when no lower lane is
+  the oldest. A formal run of the dispatcher against its mutant found every output equal
+  after reset, under the assumption that a lane is busy only after a window was sent to it,
+  which the common reset gives but which was not itself proved.
+* 104 (spectrum B's enable stuck high in lane 3) adds only reads that no unit uses; side by
+  side with the unmutated lane over 80 random runs no lane output differed.
+* 108 (the second reset stage of lane 3 without reset) lets the lane enter reset one clock
+  late. The lane's testbench fails on it, but the top's relays reset at once through the
+  top's own synchronizer, so no top output changes.
+
 Lane floorplan
 --------------
 
