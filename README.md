@@ -10,72 +10,91 @@ residue modulo 16 bins, tracks each user's timing and frequency offsets, and del
 through a request/acknowledge register port on its own clock.
 
 The lane `mud_lane` is hardened once and placed four times under the L-shaped top
-`mud_top`.
+`mud_top`. The block comes in two grades, built from the same sources. The released grade
+runs each lane at 1 bin per cycle. The wide grade runs it at the planned 2 bins per cycle,
+so a window takes about half the cycles, in lanes of 928.32 x 1,323 um instead of 878.4 x
+1,209.6 um.
 
-<img src="runs/mud_top_routed.png" width="360" alt="Routed top level: four lanes, the spine and the waist band">
+<img src="runs/mud_top_routed.png" width="300" alt="Routed top level of the released grade: four lanes, the spine and the waist band"> <img src="runs/mud_top_wide_routed.png" width="316" alt="Routed top level of the wide grade">
 
-The design is **not signed off**: the lane's sign-off is OPEN on its mutant score (25 of 30 caught, 26 needed), and the top's is OPEN because its level check waits on the lane. See [Status](#status).
+Released grade (left) and wide grade (right), routed.
+
+The wide grade is **signed off**: both of its levels gave SIGNOFF PASS in the release run of 1.2, and flat timing across both levels meets every target. The released grade is **not signed off**: its lane's sign-off is OPEN on its mutant score (25 of 30 caught, 26 needed), and its top's is OPEN because its level check waits on the lane. See [Status](#status).
 
 ## Targets and results
 
 Figures come from `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
-c17ed8e (the release run of 1.1), at the slow corner (1.08 V, 125 C) with 5% OCV and the
-specification's uncertainty, unless the row says otherwise. The records are in `runs/`.
+105a07d (the release run of 1.2), at the slow corner (1.08 V, 125 C) with 5% OCV and the
+specification's uncertainty, unless the row says otherwise. The records are in `runs/`. The
+released grade's layout is that of release 1.1, and its figures are the same.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Main clock, setup | 130 MHz (7.692 ns), 0.23 ns uncertainty, slow corner | lane +0.793 ns, top +1.253 ns, TNS 0 at both | release run, sign-off |
-| Main clock, hold | 0.05 ns uncertainty, fast corner | lane +0.082 ns, top +0.089 ns | release run, sign-off |
-| Flat timing across both levels | both modes, extracted parasitics | functional setup +0.713 ns at the slow corner and hold +0.087 ns at the fast one, TNS 0; shift setup +5.733 ns; skew at the lane boundaries at most 0.133 ns; `rst_n` into each lane at least +5.691 ns | release run, `make flat-timing` |
-| Register port clock | 50 MHz, asynchronous, 0.6 ns setup uncertainty | timed in the top's sign-off, no miss | release run |
-| Scan shift | 25 MHz | shift setup lane +13.841 ns, top +5.711 ns; all 23 chains shift and capture in simulation, 665 cycles a pattern | release run, `make top-scan` |
-| Window input / `win_ready` | 3.1 ns input and output delay | in the SDC, met | release run |
-| Result output | 3.8 ns output delay | in the SDC, met | release run |
-| Register port | 9 ns input and output delay on `reg_clk` | in the SDC, met | release run |
-| Peak-match round trip | at most 10 cycles, uncontended | 8 cycles | testbench, workload run |
-| 1,024-point window, four users | 8,192 cycles at 2 bins per cycle (16,384 bin-cycles) | 13,554 cycles at 1 bin per cycle | testbench, workload run |
-| 128-point window, four users | 1,024 cycles at 2 bins per cycle (2,048 bin-cycles) | 1,493 cycles at 1 bin per cycle | testbench, workload run |
-| Lane utilization | 62% at RTL freeze (cells over the core less the SRAMs) | 61.8% placed, 64.7% routed (sign-off's cell area) | release run, `make lane-report` |
-| Channels between lanes | at most 40 um | 18.72 um | `make top-check` |
-| Outline | within the 7 mm2 slot | L of 5.98 mm2 in a 2,943.36 x 2,714.04 um box, the notch holding the upper-right quarter | `make top-check` |
-| Static IR drop | 3% per rail over both levels | VDD: lane 0.062% + top 0.089% = 0.151%; VSS: 0.061% + 0.073% = 0.134%; the top counts each lane at the 18.54 mW of its own workload run | release run, sign-off's ir check |
-| SRAM reads | registered at once | every used SRAM output drives one register's data pin, beside the SRAM, within 64 fF (192 lane outputs at most 33.5 fF, 88 read top outputs at most 7.6 fF) | release run, `make lane-sram-check top-sram-check` |
-| Cells | at most 48,000 a level | lane 22,339, top 22,270 at synthesis | release run |
-| Power on the workload | reported | lane 18.54 mW, bank 93.52 mW with four lanes | release run, sign-off's power check |
+| Target | Specification | Released grade, 1 bin per cycle | Wide grade, 2 bins per cycle | Run |
+|---|---|---|---|---|
+| Main clock, setup | 130 MHz (7.692 ns), 0.23 ns uncertainty, slow corner | lane +0.793 ns, top +1.253 ns, TNS 0 at both | lane +0.857 ns, top +1.602 ns, TNS 0 at both | sign-off |
+| Main clock, hold | 0.05 ns uncertainty, fast corner | lane +0.082 ns, top +0.089 ns | lane +0.105 ns, top +0.102 ns | sign-off |
+| Flat timing across both levels | both modes, extracted parasitics | functional setup +0.713 ns (slow) and hold +0.087 ns (fast), TNS 0; shift setup +5.733 ns; skew at the lane boundaries at most 0.133 ns; `rst_n` into each lane at least +5.691 ns | functional setup +1.048 ns and hold +0.090 ns, TNS 0; shift setup +5.576 ns; skew at most 0.099 ns; `rst_n` at least +5.681 ns | `make flat-timing` |
+| Register port clock | 50 MHz, asynchronous, 0.6 ns setup uncertainty | timed in the top's sign-off, no miss | the same | sign-off |
+| Scan shift | 25 MHz | shift setup lane +13.841 ns, top +5.711 ns; all 23 chains shift and capture in simulation, 665 cycles a pattern | lane +12.014 ns, top +5.576 ns; all 23 chains, 740 cycles a pattern | sign-off, `make top-scan` |
+| Window input / `win_ready` | 3.1 ns input and output delay | in the SDC, met | met | sign-off |
+| Result output | 3.8 ns output delay | in the SDC, met | met | sign-off |
+| Register port | 9 ns input and output delay on `reg_clk` | in the SDC, met | met | sign-off |
+| Peak-match round trip | at most 10 cycles, uncontended | 8 cycles | 8 cycles | testbench, workload run |
+| 1,024-point window, four users | 8,192 cycles at 2 bins per cycle (16,384 bin-cycles) | 13,554 cycles at 1 bin per cycle | 6,876 cycles | testbench, workload run |
+| 128-point window, four users | 1,024 cycles at 2 bins per cycle (2,048 bin-cycles) | 1,493 cycles at 1 bin per cycle | 837 cycles | testbench, workload run |
+| Bins per cycle | planned 2, accepted 1 to 2 | 1 | 2 | testbench |
+| Lane utilization | 62% at RTL freeze (cells over the core less the SRAMs) | 61.8% placed, 64.7% routed (sign-off's cell area) | 62.7% placed, 64.9% routed | `make lane-report`, sign-off |
+| Channels between lanes | at most 40 um | 18.72 um | 19.2 um | `make top-check` |
+| Outline | within the 7 mm2 slot; the wide grade's box at most 9,333,333 um2 | L of 5.98 mm2 in a 2,943.36 x 2,714.04 um box | L of 6.813 mm2 in a 3,094.56 x 2,940.84 um box (9,100,606 um2) | `make top-check`, sign-off's goals |
+| Static IR drop | 3% per rail over both levels | VDD: lane 0.062% + top 0.089% = 0.151%; VSS: 0.061% + 0.073% = 0.134% | VDD: 0.085% + 0.083% = 0.168%; VSS: 0.078% + 0.076% = 0.154% | sign-off's ir check |
+| SRAM reads | registered at once | every used SRAM output drives one register's data pin, beside the SRAM, within 64 fF (192 lane outputs at most 33.5 fF, 88 read top outputs at most 7.6 fF) | the same (192 lane outputs at most 46.3 fF, 88 top outputs at most 7.1 fF) | `make lane-sram-check top-sram-check` |
+| Cells | at most 48,000 a level | lane 22,339, top 22,270 at synthesis | lane 30,826, top 22,358 | sign-off |
+| Power on the workload | reported | lane 18.54 mW, bank 93.52 mW with four lanes | lane 22.12 mW, bank 108.48 mW | sign-off's power check |
+
+The top's IR drop counts each lane at the power of that grade's own lane run. Every figure of the wide grade comes from its own sign-off configurations, `signoff/mud_lane_wide.toml` and `signoff/mud_top_wide.toml`.
 
 ## Status
 
-Both levels are rebuilt from a clean clone to GDS by `make signoff`, which runs the whole
-sign-off on each level and then the project's own checks. At c17ed8e:
+Both grades are rebuilt from a clean clone to GDS by `make signoff`, which runs the whole
+sign-off on each level and then the project's own checks. At 105a07d:
 
+- `mud_lane_wide`: **SIGNOFF PASS** in the release run of 1.2. The benches catch 26 of 30
+  mutants (18 of 20 in the control draw). The survivors, and the evidence that none of them
+  changes a lane output, are in `runs/wide_grade.rst`. Note that the run was not made with
+  `--release`, under which the top testbench alone must reach 85% and catches 25 of 30.
+- `mud_top_wide`: **SIGNOFF PASS** in the same run, its level check reading the wide lane's PASS. The benches catch 28 of 30 mutants (18 of 20 in the control draw); `runs/wide_grade.rst` gives the survivors and their evidence.
 - `mud_lane`: **SIGNOFF OPEN**. Every check passes but mutants: the benches catch 25 of
   30 against 26 needed. The command's proof replaced six other mutants of the draw (five
   proved equivalent, one set aside) and leaves the five survivors undecided. Reading the
   RTL, though not a proof, finds that none of them changes a lane output for any input
   (registers without reset that are loaded before use, a clip that the quotient never
   reaches, a write select that never meets a read), so the row in `signoff/pending` begins
-  with `tool:`. Run again in the release runs of 1.0.2 and 1.1, and in the repeat of 1.1 on a
-  replaced machine (`runs/release_1_1.rst`), mutants gave the same 25 of 30.
+  with `tool:`. Run again in every release run since 1.0.2, mutants gave the same 25 of 30.
 - `mud_top`: **SIGNOFF OPEN**. Every check passes but levels, which waits on the lane's
   verdict.
-- The project's own checks all pass in the same run: floorplan, scan shift and capture of
-  all 23 chains, flat timing, four-state reset, equivalence, flow gates and SRAM reads.
-- Global route of the top ends without overflow at the flow's fixed seed since release
-  1.1's floorplan. Run once each on the release layout, placement seed 2 ended without
-  overflow and seed 3 with 2 tracks over on 2 edges, with free tracks, inside the matcher
-  (`runs/release_1_1.rst`). Detailed routing ends without a violation. The lane's
-  global route overflows only its reserve (1,563 tracks on 679 edges, all with free
-  tracks) and routes without a violation.
-- The kit's extra DRC rules are left out of the top's drc in the release sign-off, as for
-  a block of over 10,000 cells. `make top-full-drc` ran them on the release layout with
-  nothing else on the machine and passed in 17 minutes on the layout of 1.1 (`runs/release_1_1.rst`). A strict copy of the kit's antenna
-  deck finds no violation in either level's GDS. Metal density was not checked, because
-  the GDS carries no fill: the SoC fills the block (`doc/integration.rst`).
-- Sign-off's drc of the top lists 24 Metal2 slivers of 5 nm inside the lanes, which it
-  does not count. They lie in sign-off's own copy of the GDS, which keeps some of the
-  lanes' wires by their edges but not their via cells. The delivered GDS has the vias, and
-  the kit's deck on windows of it round each marker finds none (`make top-window-drc`).
-  The row in `signoff/pending` begins with `tool:`.
+- The project's own checks of both grades pass in the same run: floorplan, scan shift and
+  capture of all 23 chains, flat timing, four-state reset, equivalence, flow gates and SRAM
+  reads.
+- The released grade's routed DEFs are those of release 1.1 (equal MD5 sums), and its
+  figures in `runs/signoff.csv` did not move.
+- Global route of both tops ends without overflow at the flow's fixed seed. Run once each
+  on the release layouts, placement seeds 2 and 3 ended without overflow and with 2 tracks
+  over (released grade), and without overflow and with 1 track over (wide grade), with free
+  tracks, inside the matcher. Detailed routing ends without a violation at every level. The
+  lanes' global routes overflow only their reserve, the released lane by 1,563 tracks on
+  679 edges and the wide lane by 759 on 518, all with free tracks.
+- The kit's extra DRC rules are left out of the tops' drc in the release sign-off, as for
+  a block of over 10,000 cells. `make top-full-drc` ran them with nothing else on the
+  machine and passed on the layouts of 1.1 and of the wide grade (`runs/release_1_2.rst`). A
+  strict copy of the kit's antenna deck finds no violation in any level's GDS. Metal density
+  was not checked, because the GDS carries no fill: the SoC fills the block
+  (`doc/integration.rst`).
+- Sign-off's drc of the released top lists 24 Metal2 slivers of 5 nm inside the lanes,
+  which it does not count. They lie in sign-off's own copy of the GDS, which keeps some of
+  the lanes' wires by their edges but not their via cells. The delivered GDS has the vias,
+  and the kit's deck on windows of it round each marker finds none (`make top-window-drc`).
+  The row in `signoff/pending` begins with `tool:`. The wide top's drc lists 8 such
+  markers, also uncounted, and `make GRADE=wide top-window-drc` finds none of them in the
+  merged GDS (`runs/release_1_2.rst`).
 
 Every open item stands in `signoff/pending` with its figure and cause, and
 `runs/closure.rst` records the work on each. RTL freeze and the changes after it are in
@@ -89,15 +108,18 @@ simulation and equivalence tools, OpenROAD and its flow scripts), the IHP SG13G2
 sign-off command `signoff`, which judges every level. Everything that names a particular
 tool stays in `tools/`.
 
+Every target builds the released grade unless you add `GRADE=wide`, which builds the wide
+grade into `build/wide/` (for example `make GRADE=wide route`).
+
 | Command | What it does |
 |---|---|
-| `make test` | the checks that CI runs: documents, model, lane unit test, testbench, coverage and mutants through the sign-off command, both levels through routing, early sign-off, floorplan, flow, SRAM-read and scan checks with their failing demonstrations, equivalence, four-state reset simulation, flat timing, the hand-off and the lane's strict antenna deck |
+| `make test` | the checks that CI runs. For the released grade: documents, model, lane unit test, testbench, coverage and mutants through the sign-off command, both levels through routing, early sign-off, floorplan, flow, SRAM-read and scan checks with their failing demonstrations, equivalence, four-state reset simulation, flat timing, the hand-off and the lane's strict antenna deck. For the wide grade, beside them: lane unit test, testbench, coverage and mutants, both levels through routing, early sign-off, floorplan, flow and SRAM-read checks, equivalence and the hand-off with flat timing. It takes about 25 minutes on 15 cores |
 | `make place`, `make route` | both levels through placement, or through routing to GDS |
-| `make signoff` | rebuilds every level from a clean build folder to GDS, runs the whole sign-off on each and then the project's own checks; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`; it takes about 40 minutes |
-| `make top-full-drc` | the top's drc with the kit's extra rules, outside the release sign-off; about 18 minutes on six cores |
+| `make signoff` | rebuilds both grades from clean build folders to GDS, runs the whole sign-off on each level and then the project's own checks, among them the wide grade's scan and four-state reset simulations, which the wide grade's part of CI leaves out; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`; it takes about 55 minutes. `make grade-signoff` does one grade |
+| `make top-full-drc` | the top's drc with the kit's extra rules, outside the release sign-off; about 18 minutes |
 | `make lane-strict-antenna`, `make top-strict-antenna` | a strict copy of the kit's antenna deck on each level's GDS (5 and 15 minutes); `make strict-antenna-bad` shows it failing |
 | `make top-window-drc` | after `make signoff`: the kit's main deck on the merged GDS round each marker that sign-off lists inside the lanes, and on sign-off's own copy, which must fail |
-| `make handoff` | the hand-off views in `build/handoff/`, each read back (see `doc/integration.rst`) |
+| `make handoff` | the hand-off views of both grades in `build/handoff/` and `build/wide/handoff/`, each read back (see `doc/integration.rst`); `make grade-handoff` does one grade |
 | `make pictures` | the unit pictures in `runs/` from the routed layouts |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
@@ -105,7 +127,7 @@ tool stays in `tools/`.
 
 ### Hand-off views
 
-`make handoff` builds, for the lane and for the top: the LEF abstract (the top's outline is
+`make handoff` builds, for each grade, for the lane and for the top: the LEF abstract (the top's outline is
 the L), the GDS (the top's with the lanes merged), the netlist, Liberty for the functional
 and shift modes at the slow, typical and fast corners, SPEF at sign-off's three RC corners,
 each mode's SDC and the same constraints resolved to plain numbers. It also writes the pin
@@ -115,6 +137,34 @@ Liberty by the layout tool, the Liberty by the timing tool against flat timing, 
 against the LEF, and the top's merged GDS, cell by cell and shape by shape, against the
 lane's and the SRAMs' own GDS and the top's stream. A view that does not read back fails
 the target.
+
+## Release 1.2
+
+Release 1.2 is the layout of commit 105a07d, built and judged by the release run above. It
+adds the wide grade, each lane at the planned 2 bins per cycle, and keeps the released grade
+exactly as release 1.1: its RTL, testbench, routed DEFs (equal MD5 sums) and figures are
+unchanged. Against release 1.1:
+
+- `rtl/mud_pkg_wide.sv` sets `BINS_PER_CYCLE` to 2 for the wide grade, which has its own
+  design files, sign-off configurations and locked limits, and builds into `build/wide/`.
+  Every other source, constraint and script is shared, and `make` takes the grade as
+  `GRADE=wide`.
+- The wide lane is 928.32 x 1,323 um. Its bands are split by cell area, its side channels
+  beside the window and spectrum A strips are 79.68 and 60.32 um wide and hold no cells,
+  and its port registers are fixed beside the pins. With the released lane's floorplan
+  stretched to the wide netlist, global route had failed (`runs/wide_grade.rst`).
+- The wide top is built from that outline by the same scripts: an L of 6.813 mm2 in a box of
+  9.10 mm2, against the 9.33 mm2 that the wide grade allows.
+- Both wide levels are signed off (SIGNOFF PASS), and the project's own checks pass at both
+  grades. The wide grade's plan was reviewed independently before its layout (rows 47 to
+  56 of `doc/design_review.rst`).
+- The lane testbench checks `sts_tag` in every cycle and has a new case, `lane_tags`, which
+  catches a mutant that both grades' draws had left.
+- `make signoff` and `make handoff` cover both grades, and CI runs the wide grade's checks
+  beside the released grade's.
+
+The record is in `runs/release_1_2.rst`. The released grade is not signed off, for the same
+reasons as 1.0.
 
 ## Release 1.1
 
