@@ -72,11 +72,11 @@ test:
 
 # The wide grade's checks in CI, started beside the released grade's: its testbench, coverage and
 # mutants, both levels through routing with the early sign-off, flow, floorplan and SRAM-read
-# checks, equivalence, and its hand-off views with flat timing. The rest of its checks run in
-# make signoff.
+# checks, equivalence, flat timing and its hand-off views. The rest of its checks run in make
+# signoff.
 WIDE_CHECKS = lane-test lane-bench top-bench lane-place lane-report lane-early lane-final lane-views lane-flow-check \
   top-place top-report top-early top-check top-final top-flow-check lane-sram-check top-sram-check \
-  lane-equivalence top-equivalence grade-handoff
+  lane-equivalence top-equivalence flat-timing grade-handoff
 
 wide-test:
 	$(MAKE) --no-print-directory GRADE=wide grade-test GRADE_CHECKS="$(WIDE_CHECKS)"
