@@ -85,3 +85,12 @@ lanes merged), in 14 and 6 minutes::
     mud_lane strict antenna deck: 0 markers: PASS
 
 Metal density was not checked, because the GDS carries no fill.
+
+CI
+--
+
+A trial of ``.ci/run`` with an empty environment on a clean clone of 785a5ae passed 35
+checks with none failed in 21 minutes on 15 cores, the wide grade's 21 checks among them,
+run beside the released grade's. An earlier trial of 1a90aea had failed the wide grade's
+hand-off, which needs the wide flat timing report that only ``flat-timing`` writes; that
+target now runs ahead of it.
