@@ -55,7 +55,7 @@ early: lane-early top-early
 docs-check:
 	$(PYTHON) -c 'import docutils.core, sys; [docutils.core.publish_string(open(f).read(), writer_name="null", settings_overrides={"report_level": 2, "halt_level": 2}) for f in sys.argv[1:]]; print("documents render")' doc/*.rst
 
-CHECKS = +wide-test docs-check model-test lane-test top-bench lane-bench \
+CHECKS = +wide-test docs-check package-check package-check-bad model-test lane-test top-bench lane-bench \
   lane-place lane-report lane-early lane-final +lane-strict-antenna lane-views lane-flow-check \
   top-place top-report top-early top-check top-final top-flow-check flow-check-bad \
   lane-sram-check top-sram-check sram-check-bad \

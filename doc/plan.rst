@@ -1262,8 +1262,8 @@ RTL freeze of the wide grade
 
 The wide grade's RTL is frozen at commit ``da737db``, which added ``rtl/mud_pkg_wide.sv``.
 No other RTL file changed for it, so the released grade's RTL and its proved netlists are
-untouched. The wide lane's outline joins its sign-off configuration as a goal at this
-freeze.
+untouched. The wide lane's outline at this freeze stands as a goal on ``die_area_um2`` in its
+locked limits, ``signoff/mud_lane_wide.limits.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -1281,3 +1281,44 @@ freeze.
      - 6.813 mm2 of the 7 mm2 slot
    * - Channels between lanes
      - 19.2 um
+
+Known weaknesses
+----------------
+
+* The lane's report carries the magnitude ``m0`` in ``rpt_data[55:39]``, but the top relays
+  only bits 38:0 towards the matcher. The 17 pins of ``m0`` on each lane, 68 in the block, and
+  the registers behind them therefore serve nothing once the lanes are placed in the top. The
+  table gives the cells of one lane that drive only these pins. They were counted in the routed
+  lane netlists, the wide grade's from its own build and the released grade's from a build at
+  commit ``1ada393``, whose RTL is the frozen RTL. Areas are those of the kit's standard-cell
+  Liberty, which are the same at the typical and the slow corner. The frozen RTL keeps the
+  pins and the registers. A later revision of the lane can drop them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Cells that drive only ``rpt_data[55:39]``, one lane
+     - Released grade
+     - Wide grade
+   * - report registers (``sg13g2_sdfrbpq_1``)
+     - 17, 1,079.6 um2
+     - 17, 1,079.6 um2
+   * - load-enable logic in front of the registers
+     - 46, 342.4 um2
+     - 39, 315.4 um2
+   * - output and hold buffers
+     - 34, 246.8 um2
+     - 18, 130.6 um2
+   * - reset buffers that reach only these registers
+     - none
+     - 13, 168.7 um2
+   * - total
+     - 97 cells, 1,668.7 um2
+     - 87 cells, 1,694.3 um2
+   * - share of the lane's standard-cell area
+     - 0.43% of 388,774 um2
+     - 0.34% of 497,486 um2
+   * - four lanes
+     - 388 cells, 6,674.7 um2
+     - 348 cells, 6,777.4 um2

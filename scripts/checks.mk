@@ -16,6 +16,8 @@
 #                          the kit's antenna deck, with a diode counted only where it is joined,
 #                          on each level's GDS (the top's with the lanes merged)
 #   make strict-antenna-bad  the strict deck must flag a net whose diode only Metal2 joins
+#   make package-check     the wide grade's package matches the released one but for BINS_PER_CYCLE
+#   make package-check-bad must see the check fail on a wide package with one other constant changed
 
 ifndef TOOLS_DIR
 include tools/tools.mk
@@ -41,7 +43,7 @@ flowcheck_modes = $(patsubst constraints/$(1).%.sdc,%,$(wildcard constraints/$(1
 
 .PHONY: lane-flow-check top-flow-check flow-check-bad signoff grade-signoff \
   signoff-build lane-signoff top-signoff top-full-drc \
-  top-window-drc lane-strict-antenna top-strict-antenna strict-antenna-bad
+  top-window-drc lane-strict-antenna top-strict-antenna strict-antenna-bad package-check package-check-bad
 
 lane-flow-check top-flow-check: LAYOUT_THREADS = $(FLOWCHECK_THREADS)
 
@@ -168,3 +170,18 @@ strict-antenna-bad: scripts/strict_antenna.py scripts/antenna_case.py
 	  $(STRICT_ANTENNA_ARGS) --work $(STRICT_ANTENNA)/bad --out $(STRICT_ANTENNA)/bad/antenna_case.rpt
 	grep -q "^  Ant.b_Metal1: 4 markers" $(STRICT_ANTENNA)/bad/antenna_case.rpt
 	@echo "strict-antenna-bad: both nets flagged, the one whose diode only Metal2 joins too"
+
+# Packages of the two grades
+PACKAGECHECK = $(PYTHON) scripts/check_packages.py
+PACKAGECHECK_BUILD = $(BUILD_ROOT)/packagecheck
+
+package-check:
+	$(PACKAGECHECK) rtl/mud_pkg.sv rtl/mud_pkg_wide.sv
+
+# The doctored copy changes TOP_SCAN_CHAINS, and the check must name its line
+package-check-bad:
+	mkdir -p $(PACKAGECHECK_BUILD)
+	$(PACKAGECHECK) rtl/mud_pkg.sv tests/cases/mud_pkg_wide_bad.sv > $(PACKAGECHECK_BUILD)/bad.log; \
+	  status=$$?; cat $(PACKAGECHECK_BUILD)/bad.log; [ $$status -eq 1 ]
+	grep -q "^FAIL tests/cases/mud_pkg_wide_bad.sv line 11: .*TOP_SCAN_CHAINS" $(PACKAGECHECK_BUILD)/bad.log
+	@echo "package-check-bad: the check failed on the doctored wide package, as it must"

@@ -2,12 +2,6 @@
 include = "signoff/mud_lane_wide.limits.toml"
 design = "designs/mud_lane_wide.json"
 
-# Outline at the wide grade's RTL freeze: 928.32 x 1,323 um, where the lane's cells fill 62%
-# of its core less the SRAMs
-[[goal]]
-figure = "die_area_um2"
-max = 1228168
-
 [files]
 synth = "build/wide/mud_lane/synth/mud_lane.v"
 def = "build/wide/mud_lane/results/6_final.def"
