@@ -87,14 +87,76 @@ Framing rules:
   therefore continue a window that was cut by the reset without harm.
 * ``win_ready`` is low while ``rst_n`` is asserted and for at most 8 cycles
   after its release. It is also low while the dispatcher holds a descriptor
-  for which no lane has a free window memory. Sample beats of a window that
-  has been given a lane are accepted in every cycle.
+  for which no lane has a free window memory (in revision 2, no enabled
+  lane). Sample beats of a window that has been given a lane are accepted in
+  every cycle.
 
 Dispatch: a window goes to an idle lane (no window in processing and none
 waiting) if there is one, the lowest-numbered first. Otherwise it goes to
 the lane with a free window memory whose current window started earliest.
-Which lane takes a window is not visible at the ports, except through the
-order of results and the per-lane status registers.
+A descriptor that cuts a window short goes to the lane of the cut window,
+because that lane's window memory is already claimed for it. Which lane
+takes a window is not visible at the ports, except through the order of
+results and the per-lane status registers.
+
+Lane enable
+~~~~~~~~~~~
+
+Revision 2 of the wide grade's top adds the register ``LANE_ENABLE``
+(0x0018), with which software takes a lane out of dispatch, for example a
+lane whose SRAMs failed their built-in self-test, or leaves a lane idle.
+Bit ``L`` enables lane ``L``. The dispatcher gives a new window only to an
+enabled lane, and chooses among the enabled lanes by the rules above. A
+descriptor that cuts a window short is not a new window: it still goes to
+the lane of the cut window, enabled or not. Clearing a bit never stops or
+discards anything that the lane already has, and its status registers go on
+counting.
+
+==============================================  ===========================================
+Case                                            Outcome
+==============================================  ===========================================
+Bit cleared while the lane processes a window,  The window is processed, reported and
+or holds one in its window memory               counted as usual.
+Bit cleared while the sample beats of a window  Every sample beat of that window still goes
+are being sent to the lane                      to the lane, up to the count of its SF.
+Bit cleared while the lane's window is cut      The next descriptor goes to that lane, as
+short and its successor is owed to it           the cut window's successor, even though
+                                                the bit is clear. The lane takes no new
+                                                window after it.
+Every bit clear                                 Trailing sample beats are still accepted
+                                                and discarded. The next descriptor that
+                                                needs a new window is accepted into the
+                                                dispatcher's input register and held
+                                                there, and ``win_ready`` is low from the
+                                                next cycle on. No beat is lost. Once a bit
+                                                is set and that lane has a free window
+                                                memory, the descriptor goes to it and
+                                                ``win_ready`` rises.
+Bit set again                                   The lane takes part in the next lane
+                                                choice.
+==============================================  ===========================================
+
+A write takes effect in the ``clk`` cycle after the register takes its new
+value. Let ``E`` be the ``clk`` edge at which ``LANE_ENABLE`` takes it. A
+descriptor accepted (``win_valid`` and ``win_ready`` high) at edge ``E + 2``
+or later is given a lane by the new value. One accepted at edge ``E`` or
+``E + 1`` may still be given a lane by the old value, and which value it
+gets is free, so a descriptor that meets the write in the same ``clk`` cycle
+can go to a lane that the write disables. A descriptor that waits in the
+input register for a free lane is given one by the value that the register
+held one ``clk`` cycle before the lane became free. ``reg_ack`` of the write rises at least two ``reg_clk`` cycles
+after edge ``E``, so every descriptor accepted after ``reg_ack`` has risen
+follows the new value.
+
+``rst_n`` sets ``LANE_ENABLE`` to 0xF, so that every lane takes windows
+after reset. ``reg_rst_n`` alone leaves it unchanged. An access to it in
+the first cycles after either reset ends is carried out as for any other
+register of the ``clk`` domain.
+
+Software tells revision 2 from the top of release 1.2 by the low byte of
+the identification register (0x02 against 0x01). Release 1.2's top and the
+released grade have no register at 0x0018: it reads 0 and writes to it are
+ignored.
 
 Lane processing
 ---------------
@@ -267,12 +329,13 @@ to read-only registers are ignored, and both are acknowledged.
 =============  =====  ==================  ====================================
 Address        Acc    Reset               Contents
 =============  =====  ==================  ====================================
-0x0000         R      0x4D554401          identification
+0x0000         R      0x4D554401          identification, 0x4D554402 in revision 2 of the wide grade
 0x0004         R      see text            bits 1:0 ``BINS_PER_CYCLE``, 15:8 lanes (4), 23:16 users (64): 0x00400401, or 0x00400402 in the wide grade
 0x0008         RW     0x00000400          ``THRESHOLD``, bits 16:0, unsigned magnitude
 0x000C         RW     0x00000004          ``USERS``, bits 2:0, peaks a window at most (1 to 4; 0 acts as 1, above 4 as 4)
 0x0010         RW     0x00000018          ``TOLERANCE``, bits 7:0, sixteenths of a bin
 0x0014         RW     0x00000031          ``LOOP``: bits 3:0 ``GAIN_TIMING`` (A), bits 7:4 ``GAIN_FREQ`` (B)
+0x0018         RW     0x0000000F          ``LANE_ENABLE``, bits 3:0, bit ``L`` enables lane ``L`` (revision 2 of the wide grade only)
 0x0040+16L     R      0                   lane ``L``: windows finished, bits 15:0, wraps
 0x0044+16L     R      0                   lane ``L``: cycles of its last finished window, bits 15:0, saturates
 0x0048+16L     R      0                   lane ``L``: worst round trip of an answer that did not wait, bits 7:0

@@ -1282,6 +1282,162 @@ locked limits, ``signoff/mud_lane_wide.limits.toml``.
    * - Channels between lanes
      - 19.2 um
 
+Lane-enable ECO
+---------------
+
+Release 1.3 adds the register ``LANE_ENABLE`` to the wide grade's top, so that the SoC can take
+a lane out of dispatch, for example one whose SRAMs fail their built-in self-test, and keep
+demodulating on the other three. The interface specification, section Lane enable, gives its
+behaviour. The change is made as an ECO on the signed-off wide top of release 1.2, not as a
+new build: the frozen design is the wide top that the unchanged RTL and scripts build, whose
+routed DEF equals release 1.2's by MD5. Every lane stays the wide lane of release 1.2, with
+its GDS, LEF, netlist and sign-off. The revised top reads 0x4D554402 in the identification
+register, against 0x4D554401 in release 1.2.
+
+RTL patch
+~~~~~~~~~
+
+The patch, ``eco/lane_enable/rtl.patch``, changes three files of the top. make applies it to a
+copy in ``build/wide/mud_top_eco/src/``, so ``rtl/`` stays as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Change
+   * - ``mud_regs.sv``
+     - register ``lane_enable[3:0]`` at 0x0018, reset to 1, written and read like the other
+       settings; identification 0x4D554402
+   * - ``mud_dispatch.sv``
+     - input ``lane_enable``; register ``enabled[3:0]``, reset to 1, that follows it a cycle
+       late; a lane is free for a new window only if its bit of ``enabled`` is set
+   * - ``mud_top.sv``
+     - the 4-bit net from the register file to the dispatcher
+
+``enabled`` exists because of the dispatcher's input hold. The dispatcher lowers ``win_ready``
+in the cycle after it takes a descriptor that will find no free lane, and relies on a lane
+that was free when the descriptor came in staying free until the descriptor claims it. A
+register write that removes that lane in the same cycle would leave ``win_ready`` high with
+a descriptor stuck in the input register, and the next beat would be lost. ``enabled``
+therefore keeps a cleared bit for one more cycle when a descriptor that needs a lane has just
+been let in on a free lane count. The descriptor then leaves on the next cycle, so the delay
+is bounded by two cycles, which is what the specification allows a write that meets a
+descriptor.
+
+The registers whose next state changes, read from the patch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Registers
+     - Bits
+     - Why
+   * - ``u_regs.lane_enable``, ``u_dispatch.enabled``
+     - 8
+     - new
+   * - ``u_regs.access_rdata[3:0]``
+     - 4
+     - read of 0x0018, identification low byte
+   * - ``u_dispatch.beat_valid``, ``beat_first``, ``beat_data``
+     - 66
+     - the input register's load enable follows the lane choice
+   * - ``u_dispatch.win_ready``, ``remaining``, ``current_lane``, ``tag``, ``claimed``,
+       ``earlier``
+     - 37
+     - lane choice and descriptor dispatch
+   * - ``u_dispatch.lane_valid``, ``lane_data[22]``, ``dispatch_valid``, ``dispatch_slot``
+     - 9
+     - the target lane and its buffer tag
+
+All other registers keep their function. Most of the cone is shared: the load enable of the
+64 data bits is one net, and the lane choice (``free``, ``idle``, ``oldest``, ``chosen``) is
+a few dozen gates. The patch is computed, not written by hand. The new RTL is synthesized
+with the frozen synthesis script, and for each register whose next state differs, the fan-in
+cone of the new netlist is copied into the routed database, stopping at every net whose
+function already exists there (registers, ports, macro outputs and any gate output that
+simulation on random vectors finds equal, each such match then proved by a SAT solver).
+Where a new gate has the same function as the old gate that it replaces, the old gate is
+kept and only its changed inputs are reconnected. Gates left without a load are removed.
+
+The patch, computed by ``flow/eco/patch_netlist.py`` from the frozen routed netlist and the
+patched RTL's synthesis, finds 106 register inputs whose function changes. It keeps the
+gates in front of 64 of them (the input register's data multiplexers, whose select alone
+changes) and reconnects 171 pins of kept gates. It adds 199 gates, 35 of them inverters of
+nets that already exist, and 8 flops, and leaves 187 gates of the old lane choice without a
+load. The lane choice is new logic as a whole, because every net in it depends on
+``enabled``.
+
+Placement of the new cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen layout has room beside both units. Read from the fill cells of its routed DEF, 45%
+of the sites are free in the dispatcher's area (x 900 to 1,750 um, y 1,340 to 1,470 um, at the
+elbow's west side), and 31% in the register file's (x 500 to 950 um, y 1,370 to 1,540 um) and
+in the matcher's crowded region above it (x 940 to 1,440 um, y 1,430 to 2,110 um). Each new
+cell is put at the centre of the pins that it connects, and the detailed placer moves it to the
+nearest free sites with every other cell locked. Removed gates free their sites first, so a
+rewritten gate tends to land where its predecessor stood. No cell of the frozen layout moves.
+Fill cells are taken out only where a new cell stands, and the gaps beside it are filled again.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``lane_enable`` to ``enabled`` crosses from the register file to the dispatcher, about 800 um,
+with a full ``clk`` cycle of 7.692 ns less 0.23 ns of setup uncertainty. ``enabled`` feeds
+``free`` and the lane choice, the same depth of logic as ``claimed``, which it sits beside,
+so the paths from ``enabled`` to ``win_ready``, the input register and the dispatch registers
+are as long as those from ``claimed``, which met setup by more than 1 ns in release 1.2. The
+window input adds one new path, from ``win_valid`` and ``win_first`` through the hold test to
+``enabled``, after the input delay of 3.1 ns. It has the depth of the existing path from
+those ports to ``win_ready``, which ends at the flop beside it. ``win_ready`` still comes
+straight from a register, so its output budget does not change. At the fast corner the new
+flops' shortest paths are register-to-register, from ``access_wdata`` and from
+``lane_enable``, and their scan inputs, and the ECO repairs hold on them with the margin of
+0.03 ns that the flow's own repair stage uses.
+
+Scan after the ECO
+~~~~~~~~~~~~~~~~~~
+
+The new flops are scan flops (``sg13g2_sdfrbpq_1``), clocked from the nearest leaf of the
+existing ``clk`` tree with room under the fanout limit of 8, reset from the ``clk`` domain's
+reset net, and stitched by the ECO into one of the top's ``clk`` chains, each between the two
+chain neighbours nearest to it. That chain grows from 639 or 640 to 647 or 648 flops, still
+shorter than a wide lane chain (740), so a pattern still shifts in 740 cycles. The scan shift
+simulation traces every chain of the ECO'd top at its new length, and the scan capture and
+four-state reset simulations run on its netlist.
+
+Frozen items and targets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration, ``signoff/mud_top_wide_eco.toml``, which includes
+the wide top's locked limits unchanged. Its ``[frozen]`` table starts from the frozen routed
+DEF and keeps ports, pins, pin order, outline, placement and clock tree. The exceptions are
+listed by name: the removed gates, since the placement check counts a removed cell; the new
+flops, which are new sinks of the clock tree; and the fill cells taken out where new cells
+stand. Its own targets are goals on the sign-off command's figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Figure
+     - At most
+     - Derivation
+   * - ``cells_moved``
+     - 0
+     - no cell of the frozen layout moves; a resized cell keeps its place
+   * - ``cells_added``
+     - from the patch
+     - the patch's new gates and flops, the buffers that repair may add on their nets, and
+       the fill cells that close the gaps beside each new cell
+   * - ``nets_rerouted``
+     - from the patch
+     - every net whose pins the patch changes, and the router's repair of neighbouring nets
+
+The figures are set from the computed patch, before layout, in the section ECO results.
+
 Known weaknesses
 ----------------
 

@@ -96,6 +96,11 @@ sign-off on each level and then the project's own checks. At 105a07d:
   markers, also uncounted, and `make GRADE=wide top-window-drc` finds none of them in the
   merged GDS (`runs/release_1_2.rst`).
 
+- Release 1.3, the lane-enable register of the wide grade's top made as an ECO on its signed-off
+  layout, is under way. Its specification (`doc/interface.rst`, Lane enable) and plan
+  (`doc/plan.rst`, Lane-enable ECO) have landed. Its patches, ECO layout and sign-off
+  (`signoff/mud_top_wide_eco.toml`) are open.
+
 Every open item stands in `signoff/pending` with its figure and cause, and
 `runs/closure.rst` records the work on each. RTL freeze and the changes after it are in
 `doc/plan.rst`.
