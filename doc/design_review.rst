@@ -13,7 +13,9 @@ recorded in the run record Floorplan of release 1.1. Rows 38 to 46 come from an
 independent review of that proposed floorplan, given only the specification and
 the plan; the release run of 1.1 answers those that need a layout. Rows 47 to 56
 come from an independent review of the wide grade's plan (the plan's section Wide
-grade), given only the specification and the plan.
+grade), given only the specification and the plan. Rows 57 to 65 come from an
+independent review of the plan's section Lane-enable ECO, given only the
+specification and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -518,3 +520,84 @@ grade), given only the specification and the plan.
      - low
      - The plan names both.
      - sign-off's lock check
+   * - 57
+     - A descriptor that cuts a window short with every bit of ``LANE_ENABLE``
+       clear: the plan lowered ``win_ready`` after any descriptor that finds no
+       free lane, and nothing exempted the cut window's successor, which the
+       specification sends to the cut window's lane, so ``win_ready`` could stay
+       low until software set a bit.
+     - medium
+     - The plan states that the hold applies only when no window is open (no
+       sample beats owed), and that a cutting descriptor takes the cut window's
+       lane without looking at ``enabled``. The RTL patch does so.
+     - testbench case for a cut successor with every bit clear; equivalence of
+       the ECO's netlist with the patched RTL
+   * - 58
+     - The plan gave the reset of ``lane_enable`` and ``enabled`` as 1, where the
+       specification gives 0xF, and did not say how a reset to one is built from
+       flops that reset to 0.
+     - low
+     - The plan gives 0xF and the inverted storage that synthesis uses.
+     - testbench reset and read-back case; four-state reset simulation of the
+       ECO'd top
+   * - 59
+     - Placement by the centre of joined pins is undefined for new gates that
+       join only new gates, could pull ``enabled`` between the register file and
+       the dispatcher into the matcher's crowded region, and nothing kept new
+       cells out of the lanes' channels.
+     - medium
+     - The ECO stage places new cells in passes, each taking the centres found
+       in the pass before, and reports how far legalization moved them. The
+       layout section of the plan gives where they landed.
+     - ECO stage report; sign-off's slack check of the paths into ``enabled``
+   * - 60
+     - The sites of removed gates that no new cell takes were not refilled, and
+       that fill was not counted.
+     - low
+     - Every gap is filled again by new fill cells. The sign-off command counts
+       no fill cell in ``cells_added`` or in its placement item, so fill is
+       left out of both the target and the exceptions, and the ECO stage
+       reports it.
+     - sign-off's placement and drc checks of the ECO'd top
+   * - 61
+     - ``cells_added`` and ``nets_rerouted`` include repair buffers and the
+       router's repair of neighbouring nets, which the patch alone does not
+       give, and clock, scan and reset nets that gain pins were left out. A
+       resized frozen cell could overlap a locked neighbour.
+     - medium
+     - The targets are the patch's counts plus named allowances, each derived
+       in the plan. The ECO's repair may resize only new cells, so no frozen
+       cell changes size.
+     - sign-off's goals and frozen checks of the ECO'd top
+   * - 62
+     - The specification's scan table gave six equal top ``clk`` chains, which
+       the ECO's eight new flops make unequal, and the plan did not say which
+       chain takes them or where their scan enable and reset come from.
+     - medium
+     - The specification gives revision 2's chain lengths. The plan says that the
+       flops join the chain that they lengthen least, take the scan enable of
+       their chain successor and the reset that the patch names.
+     - scan shift and capture simulation of the ECO'd top
+   * - 63
+     - Hold repair was limited to the new flops' data and scan inputs, and left
+       out their chain successors, the short paths into ``enabled`` and the
+       changed registers now fed from a new clock leaf.
+     - medium
+     - The ECO's repair covers every endpoint in functional mode, with only new
+       cells and touched nets changeable. Shift mode is judged by sign-off and
+       flat timing.
+     - sign-off's slack check in both modes at the fast corner; flat timing
+   * - 64
+     - The plan's table of changed registers summed to 124 bits against the
+       patch computation's 106 inputs and 8 new flops.
+     - low
+     - The table now lists the registers as the patch computation finds them,
+       106 inputs and 8 new flops.
+     - equivalence of the ECO's netlist with the patched RTL
+   * - 65
+     - The free-site figures used overlapping boxes, one of them partly east of
+       the elbow, and a single figure for two areas.
+     - low
+     - The plan reports where the new cells landed and the free sites of
+       separate areas.
+     - the plan
