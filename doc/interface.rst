@@ -438,7 +438,9 @@ sets the shift: 665 cycles a pattern, 26.6 us at the 25 MHz shift clock,
 or 740 cycles and 29.6 us in the wide grade.
 The counts are those that the scan shift simulation traced in the routed
 top of this revision. A new layout can move a few flops between the top's
-``clk`` chains but keeps them equal.
+``clk`` chains but keeps them equal. In revision 2 of the wide grade, chain 17
+also holds the eight flops of ``LANE_ENABLE`` and the dispatcher's copy of it,
+647 in all, and the other top chains are unchanged.
 
 Lane ports
 ----------

@@ -1307,13 +1307,16 @@ copy in ``build/wide/mud_top_eco/src/``, so ``rtl/`` stays as it is.
    * - File
      - Change
    * - ``mud_regs.sv``
-     - register ``lane_enable[3:0]`` at 0x0018, reset to 1, written and read like the other
+     - register ``lane_enable[3:0]`` at 0x0018, reset to 0xF, written and read like the other
        settings; identification 0x4D554402
    * - ``mud_dispatch.sv``
-     - input ``lane_enable``; register ``enabled[3:0]``, reset to 1, that follows it a cycle
+     - input ``lane_enable``; register ``enabled[3:0]``, reset to 0xF, that follows it a cycle
        late; a lane is free for a new window only if its bit of ``enabled`` is set
    * - ``mud_top.sv``
      - the 4-bit net from the register file to the dispatcher
+
+The kit's flops reset only to 0, so synthesis keeps both registers inverted, with an
+inverter at the input and the output of each flop, as it already does for ``tag``.
 
 ``enabled`` exists because of the dispatcher's input hold. The dispatcher lowers ``win_ready``
 in the cycle after it takes a descriptor that will find no free lane, and relies on a lane
@@ -1323,9 +1326,12 @@ a descriptor stuck in the input register, and the next beat would be lost. ``ena
 therefore keeps a cleared bit for one more cycle when a descriptor that needs a lane has just
 been let in on a free lane count. The descriptor then leaves on the next cycle, so the delay
 is bounded by two cycles, which is what the specification allows a write that meets a
-descriptor.
+descriptor. The hold applies only to a descriptor that opens a new window, when no window is
+open (the count of sample beats still owed is 0). A descriptor that cuts a window short goes
+to the lane of the cut window without looking at ``enabled``, so it is never held, even with
+every bit clear.
 
-The registers whose next state changes, read from the patch:
+The registers whose next state changes, as the patch computation lists them:
 
 .. list-table::
    :header-rows: 1
@@ -1343,15 +1349,16 @@ The registers whose next state changes, read from the patch:
    * - ``u_dispatch.beat_valid``, ``beat_first``, ``beat_data``
      - 66
      - the input register's load enable follows the lane choice
-   * - ``u_dispatch.win_ready``, ``remaining``, ``current_lane``, ``tag``, ``claimed``,
-       ``earlier``
-     - 37
-     - lane choice and descriptor dispatch
+   * - ``u_dispatch.win_ready``, ``remaining[9:6]``, ``current_lane``, ``tag``, ``claimed``,
+       ``earlier`` (the 12 bits that are not constant)
+     - 27
+     - lane choice and descriptor dispatch; ``remaining[5:0]`` load only zeros from a
+       descriptor, so their function does not change
    * - ``u_dispatch.lane_valid``, ``lane_data[22]``, ``dispatch_valid``, ``dispatch_slot``
      - 9
      - the target lane and its buffer tag
 
-All other registers keep their function. Most of the cone is shared: the load enable of the
+That is 106 register inputs and 8 new flops. All other registers keep their function. Most of the cone is shared: the load enable of the
 64 data bits is one net, and the lane choice (``free``, ``idle``, ``oldest``, ``chosen``) is
 a few dozen gates. The patch is computed, not written by hand. The new RTL is synthesized
 with the frozen synthesis script, and for each register whose next state differs, the fan-in
@@ -1372,71 +1379,93 @@ load. The lane choice is new logic as a whole, because every net in it depends o
 Placement of the new cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The frozen layout has room beside both units. Read from the fill cells of its routed DEF, 45%
-of the sites are free in the dispatcher's area (x 900 to 1,750 um, y 1,340 to 1,470 um, at the
-elbow's west side), and 31% in the register file's (x 500 to 950 um, y 1,370 to 1,540 um) and
-in the matcher's crowded region above it (x 940 to 1,440 um, y 1,430 to 2,110 um). Each new
-cell is put at the centre of the pins that it connects, and the detailed placer moves it to the
-nearest free sites with every other cell locked. Removed gates free their sites first, so a
-rewritten gate tends to land where its predecessor stood. No cell of the frozen layout moves.
-Fill cells are taken out only where a new cell stands, and the gaps beside it are filled again.
+The frozen layout has room beside both units. Read from the fill cells of its routed DEF, 38%
+of the sites are free in the band west of the elbow (x 1,300 to 1,540.8 um, y 1,323 to 1,468.8
+um), where the dispatcher's registers stand, 31% in the band under the register file (x 450
+to 950 um), and 30% in the matcher's region above the band (x 940 to 1,440 um, y 1,468.8 to
+2,110 um). The new cells need about 3,000 um2.
+
+The ECO stage puts each new cell at the centre of the cells that it joins. A new gate that
+joins only new gates takes the centres found in the pass before, over four passes. The
+detailed placer then moves the new cells to free sites with every other cell fixed, and
+fill cells are taken out first and put back, under their own names, wherever no new cell
+stands. Removed gates free their sites first, so a rewritten gate often lands where its
+predecessor stood. In the ECO stage's run, legalization moved no new cell more than 18.6 um
+from its centre. The eight new flops and their clock buffer stand together at the elbow
+(x 1,478 to 1,545 um, y 1,402 to 1,425 um), because each ``lane_enable`` bit feeds the
+lane choice there. 10 of the 200 new gates stand in the matcher's region and none in a
+channel between the lanes, which end at y = 1,323 um.
 
 Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``lane_enable`` to ``enabled`` crosses from the register file to the dispatcher, about 800 um,
-with a full ``clk`` cycle of 7.692 ns less 0.23 ns of setup uncertainty. ``enabled`` feeds
-``free`` and the lane choice, the same depth of logic as ``claimed``, which it sits beside,
-so the paths from ``enabled`` to ``win_ready``, the input register and the dispatch registers
-are as long as those from ``claimed``, which met setup by more than 1 ns in release 1.2. The
-window input adds one new path, from ``win_valid`` and ``win_first`` through the hold test to
-``enabled``, after the input delay of 3.1 ns. It has the depth of the existing path from
-those ports to ``win_ready``, which ends at the flop beside it. ``win_ready`` still comes
-straight from a register, so its output budget does not change. At the fast corner the new
-flops' shortest paths are register-to-register, from ``access_wdata`` and from
-``lane_enable``, and their scan inputs, and the ECO repairs hold on them with the margin of
-0.03 ns that the flow's own repair stage uses.
+``enabled`` feeds ``free`` and the lane choice, about as deep as ``claimed``. The longest new
+path runs from a lane's status relay through the lane choice and the hold test into
+``enabled``, 15 gates. ``lane_enable`` and ``enabled`` stand beside the dispatcher, so the
+path from the register port's write data to ``lane_enable`` crosses the band instead, with a
+full ``clk`` cycle. The window input adds one new path, from ``win_valid`` and ``win_first``
+through the hold test to ``enabled``, after the input delay of 3.1 ns, which leaves 4.36 ns.
+``win_ready`` still comes straight from a register, so its output budget does not change.
+
+Before repair, the routed patch missed setup by 2.44 ns, with 218 slew, capacitance and fanout
+violations, nearly all on the load enable of the input register (64 multiplexer selects on
+one new net) and on long new nets. The ECO's repair round buffers and sizes only new cells and
+the nets that the patch touched, with every frozen cell fixed and untouched, and repairs hold
+at the fast corner with the margin of 0.03 ns that the flow's own repair stage uses, over
+every endpoint in functional mode. After it the ECO stage measured setup +0.37 ns and hold
++0.10 ns on its extracted wires, with no electrical violation. Shift mode is judged by the
+sign-off command and by flat timing.
 
 Scan after the ECO
 ~~~~~~~~~~~~~~~~~~
 
-The new flops are scan flops (``sg13g2_sdfrbpq_1``), clocked from the nearest leaf of the
-existing ``clk`` tree with room under the fanout limit of 8, reset from the ``clk`` domain's
-reset net, and stitched by the ECO into one of the top's ``clk`` chains, each between the two
-chain neighbours nearest to it. That chain grows from 639 or 640 to 647 or 648 flops, still
-shorter than a wide lane chain (740), so a pattern still shifts in 740 cycles. The scan shift
-simulation traces every chain of the ECO'd top at its new length, and the scan capture and
-four-state reset simulations run on its netlist.
+The new flops are scan flops (``sg13g2_sdfrbpq_1``). Their reset is the ``clk`` domain's reset
+net that the patch names, and each takes the scan enable of its chain successor. The ``clk``
+tree's leaves near the elbow are full at the fanout limit of 8, so the new flops get a leaf
+buffer of their own, of the same cell as its nearest sibling and on that sibling's parent net,
+which had room (7 sinks after). The ECO stage stitches each flop into the top ``clk`` chain
+that the new flops lengthen least, between the two neighbours of that chain nearest to it.
+All eight stand at the elbow among chain 17's flops, so chain 17 grows from 639 to 647 flops,
+still shorter than a wide lane chain (740), and a pattern still shifts in 740 cycles. The
+scan shift simulation traces every chain of the ECO'd top at its new length, and the scan
+capture and four-state reset simulations run on its netlist.
 
 Frozen items and targets
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO has its own sign-off configuration, ``signoff/mud_top_wide_eco.toml``, which includes
 the wide top's locked limits unchanged. Its ``[frozen]`` table starts from the frozen routed
-DEF and keeps ports, pins, pin order, outline, placement and clock tree. The exceptions are
-listed by name: the removed gates, since the placement check counts a removed cell; the new
-flops, which are new sinks of the clock tree; and the fill cells taken out where new cells
-stand. Its own targets are goals on the sign-off command's figures:
+DEF and keeps ports, pins, pin order, outline, placement and clock tree. The exceptions, in
+``signoff/mud_top_wide_eco.frozen.toml``, are listed by name: the removed gates and diodes,
+since the placement check counts a removed cell, the new flops, which are new sinks of the
+clock tree, and their new leaf buffer. The sign-off command counts no fill cell in its
+placement item, and a listed name that matches no change fails, so the fill cells taken out
+where new cells stand are not listed. The ECO stage reports their number. Its own targets
+are goals on the sign-off command's figures, each derived from the patch:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 60
+   :widths: 20 12 68
 
    * - Figure
      - At most
      - Derivation
    * - ``cells_moved``
      - 0
-     - no cell of the frozen layout moves; a resized cell keeps its place
+     - no cell of the frozen layout moves, and the ECO's repair resizes only new cells
    * - ``cells_added``
-     - from the patch
-     - the patch's new gates and flops, the buffers that repair may add on their nets, and
-       the fill cells that close the gaps beside each new cell
+     - 276
+     - the patch's 199 gates and 8 flops, one leaf buffer, and 68 cells for repair, a third
+       of the patch's cells, as synthesis to routing grew the frozen top by 33% (22,358 to
+       29,724 cells)
    * - ``nets_rerouted``
-     - from the patch
-     - every net whose pins the patch changes, and the router's repair of neighbouring nets
+     - 1,024
+     - the 376 nets whose pins the patch, the clock leaf and the scan stitching change, as the
+       ECO stage counts them before routing, two for each allowed repair cell (136), and as
+       many again for neighbouring nets that the router moves to make room
 
-The figures are set from the computed patch, before layout, in the section ECO results.
+The sign-off command does not count fill cells in ``cells_added`` either, so the fill that
+closes the gaps is not in that target.
 
 Known weaknesses
 ----------------
