@@ -27,6 +27,7 @@ def parse_args():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--label", default="reset4")
+    parser.add_argument("--testbench", default=TESTBENCH)
     return parser.parse_args()
 
 
@@ -84,7 +85,7 @@ def main():
         "-v", f"{cells}/sg13g2_udp.v",
     ]
     options += [os.path.abspath(path) for path in files]
-    options.append(os.path.abspath(TESTBENCH))
+    options.append(os.path.abspath(args.testbench))
     file_list = os.path.join(build, "files.f")
     with open(file_list, "w") as handle:
         handle.write("\n".join(options) + "\n")
