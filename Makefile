@@ -20,6 +20,7 @@ include scripts/checks.mk
 include scripts/sram_check.mk
 include scripts/handoff.mk
 include scripts/pictures.mk
+include flow/eco/lane_enable.mk
 
 .PHONY: all test wide-test grade-test model-test cases lane-test lane-bench top-bench place route early docs-check \
   handoff
@@ -72,11 +73,11 @@ test:
 
 # The wide grade's checks in CI, started beside the released grade's: its testbench, coverage and
 # mutants, both levels through routing with the early sign-off, flow, floorplan and SRAM-read
-# checks, equivalence, flat timing and its hand-off views. The rest of its checks run in make
-# signoff.
+# checks, equivalence, flat timing and its hand-off views, then the lane-enable ECO on its routed
+# top (make eco-test). The rest of its checks run in make signoff.
 WIDE_CHECKS = lane-test lane-bench top-bench lane-place lane-report lane-early lane-final lane-views lane-flow-check \
   top-place top-report top-early top-check top-final top-flow-check lane-sram-check top-sram-check \
-  lane-equivalence top-equivalence flat-timing grade-handoff
+  lane-equivalence top-equivalence flat-timing grade-handoff eco-test
 
 wide-test:
 	$(MAKE) --no-print-directory GRADE=wide grade-test GRADE_CHECKS="$(WIDE_CHECKS)"

@@ -13,6 +13,9 @@ import tomllib
 # Stage databases of the flow, in order
 STAGES = ["1_synth", "2_floorplan", "3_place", "4_cts", "5_1_grt", "5_2_route", "5_route", "6_final"]
 ROUTED_STAGE = "5_2_route"
+ECO_START = "eco_start.odb"
+ECO_STAGE = "5_route"
+ECO_DRC = "eco_drc.rpt"
 
 CHECKS = ["unconstrained", "constraints", "placement", "supply", "routed", "drc", "slack"]
 
@@ -49,7 +52,11 @@ def stage_key(name):
 def last_database(build):
     """Last stage database, each one no older than the one before it."""
     found = None
-    for stage in STAGES:
+    stages = STAGES
+    # An ECO's build starts from a copy of a routed database, at the routing stage
+    if os.path.exists(os.path.join(build, "results", ECO_START)):
+        stages = STAGES[STAGES.index(ECO_STAGE):]
+    for stage in stages:
         path = os.path.join(build, "results", stage + ".odb")
         if not os.path.exists(path):
             break
@@ -331,6 +338,8 @@ class Level:
         lines = read_lines(route_log, "detailed routing log")
         named = [match.group(1) for match in map(DRC_FILE.search, lines) if match]
         report = named[-1] if named else os.path.join(self.build, "reports", "5_route_drc.rpt")
+        if not named and os.path.exists(os.path.join(self.build, "results", ECO_START)):
+            report = os.path.join(self.build, "reports", ECO_DRC)
         entries = read_lines(report, "router DRC report")
         listed = sum(1 for line in entries if line.startswith("violation type:"))
         if any(line.strip() for line in entries) and not listed:

@@ -6,6 +6,7 @@
 #   make signoff           both grades, each level rebuilt to GDS from an empty build folder, the
 #                          sign-off command on each, then the project's own checks;
 #                          SIGNOFF_ARGS=--record writes the figures of every run to runs/signoff.csv
+#                          The wide grade's part goes on with the lane-enable ECO (make eco-signoff).
 #   make grade-signoff     the same for one grade (GRADE=released or wide)
 #   make top-full-drc      the top's drc with the kit's extra rules, on the layout in build/,
 #                          outside the release sign-off (over an hour)
@@ -41,7 +42,7 @@ FLOWCHECK_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOWCHECK = $(PYTHON) scripts/check_flow.py
 flowcheck_modes = $(patsubst constraints/$(1).%.sdc,%,$(wildcard constraints/$(1).*.sdc))
 
-.PHONY: lane-flow-check top-flow-check flow-check-bad signoff grade-signoff \
+.PHONY: lane-flow-check top-flow-check flow-check-bad signoff grade-signoff signoff-checks \
   signoff-build lane-signoff top-signoff top-full-drc \
   top-window-drc lane-strict-antenna top-strict-antenna strict-antenna-bad package-check package-check-bad
 
@@ -84,7 +85,7 @@ flow-check-bad:
 # and GDS. The scan, flat timing and equivalence checks then read the routed databases.
 SIGNOFF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 SIGNOFF_JOBS ?= 8
-LANE_SIGNOFF_OUT = $(BUILD_ROOT)/signoff/mud_lane
+LANE_SIGNOFF_OUT = $(GRADE_ROOT)/signoff/mud_lane
 TOP_SIGNOFF_OUT = $(BUILD_ROOT)/signoff/mud_top
 SIGNOFF_LANE_DB = $(LANE_RESULTS)/6_final.odb
 SIGNOFF_TOP_DB = $(TOP_RESULTS)/6_final.odb
@@ -101,7 +102,8 @@ SIGNOFF_LOCK = build/signoff.lock
 
 signoff:
 	mkdir -p build
-	$(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) GRADE=wide grade-signoff > build/signoff-wide.log 2>&1 & \
+	( $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) GRADE=wide grade-signoff && \
+	  $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) GRADE=wide eco-signoff ) > build/signoff-wide.log 2>&1 & \
 	  $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) GRADE=released grade-signoff; released=$$?; \
 	  wait $$!; wide=$$?; \
 	  echo "== wide grade, from build/signoff-wide.log"; cat build/signoff-wide.log; \
@@ -115,6 +117,10 @@ grade-signoff:
 	  FLAT_LANE_DB=$(SIGNOFF_LANE_DB) FLAT_TOP_DB=$(SIGNOFF_TOP_DB) FLAT_CLOCKS=propagated \
 	  LANE_EQUIV_DB=$(SIGNOFF_LANE_DB) TOP_EQUIV_DB=$(SIGNOFF_TOP_DB) \
 	  scripts/run_checks.sh $(SIGNOFF_CHECKS)
+
+# A list of checks on the databases that the caller names
+signoff-checks:
+	scripts/run_checks.sh $(SIGNOFF_CHECK_LIST)
 
 signoff-build:
 	$(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) lane-synth lane-floorplan lane-place lane-report lane-cts lane-grt \

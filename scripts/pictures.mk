@@ -1,13 +1,14 @@
 # Layout pictures coloured by unit
 #
-#   make pictures    runs/mud_top_units.png and runs/mud_lane_units.png from the routed databases
+#   make pictures    runs/mud_top_units.png and runs/mud_lane_units.png from the routed databases;
+#                    with GRADE=wide ECO=lane_enable also runs/mud_top_wide_eco_changes.png
 
 ifndef TOOLS_DIR
 include tools/tools.mk
 endif
 
 PICTURE_TOP_ODB ?= $(BUILD_ROOT)/mud_top/results/6_final.odb
-PICTURE_LANE_ODB ?= $(BUILD_ROOT)/mud_lane/results/6_final.odb
+PICTURE_LANE_ODB ?= $(GRADE_ROOT)/mud_lane/results/6_final.odb
 PICTURE_BUILD ?= $(BUILD_ROOT)/pictures
 PICTURE_WIDTH ?= 1600
 PICTURE_SCRIPTS = flow/handoff/pictures

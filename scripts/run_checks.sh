@@ -13,8 +13,12 @@
 set -u
 
 cd "$(dirname "$0")/.."
-# The wide grade keeps its logs apart, and its own checks are listed as wide-NAME
-if [ "${GRADE:-released}" = released ]; then
+# The wide grade keeps its logs apart, and its own checks are listed as wide-NAME, the ECO's
+# as eco-NAME
+if [ -n "${ECO:-}" ]; then
+  log_dir=build/$GRADE/mud_top_eco/checks
+  key_prefix=eco-
+elif [ "${GRADE:-released}" = released ]; then
   log_dir=build/checks
   key_prefix=
 else

@@ -19,3 +19,17 @@ endif
 
 LANE_NAME := mud_lane$(GRADE_SUFFIX)
 TOP_NAME := mud_top$(GRADE_SUFFIX)
+
+# An ECO of the wide grade's top (make GRADE=wide ECO=lane_enable ...) builds into a folder of
+# its own from the grade's routed top. The lanes, and the frozen top that the ECO starts from,
+# stay in the grade's folder, GRADE_ROOT.
+ECO ?=
+export ECO
+GRADE_ROOT := $(BUILD_ROOT)
+ifeq ($(ECO),)
+else ifeq ($(GRADE)-$(ECO),wide-lane_enable)
+BUILD_ROOT := $(GRADE_ROOT)/mud_top_eco
+TOP_NAME := mud_top_wide_eco
+else
+$(error ECO=$(ECO) is not an ECO of the $(GRADE) grade)
+endif

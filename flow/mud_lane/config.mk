@@ -3,7 +3,7 @@
 LANE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(LANE_DIR)/../..)
 include $(PROJECT_DIR)/flow/common/grade.mk
-LANE_BUILD ?= $(PROJECT_DIR)/$(BUILD_ROOT)/mud_lane
+LANE_BUILD ?= $(PROJECT_DIR)/$(GRADE_ROOT)/mud_lane
 
 include $(PROJECT_DIR)/flow/common/platform.mk
 

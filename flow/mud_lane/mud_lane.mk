@@ -22,7 +22,7 @@ endif
 include flow/common/cells.mk
 
 LANE_CONFIG = flow/mud_lane/config.mk
-LANE_BUILD = $(BUILD_ROOT)/mud_lane
+LANE_BUILD = $(GRADE_ROOT)/mud_lane
 LANE_RESULTS = $(LANE_BUILD)/results
 LANE_SDC = constraints/mud_lane.func.sdc
 LANE_SHIFT_SDC = constraints/mud_lane.shift.sdc

@@ -3,7 +3,7 @@
 TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
 include $(PROJECT_DIR)/flow/common/grade.mk
-TOP_BUILD ?= $(PROJECT_DIR)/$(BUILD_ROOT)/mud_top
+TOP_BUILD ?= $(PROJECT_DIR)/$(GRADE_ROOT)/mud_top
 
 include $(PROJECT_DIR)/flow/common/platform.mk
 
@@ -15,7 +15,7 @@ export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/mud_top.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/mud_top.func.sdc
 
 # Lane views from the lane's own flow
-LANE_VIEWS ?= $(PROJECT_DIR)/$(BUILD_ROOT)/mud_lane/views
+LANE_VIEWS ?= $(PROJECT_DIR)/$(GRADE_ROOT)/mud_lane/views
 TOP_SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # Macros: the lane and the top's SRAMs

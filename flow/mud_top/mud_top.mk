@@ -26,14 +26,14 @@ TOP_CONFIG = flow/mud_top/config.mk
 TOP_BUILD = $(BUILD_ROOT)/mud_top
 TOP_RESULTS = $(TOP_BUILD)/results
 TOP_SDC = constraints/mud_top.func.sdc
-LANE_VIEWS ?= $(BUILD_ROOT)/mud_lane/views
+LANE_VIEWS ?= $(GRADE_ROOT)/mud_lane/views
 TOP_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(TOP_NAME).json"))["files"]))')
 TOP_FLOW = $(call layout_flow,$(TOP_CONFIG),$(TOP_BUILD)) LANE_VIEWS=$(abspath $(LANE_VIEWS))
 TOP_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 # Each macro of the top and the GDS that fills it
-TOP_MACRO_GDS = mud_lane=$(abspath $(BUILD_ROOT)/mud_lane/results/6_final.gds) \
+TOP_MACRO_GDS = mud_lane=$(abspath $(GRADE_ROOT)/mud_lane/results/6_final.gds) \
   $(foreach sram,$(TOP_SRAMS),$(sram)=$(TOP_SRAM_DIR)/gds/$(sram).gds)
 TOP_SYNTH_LIBS = $(TOP_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
@@ -64,6 +64,8 @@ $(TOP_BUILD)/synth/mud_top.v: $(TOP_FILES) $(TOP_SDC) designs/$(TOP_NAME).json t
 	$(call synthesize,mud_top,$(@D)/files.f,$(TOP_SDC),$(@D),$(TOP_SYNTH_LIBS),$(COMMON_SYNTH_DONT_USE))
 	grep -E 'FLOW-040|wns|tns' $(@D)/synth.log
 
+# Stages up to routing. An ECO takes the routed database from its own stage instead.
+ifeq ($(ECO),)
 $(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/synth/mud_top.v $(TOP_SDC) $(TOP_SETTINGS) $(TOP_LANE_VIEWS)
 	mkdir -p $(@D)
 	cp $< $(@D)/1_2_yosys.v
@@ -73,7 +75,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/synth/mud_top.v $(TOP_SDC) $(TOP_SETTIN
 # Floorplan: the L from the lane's outline, its abstract once it exists
 $(TOP_BUILD)/floorplan/floorplan.tcl: flow/mud_top/floorplan.py $(LANE_VIEWS)/mud_lane.lef
 	$(PYTHON) flow/mud_top/floorplan.py --lane-lef $(LANE_VIEWS)/mud_lane.lef \
-	  --lane-floorplan $(BUILD_ROOT)/mud_lane/floorplan/floorplan.json \
+	  --lane-floorplan $(GRADE_ROOT)/mud_lane/floorplan/floorplan.json \
 	  --sram-lef-dir $(TOP_SRAM_DIR)/lef --out $(@D)
 
 $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/floorplan/floorplan.tcl \
@@ -119,6 +121,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/mud_top/route_outlin
 	test -f $(TOP_RESULTS)/5_4_eco.odb || (tail -20 $(TOP_BUILD)/logs/5_4_eco.log; exit 1)
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-5_route.sdc
+endif
 
 # Final database, DEF and netlist, then the GDS: the top's stream with its macros empty
 # (6_1_merged.gds), each macro filled from its own GDS (6_1_macros.gds), and every pin shape,
@@ -126,7 +129,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/mud_top/route_outlin
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(BUILD_ROOT)/mud_lane/results/6_final.gds \
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(GRADE_ROOT)/mud_lane/results/6_final.gds \
   flow/mud_top/merge_macros.py flow/mud_top/pin_shapes.py
 	$(TOP_FLOW) do-gds GDS_ALLOW_EMPTY="mud_lane|RM_IHPSG13_"
 	$(PYTHON) flow/mud_top/merge_macros.py $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_1_macros.gds $(TOP_MACRO_GDS) \
@@ -152,6 +155,7 @@ TOP_SCRIPT_ENV = TOP_RESULTS=$(abspath $(TOP_RESULTS)) TOP_BUILD=$(abspath $(TOP
   TOP_FASTROUTE=$(abspath flow/mud_top/fastroute.tcl) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
   PLATFORM_DIR=$(TOP_KIT) LAYER_RC_TCL=$(abspath flow/common/layer_rc.tcl)
 
+ifeq ($(ECO),)
 $(TOP_BUILD)/reports/placed_timing.rpt $(TOP_BUILD)/placed/mud_top.def: $(TOP_RESULTS)/3_place.odb \
   flow/mud_top/report_placed.tcl $(TOP_SDC)
 	mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/placed
@@ -164,6 +168,7 @@ $(TOP_BUILD)/reports/placed_timing.rpt $(TOP_BUILD)/placed/mud_top.def: $(TOP_RE
 runs/$(TOP_NAME)_placed.png: $(TOP_BUILD)/placed/mud_top.def flow/mud_top/picture.tcl
 	$(TOP_SCRIPT_ENV) TOP_PICTURE=$(abspath $@) TOP_DEF=$(abspath $<) \
 	  $(call picture,flow/mud_top/picture.tcl,$(TOP_BUILD)/placed/picture.log)
+endif
 
 # Sign-off's early check of the constraints
 top-early: $(TOP_BUILD)/placed/mud_top.def
@@ -175,7 +180,7 @@ TOP_CHECK_LEFS = $(TOP_KIT)/lef/sg13g2_tech.lef $(TOP_KIT)/lef/sg13g2_stdcell.le
 
 top-check: $(TOP_BUILD)/placed/mud_top.def
 	$(PYTHON) scripts/check_floorplan.py --top-def $< --top-config $(TOP_CONFIG) \
-	  --lane-def $(BUILD_ROOT)/mud_lane/placed/mud_lane.def --lane-config flow/mud_lane/config.mk \
+	  --lane-def $(GRADE_ROOT)/mud_lane/placed/mud_lane.def --lane-config flow/mud_lane/config.mk \
 	  --lef $(TOP_CHECK_LEFS) $(LANE_VIEWS)/mud_lane.lef
 
 # The check must fail on a floorplan that breaks its targets
