@@ -372,3 +372,162 @@ def test_replay_rejects_impossible_order():
     except ValueError:
         return
     raise AssertionError("a window served twice past its reports was accepted")
+
+
+# Lane enable, revision 2 of the wide grade
+
+def test_lane_enable_register():
+    registers = top.Registers(revision=2)
+    assert registers.read(0x0000) == 0x4D554402
+    assert registers.read(top.LANE_ENABLE_ADDR) == 0xF
+    for data in (0x0, 0x5, 0xA, 0xFFFFFFFF, 0xFFFFFFF0, 0x12345678, 0x80000009):
+        registers.write(top.LANE_ENABLE_ADDR, data)
+        assert registers.read(top.LANE_ENABLE_ADDR) == data & 0xF
+    registers.write(top.LANE_ENABLE_ADDR + 3, 0x6)
+    assert registers.read(top.LANE_ENABLE_ADDR + 1) == 0x6
+    assert registers.read(top.LOOP_ADDR) == 0x31
+    assert registers.read(0x001C) == 0
+    registers.reset()
+    assert registers.read(top.LANE_ENABLE_ADDR) == 0xF
+
+
+def test_release_has_no_lane_enable():
+    registers = top.Registers()
+    registers.write(top.LANE_ENABLE_ADDR, 0x1)
+    assert registers.read(0x0000) == 0x4D554401
+    assert registers.read(top.LANE_ENABLE_ADDR) == 0
+    assert registers.lane_enable == 0xF
+
+
+def lanes_of(enable):
+    registers = top.Registers(revision=2)
+    registers.write(top.LANE_ENABLE_ADDR, enable)
+    return registers, top.Dispatcher(registers)
+
+
+def send(dispatcher, window):
+    lane = dispatcher.descriptor(window)
+    if lane is not None:
+        dispatcher.complete(window)
+    return lane
+
+
+def test_dispatch_idle_lane_then_earliest_start():
+    _, dispatcher = lanes_of(0xF)
+    assert [send(dispatcher, w) for w in "abcd"] == [0, 1, 2, 3]
+    dispatcher.finish("b")
+    assert send(dispatcher, "e") == 1
+    assert send(dispatcher, "f") == 0
+    assert send(dispatcher, "g") == 2
+    assert send(dispatcher, "h") == 3
+    assert send(dispatcher, "i") == 1
+    assert dispatcher.descriptor("j") is None
+
+
+def test_dispatch_skips_disabled_lanes():
+    _, dispatcher = lanes_of(0x6)
+    assert [send(dispatcher, w) for w in "abcd"] == [1, 2, 1, 2]
+    assert dispatcher.descriptor("e") is None
+    assert dispatcher.held == "e"
+    dispatcher.finish("a")
+    assert dispatcher.lane_of["e"] == 1
+    assert dispatcher.held is None
+
+
+def test_cleared_bit_keeps_the_lanes_windows():
+    model = top.Model(revision=2)
+    dispatcher = model.dispatcher
+    model.write(top.LANE_ENABLE_ADDR, 0x1)
+    assert [send(dispatcher, w) for w in "ab"] == [0, 0]
+    model.write(top.LANE_ENABLE_ADDR, 0xE)
+    assert dispatcher.lanes[0].processing == "a" and dispatcher.lanes[0].waiting == "b"
+    dispatcher.finish("a")
+    assert dispatcher.lanes[0].processing == "b"
+    assert send(dispatcher, "c") == 1
+    dispatcher.finish("b")
+    dispatcher.finish("c")
+    assert send(dispatcher, "d") == 1
+
+
+def test_cut_window_successor_ignores_lane_enable():
+    model = top.Model(revision=2)
+    dispatcher = model.dispatcher
+    assert dispatcher.descriptor("cut") == 0
+    model.write(top.LANE_ENABLE_ADDR, 0x0)
+    assert dispatcher.descriptor("successor") == 0
+    assert "cut" not in dispatcher.lane_of
+    dispatcher.complete("successor")
+    assert dispatcher.descriptor("next") is None
+    dispatcher.finish("successor")
+    assert dispatcher.held == "next"
+    model.write(top.LANE_ENABLE_ADDR, 0xE)
+    assert dispatcher.lane_of["next"] == 1
+
+
+def test_every_bit_clear_holds_one_descriptor():
+    model = top.Model(revision=2)
+    dispatcher = model.dispatcher
+    model.write(top.LANE_ENABLE_ADDR, 0x0)
+    assert dispatcher.descriptor("a") is None
+    try:
+        dispatcher.descriptor("b")
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a second descriptor passed the held one")
+    model.write(top.LANE_ENABLE_ADDR, 0x4)
+    assert dispatcher.lane_of["a"] == 2
+    dispatcher.complete("a")
+    assert send(dispatcher, "b") == 2
+    model.write(top.LANE_ENABLE_ADDR, 0xF)
+    assert send(dispatcher, "c") == 0
+
+
+def test_held_descriptor_takes_the_value_when_its_lane_frees():
+    model = top.Model(revision=2)
+    dispatcher = model.dispatcher
+    model.write(top.LANE_ENABLE_ADDR, 0x1)
+    assert [send(dispatcher, w) for w in "ab"] == [0, 0]
+    assert dispatcher.descriptor("c") is None
+    model.write(top.LANE_ENABLE_ADDR, 0x0)
+    dispatcher.finish("a")
+    assert dispatcher.lanes[0].processing == "b"
+    assert dispatcher.held == "c"
+    model.write(top.LANE_ENABLE_ADDR, 0x8)
+    assert dispatcher.lane_of["c"] == 3
+
+
+def test_reset_enables_every_lane():
+    model = top.Model(revision=2)
+    model.write(top.LANE_ENABLE_ADDR, 0x5)
+    model.reset()
+    assert model.registers.read(top.LANE_ENABLE_ADDR) == 0xF
+    assert send(model.dispatcher, "a") == 0
+
+
+def test_serial_run_uses_the_enabled_lane():
+    _, windows = two_windows_of_one_user()
+    released = configured([(3, 2, 1024, 0)]).run(windows)
+    model = configured([(3, 2, 1024, 0)])
+    model.registers.revision = 2
+    model.write(top.LANE_ENABLE_ADDR, 0x4)
+    results = model.run(windows)
+    assert [r.word for r in results] == [r.word for r in released]
+    assert model.dispatcher.lane_of == {0: 2, 1: 2}
+    model.write(top.LANE_ENABLE_ADDR, 0x0)
+    try:
+        model.run(windows)
+    except ValueError:
+        return
+    raise AssertionError("a window was served with every lane disabled")
+
+
+def test_replay_needs_a_started_window():
+    model, windows = two_windows_of_one_user()
+    model.registers.revision = 2
+    model.write(top.LANE_ENABLE_ADDR, 0x1)
+    try:
+        model.run(windows, order=[1, 0])
+    except ValueError:
+        return
+    raise AssertionError("a window waiting in lane 0 reported before the one in processing")

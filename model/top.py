@@ -7,15 +7,18 @@ import numpy as np
 from . import lane
 
 IDENTIFICATION = 0x4D554401
+IDENTIFICATION_REVISION_2 = 0x4D554402
 BINS_PER_CYCLE = 2
 LANES = 4
 USERS = 64
 CHANNELS = 8
+ALL_LANES = (1 << LANES) - 1
 
 THRESHOLD_ADDR = 0x0008
 USERS_ADDR = 0x000C
 TOLERANCE_ADDR = 0x0010
 LOOP_ADDR = 0x0014
+LANE_ENABLE_ADDR = 0x0018
 CHAN_FREQ_ADDR = 0x0100
 USER_CONFIG_ADDR = 0x1000
 USER_TAU_ADDR = 0x1100
@@ -148,7 +151,10 @@ class User:
 
 
 class Registers:
-    def __init__(self):
+    """Register file; revision 2 of the wide grade adds LANE_ENABLE."""
+
+    def __init__(self, revision=1):
+        self.revision = revision
         self.reset()
         self.users = [User() for _ in range(USERS)]
 
@@ -158,6 +164,7 @@ class Registers:
         self.users_limit = 4
         self.tolerance = 0x18
         self.loop = 0x31
+        self.lane_enable = ALL_LANES
         self.chan_freq = [0] * CHANNELS
         for user in getattr(self, "users", []):
             user.active = 0
@@ -187,6 +194,8 @@ class Registers:
             self.tolerance = data & 0xFF
         elif addr == LOOP_ADDR:
             self.loop = data & 0xFF
+        elif addr == LANE_ENABLE_ADDR and self.revision >= 2:
+            self.lane_enable = data & ALL_LANES
         elif CHAN_FREQ_ADDR <= addr < CHAN_FREQ_ADDR + 4 * CHANNELS:
             self.chan_freq[(addr - CHAN_FREQ_ADDR) // 4] = data & 0xFFFFF
         elif USER_CONFIG_ADDR <= addr < USER_CONFIG_ADDR + 4 * USERS:
@@ -211,7 +220,7 @@ class Registers:
         """Read of a register that the model keeps (lane status excluded)."""
         addr &= 0xFFFC
         if addr == 0x0000:
-            return IDENTIFICATION
+            return IDENTIFICATION_REVISION_2 if self.revision >= 2 else IDENTIFICATION
         if addr == 0x0004:
             return BINS_PER_CYCLE | (LANES << 8) | (USERS << 16)
         if addr == THRESHOLD_ADDR:
@@ -222,6 +231,8 @@ class Registers:
             return self.tolerance
         if addr == LOOP_ADDR:
             return self.loop
+        if addr == LANE_ENABLE_ADDR and self.revision >= 2:
+            return self.lane_enable
         if CHAN_FREQ_ADDR <= addr < CHAN_FREQ_ADDR + 4 * CHANNELS:
             return self.chan_freq[(addr - CHAN_FREQ_ADDR) // 4]
         if USER_CONFIG_ADDR <= addr < USER_CONFIG_ADDR + 4 * USERS:
@@ -333,20 +344,142 @@ class Tracker:
         return word, answer
 
 
+# Dispatch
+
+@dataclass
+class Lane:
+    processing: object = None
+    waiting: object = None
+    receiving: object = None
+    started: int = -1
+
+    @property
+    def idle(self):
+        return self.processing is None and self.waiting is None and self.receiving is None
+
+    @property
+    def memory_free(self):
+        return self.waiting is None and self.receiving is None
+
+
+class Dispatcher:
+    """Lane of each window, from the lanes' state and LANE_ENABLE.
+
+    A window is named by any label. Its descriptor claims a lane's window
+    memory, its last sample beat completes it, and the lane starts it when
+    the window before it is finished. The window memory counts as free from
+    the start, since the transaction level has no time for FFT stage 1.
+    """
+
+    def __init__(self, registers):
+        self.registers = registers
+        self.lanes = [Lane() for _ in range(LANES)]
+        self.held = None
+        self.starts = 0
+        self.lane_of = {}
+        self.ended = set()
+
+    def choose(self):
+        """Enabled idle lane, the lowest first, else the enabled free window memory whose
+        window started first, else None."""
+        enabled = [number for number in range(LANES) if self.registers.lane_enable >> number & 1]
+        for number in enabled:
+            if self.lanes[number].idle:
+                return number
+        free = [number for number in enabled if self.lanes[number].memory_free]
+        if not free:
+            return None
+        return min(free, key=lambda number: self.lanes[number].started)
+
+    def descriptor(self, window):
+        """Descriptor beat of a window; returns its lane, or None while it is held."""
+        if self.held is not None:
+            raise ValueError(f"descriptor of {window} arrived behind the held {self.held}")
+
+        # The successor of a cut window goes to its lane, enabled or not
+        for number, lane in enumerate(self.lanes):
+            if lane.receiving is not None:
+                del self.lane_of[lane.receiving]
+                lane.receiving = window
+                self.lane_of[window] = number
+                return number
+
+        number = self.choose()
+        if number is None:
+            self.held = window
+            return None
+        self.lanes[number].receiving = window
+        self.lane_of[window] = number
+        return number
+
+    def complete(self, window):
+        """Last sample beat of a window that has a lane."""
+        lane = self.lanes[self.lane_of[window]]
+        if lane.receiving != window:
+            raise ValueError(f"{window} is not receiving samples")
+        lane.receiving = None
+        if lane.processing is None:
+            self.start(lane, window)
+        else:
+            lane.waiting = window
+
+    def start(self, lane, window):
+        lane.processing = window
+        lane.started = self.starts
+        self.starts += 1
+        if window in self.ended:
+            self.finish(window)
+        else:
+            self.release()
+
+    def finish(self, window):
+        """Last report of a window; the lane starts its waiting window.
+
+        A window without reports is done as soon as it arrives, so it is
+        finished when its lane starts it.
+        """
+        lane = self.lanes[self.lane_of[window]]
+        if lane.processing != window:
+            self.ended.add(window)
+            return
+        self.ended.discard(window)
+        lane.processing = None
+        if lane.waiting is not None:
+            waiting = lane.waiting
+            lane.waiting = None
+            self.start(lane, waiting)
+        else:
+            self.release()
+
+    def release(self):
+        """Give the held descriptor a lane once one is enabled and free."""
+        if self.held is None:
+            return
+        number = self.choose()
+        if number is not None:
+            window = self.held
+            self.held = None
+            self.lanes[number].receiving = window
+            self.lane_of[window] = number
+
+
 class Model:
     """Chickadee-MUD at the transaction level."""
 
-    def __init__(self):
-        self.registers = Registers()
+    def __init__(self, revision=1):
+        self.registers = Registers(revision)
         self.tracker = Tracker(self.registers)
+        self.dispatcher = Dispatcher(self.registers)
 
     def write(self, addr, data):
         self.tracker.write(addr, data)
+        self.dispatcher.release()
 
     def reset(self):
         """rst_n: windows in the lanes are lost, user memories are kept."""
         self.registers.reset()
         self.tracker = Tracker(self.registers)
+        self.dispatcher = Dispatcher(self.registers)
 
     def spectrum(self, window):
         d = window.descriptor
@@ -378,6 +511,9 @@ class Model:
                 generator = lane.window_reports(*spectra[dispatched], window.descriptor.sf,
                                                 self.registers.threshold,
                                                 self.registers.peaks_per_window)
+                if self.dispatcher.descriptor(dispatched) is None:
+                    raise ValueError(f"window {dispatched} has no enabled lane")
+                self.dispatcher.complete(dispatched)
                 self.tracker.dispatch(dispatched)
                 lanes[dispatched] = generator
                 advance(dispatched, None)
@@ -392,12 +528,16 @@ class Model:
             except StopIteration:
                 pending[index] = None
                 self.tracker.finish(index)
+                self.dispatcher.finish(index)
 
         def serve(index):
             dispatch_through(index)
             report = pending[index]
             if report is None:
                 raise ValueError(f"window {index} has no report left")
+            lane = self.dispatcher.lanes[self.dispatcher.lane_of[index]]
+            if lane.processing != index:
+                raise ValueError(f"window {index} reports before its lane has started it")
             word, answer = self.tracker.serve(index, windows[index].descriptor, report)
             results.append(Result(index, report.rank, word, report, answer))
             advance(index, answer)
