@@ -607,6 +607,23 @@ in the released grade, on the wide grade's outline. Read positions from the wide
 lane pin keeps its budget of 5.0 ns for the top's side of each hop, and
 ``lane_budgets.csv`` gives the slacks that flat timing measured for the wide grade.
 
+Revision 2 of the wide grade
+----------------------------
+
+Release 1.3 revises the wide grade's top by an ECO on its routed layout of release 1.2. It
+adds the register ``LANE_ENABLE`` (0x0018), with which your software takes a lane out of
+dispatch, and reads 0x4D554402 at the identification register, against 0x4D554401 before.
+The interface specification, section Lane enable, gives its behaviour. Clear the bit of a
+lane whose SRAMs fail their built-in self-test before you start the window traffic. Every
+lane is the wide lane of release 1.2, with the same GDS, LEF, Liberty and netlist.
+
+The outline, the pins, their layers and order, the supply straps, the clocks, the budgets
+and the modes are those of the wide grade. The ECO moved no cell, added 244 cells beside the
+dispatcher and the register file and removed 187, so you read the revised top's views from
+``build/wide/mud_top_eco/handoff/``, which ``make handoff`` writes, and not from the wide
+grade's. Top scan chain 17 holds 647 flops instead of 639, and the shift of a pattern is
+still set by the lanes' 740 flops.
+
 Open items
 ----------
 

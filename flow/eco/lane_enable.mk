@@ -4,6 +4,7 @@
 #                      eco/lane_enable/ applied, in a copy
 #   make eco-final     the ECO on the frozen routed top, to the final database and GDS
 #   make eco-bench     the patched testbench on the patched RTL, through the sign-off command
+#   make eco-bench-frozen  the patched testbench must fail on the frozen RTL
 #   make eco-except    writes signoff/mud_top_wide_eco.frozen.toml from the ECO stage's list
 #   make eco-test      the ECO's checks in CI, after the wide grade's top is routed
 #   make eco-signoff   the ECO from its frozen top, its whole sign-off and the project's checks
@@ -18,7 +19,7 @@ ECO_FROZEN = build/wide/mud_top
 ECO_PATCHES = $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_MAKE = $(MAKE) --no-print-directory GRADE=wide ECO=lane_enable
 
-.PHONY: eco-sources eco-final eco-bench eco-except eco-except-check eco-test eco-signoff eco-bench-ci
+.PHONY: eco-sources eco-final eco-bench eco-bench-frozen eco-except eco-except-check eco-test eco-signoff eco-bench-ci
 
 eco-sources: $(ECO_SOURCES)/applied
 
@@ -52,8 +53,14 @@ eco-bench-ci: $(ECO_SOURCES)/applied
 	$(SIGNOFF) run signoff/mud_top_wide_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	  --out $(ECO_ROOT)/signoff-bench-ci
 
+# The patched testbench must fail on the frozen RTL of release 1.2
+eco-bench-frozen: $(ECO_SOURCES)/applied
+	! SOURCES=frozen TESTS=lane_enable tests/eco/lane_enable_bench.sh
+	grep -m1 'BENCH FAIL' $(ECO_ROOT)/bench-frozen/lane_enable.log
+	@echo "eco-bench-frozen: the lane_enable run failed on the frozen RTL, as it must"
+
 # The ECO's checks in CI, on the wide grade's routed top that the checks before them built
-ECO_CHECKS = eco-sources eco-bench-ci top-final eco-except-check top-check top-flow-check top-sram-check \
+ECO_CHECKS = eco-sources eco-bench-ci eco-bench-frozen top-final eco-except-check top-check top-flow-check top-sram-check \
   top-equivalence
 
 eco-test:
