@@ -624,6 +624,12 @@ dispatcher and the register file and removed 187, so you read the revised top's 
 grade's. Top scan chain 17 holds 647 flops instead of 639, and the shift of a pattern is
 still set by the lanes' 740 flops.
 
+In the release run of 1.3 (commit bf97d93), flat timing across revision 2 and the wide lanes
+gave functional setup +0.370 ns at the slow corner and hold +0.081 ns at the fast corner,
+shift setup +5.576 ns and a skew of 0.100 ns at the lane boundaries. The block takes
+108.56 mW on the workload at the typical corner, and the top's static drop is 0.083% on VDD
+and 0.076% on VSS, as before.
+
 Open items
 ----------
 

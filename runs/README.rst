@@ -583,3 +583,33 @@ fix.
      - 0
      - L 6.81 mm2
      - ``signoff.csv``, ``release_1_2.rst``
+   * - top
+     - lane-enable ECO, first stage run: new flops on far clock leaves
+     - GDS
+     - +0.361 flow
+     - 0
+     - +0.100 flow
+     -
+     - 0
+     - 243 cells added
+     - ``eco_lane_enable.rst``
+   * - top
+     - lane-enable ECO, first sign-off: a frozen cell moved, 28 nets without parasitics
+     - GDS
+     - +0.470
+     - 0
+     - +0.096 fast
+     -
+     - 0
+     - 243 added, 1 moved
+     - ``eco_lane_enable.rst``
+   * - top
+     - bf97d93, make signoff --record, release 1.3, lane-enable ECO, verdict PASS
+     - GDS
+     - +0.452
+     - 0
+     - +0.096 fast
+     - no new route
+     - 0
+     - 244 added, 187 removed, 0 moved, 680 nets
+     - ``signoff.csv``, ``release_1_3.rst``

@@ -69,3 +69,21 @@ mud_top_wide,setup_slack_ns,1.6022
 mud_top_wide,synth_cells,22358
 mud_top_wide,timed_endpoints,28683
 mud_top_wide,wire_length_um,2.26522e+06
+mud_top_wide_eco,bench_bins_per_cycle,2
+mud_top_wide_eco,bench_lane_window_cycles,6876
+mud_top_wide_eco,bench_match_round_trip_cycles,8
+mud_top_wide_eco,bench_sf7_window_cycles,837
+mud_top_wide_eco,bench_three_lane_workload_cycles,71510
+mud_top_wide_eco,cell_area_um2,509032
+mud_top_wide_eco,core_area_um2,9.06595e+06
+mud_top_wide_eco,die_area_um2,9.10061e+06
+mud_top_wide_eco,excepted_endpoints,11887
+mud_top_wide_eco,exceptions,15
+mud_top_wide_eco,hold_slack_ns,0.095791
+mud_top_wide_eco,max_delays_ns,47.692
+mud_top_wide_eco,period_ns,7.692
+mud_top_wide_eco,power_mw,108.555
+mud_top_wide_eco,setup_slack_ns,0.451856
+mud_top_wide_eco,synth_cells,22259
+mud_top_wide_eco,timed_endpoints,28739
+mud_top_wide_eco,wire_length_um,2.29153e+06

@@ -19,7 +19,7 @@ so a window takes about half the cycles, in lanes of 928.32 x 1,323 um instead o
 
 Released grade (left) and wide grade (right), routed.
 
-The wide grade is **signed off**: both of its levels gave SIGNOFF PASS in the release run of 1.2, and flat timing across both levels meets every target. The released grade is **not signed off**: its lane's sign-off is OPEN on its mutant score (25 of 30 caught, 26 needed), and its top's is OPEN because its level check waits on the lane. See [Status](#status).
+The wide grade is **signed off**: both of its levels gave SIGNOFF PASS in the release run of 1.2, and again in that of 1.3. Its top's revision 2, which adds the register `LANE_ENABLE` by an ECO on the signed-off layout, is **signed off** too: SIGNOFF PASS in the release run of 1.3, with flat timing met in both modes. The released grade is **not signed off**: its lane's sign-off is OPEN on its mutant score (25 of 30 caught, 26 needed), and its top's is OPEN because its level check waits on the lane. See [Status](#status).
 
 ## Targets and results
 
@@ -52,10 +52,42 @@ released grade's layout is that of release 1.1, and its figures are the same.
 
 The top's IR drop counts each lane at the power of that grade's own lane run. Every figure of the wide grade comes from its own sign-off configurations, `signoff/mud_lane_wide.toml` and `signoff/mud_top_wide.toml`.
 
+### Lane-enable ECO (revision 2 of the wide top)
+
+Figures from the release run of 1.3 (`make signoff SIGNOFF_ARGS=--record` on a clean clone of
+bf97d93), on `signoff/mud_top_wide_eco.toml`, which includes the wide top's locked limits.
+Every target of the wide grade's table above holds for revision 2 as well; these rows add
+the ECO's own targets, which the plan derives from the patch, and the figures that moved.
+
+| Target | Limit | Revision 2 of the wide top | Run |
+|---|---|---|---|
+| Cells of the frozen layout moved | 0 | 0 | sign-off's frozen check |
+| Cells added | at most 276 | 244 (199 gates, 8 flops, 1 clock buffer, 36 repair buffers), 187 removed | sign-off's frozen check |
+| Nets rerouted | at most 1,024 | 680 | sign-off's frozen check |
+| Main clock, setup and hold | as above | +0.452 ns (slow), +0.096 ns (fast), TNS 0 | sign-off |
+| Flat timing across both levels | as above | functional setup +0.370 ns and hold +0.081 ns, shift setup +5.576 ns, skew 0.100 ns | `make GRADE=wide ECO=lane_enable flat-timing` |
+| Scan shift | 25 MHz | chain 17 holds 647 flops, the others as before; all 23 chains shift and capture, 740 cycles a pattern | scan simulation |
+| Sustained workload with one lane disabled | a figure, no target | 71,510 cycles | testbench |
+| Static IR drop, top | 3% over both levels | VDD 0.083%, VSS 0.076% | sign-off's ir check |
+| Power on the workload | reported | bank 108.56 mW | sign-off's power check |
+
 ## Status
 
 Both grades are rebuilt from a clean clone to GDS by `make signoff`, which runs the whole
-sign-off on each level and then the project's own checks. At 105a07d:
+sign-off on each level and then the project's own checks, and goes on from the wide grade's
+rebuilt top to the lane-enable ECO. At bf97d93, the release run of 1.3:
+
+- `mud_top_wide_eco`, revision 2 of the wide top: **SIGNOFF PASS** (30 passed), its level
+  check reading the wide lane's PASS of the same run. The ECO moved no cell of the frozen
+  layout, and the four other routed DEFs equal release 1.2's (MD5). The benches catch 28 of
+  30 mutants and 18 of 20 in the control draw; survivor 9 lies in the patched dispatcher and
+  a formal run found it equal to the design (`runs/release_1_3.rst`). The project's own
+  checks pass on it: floorplan, scan, flat timing, four-state reset, equivalence with the
+  patched RTL, flow, SRAM reads.
+- The four other levels give the verdicts of release 1.2, below, which stand as recorded at
+  105a07d.
+
+At 105a07d, the release run of 1.2:
 
 - `mud_lane_wide`: **SIGNOFF PASS** in the release run of 1.2. The benches catch 26 of 30
   mutants (18 of 20 in the control draw). The survivors, and the evidence that none of them
@@ -96,11 +128,6 @@ sign-off on each level and then the project's own checks. At 105a07d:
   markers, also uncounted, and `make GRADE=wide top-window-drc` finds none of them in the
   merged GDS (`runs/release_1_2.rst`).
 
-- Release 1.3, the lane-enable register of the wide grade's top made as an ECO on its signed-off
-  layout, is under way. Its specification (`doc/interface.rst`, Lane enable) and plan
-  (`doc/plan.rst`, Lane-enable ECO) have landed. Its patches, ECO layout and sign-off
-  (`signoff/mud_top_wide_eco.toml`) are open.
-
 Every open item stands in `signoff/pending` with its figure and cause, and
 `runs/closure.rst` records the work on each. RTL freeze and the changes after it are in
 `doc/plan.rst`.
@@ -118,14 +145,15 @@ grade into `build/wide/` (for example `make GRADE=wide route`).
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that CI runs. For the released grade: documents, model, lane unit test, testbench, coverage and mutants through the sign-off command, both levels through routing, early sign-off, floorplan, flow, SRAM-read and scan checks with their failing demonstrations, equivalence, four-state reset simulation, flat timing, the hand-off and the lane's strict antenna deck. For the wide grade, beside them: lane unit test, testbench, coverage and mutants, both levels through routing, early sign-off, floorplan, flow and SRAM-read checks, equivalence and the hand-off with flat timing. It takes about 25 minutes on 15 cores |
+| `make test` | the checks that CI runs. For the released grade: documents, model, lane unit test, testbench, coverage and mutants through the sign-off command, both levels through routing, early sign-off, floorplan, flow, SRAM-read and scan checks with their failing demonstrations, equivalence, four-state reset simulation, flat timing, the hand-off and the lane's strict antenna deck. For the wide grade, beside them: lane unit test, testbench, coverage and mutants, both levels through routing, early sign-off, floorplan, flow and SRAM-read checks, equivalence and the hand-off with flat timing, then the lane-enable ECO: its stage to GDS, its bench (and the new run on the frozen RTL, where it must fail), the committed frozen exceptions, floorplan, flow, SRAM-read and equivalence checks. It takes about 25 minutes on 15 cores |
 | `make place`, `make route` | both levels through placement, or through routing to GDS |
-| `make signoff` | rebuilds both grades from clean build folders to GDS, runs the whole sign-off on each level and then the project's own checks, among them the wide grade's scan and four-state reset simulations, which the wide grade's part of CI leaves out; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`; it takes about 55 minutes. `make grade-signoff` does one grade |
+| `make signoff` | rebuilds both grades from clean build folders to GDS, runs the whole sign-off on each level and then the project's own checks, among them the wide grade's scan and four-state reset simulations, which the wide grade's part of CI leaves out, then rebuilds the lane-enable ECO from the wide top and signs it off with its own checks (`make eco-signoff`); `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`; it takes about 71 minutes. `make grade-signoff` does one grade |
+| `make GRADE=wide ECO=lane_enable TARGET` | any top target on revision 2 of the wide top, which the ECO builds in `build/wide/mud_top_eco/` from the wide top's routed database and the patches in `eco/lane_enable/` (`make eco-final` builds it to GDS); `rtl/` and `tb/` stay those of the frozen design |
 | `make top-full-drc` | the top's drc with the kit's extra rules, outside the release sign-off; about 18 minutes |
 | `make lane-strict-antenna`, `make top-strict-antenna` | a strict copy of the kit's antenna deck on each level's GDS (5 and 15 minutes); `make strict-antenna-bad` shows it failing |
 | `make top-window-drc` | after `make signoff`: the kit's main deck on the merged GDS round each marker that sign-off lists inside the lanes, and on sign-off's own copy, which must fail |
-| `make handoff` | the hand-off views of both grades in `build/handoff/` and `build/wide/handoff/`, each read back (see `doc/integration.rst`); `make grade-handoff` does one grade |
-| `make pictures` | the unit pictures in `runs/` from the routed layouts |
+| `make handoff` | the hand-off views of both grades in `build/handoff/` and `build/wide/handoff/`, and of revision 2 of the wide top in `build/wide/mud_top_eco/handoff/`, each read back (see `doc/integration.rst`); `make grade-handoff` does one grade |
+| `make pictures` | the unit pictures in `runs/` from the routed layouts; with `GRADE=wide ECO=lane_enable` also the picture of the ECO's changes |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds every result and is never committed.
@@ -142,6 +170,30 @@ Liberty by the layout tool, the Liberty by the timing tool against flat timing, 
 against the LEF, and the top's merged GDS, cell by cell and shape by shape, against the
 lane's and the SRAMs' own GDS and the top's stream. A view that does not read back fails
 the target.
+
+## Release 1.3
+
+Release 1.3 is the layout of commit bf97d93, built and judged by the release run above. It
+revises the wide grade's top by an ECO on its signed-off layout of 1.2, and leaves every
+other level exactly as 1.2 built it (equal MD5 sums, unchanged rows of `runs/signoff.csv`,
+the same verdicts). Against release 1.2:
+
+- Revision 2 of the wide top has the register `LANE_ENABLE` (0x0018), with which software
+  takes a lane out of dispatch, and reads 0x4D554402 at the identification register
+  (`doc/interface.rst`, Lane enable). The plan's section Lane-enable ECO was reviewed
+  independently before the work (rows 57 to 65 of `doc/design_review.rst`).
+- The RTL, testbench and four-state reset changes are patches in `eco/lane_enable/` that make
+  applies to a copy, so the frozen sources and the database that they build stay as they were.
+- The ECO (`flow/eco/`) computes the patch from the frozen routed netlist and the patched RTL's
+  synthesis, places the 207 new cells with every frozen cell fixed, gives the new flops a
+  clock leaf of their own and a place in scan chain 17, and routes only the nets that changed.
+  Sign-off's frozen check holds ports, pins, pin order, outline, placement and clock tree.
+- `make signoff`, `make handoff`, `make pictures` and CI cover the ECO; CI runs its stage,
+  bench, floorplan, flow, SRAM-read and equivalence checks, and the ECO's coverage, mutants,
+  scan and four-state reset simulations run in `make signoff`. `rtl/mud_pkg_wide.sv` is
+  checked in CI to differ from `rtl/mud_pkg.sv` only in `BINS_PER_CYCLE`.
+
+The records are in `runs/release_1_3.rst` and `runs/eco_lane_enable.rst`.
 
 ## Release 1.2
 
@@ -239,7 +291,7 @@ and `doc/integration.rst` tells the SoC team how to integrate it.
 
 | Document | Contents |
 |---|---|
-| `doc/plan.rst` | the specification: units, arithmetic, memories, clocks, floorplan, budgets, RTL freeze |
+| `doc/plan.rst` | the specification: units, arithmetic, memories, clocks, floorplan, budgets, RTL freeze, the wide grade and the lane-enable ECO |
 | `doc/interface.rst` | ports, formats, arithmetic, register map, resets and scan, enough to verify from |
 | `doc/integration.rst` | how to place, supply, clock, reset, test and time the block in the SoC |
 | `doc/design_review.rst` | faults found in the plan and later, their fixes and the tests that cover them |
