@@ -127,7 +127,11 @@ rules on the release layout and passed in 17 minutes::
 
     PASS  drc          3 of 3 items passed, 1014 s
 
-ANTENNA
+The strict copy of the kit's antenna deck, in which a diode counts only where it is joined,
+found no violation in the ECO'd top's merged GDS in 17 minutes (``make GRADE=wide
+ECO=lane_enable top-strict-antenna``)::
+
+    mud_top strict antenna deck: 0 markers: PASS
 
 Not checked
 -----------
