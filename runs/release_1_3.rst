@@ -133,6 +133,14 @@ ECO=lane_enable top-strict-antenna``)::
 
     mud_top strict antenna deck: 0 markers: PASS
 
+CI trial
+--------
+
+``.ci/run`` with an empty environment on a clean clone of dcd83f6 passed 37 checks and failed
+none in 26.7 minutes on 15 cores. The ECO's nine checks ran inside the wide grade's part, which
+took 26.7 minutes against 21 before, most of the difference in the ECO's bench (202 s) and the
+new run on the frozen RTL (257 s, which fails there as it must).
+
 Not checked
 -----------
 

@@ -145,7 +145,7 @@ grade into `build/wide/` (for example `make GRADE=wide route`).
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that CI runs. For the released grade: documents, model, lane unit test, testbench, coverage and mutants through the sign-off command, both levels through routing, early sign-off, floorplan, flow, SRAM-read and scan checks with their failing demonstrations, equivalence, four-state reset simulation, flat timing, the hand-off and the lane's strict antenna deck. For the wide grade, beside them: lane unit test, testbench, coverage and mutants, both levels through routing, early sign-off, floorplan, flow and SRAM-read checks, equivalence and the hand-off with flat timing, then the lane-enable ECO: its stage to GDS, its bench (and the new run on the frozen RTL, where it must fail), the committed frozen exceptions, floorplan, flow, SRAM-read and equivalence checks. It takes about 25 minutes on 15 cores |
+| `make test` | the checks that CI runs. For the released grade: documents, model, lane unit test, testbench, coverage and mutants through the sign-off command, both levels through routing, early sign-off, floorplan, flow, SRAM-read and scan checks with their failing demonstrations, equivalence, four-state reset simulation, flat timing, the hand-off and the lane's strict antenna deck. For the wide grade, beside them: lane unit test, testbench, coverage and mutants, both levels through routing, early sign-off, floorplan, flow and SRAM-read checks, equivalence and the hand-off with flat timing, then the lane-enable ECO: its stage to GDS, its bench (and the new run on the frozen RTL, where it must fail), the committed frozen exceptions, floorplan, flow, SRAM-read and equivalence checks. It takes about 27 minutes on 15 cores |
 | `make place`, `make route` | both levels through placement, or through routing to GDS |
 | `make signoff` | rebuilds both grades from clean build folders to GDS, runs the whole sign-off on each level and then the project's own checks, among them the wide grade's scan and four-state reset simulations, which the wide grade's part of CI leaves out, then rebuilds the lane-enable ECO from the wide top and signs it off with its own checks (`make eco-signoff`); `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`; it takes about 71 minutes. `make grade-signoff` does one grade |
 | `make GRADE=wide ECO=lane_enable TARGET` | any top target on revision 2 of the wide top, which the ECO builds in `build/wide/mud_top_eco/` from the wide top's routed database and the patches in `eco/lane_enable/` (`make eco-final` builds it to GDS); `rtl/` and `tb/` stay those of the frozen design |
