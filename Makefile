@@ -71,7 +71,7 @@ ROUTED_DATABASES = LANE_EQUIV_DB=$(SIGNOFF_LANE_DB) TOP_EQUIV_DB=$(SIGNOFF_TOP_D
 test:
 	$(ROUTED_DATABASES) scripts/run_checks.sh $(CHECKS)
 
-# The wide grade's checks in CI, started beside the released grade's: its testbench, coverage and
+# The wide grade's checks in CI, started beside the 1-bin grade's: its testbench, coverage and
 # mutants, both levels through routing with the early sign-off, flow, floorplan and SRAM-read
 # checks, equivalence, flat timing and its hand-off views, then the lane-enable ECO on its routed
 # top (make eco-test). The rest of its checks run in make signoff.

@@ -451,7 +451,7 @@ specification and the plan.
      - low
      - No change. The cap is on the plain channels between lanes, which are
        19.2 um. The side channels lie inside the lane's outline and carry its
-       wires between its bands, as the released lane's 45 um channels do, and
+       wires between its bands, as the 1-bin lane's 45 um channels do, and
        without them global route failed (the plan's section Lane outline).
      - floorplan check (channels between lanes)
    * - 48
@@ -460,11 +460,11 @@ specification and the plan.
      - medium
      - The plan now gives both figures. Utilization keeps its definition, in
        which every channel of the core counts, and placement measured 62.7%
-       against 61.8% in the released lane.
+       against 61.8% in the 1-bin lane.
      - ``make GRADE=wide lane-report``; floorplan check
    * - 49
      - The outline assumes that placement adds 5% of cell area, where the
-       released lane's figures imply 5 to 8%, so the wide lane could place at
+       1-bin lane's figures imply 5 to 8%, so the wide lane could place at
        up to 63.7%.
      - medium
      - The plan now quotes the measured placement, 62.7%, which lies within
@@ -480,14 +480,14 @@ specification and the plan.
        nearly full. Detailed routing is the test.
      - ``make GRADE=wide lane-route``: no router violation
    * - 51
-     - The plan said every script is shared and the released grade unchanged,
+     - The plan said every script is shared and the 1-bin grade unchanged,
        yet the lane's floorplan rules differ, with no settings by grade
        described.
      - medium
      - The plan names the four settings that the lane's make file and
-       layout settings choose by grade. The released grade's floorplan files
+       layout settings choose by grade. The 1-bin grade's floorplan files
        were compared with release 1.1's and are the same.
-     - release run: the released grade's routed DEFs against release 1.1's
+     - release run: the 1-bin grade's routed DEFs against release 1.1's
    * - 52
      - The interface specification fixed the lane chains at 665 flops and
        26.6 us a pattern, and register 0x0004 had no value, for either grade.
@@ -507,7 +507,7 @@ specification and the plan.
      - The 1.5% IR share per level was asserted for the wide grade without a
        figure, while the lane's cell area grows by 28%.
      - low
-     - The plan quotes the released levels' drops (0.062% and 0.089% on VDD),
+     - The plan quotes the 1-bin grade's drops (0.062% and 0.089% on VDD),
        far below the share.
      - sign-off's ir check of both wide levels
    * - 55

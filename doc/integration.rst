@@ -1,37 +1,202 @@
 Chickadee-MUD integration notes
 ===============================
 
-``mud_top`` is a hard macro in IHP SG13G2 that you place once in the SoC. It
-contains four copies of the hardened lane ``mud_lane`` and the top's own
-logic, and it is routed to GDS with the lanes merged. These notes tell you
-how to place it, supply it, clock and reset it, hook up its scan chains and
-time it. The ports and their behaviour are specified in the interface
-specification. ``make handoff`` writes every view into ``build/handoff/``
-and reads each one back, as described under Hand-off views.
+The design that you integrate is revision 2 of the wide grade's top,
+``mud_top_wide_eco``. It is a hard macro in IHP SG13G2 that you place once
+in the SoC. It contains four copies of the hardened wide lane, which runs at
+2 bins per cycle, and the top's own logic, and it is routed to GDS with the
+lanes merged. Revision 2 adds the register ``LANE_ENABLE`` to the wide top
+of release 1.2 by an ECO on its signed-off layout. These notes tell you how
+to place it, supply it, clock and reset it, hook up its scan chains and time
+it. The ports and their behaviour are specified in the interface
+specification.
 
-Every figure below comes from one release build, ``make signoff`` at commit
-c17ed8e (release 1.1), and from ``make handoff`` run on its routed databases.
-The design is not signed off at that commit. The open items are listed at the end.
+The block is an L of 6.813 mm2 in a bounding box of 3,094.56 x 2,940.84 um.
+Build its views with::
+
+    make GRADE=wide ECO=lane_enable grade-handoff
+
+This writes every view into ``build/wide/mud_top_eco/handoff/`` and reads
+each one back, as described under Hand-off views. ``make handoff`` builds
+the same folder together with the views of both grades. The 1-bin grade,
+described below, is the alternative where one bin per cycle is enough.
+
+Revision 2 of the wide grade
+----------------------------
+
+Revision 2 runs each lane at 2 bins per cycle, so a 1,024-point window with
+four users takes 6,876 cycles and one of 128 points 837 cycles. It has the
+same ports, clocks, resets, modes, budgets and register map as the 1-bin
+grade, and register 0x0004 reads 0x00400402. Release 1.3 revised the wide
+grade's top by an ECO on its routed layout of release 1.2. It adds the
+register ``LANE_ENABLE`` (0x0018), with which your software takes a lane out
+of dispatch, and reads 0x4D554402 at the identification register, against
+0x4D554401 before. The interface specification, section Lane enable, gives
+its behaviour. Clear the bit of a lane whose SRAMs fail their built-in
+self-test before you start the window traffic. Every lane is the wide lane
+of release 1.2, with the same GDS, LEF, Liberty and netlist.
+
+The upper-right quarter of the bounding box, above y = 1,468.8 um and right
+of x = 1,540.8 um, is the notch in which you place the channelizer and the
+window stager. The lanes are 928.32 x 1,323 um, and the channels between
+them are 19.2 um wide. The outline, the pins, their layers and order, the
+supply straps, the clocks, the budgets and the modes are those of the wide
+grade. The ECO moved no cell, added 244 cells beside the dispatcher and the
+register file and removed 187, so you read the revised top's views from
+``build/wide/mud_top_eco/handoff/``, and not from the wide grade's
+``build/wide/handoff/``. Every folder holds the same files, with the levels
+named ``mud_top`` and ``mud_lane``. Top scan chain 17 holds 647 flops
+instead of 639, and the shift of a pattern is still set by the lanes' 740
+flops.
+
+Revision 2 is signed off. It gave SIGNOFF PASS in the release run of 1.3
+(commit bf97d93), with the wide lane's PASS of the same run. In that run,
+flat timing across revision 2 and the wide lanes gave functional setup
++0.370 ns at the slow corner and hold +0.081 ns at the fast corner, shift
+setup +5.576 ns and a skew of 0.100 ns at the lane boundaries. The block
+takes 108.56 mW on the workload at the typical corner, and the top's static
+drop is 0.083% on VDD and 0.076% on VSS, as before.
+
+The table compares revision 2 with the wide grade's top of release 1.2, from
+which it was made, and with the 1-bin grade. The wide grade's figures come
+from the release run of 1.2 (``make signoff`` at commit 105a07d) and from
+``make handoff``, which writes the wide grade's views into
+``build/wide/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Revision 2
+     - Wide grade, release 1.2
+     - 1-bin grade
+   * - bounding box
+     - 3,094.56 x 2,940.84 um (9.10 mm2)
+     - the same
+     - 2,943.36 x 2,714.04 um
+   * - notch, the part above and right of
+     - (1,540.8, 1,468.8) um
+     - the same
+     - (1,468.8, 1,353.6) um
+   * - L
+     - 6.813 mm2
+     - the same
+     - 5.98 mm2
+   * - lane outline
+     - 928.32 x 1,323 um
+     - the same
+     - 878.4 x 1,209.6 um
+   * - lanes 2, 1 and 0 (``MX``), lower left x
+     - 268.8, 1,216.32 and 2,163.84 um
+     - the same
+     - 268.8, 1,165.92 and 2,063.04 um
+   * - lane 3 (``R0``), lower left
+     - (0, 1,617.84) um
+     - the same
+     - (0, 1,504.44) um
+   * - notch pins, x on the notch's edge
+     - 1,571.04 to 1,802.4 um
+     - the same
+     - 1,498.8 to 1,730.6 um
+   * - bottom pins, x
+     - 10.08 to 258.72 um
+     - the same
+     - 10 to 258.8 um
+   * - identification register (0x0000)
+     - 0x4D554402
+     - 0x4D554401
+     - 0x4D554401
+   * - register 0x0004
+     - 0x00400402
+     - 0x00400402
+     - 0x00400401
+   * - ``LANE_ENABLE`` (0x0018)
+     - present
+     - none
+     - none
+   * - lane scan chains
+     - 740, 740, 740 and 738 flops
+     - the same
+     - 665, 665, 665 and 662 flops
+   * - top scan chain 17
+     - 647 flops
+     - 639 flops
+     - 639 flops
+   * - shift of a pattern at 25 MHz
+     - 740 cycles, 29.6 us
+     - the same
+     - 665 cycles, 26.6 us
+   * - power on the workload, typical corner
+     - lane 22.12 mW, block 108.56 mW
+     - lane 22.12 mW, block 108.48 mW
+     - lane 18.54 mW, block 93.52 mW
+   * - static IR drop, VDD, lane and top
+     - 0.085% and 0.083%
+     - 0.085% and 0.083%
+     - 0.062% and 0.089%
+   * - static IR drop, VSS, lane and top
+     - 0.078% and 0.076%
+     - 0.078% and 0.076%
+     - 0.061% and 0.073%
+   * - flat timing, functional setup (slow) and hold (fast)
+     - +0.370 and +0.081 ns
+     - +1.048 and +0.090 ns
+     - +0.713 and +0.087 ns
+   * - flat timing, shift setup (slow)
+     - +5.576 ns
+     - +5.576 ns
+     - +5.733 ns
+   * - skew at the lane boundaries
+     - 0.100 ns
+     - 0.099 ns
+     - 0.133 ns
+   * - sign-off
+     - PASS
+     - PASS
+     - OPEN
+
+The supply straps, the pin layers and their order along each edge follow
+the same rules as in the 1-bin grade, on the wide grade's outline. Where a
+section below gives a figure of the 1-bin grade only, read revision 2's from
+its own hand-off folder: positions from its ``pin_map.csv`` and abstract,
+the clock arrivals from the headers of its resolved constraints, and the
+lane slacks from its ``lane_budgets.csv``.
+
+The 1-bin grade
+---------------
+
+The 1-bin grade runs each lane at 1 bin per cycle, so a 1,024-point window
+with four users takes 13,554 cycles, and the block is smaller. It has no
+register at 0x0018, which reads 0 and ignores writes. Its views are built by
+``make handoff``, or by ``make GRADE=1bin grade-handoff`` alone, into
+``build/handoff/``. The 1-bin grade is not signed off, and the open items
+are listed at the end.
+
+Every figure of the 1-bin grade below comes from one release build,
+``make signoff`` at commit c17ed8e (release 1.1), and from ``make handoff``
+run on its routed databases. The release runs of 1.2 and 1.3 rebuilt the
+same layout, with equal MD5 sums of its routed DEFs.
 
 Outline and pins
 ----------------
 
-The block is an L inside a bounding box of 2,943.36 x 2,714.04 um
-(7.99 mm2). The upper-right quarter of the box, above y = 1,353.6 um and
-right of x = 1,468.8 um, is not part of the block. It is the notch in which
-you place the channelizer and the window stager. The L covers 5.98 mm2. The
-abstract ``mud_top.lef`` gives the outline as a polygon on the ``OVERLAP``
-layer and blocks every layer from Metal1 to TopMetal2 over the L only, so the
-notch is free for your cells and wires. The layout tool reads the polygon as
-two rectangles that cover the L and nothing of the notch. The GDS's boundary
-layer (189/4) holds the same L.
+The block is an L inside its bounding box. The upper-right quarter of the
+box is not part of the block: it is the notch in which you place the
+channelizer and the window stager. The abstract ``mud_top.lef`` gives the
+outline as a polygon on the ``OVERLAP`` layer and blocks every layer from
+Metal1 to TopMetal2 over the L only, so the notch is free for your cells and
+wires. The layout tool reads the polygon as two rectangles that cover the L
+and nothing of the notch. The GDS's boundary layer (189/4) holds the same L.
 
-The outline has changed since release 1.0.2, whose box was 2,913.12 x
-2,921.94 um with the notch's inner corner at (1,454.4, 1,461.6) um. The box
-is now 30.24 um wider and 207.9 um less tall. The inner corner is at
-(1,468.8, 1,353.6) um, so the notch and the window pins along its edge sit
-108 um lower than before, and the notch's vertical edge lies 14.4 um further
-right.
+In the 1-bin grade the bounding box is 2,943.36 x 2,714.04 um (7.99 mm2).
+The notch lies above y = 1,353.6 um and right of x = 1,468.8 um, and the L
+covers 5.98 mm2. This outline has changed since release 1.0.2, whose box was
+2,913.12 x 2,921.94 um with the notch's inner corner at (1,454.4, 1,461.6)
+um. The box is now 30.24 um wider and 207.9 um less tall. The inner corner is
+at (1,468.8, 1,353.6) um, so the notch and the window pins along its edge
+sit 108 um lower than before, and the notch's vertical edge lies 14.4 um
+further right.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +205,9 @@ right.
    * - Edge
      - Pins
      - Ports
-   * - notch's inner horizontal edge, y = 1,353.6 um, x 1,499.04 to
-       1,730.4 um
+   * - notch's inner horizontal edge, at y = 1,468.8 um from x 1,571.04 to
+       1,802.4 um in revision 2, and at y = 1,353.6 um from x 1,499.04 to
+       1,730.4 um in the 1-bin grade
      - 70
      - ``clk``, ``rst_n``, ``win_valid``, ``win_first``, ``win_last``,
        ``win_data[63:0]``, ``win_ready``
@@ -54,38 +220,46 @@ Pin positions are the centres of the pin shapes. Signal pins are on Metal2
 and Metal4, alternating. ``pin_map.csv`` in the hand-off folder gives every
 pin of the top and of the lane with its edge, position, layer, clock and
 budget. Every shape and label of the GDS lies inside the outline, since the
-cell rows are inset from it by one row at the bottom and top, by 4.14 um
-below the notch and by 1.92 um at the sides, so the block can abut its
-neighbours.
+cell rows are inset from it, so the block can abut its neighbours. In the
+1-bin grade the rows are inset by one row at the bottom and top, by 4.14 um
+below the notch and by 1.92 um at the sides.
 
-You need the lane only to time the top flat or to read its GDS. It is
-878.4 x 1,209.6 um with all 233 pins on its bottom edge, between x 40.32 and
-504.0 um. Lanes 2, 1 and 0 are placed mirrored (``MX``) with their lower
-left corners at x = 268.8, 1,165.92 and 2,063.04 um on the bottom edge, so
-their pins face up into the spine. Lane 3 is placed unmirrored at (0,
-1,504.44) um with its pins down.
+You need the lane only to time the top flat or to read its GDS. Lanes 2, 1
+and 0 are placed mirrored (``MX``) with their lower left corners on the
+bottom edge, so their pins face up into the spine, and lane 3 is placed
+unmirrored with its pins down. In revision 2 the lane is 928.32 x 1,323 um
+with the 1-bin lane's pins on its bottom edge, placed as the table above
+gives. In the 1-bin grade the lane is 878.4 x 1,209.6 um with all 233 pins
+on its bottom edge, between x 40.32 and 504.0 um. Its lanes 2, 1 and 0 stand
+at x = 268.8, 1,165.92 and 2,063.04 um, and lane 3 at (0, 1,504.44) um.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V nominal.
 TopMetal2 carries power only. Its straps run horizontally, 5 um wide, VDD and
-VSS alternating at a pitch of 75.6 um for each net (36 VDD and 36 VSS
-straps, 18 of each in each arm). In the lower arm they run from x = 1.92 um
-to x = 2,941.44 um. In the upper arm they run from x = 1.92 um to x =
-1,466.8 um, which is 2 um short of the notch's vertical edge. The abstract
-gives every strap as a pin shape of its net. You connect the block by
-continuing your own TopMetal2 straps onto the strap ends on the same pitch,
-because no metal lies above TopMetal2 to reach the straps from inside the
-outline. Below TopMetal2 the top has TopMetal1 straps outside the lanes,
-with straps at a 12 um pitch for each net over its three SRAMs, and joins
-each lane's TopMetal1 supply pins.
+VSS alternating at a pitch of 75.6 um for each net. The abstract gives every
+strap as a pin shape of its net. You connect the block by continuing your
+own TopMetal2 straps onto the strap ends on the same pitch, because no metal
+lies above TopMetal2 to reach the straps from inside the outline. Below
+TopMetal2 the top has TopMetal1 straps outside the lanes, with straps at a
+12 um pitch for each net over its three SRAMs, and joins each lane's
+TopMetal1 supply pins.
+
+In the 1-bin grade there are 36 VDD and 36 VSS straps, 18 of each in each
+arm. In the lower arm they run from x = 1.92 um to x = 2,941.44 um. In the
+upper arm they run from x = 1.92 um to x = 1,466.8 um, which is 2 um short
+of the notch's vertical edge. Revision 2 follows the same rules on its own
+outline, and its abstract gives the strap ends.
 
 The specification allows a static IR drop of 3% of each rail. The drops of
 the two levels add, so the budget is shared between them, and each level is
 held to 1.5% in its own sign-off. Both analyses assume ideal supplies at the
 level's own supply pins, and the top's analysis draws each lane's power at
-that lane's pins. The rest of the 3% is left to your grid and package.
+that lane's pins. The rest of the 3% is left to your grid and package. In
+revision 2 the wide lane drops 0.085% on VDD and 0.078% on VSS and the top
+0.083% and 0.076%, which makes 0.168% and 0.154% for both levels. The 1-bin
+grade drops:
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +282,8 @@ that lane's pins. The rest of the 3% is left to your grid and package.
      - 2.866% (34.4 mV)
 
 Sign-off's power check runs the testbench's sustained workload at the
-typical corner in functional mode:
+typical corner in functional mode. In revision 2 one wide lane takes
+22.12 mW and the whole bank 108.56 mW. In the 1-bin grade:
 
 .. list-table::
    :header-rows: 1
@@ -127,9 +302,10 @@ typical corner in functional mode:
      - 93.52
      -
 
-The top's check counts each lane at the 18.54 mW of the lane's own run, so
-the top's own share is the bank's total less four lanes. The activity comes
-from a simulation without cell delays, so glitch power is not counted.
+The top's check counts each lane at the power of the lane's own run, 18.54
+mW in the 1-bin grade, so the top's own share is the bank's total less four
+lanes. The activity comes from a simulation
+without cell delays, so glitch power is not counted.
 
 Clocks
 ------
@@ -150,6 +326,7 @@ Clocks
      - asynchronous to ``clk``, enters at the bottom edge, 40 ns in scan
        shift
 
+
 Every port budget counts from the mean arrival of its clock at the
 registers, not from the clock port, so that a port's budget does not depend
 on where the tree taps it. The original constraints (``mud_top.func.sdc``,
@@ -158,9 +335,10 @@ tool. The resolved constraints ``mud_top.MODE.CORNER.sdc`` hold the same
 budgets as plain numbers. Each input and output delay is the budget plus the
 arrival that it assumes, counted from the edge at the clock port, and the
 file's header states that arrival. It is taken at one reference register and
-includes the 5% derates. The table also gives the insertion delay that
-sign-off measured, the mean over the port registers without derate. Both
-modes give the same figures.
+includes the 5% derates. The table gives the 1-bin grade's arrivals, with
+the insertion delay that sign-off measured, the mean over the port registers
+without derate. Both modes give the same figures. Read revision 2's from
+the headers of its own resolved constraints.
 
 .. list-table::
    :header-rows: 1
@@ -204,9 +382,9 @@ modes give the same figures.
 
 Your clock must allow for these delays at the ports: the stager's and the
 fabric's registers see the window and result ports as if they were clocked
-at the assumed arrival. Sign-off measured a skew of at most 0.064 ns among
-the top's ``clk`` port registers and 0.015 ns among its ``reg_clk`` port
-registers in functional mode.
+at the assumed arrival. In the 1-bin grade, sign-off measured a skew of at
+most 0.064 ns among the top's ``clk`` port registers and 0.015 ns among its
+``reg_clk`` port registers in functional mode.
 
 Resets
 ------
@@ -225,20 +403,22 @@ An access that the ``clk`` side finished just before ``rst_n`` fell can
 still be acknowledged on one of the first three edges. While ``reg_rst_n``
 is low, ``reg_ack`` is low. After both are released, ``reg_ack`` stays low
 until both domains are out of reset. The interface specification, section
-Resets, gives the behaviour of a transfer in flight.
+Resets, gives the behaviour of a transfer in flight. In revision 2,
+``rst_n`` sets ``LANE_ENABLE`` to 0xF and ``reg_rst_n`` leaves it as it is.
 
 ``rst_n`` is bounded to one ``clk`` period from the port, so that every lane
-leaves reset on the same edge. Flat timing meets that bound into every
-lane with at least 5.691 ns of slack at the slow corner. The lane's timing view carries ``rst_n`` as a
-recovery check against the lane's clock, so a top timed with the views also
-times the lanes' resets.
+leaves reset on the same edge. Flat timing meets that bound into every lane
+with at least 5.691 ns of slack at the slow corner in the 1-bin grade, and
+5.681 ns in the wide grade of release 1.2. The lane's timing view carries
+``rst_n`` as a recovery check against the lane's clock, so a top timed with
+the views also times the lanes' resets.
 
 Scan
 ----
 
 The block has full scan with chains per clock domain and 23 chains on
 ``scan_in[22:0]`` and ``scan_out[22:0]``. The scan shift simulation of the
-release traced every chain through the routed top and shifted and captured
+release runs traced every chain through the routed top and shifted and captured
 on all 23.
 
 .. list-table::
@@ -252,17 +432,19 @@ on all 23.
    * - 0 to 15
      - lanes
      - ``clk``
-     - lane ``L`` owns ``4L`` to ``4L+3``, with 665, 665, 665 and 662
+     - lane ``L`` owns ``4L`` to ``4L+3``, with 740, 740, 740 and 738 in
+       revision 2, and 665, 665, 665 and 662 in the 1-bin grade
    * - 16 to 21
      - top
      - ``clk``
-     - 639, and 640 in chain 21
+     - 639, and 640 in chain 21, except chain 17 of revision 2 with 647
    * - 22
      - top
      - ``reg_clk``
      - 71
 
-A pattern therefore shifts in 665 cycles, 26.6 us at 25 MHz. To shift, hold
+A pattern therefore shifts in 740 cycles in revision 2, 29.6 us at 25 MHz,
+and in 665 cycles, 26.6 us, in the 1-bin grade. To shift, hold
 ``test_mode`` at 1, which makes the reset synchronizers pass ``rst_n`` and
 ``reg_rst_n`` straight through, raise ``scan_en`` and clock ``clk`` and
 ``reg_clk`` at 25 MHz (40 ns). ``scan_en`` is timed as an input on both
@@ -299,7 +481,7 @@ routed layout at sign-off's RC corners.
 
 Clock uncertainty is 0.23 ns for setup and 0.05 ns for hold on ``clk``,
 0.6 ns and 0.05 ns on ``reg_clk``. Each port is driven by ``sg13g2_buf_4``
-and loaded with 10 fF in the budgets.
+and loaded with 10 fF in the budgets. Both grades have the same budgets.
 
 .. list-table::
    :header-rows: 1
@@ -336,8 +518,14 @@ and loaded with 10 fF in the budgets.
      - 8.0 / 0 in ``shift``, held at 0 in ``func``
      -
 
-The worst slacks of each level's sign-off, and of the flat timing across
-both levels with the lanes as netlists, are:
+In revision 2, sign-off gave the top +0.452 ns of setup at the slow corner
+and +0.096 ns of hold at the fast corner, and the wide lane +0.857 ns and
++0.105 ns, with +12.014 ns of shift setup. Flat timing across both levels
+gave the figures of the table under Revision 2 of the wide grade. Its worst
+functional setup path is the one into the dispatcher's ``enabled`` register,
+which sign-off also reports. The worst slacks of each level's sign-off in
+the 1-bin grade, and of the flat timing across both levels with the lanes
+as netlists, are:
 
 .. list-table::
    :header-rows: 1
@@ -379,10 +567,13 @@ Every lane pin is registered next to the pin inside the lane, and its partner
 register sits in the top's spine beside the lane. The top gets 5.0 ns of the
 period for its side of each hop, and the lane keeps 2.46 ns after the setup
 uncertainty. The minimum input delay of 0.1 ns is the hold that the lane
-counts on. The table gives, for each lane and pin group, the worst slack that
+counts on. Every lane pin keeps these budgets in both grades. The table
+gives, for each lane and pin group of the 1-bin grade, the worst slack that
 flat timing measured on the paths through those pins, setup at the slow
 corner and hold at the fast corner in ``func`` mode (``lane_budgets.csv``).
-Each group's budget is the top's 5.0 ns in each direction that the group has.
+Each group's budget is the top's 5.0 ns in each direction that the group
+has. Revision 2's ``lane_budgets.csv`` gives the slacks that flat timing
+measured for it.
 
 =====  ========  ====  ====================  ===================
 Lane   Group     Pins  Setup slack, slow     Hold slack, fast
@@ -420,11 +611,13 @@ other direction (``win_ready``, ``rpt_ready``). The scan group holds
 Hand-off views
 --------------
 
-``make handoff`` builds the folder below from the routed databases in
-``build/mud_lane`` and ``build/mud_top``. Each input is a make variable
-(``HANDOFF_LANE_RESULTS``, ``HANDOFF_LANE_VIEWS``, ``HANDOFF_TOP_RESULTS``,
-``HANDOFF_FLAT``, ``HANDOFF_CONSTRAINTS``), so you can build it from another
-release.
+``make handoff`` builds one folder for each grade and one for revision 2,
+each from that build's routed databases: ``build/handoff/`` from
+``build/mud_lane`` and ``build/mud_top``, ``build/wide/handoff/`` from the
+wide grade's, and ``build/wide/mud_top_eco/handoff/`` from revision 2's top
+and the wide lane. Each input is a make variable (``HANDOFF_LANE_RESULTS``,
+``HANDOFF_LANE_VIEWS``, ``HANDOFF_TOP_RESULTS``, ``HANDOFF_FLAT``,
+``HANDOFF_CONSTRAINTS``), so you can build a folder from another release.
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +647,9 @@ release.
      - the read-back of every view
 
 Each view is read back once, and ``make handoff`` fails when one does not
-read back as expected. On the release every check passed:
+read back as expected. In the release run of 1.3 every read-back passed for
+each grade and for revision 2, 24 of 24 each. On the 1-bin grade's release
+1.1 every check passed with these figures:
 
 .. list-table::
    :header-rows: 1
@@ -507,17 +702,17 @@ cell that the lanes and the top share widened by 50 nm.
 In the top's GDS each lane and SRAM refers to its own layout. The GDS step
 copies every cell of a macro's GDS once. Where the top already holds a cell of
 the same name and content, that cell serves. Where the content differs, the
-macro's cell is copied under the name ``MACRO__CELL`` (83 cells in this
-release, all inside the SRAMs, whose kit files define some leaf cells of one
-name with different texts or child cells). The lane's standard cells and vias
-are the top's.
+macro's cell is copied under the name ``MACRO__CELL`` (83 cells in the 1-bin
+grade's release 1.1, all inside the SRAMs, whose kit files define some leaf
+cells of one name with different texts or child cells). The lane's standard
+cells and vias are the top's.
 
 The setup checks of ``rst_n`` and ``reg_rst_n`` are not compared, because a
 view cannot hold their bounds that ignore clock latency. The views are
-optimistic there by up to 1.75 ns (the top's ``rst_n`` at the slow corner),
-so time the reset inputs from the netlists and parasitics, as flat timing
-does. ``scan_en`` and ``test_mode`` are not compared in a mode that holds
-them constant.
+optimistic there, in the 1-bin grade by up to 1.75 ns (the top's ``rst_n``
+at the slow corner), so time the reset inputs from the netlists and
+parasitics, as flat timing does. ``scan_en`` and ``test_mode`` are not
+compared in a mode that holds them constant.
 
 Fill and DRC
 ------------
@@ -529,112 +724,34 @@ filler cells without decaps.
 
 The release sign-off runs the kit's main DRC deck on both levels. The kit's
 extra rules, which the release sign-off leaves out for a block of over
-10,000 cells, pass on the top's layout of this release (``make
-top-full-drc``). A stricter copy of the kit's antenna deck, in which a diode
-protects a gate only once the metals below the one being judged join it,
-finds no violation in the lane's GDS or in the top's with the lanes merged
-(``make lane-strict-antenna``, ``make top-strict-antenna``).
+10,000 cells, pass on revision 2's top (``make GRADE=wide ECO=lane_enable
+top-full-drc``, release 1.3), on the wide grade's top of release 1.2 and on
+the 1-bin grade's top of release 1.1 (``make top-full-drc``). A stricter
+copy of the kit's antenna deck, in which a diode protects a gate only once
+the metals below the one being judged join it, finds no violation in the
+lane's GDS or in the top's with the lanes merged, in revision 2 and in both
+grades (``make lane-strict-antenna``, ``make top-strict-antenna``).
 
 Sign-off reads each lane of the top as a black box and checks spacing to the
 lane's metal by its edge. Its own copy of the GDS keeps some of the lane's
-wires there but not the lane's via cells, so its drc lists 24 Metal2 slivers
-of 5 nm inside the lanes, which it does not count. They are not in the GDS
-that you receive. ``make top-window-drc`` runs the kit's deck on the merged
-GDS round each of them and finds none.
-
-Wide grade
-----------
-
-The wide grade runs each lane at 2 bins per cycle and halves the cycles of a window. It has
-the same ports, clocks, resets, modes, budgets and register map as the released grade, and
-register 0x0004 reads 0x00400402. Everything above holds for it except the figures below,
-which come from the release run of 1.2 (``make signoff`` at commit 105a07d) and from
-``make handoff``, which writes the wide grade's views into ``build/wide/handoff/``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - Figure
-     - Released grade
-     - Wide grade
-   * - bounding box
-     - 2,943.36 x 2,714.04 um
-     - 3,094.56 x 2,940.84 um (9.10 mm2)
-   * - notch, the part above and right of
-     - (1,468.8, 1,353.6) um
-     - (1,540.8, 1,468.8) um
-   * - L
-     - 5.98 mm2
-     - 6.813 mm2
-   * - lane outline
-     - 878.4 x 1,209.6 um
-     - 928.32 x 1,323 um
-   * - lanes 2, 1 and 0 (``MX``), lower left x
-     - 268.8, 1,165.92 and 2,063.04 um
-     - 268.8, 1,216.32 and 2,163.84 um
-   * - lane 3 (``R0``), lower left
-     - (0, 1,504.44) um
-     - (0, 1,617.84) um
-   * - notch pins, x on the notch's edge
-     - 1,498.8 to 1,730.6 um
-     - 1,571.04 to 1,802.4 um
-   * - bottom pins, x
-     - 10 to 258.8 um
-     - 10.08 to 258.72 um
-   * - lane scan chains
-     - 665, 665, 665 and 662 flops
-     - 740, 740, 740 and 738 flops
-   * - shift of a pattern at 25 MHz
-     - 665 cycles, 26.6 us
-     - 740 cycles, 29.6 us
-   * - power on the workload, typical corner
-     - lane 18.54 mW, block 93.52 mW
-     - lane 22.12 mW, block 108.48 mW
-   * - static IR drop, VDD, lane and top
-     - 0.062% and 0.089%
-     - 0.085% and 0.083%
-   * - flat timing, functional setup (slow) and hold (fast)
-     - +0.713 and +0.087 ns
-     - +1.048 and +0.090 ns
-   * - flat timing, shift setup (slow)
-     - +5.733 ns
-     - +5.576 ns
-
-The supply straps, the pin layers and their order along each edge follow the same rules as
-in the released grade, on the wide grade's outline. Read positions from the wide grade's
-``pin_map.csv`` and abstract rather than from the tables above for the released grade. Every
-lane pin keeps its budget of 5.0 ns for the top's side of each hop, and
-``lane_budgets.csv`` gives the slacks that flat timing measured for the wide grade.
-
-Revision 2 of the wide grade
-----------------------------
-
-Release 1.3 revises the wide grade's top by an ECO on its routed layout of release 1.2. It
-adds the register ``LANE_ENABLE`` (0x0018), with which your software takes a lane out of
-dispatch, and reads 0x4D554402 at the identification register, against 0x4D554401 before.
-The interface specification, section Lane enable, gives its behaviour. Clear the bit of a
-lane whose SRAMs fail their built-in self-test before you start the window traffic. Every
-lane is the wide lane of release 1.2, with the same GDS, LEF, Liberty and netlist.
-
-The outline, the pins, their layers and order, the supply straps, the clocks, the budgets
-and the modes are those of the wide grade. The ECO moved no cell, added 244 cells beside the
-dispatcher and the register file and removed 187, so you read the revised top's views from
-``build/wide/mud_top_eco/handoff/``, which ``make handoff`` writes, and not from the wide
-grade's. Top scan chain 17 holds 647 flops instead of 639, and the shift of a pattern is
-still set by the lanes' 740 flops.
-
-In the release run of 1.3 (commit bf97d93), flat timing across revision 2 and the wide lanes
-gave functional setup +0.370 ns at the slow corner and hold +0.081 ns at the fast corner,
-shift setup +5.576 ns and a skew of 0.100 ns at the lane boundaries. The block takes
-108.56 mW on the workload at the typical corner, and the top's static drop is 0.083% on VDD
-and 0.076% on VSS, as before.
+wires there but not the lane's via cells, so its drc lists Metal2 slivers of
+5 nm inside the lanes, which it does not count: 8 in revision 2 and in the
+wide grade, and 24 in the 1-bin grade. They are not in the GDS that you
+receive. ``make top-window-drc`` runs the kit's deck on the merged GDS round
+each of them and finds none.
 
 Open items
 ----------
 
-The design is not signed off at c17ed8e. The two sign-off reports give these
-verdicts:
+Revision 2 and the wide lane are signed off: the release run of 1.3 at
+commit bf97d93 gave SIGNOFF PASS for ``mud_top_wide_eco`` and for
+``mud_lane_wide``. That run, like the release run of 1.2, did not apply the
+sign-off command's release bars (``--release``), under which the top
+testbench alone catches 25 of the wide lane's 30 mutants, below the 85%
+required.
+
+The 1-bin grade is not signed off at c17ed8e. The two sign-off reports give
+these verdicts:
 
 * ``mud_lane``: SIGNOFF OPEN. Every check passes except mutants, where the
   benches catch 25 of 30 against the 85% required. The sign-off's proof
@@ -644,10 +761,10 @@ verdicts:
 * ``mud_top``: SIGNOFF OPEN. Every check passes except levels, which is open
   while the lane is open, as ``signoff/pending`` lists.
 
-The release run of 1.2 at commit 105a07d gave the same verdicts for the
-released grade, whose layout is unchanged, and SIGNOFF PASS for both levels
-of the wide grade, ``mud_lane_wide`` and ``mud_top_wide``.
+The release runs of 1.2 at commit 105a07d and of 1.3 gave the same verdicts
+for the 1-bin grade, whose layout is unchanged, and SIGNOFF PASS for both
+levels of the wide grade, ``mud_lane_wide`` and ``mud_top_wide``.
 
-Global route of the top ends without overflow in this release, so the one
-track of overflow that release 1.0.2 left is gone. Detailed routing ends
-without a violation, and sign-off's routing check passes.
+Global route of the 1-bin top ends without overflow since release 1.1, so
+the one track of overflow that release 1.0.2 left is gone. Detailed routing
+ends without a violation, and sign-off's routing check passes.

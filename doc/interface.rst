@@ -155,7 +155,7 @@ register of the ``clk`` domain.
 
 Software tells revision 2 from the top of release 1.2 by the low byte of
 the identification register (0x02 against 0x01). Release 1.2's top and the
-released grade have no register at 0x0018: it reads 0 and writes to it are
+1-bin grade have no register at 0x0018: it reads 0 and writes to it are
 ignored.
 
 Lane processing

@@ -1111,7 +1111,7 @@ The wide grade runs each lane at the planned 2 bins per cycle, where the specifi
 throughput figures apply as written: a 1,024-point window with four users in at most 8,192
 cycles and 128 points in at most 1,024. It is a second build of the same RTL. The package
 ``rtl/mud_pkg_wide.sv`` takes the place of ``rtl/mud_pkg.sv`` and sets ``BINS_PER_CYCLE``
-to 2, and every other source file, constraint and script is shared with the released grade.
+to 2, and every other source file, constraint and script is shared with the 1-bin grade.
 You select it with ``make GRADE=wide``, which builds into ``build/wide/`` and signs off with
 ``signoff/mud_lane_wide.toml`` and ``signoff/mud_top_wide.toml``. Their limits are in
 ``signoff/mud_lane_wide.limits.toml`` and ``signoff/mud_top_wide.limits.toml``.
@@ -1119,11 +1119,11 @@ You select it with ``make GRADE=wide``, which builds into ``build/wide/`` and si
 The lane's layout differs by grade in four settings, which the lane's make file and layout
 settings choose from ``GRADE``: the band split, the widths of the side channels, the channels
 kept clear of cells, and the port registers fixed beside the pins (see Lane outline). The
-released grade keeps the settings of release 1.1, and its floorplan files are the same.
+1-bin grade keeps the settings of release 1.1, and its floorplan files are the same.
 
 At 2 bins per cycle the lane has two dechirp multipliers and two cancellation lanes, and
 does a whole butterfly each cycle instead of half of one, so its datapath buses are twice as
-wide. The top, its ports, its clocks and the lane's pins are those of the released grade. Only
+wide. The top, its ports, its clocks and the lane's pins are those of the 1-bin grade. Only
 register 0x0004 reads back 2 in its low bits (0x00400402). The testbench measures 6,876 cycles for a 1,024-point window with
 four users and 837 for 128 points, with the same round trip of 8 cycles.
 
@@ -1135,7 +1135,7 @@ The first synthesis at 2 bins per cycle gave 30,829 cells, 2,960 of them registe
 cells come to 474,007 um2. At 62% they need 764,528 um2 of free core, and with the three
 SRAMs (450,307 um2) a core of 1,214,835 um2.
 
-The released lane's layout could not route at this size. With the released floorplan stretched
+The 1-bin lane's layout could not route at this size. With the 1-bin floorplan stretched
 to 1,398.6 um, global route failed with 5,013 tracks of overflow, most of it in the side
 channels beside the window and spectrum A strips. Those channels are the only way for
 vertical wires between the two bands, since the strips block Metal1 to Metal4. Three causes
@@ -1165,7 +1165,7 @@ from its pin.
      - Lane
      - Overflow, adjusted capacity
      - Edges short of free tracks
-   * - released floorplan, channels 44.64 um
+   * - 1-bin floorplan, channels 44.64 um
      - 878.4 x 1,398.6 um
      - 5,013
      - 49, route failed
@@ -1193,23 +1193,23 @@ from its pin.
 The wide lane is therefore 928.32 x 1,323 um (1.228 mm2), with a core of 924.48 x 1,315.44
 um, side channels of 79.68 um on the left and 60.32 um on the right, a logic band of 328.86
 um and a datapath band of 408.78 um. The SRAM strips, their order and orientations, and the
-pin span from 40 to 640 um of the bottom edge are those of the released lane.
+pin span from 40 to 640 um of the bottom edge are those of the 1-bin lane.
 
 Its expected utilization is 61.9%, and placement measured 62.7% (480,025 um2 of cells), where
-the released lane measured 61.8%. The cleared channels (53,575 um2) count as core, as every
+the 1-bin lane measured 61.8%. The cleared channels (53,575 um2) count as core, as every
 other channel does, so the placer works at 67.4% of the area that it may fill. With the port
 registers fixed, 328 nets have cells in both bands, and the two channels offer about 350
 vertical tracks after the router's reserve on Metal2 and Metal4 (583 before it). Global route
-overflows only that reserve, by 759 tracks, against 1,563 in the released lane, and the
+overflows only that reserve, by 759 tracks, against 1,563 in the 1-bin lane, and the
 detailed route ends without a violation. The channels are therefore nearly full, and a wider
 datapath would need wider channels. Note that the specification's 40 um cap is on the plain
 channels between lanes, which are 19.2 um. The side channels lie inside the lane's own
-outline and carry its wires between its bands, as the released lane's 45 um channels do.
+outline and carry its wires between its bands, as the 1-bin lane's 45 um channels do.
 
 Top outline
 ~~~~~~~~~~~
 
-The top's floorplan script builds the L from the lane's outline exactly as for the released
+The top's floorplan script builds the L from the lane's outline exactly as for the 1-bin
 grade. The lanes stand 19.2 um apart after rounding to the macro grid, so ``W`` = 268.8 + 3
 x 928.32 + 2 x 19.2 rounds up to 3,094.56 um. The spine is 145.8 um and the band 149.04 um,
 and ``H`` is 2,940.84 um, 778 rows of 3.78 um. The elbow lies at (1,540.8, 1,468.8) um.
@@ -1237,7 +1237,7 @@ and ``H`` is 2,940.84 um, 778 rows of 3.78 um. The elbow lies at (1,540.8, 1,468
      - 268.8 um
      -
 
-The region beside lane 3 is 113 um taller than in the released grade, and the user-state
+The region beside lane 3 is 113 um taller than in the 1-bin grade, and the user-state
 SRAMs stand at its top as before, so the matcher has more room below them. The window pins
 move with the notch to y = 1,468.8 um and start 30 um east of the elbow, at x = 1,570.8 um,
 at a pitch of 3.36 um.
@@ -1249,19 +1249,19 @@ The lane's clock tree grows from about 2,660 to 2,960 registers. The SRAM branch
 register tree are built by the same scripts, and the top's tree balances its boundary
 registers to the insertion delays of the wide lane's timing views. Flat timing at the fast
 corner reports the skew and hold at the lane boundaries. The lane's four scan chains hold
-740, 740, 740 and 738 flops, against 665 in the released grade, so a pattern shifts in 740
+740, 740, 740 and 738 flops, against 665 in the 1-bin grade, so a pattern shifts in 740
 cycles, or 29.6 us at 25 MHz. The top's seven chains are unchanged.
 
-The lane's power grid is that of the released lane, stretched to its outline. Its static drop
-is held to 1.5% of the supply at each level, as in the released grade, so that the two
-levels stay within 3% together. The released lane drops 0.062% on VDD and the top 0.089%, so
+The lane's power grid is that of the 1-bin lane, stretched to its outline. Its static drop
+is held to 1.5% of the supply at each level, as in the 1-bin grade, so that the two
+levels stay within 3% together. The 1-bin lane drops 0.062% on VDD and the top 0.089%, so
 the lane's 28% more cell area leaves a wide margin.
 
 RTL freeze of the wide grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The wide grade's RTL is frozen at commit ``da737db``, which added ``rtl/mud_pkg_wide.sv``.
-No other RTL file changed for it, so the released grade's RTL and its proved netlists are
+No other RTL file changed for it, so the 1-bin grade's RTL and its proved netlists are
 untouched. The wide lane's outline at this freeze stands as a goal on ``die_area_um2`` in its
 locked limits, ``signoff/mud_lane_wide.limits.toml``.
 
@@ -1474,7 +1474,7 @@ Known weaknesses
   only bits 38:0 towards the matcher. The 17 pins of ``m0`` on each lane, 68 in the block, and
   the registers behind them therefore serve nothing once the lanes are placed in the top. The
   table gives the cells of one lane that drive only these pins. They were counted in the routed
-  lane netlists, the wide grade's from its own build and the released grade's from a build at
+  lane netlists, the wide grade's from its own build and the 1-bin grade's from a build at
   commit ``1ada393``, whose RTL is the frozen RTL. Areas are those of the kit's standard-cell
   Liberty, which are the same at the typical and the slow corner. The frozen RTL keeps the
   pins and the registers. A later revision of the lane can drop them.
@@ -1484,7 +1484,7 @@ Known weaknesses
    :widths: 46 27 27
 
    * - Cells that drive only ``rpt_data[55:39]``, one lane
-     - Released grade
+     - 1-bin grade
      - Wide grade
    * - report registers (``sg13g2_sdfrbpq_1``)
      - 17, 1,079.6 um2

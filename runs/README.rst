@@ -454,7 +454,7 @@ fix.
      - L 5.98 mm2
      - ``release_1_1.rst``
    * - lane
-     - wide grade, released floorplan stretched to 878.4 x 1,398.6 um, bands by registers
+     - wide grade, 1-bin floorplan stretched to 878.4 x 1,398.6 um, bands by registers
      - global route
      -
      -
@@ -544,7 +544,7 @@ fix.
      - L 6.81 mm2
      - ``wide_grade.rst``
    * - lane
-     - 105a07d, make signoff --record, release 1.2, released grade, verdict OPEN on mutants; DEF as in 1.1
+     - 105a07d, make signoff --record, release 1.2, 1-bin grade, verdict OPEN on mutants; DEF as in 1.1
      - GDS
      - +0.793
      - 0
@@ -554,7 +554,7 @@ fix.
      - 1.0625 mm2, 64.7%
      - ``signoff.csv``, ``release_1_2.rst``
    * - top
-     - 105a07d, make signoff --record, release 1.2, released grade, verdict OPEN on levels; DEF as in 1.1
+     - 105a07d, make signoff --record, release 1.2, 1-bin grade, verdict OPEN on levels; DEF as in 1.1
      - GDS
      - +1.253
      - 0

@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 adds the wide grade, each lane at 2 bins per cycle, beside the released grade
+Release 1.2 adds the wide grade, each lane at 2 bins per cycle, beside the 1-bin grade
 of 1.1. It is the layout of commit 105a07d, built and judged from a clean clone of it by
 ``make signoff SIGNOFF_ARGS=--record``, which rebuilt and signed off both grades side by
 side in 55 minutes on 15 cores, followed by ``make handoff`` and ``make GRADE=wide handoff``,
@@ -30,11 +30,11 @@ the wide lane's 30 mutants (83.3%), and with the lane's own testbench 26 (86.7%,
 85% needed).
 
 The project's own checks passed at both grades (13 of 13 each): the floorplan check, scan
-shift and capture of all 23 chains (665 cycles a pattern in the released grade, 740 in the
+shift and capture of all 23 chains (665 cycles a pattern in the 1-bin grade, 740 in the
 wide), flat timing, four-state reset, equivalence, the flow and SRAM-read checks.
 
 ==================================  =====================  =====================
-Flat timing, both levels            Released grade         Wide grade
+Flat timing, both levels            1-bin grade            Wide grade
 ==================================  =====================  =====================
 func setup, slow                    +0.713 ns              +1.048 ns
 func hold, fast                     +0.087 ns              +0.090 ns
@@ -43,10 +43,10 @@ shift setup, slow                   +5.733 ns              +5.576 ns
 skew at the lane boundaries         0.133 ns               0.099 ns
 ==================================  =====================  =====================
 
-The released grade
+The 1-bin grade
 ------------------
 
-Both of the released grade's routed DEFs have the same MD5 sums as release 1.1's
+Both of the 1-bin grade's routed DEFs have the same MD5 sums as release 1.1's
 (``e5dc57b6...`` for the lane and ``7d25b938...`` for the top), its pictures came out
 unchanged, and ``--record`` left its rows of ``runs/signoff.csv`` as they were. Its mutants
 gave the same draw and the same five survivors, 25 of 30. The lane testbench's new case
@@ -59,11 +59,11 @@ Every read-back passed at both grades, 24 of 24 each: the abstracts and 12 timin
 by the layout tool, the Liberty against flat timing, the resolved constraints, each GDS
 against its abstract, and the top's merged GDS cell by cell against its sources.
 ``make handoff-bad`` refused the doctored abstract, GDS and via cell. The window DRC found
-no marker in the released top's merged GDS round the 24 markers of sign-off's own copy, and
+no marker in the 1-bin top's merged GDS round the 24 markers of sign-off's own copy, and
 all 24 in that copy.
 
 The wide top's drc lists 8 Metal2 markers inside the lanes (4 M2.a and 4 M2.b), which it
-does not count, against 24 in the released top. They are of the same kind. ``make GRADE=wide
+does not count, against 24 in the 1-bin top. They are of the same kind. ``make GRADE=wide
 top-window-drc`` found none of them in the wide top's merged GDS and all 8 in sign-off's own
 copy::
 
@@ -91,6 +91,6 @@ CI
 
 A trial of ``.ci/run`` with an empty environment on a clean clone of 785a5ae passed 35
 checks with none failed in 21 minutes on 15 cores, the wide grade's 21 checks among them,
-run beside the released grade's. An earlier trial of 1a90aea had failed the wide grade's
+run beside the 1-bin grade's. An earlier trial of 1a90aea had failed the wide grade's
 hand-off, which needs the wide flat timing report that only ``flat-timing`` writes; that
 target now runs ahead of it.

@@ -27,7 +27,7 @@ copy beside it. ``signoff lock`` in the working checkout, and the lock check of 
 record check wrote the ECO's figures to ``runs/signoff.csv`` as new rows.
 
 The other four levels are as release 1.2 left them. Their routed DEFs have release 1.2's MD5
-sums (released lane ``e5dc57b6...``, released top ``7d25b938...``, wide lane ``4f56c163...``,
+sums (1-bin lane ``e5dc57b6...``, 1-bin top ``7d25b938...``, wide lane ``4f56c163...``,
 wide top ``45946168...``), ``--record`` left their rows of ``runs/signoff.csv`` unchanged,
 and their verdicts are those of 1.2.
 

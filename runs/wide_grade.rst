@@ -21,7 +21,7 @@ every item on the RTL at 2 bins per cycle::
     PASS  mutants      2 of 2 items passed, 289 s
     figures: bench_lane_window_cycles=6876 bench_sf7_window_cycles=837 bench_match_round_trip_cycles=8 bench_bins_per_cycle=2
 
-The mutants' draw differs from the released grade's, because the netlist does. The benches
+The mutants' draw differs from the 1-bin grade's, because the netlist does. The benches
 caught 26 of 30, and the survivors are 24 (the clip at ``lane_search.sv:294`` stuck off),
 26 (``scan_en`` of a clock gate stuck high), 28 and 31 (``u_cancel.p_re`` and
 ``u_cancel.read_word`` without reset). The control draw left 93, 94 and 111.
@@ -42,7 +42,7 @@ rest on simulation and reading:
 * 26 forces the FFT's clock gate open. Every register on that clock has its own enable or is
   a pipeline stage whose value is used only in step with pipelines on the ungated clock.
 * 28 and 31 are loaded at the start of each cancellation pass before any write uses them,
-  and a reset clears the write and read pipelines, as in the released grade.
+  and a reset clears the write and read pipelines, as in the 1-bin grade.
 * 93 is cleared by the first clock edge in reset, because the first issue is held low then.
 
 The wide top's sign-off passed its mutants check (28 of 30, and 18 of 20 in the control
@@ -65,7 +65,7 @@ draw). Its survivors were looked at in the same way, on patched copies of the RT
 Lane floorplan
 --------------
 
-The first floorplan was the released lane's, stretched to the wide netlist at 62%: 878.4 x
+The first floorplan was the 1-bin lane's, stretched to the wide netlist at 62%: 878.4 x
 1,398.6 um, with the bands split in the ratio of their registers. Global route failed::
 
     [INFO GRT-9011] Tightest area (28.8, 331.2) (57.6, 360.0) um: 149% of what detailed routing can fill; 2.3% of the die is above 100%.
@@ -80,7 +80,7 @@ mostly the left one. Each trial below changed one thing more and ran through glo
 ==========================================  ==================  =========  ================
 Trial                                       Lane, um            Overflow   Short edges
 ==========================================  ==================  =========  ================
-released floorplan                          878.4 x 1,398.6     5,013      49, failed
+1-bin floorplan                             878.4 x 1,398.6     5,013      49, failed
 bands split by area, channels 44.64 um      878.4 x 1,398.6     7,155      failed
 the same, channels 60 um                    908.64 x 1,353.24   4,856      failed
 channels cleared of cells, 44.64 um         878.4 x 1,398.6     3,309      none
@@ -146,4 +146,4 @@ lane's routed views::
     seed 3   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
 
 The flow's fixed seed ends without overflow. The crowded areas lie in the matcher below the
-user-state SRAMs, as in the released grade.
+user-state SRAMs, as in the 1-bin grade.

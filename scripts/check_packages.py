@@ -57,7 +57,7 @@ def shown(line):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("released", help="the released grade's package")
+    parser.add_argument("released", help="the 1-bin grade's package")
     parser.add_argument("other", help="the package that must match it but for the sizing value")
     args = parser.parse_args()
 

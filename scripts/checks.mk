@@ -7,7 +7,7 @@
 #                          sign-off command on each, then the project's own checks;
 #                          SIGNOFF_ARGS=--record writes the figures of every run to runs/signoff.csv
 #                          The wide grade's part goes on with the lane-enable ECO (make eco-signoff).
-#   make grade-signoff     the same for one grade (GRADE=released or wide)
+#   make grade-signoff     the same for one grade (GRADE=1bin or wide)
 #   make top-full-drc      the top's drc with the kit's extra rules, on the layout in build/,
 #                          outside the release sign-off (over an hour)
 #   make top-window-drc    the kit's main deck on the merged GDS round each Metal2 marker that
@@ -17,7 +17,7 @@
 #                          the kit's antenna deck, with a diode counted only where it is joined,
 #                          on each level's GDS (the top's with the lanes merged)
 #   make strict-antenna-bad  the strict deck must flag a net whose diode only Metal2 joins
-#   make package-check     the wide grade's package matches the released one but for BINS_PER_CYCLE
+#   make package-check     the wide grade's package matches the 1-bin one but for BINS_PER_CYCLE
 #   make package-check-bad must see the check fail on a wide package with one other constant changed
 
 ifndef TOOLS_DIR
@@ -104,10 +104,10 @@ signoff:
 	mkdir -p build
 	( $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) GRADE=wide grade-signoff && \
 	  $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) GRADE=wide eco-signoff ) > build/signoff-wide.log 2>&1 & \
-	  $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) GRADE=released grade-signoff; released=$$?; \
+	  $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) GRADE=1bin grade-signoff; onebin=$$?; \
 	  wait $$!; wide=$$?; \
 	  echo "== wide grade, from build/signoff-wide.log"; cat build/signoff-wide.log; \
-	  [ $$released -eq 0 ] && [ $$wide -eq 0 ]
+	  [ $$onebin -eq 0 ] && [ $$wide -eq 0 ]
 
 grade-signoff:
 	$(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) lane-clean top-clean
@@ -128,13 +128,19 @@ signoff-build:
 	$(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) top-synth top-floorplan top-place top-report top-cts top-grt top-route \
 	  top-final
 
+# The wide grade's levels, its ECO'd top among them, are judged at the release bars. The 1-bin
+# grade's are not, since its listed misses would fail a release run.
+SIGNOFF_RELEASE = $(if $(filter wide,$(GRADE)),--release)
+
 lane-signoff:
 	mkdir -p build
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(LANE_NAME).toml -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(LANE_NAME).toml -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF_OUT) \
+	  $(SIGNOFF_RELEASE) $(SIGNOFF_ARGS)
 
 top-signoff:
 	mkdir -p build
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(TOP_NAME).toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(TOP_NAME).toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) \
+	  $(SIGNOFF_RELEASE) $(SIGNOFF_ARGS)
 
 TOP_FULL_DRC_OUT ?= $(BUILD_ROOT)/signoff-top-full-drc
 

@@ -288,7 +288,7 @@ HANDOFF_REPORTS = $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_CHECKS)/$(stem)/sdc.
 
 # Both grades' views, each in the grade's own build folder, and the lane-enable ECO's in its own
 handoff:
-	$(MAKE) --no-print-directory GRADE=released grade-handoff
+	$(MAKE) --no-print-directory GRADE=1bin grade-handoff
 	$(MAKE) --no-print-directory GRADE=wide grade-handoff
 	$(MAKE) --no-print-directory GRADE=wide ECO=lane_enable grade-handoff
 

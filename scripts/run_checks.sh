@@ -18,7 +18,7 @@ cd "$(dirname "$0")/.."
 if [ -n "${ECO:-}" ]; then
   log_dir=build/$GRADE/mud_top_eco/checks
   key_prefix=eco-
-elif [ "${GRADE:-released}" = released ]; then
+elif [ "${GRADE:-1bin}" = 1bin ]; then
   log_dir=build/checks
   key_prefix=
 else

@@ -70,7 +70,7 @@ $(LANE_RESULTS)/1_synth.odb: $(LANE_BUILD)/synth/mud_lane.v $(LANE_SDC) $(LANE_S
 # The wide grade's dechirp holds twice the multipliers but few more registers, so its bands are
 # split by cell area. Its side channels carry the wider buses between the bands.
 LANE_SIDE_CHANNELS ?= 80 60
-LANE_FLOORPLAN_ARGS_released =
+LANE_FLOORPLAN_ARGS_1bin =
 LANE_FLOORPLAN_ARGS_wide = --band-split area --side-channels $(LANE_SIDE_CHANNELS) $(LANE_CLEAR_CHANNELS)
 LANE_CLEAR_CHANNELS ?= --clear-channels
 
