@@ -61,7 +61,7 @@ CHECKS = +wide-test docs-check package-check package-check-bad model-test lane-t
   top-place top-report top-early top-check top-final top-flow-check flow-check-bad \
   lane-sram-check top-sram-check sram-check-bad \
   lane-equivalence top-equivalence reset4 reset4-netlist lane-scan lane-scan-bad top-scan flat-timing \
-  top-check-bad grade-handoff handoff-bad strict-antenna-bad
+  top-check-bad grade-handoff handoff-bad strict-antenna-bad release-miss-bad
 
 # The equivalence, scan and flat timing checks read each level's routed database
 ROUTED_DATABASES = LANE_EQUIV_DB=$(SIGNOFF_LANE_DB) TOP_EQUIV_DB=$(SIGNOFF_TOP_DB) \

@@ -19,6 +19,7 @@
 #   make strict-antenna-bad  the strict deck must flag a net whose diode only Metal2 joins
 #   make package-check     the wide grade's package matches the 1-bin one but for BINS_PER_CYCLE
 #   make package-check-bad must see the check fail on a wide package with one other constant changed
+#   make release-miss-bad  must see the release-miss check fail on a failed item that is not listed
 
 ifndef TOOLS_DIR
 include tools/tools.mk
@@ -44,7 +45,8 @@ flowcheck_modes = $(patsubst constraints/$(1).%.sdc,%,$(wildcard constraints/$(1
 
 .PHONY: lane-flow-check top-flow-check flow-check-bad signoff grade-signoff signoff-checks \
   signoff-build lane-signoff top-signoff top-full-drc \
-  top-window-drc lane-strict-antenna top-strict-antenna strict-antenna-bad package-check package-check-bad
+  top-window-drc lane-strict-antenna top-strict-antenna strict-antenna-bad package-check package-check-bad \
+  release-miss-bad
 
 lane-flow-check top-flow-check: LAYOUT_THREADS = $(FLOWCHECK_THREADS)
 
@@ -129,18 +131,35 @@ signoff-build:
 	  top-final
 
 # The wide grade's levels, its ECO'd top among them, are judged at the release bars. The 1-bin
-# grade's are not, since its listed misses would fail a release run.
+# grade's are not, since its listed misses would fail a release run. Where a release run fails
+# only on misses that signoff/pending lists as release:LEVEL:CHECK rows, its report is kept in
+# OUT-release and the level's run without the release bars stands.
 SIGNOFF_RELEASE = $(if $(filter wide,$(GRADE)),--release)
 
+# $(call signoff_level,NAME,OUT)
+define signoff_level
+mkdir -p build
+rm -rf $(2)-release
+flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(2) $(SIGNOFF_RELEASE) $(SIGNOFF_ARGS) \
+  $(if $(SIGNOFF_RELEASE),|| { $(PYTHON) scripts/release_miss.py $(2)/report.json $(1) && mv $(2) $(2)-release && \
+  flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(2) $(SIGNOFF_ARGS); })
+endef
+
 lane-signoff:
-	mkdir -p build
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(LANE_NAME).toml -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF_OUT) \
-	  $(SIGNOFF_RELEASE) $(SIGNOFF_ARGS)
+	$(call signoff_level,$(LANE_NAME),$(LANE_SIGNOFF_OUT))
 
 top-signoff:
-	mkdir -p build
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(TOP_NAME).toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) \
-	  $(SIGNOFF_RELEASE) $(SIGNOFF_ARGS)
+	$(call signoff_level,$(TOP_NAME),$(TOP_SIGNOFF_OUT))
+
+# The release-miss check must fail where a failed item is not listed
+release-miss-bad:
+	$(PYTHON) scripts/release_miss.py tests/cases/release_miss/listed.json mud_lane_wide \
+	  --pending tests/cases/release_miss/pending
+	! $(PYTHON) scripts/release_miss.py tests/cases/release_miss/unlisted.json mud_lane_wide \
+	  --pending tests/cases/release_miss/pending
+	! $(PYTHON) scripts/release_miss.py tests/cases/release_miss/listed.json mud_top_wide \
+	  --pending tests/cases/release_miss/pending
+	@echo "release-miss-bad: the check failed on both unlisted misses, as it must"
 
 TOP_FULL_DRC_OUT ?= $(BUILD_ROOT)/signoff-top-full-drc
 
