@@ -150,7 +150,47 @@ def sf_sweep():
 
     # noise alone, which keeps a lane busy without a report
     case.window(9, 2, [])
+
+    # peaks whose I and Q parts are nearly equal, in each half of the spectrum
+    balanced_peak(case, 7, 2, senders[0], 1)
+    balanced_peak(case, 7, 2, senders[1], 5)
     return case
+
+
+def balanced_peak(case, sf, channel, sender, value):
+    """Append a window whose peak has |I| and |Q| less than four apart.
+
+    The tone's phase is stepped away from the phase that puts the peak at 45 degrees
+    until flipping bit 2 of |I| would reverse the order of the two parts. A magnitude
+    that picks the wrong part as the larger one then falls below a THRESHOLD set on
+    the peak.
+    """
+    freq = case.freq.get(channel, 0)
+    tone = sender.transmitter.tone(value, 0, sf, 0.0)
+    peak = int(round(tone.bins)) % (1 << sf)
+
+    def samples(phase):
+        rng = np.random.default_rng(1000 * case.seed + 2 * sf + channel)
+        shifted = signals.Tone(tone.bins, tone.amplitude, phase)
+        return signals.window_samples(sf, freq, [shifted], NOISE, rng)
+
+    re, im = lane.spectrum(*samples(0.0), sf, freq)
+    start = np.pi / 4 - float(np.angle(re[peak] + 1j * im[peak]))
+    for step in range(2000):
+        phase = start + 1e-4 * (step // 2) * (1 if step % 2 else -1)
+        i_samples, q_samples = samples(phase)
+        re, im = lane.spectrum(i_samples, q_samples, sf, freq)
+        a = abs(int(re[peak]))
+        b = abs(int(im[peak]))
+        if (int(np.argmax(lane.magnitude(re, im))) == peak and abs(a - b) < 4
+                and ((a ^ 4) > b) != (a > b)):
+            break
+    else:
+        raise ValueError("no phase gives a peak with nearly equal parts")
+    descriptor = top.Descriptor(case.sequence, sf - 7, channel, 0)
+    case.sequence = (case.sequence + 1) & 0xFFFF
+    case.beats += top.window_beats(descriptor, i_samples, q_samples)
+    case.intended.append([(sender.user, value)])
 
 
 def busy_channel():

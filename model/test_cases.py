@@ -239,3 +239,19 @@ def test_unmatched_equal_neighbours():
     re, im = model.spectra[len(framed.windows) - 1]
     magnitude = lane.magnitude(re, im)
     assert magnitude[last[0].report.bin + 1] == magnitude[last[0].report.bin]
+
+
+def test_sf_sweep_balanced_peaks():
+    """The last two windows peak in each half with I and Q parts less than four apart."""
+    case = cases.sf_sweep()
+    framed, model, results = cases.evaluate(case)
+    halves = []
+    for index in (len(framed.windows) - 2, len(framed.windows) - 1):
+        re, im = model.spectra[index]
+        first = [r for r in results if r.window == index][0]
+        a = abs(int(re[first.report.bin]))
+        b = abs(int(im[first.report.bin]))
+        assert abs(a - b) < 4 and ((a ^ 4) > b) != (a > b)
+        assert first.report.magnitude == max(a, b) + (min(a, b) >> 1)
+        halves.append(first.report.bin >= framed.windows[index].descriptor.length // 2)
+    assert halves == [False, True]
