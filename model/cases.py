@@ -154,7 +154,49 @@ def sf_sweep():
     # peaks whose I and Q parts are nearly equal, in each half of the spectrum
     balanced_peak(case, 7, 2, senders[0], 1)
     balanced_peak(case, 7, 2, senders[1], 5)
+
+    # user 33 at two symbol values in one window, so that its second report is matched
+    # and its measurement is not taken
+    case.window(9, 2, [senders[1], senders[1]], values=[6, 23])
+
+    # two peaks half a spectrum apart, which one memory word holds, less than 8 apart in
+    # magnitude, the upper and then the lower one the larger
+    paired_peaks(case, 7, 2, senders[0], 2, True)
+    paired_peaks(case, 7, 2, senders[0], 1, False)
     return case
+
+
+def paired_peaks(case, sf, channel, sender, value, upper):
+    """Append a window whose two peaks lie N/2 bins apart and differ by less than 8.
+
+    The larger of the two has bit 3 of its magnitude set, so that a comparison that
+    loses that bit picks the wrong one. ``upper`` chooses which of the two is larger;
+    the lower one may also equal it, since the lower bin wins a tie.
+    """
+    n = 1 << sf
+    freq = case.freq.get(channel, 0)
+    low = 16 * value + sender.transmitter.offset / 256
+    for trial in range(5000):
+        rng = np.random.default_rng(1000 * case.seed + 100 + trial)
+        tones = [signals.Tone(low, 6000, float(rng.uniform(0, 2 * np.pi))),
+                 signals.Tone(low + n // 2, 6000, float(rng.uniform(0, 2 * np.pi)))]
+        i_samples, q_samples = signals.window_samples(sf, freq, tones, NOISE, rng)
+        magnitude = lane.magnitude(*lane.spectrum(i_samples, q_samples, sf, freq))
+        k = int(np.argmax(magnitude)) % (n // 2)
+        order = np.argsort(magnitude)
+        if {int(order[-1]) % (n // 2), int(order[-2]) % (n // 2)} != {k} or order[-1] == order[-2]:
+            continue
+        m_low = int(magnitude[k])
+        m_high = int(magnitude[k + n // 2])
+        larger = m_high if upper else m_low
+        if (larger & 8) and (0 < m_high - m_low <= 8 if upper else 0 <= m_low - m_high < 8):
+            break
+    else:
+        raise ValueError("no window with two peaks half a spectrum apart found")
+    descriptor = top.Descriptor(case.sequence, sf - 7, channel, 0)
+    case.sequence = (case.sequence + 1) & 0xFFFF
+    case.beats += top.window_beats(descriptor, i_samples, q_samples)
+    case.intended.append([(sender.user, value), (sender.user, value + n // 32)])
 
 
 def balanced_peak(case, sf, channel, sender, value):
@@ -357,7 +399,33 @@ def reg_traffic():
     case.step(top.USER_TAU_ADDR + 4 * 32, 512 + 40)
     case.window(7, 2, [first, second])
     case.window(7, 2, [first, second])
+    roster(case)
     return case
+
+
+def roster(case):
+    """Configure all 64 users, eight on each channel, and track each over two windows.
+
+    User ``8*c + j`` sits on channel ``c`` at residue ``32*j + 16`` sixteenths, and
+    TOLERANCE drops to 8 so that the users of one channel stay apart. Odd users drift,
+    so that their loops move between the two windows in which they are heard.
+    """
+    case.step(top.TOLERANCE_ADDR, 8)
+    senders = []
+    for user in range(64):
+        channel, slot = divmod(user, 8)
+        offset = 16 * (32 * slot + 16)
+        drift = 3 * (slot % 2) * (1 if channel % 2 else -1)
+        case.step(top.USER_TAU_ADDR + 4 * user, offset % 4096)
+        case.step(top.USER_NU_ADDR + 4 * user, drift & 0xFFF)
+        case.step(top.USER_CONFIG_ADDR + 4 * user, 1 | (channel << 1))
+        senders.append(Sender(user, signals.Transmitter(offset, 5000 + 150 * slot, drift)))
+    for _ in range(2):
+        for channel in range(8):
+            for half in range(2):
+                group = senders[8 * channel + 4 * half:8 * channel + 4 * half + 4]
+                values = [int(v) for v in case.rng.permutation(8)[:4]]
+                case.window(7, channel, group, values=values)
 
 
 def framing():

@@ -199,13 +199,23 @@ def test_framing_run():
 
 def test_reg_traffic_run():
     run = cases.load_run(GENERATED, "reg_traffic")
-    assert set(run["steps"]) == {2, 3, 4, 5, 6}
+    assert set(run["steps"]) == {2, 3, 4, 5, 6, 8}
     windows_with_results = {fields(word)[0] for word in run["expect"]}
     sequences = [line & 0xFFFF for line in run["windows"]]
     # USERS = 0 leaves one report, THRESHOLD at its maximum none
     assert sum(1 for word in run["expect"] if fields(word)[0] == sequences[3]) == 1
     assert sequences[5] not in windows_with_results
     assert sum(1 for word in run["expect"] if fields(word)[0] == sequences[4]) == 2
+
+
+def test_reg_traffic_roster():
+    """Every user is matched, and its loop takes a measurement, in two windows."""
+    run = cases.load_run(GENERATED, "reg_traffic")
+    words = [fields(word) for word in run["expect"]]
+    roster = [line & 0xFFFF for line in run["windows"]][8:]
+    assert len(roster) == 32
+    heard = [word[1] for word in words if word[0] in roster and word[3] and word[4]]
+    assert sorted(heard) == sorted(list(range(64)) * 2)
 
 
 def test_unmatched_near_pairs():
@@ -246,7 +256,7 @@ def test_sf_sweep_balanced_peaks():
     case = cases.sf_sweep()
     framed, model, results = cases.evaluate(case)
     halves = []
-    for index in (len(framed.windows) - 2, len(framed.windows) - 1):
+    for index in (12, 13):
         re, im = model.spectra[index]
         first = [r for r in results if r.window == index][0]
         a = abs(int(re[first.report.bin]))
@@ -255,3 +265,24 @@ def test_sf_sweep_balanced_peaks():
         assert first.report.magnitude == max(a, b) + (min(a, b) >> 1)
         halves.append(first.report.bin >= framed.windows[index].descriptor.length // 2)
     assert halves == [False, True]
+
+
+def test_sf_sweep_repeated_user():
+    """User 33 is matched twice in one window, and only its first report is taken."""
+    case = cases.sf_sweep()
+    framed, model, results = cases.evaluate(case)
+    index = len(framed.windows) - 3
+    words = [fields(r.word) for r in results if r.window == index]
+    assert [(word[1], word[3], word[4]) for word in words] == [(33, 1, 1), (33, 1, 0)]
+
+
+def test_sf_sweep_paired_peaks():
+    """The last two windows peak at bins k and k + N/2, less than 8 apart in magnitude."""
+    case = cases.sf_sweep()
+    framed, model, results = cases.evaluate(case)
+    for index, upper in ((len(framed.windows) - 2, True), (len(framed.windows) - 1, False)):
+        n = framed.windows[index].descriptor.length
+        first, second = [r.report for r in results if r.window == index][:2]
+        assert abs(first.bin - second.bin) == n // 2
+        assert (first.bin > second.bin) == upper
+        assert first.magnitude & 8 and 0 <= first.magnitude - second.magnitude < 8
