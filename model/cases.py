@@ -163,6 +163,9 @@ def sf_sweep():
     # magnitude, the upper and then the lower one the larger
     paired_peaks(case, 7, 2, senders[0], 2, True)
     paired_peaks(case, 7, 2, senders[0], 1, False)
+
+    # odd samples just below a rounding step of the dechirp's imaginary part
+    rounding_edge(case, 7, 2, senders[2], 3)
     return case
 
 
@@ -197,6 +200,61 @@ def paired_peaks(case, sf, channel, sender, value, upper):
     case.sequence = (case.sequence + 1) & 0xFFFF
     case.beats += top.window_beats(descriptor, i_samples, q_samples)
     case.intended.append([(sender.user, value), (sender.user, value + n // 32)])
+
+
+def rounding_edge(case, sf, channel, sender, value):
+    """Append a window whose odd samples sit just below a rounding step of x.im.
+
+    Each odd sample is moved by a few units so that bit 1 of Q is clear and
+    ``I*Rs + Q*Rc + 2**14`` falls less than twice the low byte of Rc short of a
+    multiple of 2**15. A product of the odd path that comes out a little high then
+    rounds x.im up. Trials go on until those steps move the peak's magnitude.
+    """
+    freq = case.freq.get(channel, 0)
+    index = lane.reference_phase(sf, freq) >> 10
+    cosine = lane.TABLE_COS[index]
+    sine = lane.TABLE_SIN[index]
+    tone = sender.transmitter.tone(value, 0, sf, 0.0)
+    for trial in range(500):
+        rng = np.random.default_rng(1000 * case.seed + 300 + trial)
+        shifted = signals.Tone(tone.bins, tone.amplitude, float(rng.uniform(0, 2 * np.pi)))
+        i_samples, q_samples = signals.window_samples(sf, freq, [shifted], NOISE, rng)
+        for n in range(1, 1 << sf, 2):
+            i_samples[n], q_samples[n] = below_step(int(i_samples[n]), int(q_samples[n]),
+                                                    int(cosine[n]), int(sine[n]))
+
+        # raise x.im of every odd sample whose step is within reach
+        q_raised = q_samples ^ 2
+        raised = (i_samples * sine + q_samples * cosine + (q_raised - q_samples) * (cosine & 0xFF)
+                  + (1 << 14)) >> 15
+        re, im = lane.dechirp(i_samples, q_samples, sf, freq)
+        im_raised = np.where(np.arange(1 << sf) % 2 == 1, raised, im)
+        magnitude = lane.magnitude(*lane.fft(re, im, sf))
+        moved = lane.magnitude(*lane.fft(re, im_raised, sf))
+        k = int(np.argmax(magnitude))
+        if k == int(round(tone.bins)) % (1 << sf) and moved[k] != magnitude[k]:
+            break
+    else:
+        raise ValueError("no window whose peak moves with x.im rounded up")
+    descriptor = top.Descriptor(case.sequence, sf - 7, channel, 0)
+    case.sequence = (case.sequence + 1) & 0xFFFF
+    case.beats += top.window_beats(descriptor, i_samples, q_samples)
+    case.intended.append([(sender.user, value)])
+
+
+def below_step(i, q, cosine, sine, reach=6):
+    """Nearest (I, Q) with bit 1 of Q clear whose x.im sum lies just below a step."""
+    best = None
+    for di in range(-reach, reach + 1):
+        for dq in range(-reach, reach + 1):
+            if (q + dq) & 2:
+                continue
+            total = ((i + di) * sine + (q + dq) * cosine + (1 << 14)) % (1 << 15)
+            if total >= (1 << 15) - 2 * (cosine & 0xFF):
+                cost = di * di + dq * dq
+                if best is None or cost < best[0]:
+                    best = (cost, i + di, q + dq)
+    return (i, q) if best is None else best[1:]
 
 
 def balanced_peak(case, sf, channel, sender, value):
@@ -426,6 +484,18 @@ def roster(case):
                 group = senders[8 * channel + 4 * half:8 * channel + 4 * half + 4]
                 values = [int(v) for v in case.rng.permutation(8)[:4]]
                 case.window(7, channel, group, values=values)
+
+    # two users of a channel at two symbol values each, so that every user is matched
+    # twice in one window
+    for channel in range(8):
+        for pair in range(4):
+            twice = []
+            for sender in senders[8 * channel + 2 * pair:8 * channel + 2 * pair + 2]:
+                still = signals.Transmitter(sender.transmitter.current_offset,
+                                            sender.transmitter.amplitude)
+                twice += [Sender(sender.user, still)] * 2
+            values = [int(v) for v in case.rng.permutation(8)[:4]]
+            case.window(7, channel, twice, values=values)
 
 
 def framing():

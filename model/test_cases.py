@@ -4,6 +4,8 @@ import filecmp
 import os
 import tempfile
 
+import numpy as np
+
 from . import cases, lane, top
 
 RUN_NAMES = [run.__name__ for run in cases.RUNS]
@@ -212,7 +214,7 @@ def test_reg_traffic_roster():
     """Every user is matched, and its loop takes a measurement, in two windows."""
     run = cases.load_run(GENERATED, "reg_traffic")
     words = [fields(word) for word in run["expect"]]
-    roster = [line & 0xFFFF for line in run["windows"]][8:]
+    roster = [line & 0xFFFF for line in run["windows"]][8:40]
     assert len(roster) == 32
     heard = [word[1] for word in words if word[0] in roster and word[3] and word[4]]
     assert sorted(heard) == sorted(list(range(64)) * 2)
@@ -271,8 +273,7 @@ def test_sf_sweep_repeated_user():
     """User 33 is matched twice in one window, and only its first report is taken."""
     case = cases.sf_sweep()
     framed, model, results = cases.evaluate(case)
-    index = len(framed.windows) - 3
-    words = [fields(r.word) for r in results if r.window == index]
+    words = [fields(r.word) for r in results if r.window == 14]
     assert [(word[1], word[3], word[4]) for word in words] == [(33, 1, 1), (33, 1, 0)]
 
 
@@ -280,9 +281,47 @@ def test_sf_sweep_paired_peaks():
     """The last two windows peak at bins k and k + N/2, less than 8 apart in magnitude."""
     case = cases.sf_sweep()
     framed, model, results = cases.evaluate(case)
-    for index, upper in ((len(framed.windows) - 2, True), (len(framed.windows) - 1, False)):
+    for index, upper in ((15, True), (16, False)):
         n = framed.windows[index].descriptor.length
         first, second = [r.report for r in results if r.window == index][:2]
         assert abs(first.bin - second.bin) == n // 2
         assert (first.bin > second.bin) == upper
         assert first.magnitude & 8 and 0 <= first.magnitude - second.magnitude < 8
+
+
+def test_sf_sweep_rounding_edge():
+    """The last window's peak moves when odd samples round x.im up."""
+    case = cases.sf_sweep()
+    framed, model, results = cases.evaluate(case)
+    index = len(framed.windows) - 1
+    window = framed.windows[index]
+    d = window.descriptor
+    freq = model.registers.chan_freq[d.channel]
+    i_samples = np.asarray(window.i_samples, dtype=np.int64)
+    q_samples = np.asarray(window.q_samples, dtype=np.int64)
+    phase = lane.reference_phase(d.sf, freq) >> 10
+    cosine = lane.TABLE_COS[phase]
+    sine = lane.TABLE_SIN[phase]
+    re, im = lane.dechirp(i_samples, q_samples, d.sf, freq)
+    raised = (i_samples * sine + q_samples * cosine + 2 * (cosine & 0xFF) + (1 << 14)) >> 15
+    odd = np.arange(d.length) % 2 == 1
+    clear = odd & ((q_samples & 2) == 0)
+    assert np.count_nonzero(raised[clear] != im[clear]) > d.length // 8
+    first = [r for r in results if r.window == index][0]
+    moved = lane.magnitude(*lane.fft(re, np.where(clear, raised, im), d.sf))
+    assert moved[first.report.bin] != first.report.magnitude
+
+
+def test_reg_traffic_users_matched_twice():
+    """The last 32 windows match every user twice, and take only the first."""
+    case = cases.reg_traffic()
+    framed, model, results = cases.evaluate(case)
+    seen = set()
+    for index in range(len(framed.windows) - 32, len(framed.windows)):
+        words = [fields(r.word) for r in results if r.window == index]
+        assert len(words) == 4
+        for user in {word[1] for word in words}:
+            mine = [word for word in words if word[1] == user and word[3]]
+            assert [word[4] for word in mine] == [1, 0]
+            seen.add(user)
+    assert seen == set(range(64))

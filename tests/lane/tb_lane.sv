@@ -154,6 +154,26 @@ module tb_lane;
     end
   end
 
+  // sts_busy rises only after a descriptor has reached the port since reset
+  logic descriptor_seen = 1'b0;
+  int early_busy = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      descriptor_seen = 1'b0;
+    end else begin
+      if (sts_busy && !descriptor_seen) begin
+        early_busy++;
+        if (early_busy == 1) begin
+          $display("sts_busy at cycle %0d with no descriptor since reset", cycle);
+        end
+      end
+      if (win_valid && win_first) begin
+        descriptor_seen = 1'b1;
+      end
+    end
+  end
+
   // sts_cycles follows sts_done by one cycle
   logic done_seen = 1'b0;
 
@@ -266,6 +286,7 @@ module tb_lane;
     check(int'(sts_trip) == trip_expected, $sformatf("sts_trip %0d, expected %0d", sts_trip, trip_expected));
     check(!sts_busy && win_ready, "lane idle at the end");
     check(scan_out == 4'h0, "scan_out low");
+    check(early_busy == 0, $sformatf("sts_busy without a descriptor since reset in %0d cycles", early_busy));
     check(tag_slips == 0, $sformatf("sts_tag left the last finished window's tag in %0d cycles", tag_slips));
     $display("FIGURE bins_per_cycle %0d", mud_pkg::BINS_PER_CYCLE);
     $display("%0d passed, %0d failed", passed, failed);
