@@ -131,7 +131,8 @@ signoff-build:
 	  top-final
 
 # The wide grade's levels, its ECO'd top among them, are judged at the release bars. The 1-bin
-# grade's are not, since its listed misses would fail a release run. Where a release run fails
+# grade's are not, since its listed misses would fail a release run. A release run compares its
+# figures with runs/signoff.csv instead of writing them, so it never gets --record. Where it fails
 # only on misses that signoff/pending lists as release:LEVEL:CHECK rows, its report is kept in
 # OUT-release and the level's run without the release bars stands.
 SIGNOFF_RELEASE = $(if $(filter wide,$(GRADE)),--release)
@@ -140,7 +141,8 @@ SIGNOFF_RELEASE = $(if $(filter wide,$(GRADE)),--release)
 define signoff_level
 mkdir -p build
 rm -rf $(2)-release
-flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(2) $(SIGNOFF_RELEASE) $(SIGNOFF_ARGS) \
+flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(2) $(SIGNOFF_RELEASE) \
+  $(if $(SIGNOFF_RELEASE),$(filter-out --record,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS)) \
   $(if $(SIGNOFF_RELEASE),|| { $(PYTHON) scripts/release_miss.py $(2)/report.json $(1) && mv $(2) $(2)-release && \
   flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(2) $(SIGNOFF_ARGS); })
 endef
