@@ -21,6 +21,7 @@ include scripts/sram_check.mk
 include scripts/handoff.mk
 include scripts/pictures.mk
 include flow/eco/lane_enable.mk
+include tests/mutants/mutants.mk
 
 .PHONY: all test wide-test grade-test model-test cases lane-test lane-bench top-bench place route early docs-check \
   handoff

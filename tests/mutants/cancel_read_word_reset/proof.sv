@@ -1,0 +1,302 @@
+// Cancellation unit against its mutant, read_word
+module proof (
+  input logic        any_rst_n,
+  input logic        any_scan_en,
+  input logic        any_start,
+  input logic [1:0]  any_sf_code,
+  input logic        any_source,
+  input logic        any_matched,
+  input logic [11:0] any_tau,
+  input logic [11:0] any_nu,
+  input logic [9:0]  any_peak_bin,
+  input logic [3:0]  any_peak_fraction,
+  input logic [63:0] any_a_rdata,
+  input logic [63:0] any_b_rdata
+);
+
+  logic clk;
+  logic started;
+
+  formal_clock u_clock (
+    .clk(clk),
+    .started(started)
+  );
+
+  // Change the inputs on the falling edge; hold reset through the first cycle
+  logic        rst_n_input;
+  logic        scan_en;
+  logic        start;
+  logic [1:0]  sf_code;
+  logic        source;
+  logic        matched;
+  logic [11:0] tau;
+  logic [11:0] nu;
+  logic [9:0]  peak_bin;
+  logic [3:0]  peak_fraction;
+  logic [63:0] a_rdata;
+  logic [63:0] b_rdata;
+  logic        rst_n;
+
+  always @(negedge clk) begin
+    rst_n_input <= any_rst_n;
+    scan_en <= any_scan_en;
+    start <= any_start;
+    sf_code <= any_sf_code;
+    source <= any_source;
+    matched <= any_matched;
+    tau <= any_tau;
+    nu <= any_nu;
+    peak_bin <= any_peak_bin;
+    peak_fraction <= any_peak_fraction;
+    a_rdata <= any_a_rdata;
+    b_rdata <= any_b_rdata;
+  end
+
+  assign rst_n = rst_n_input & started;
+
+  // Outputs of the unit
+  typedef struct packed {
+    logic        a_en;
+    logic        a_write;
+    logic [8:0]  a_addr;
+    logic [63:0] a_wdata;
+    logic        b_en;
+    logic        b_write;
+    logic [8:0]  b_addr;
+    logic [63:0] b_wdata;
+    logic        stream_valid;
+    logic        stream_last;
+    logic [8:0]  stream_addr;
+    logic [63:0] stream_data;
+  } outputs_t;
+
+  outputs_t reference_out;
+  outputs_t mutant_out;
+
+  lane_cancel reference (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .start(start),
+    .sf_code(sf_code),
+    .source(source),
+    .matched(matched),
+    .tau(tau),
+    .nu(nu),
+    .peak_bin(peak_bin),
+    .peak_fraction(peak_fraction),
+    .a_rdata(a_rdata),
+    .b_rdata(b_rdata),
+    .a_en(reference_out.a_en),
+    .a_write(reference_out.a_write),
+    .a_addr(reference_out.a_addr),
+    .a_wdata(reference_out.a_wdata),
+    .b_en(reference_out.b_en),
+    .b_write(reference_out.b_write),
+    .b_addr(reference_out.b_addr),
+    .b_wdata(reference_out.b_wdata),
+    .stream_valid(reference_out.stream_valid),
+    .stream_last(reference_out.stream_last),
+    .stream_addr(reference_out.stream_addr),
+    .stream_data(reference_out.stream_data)
+  );
+
+  lane_cancel_mutant mutant (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .start(start),
+    .sf_code(sf_code),
+    .source(source),
+    .matched(matched),
+    .tau(tau),
+    .nu(nu),
+    .peak_bin(peak_bin),
+    .peak_fraction(peak_fraction),
+    .a_rdata(a_rdata),
+    .b_rdata(b_rdata),
+    .a_en(mutant_out.a_en),
+    .a_write(mutant_out.a_write),
+    .a_addr(mutant_out.a_addr),
+    .a_wdata(mutant_out.a_wdata),
+    .b_en(mutant_out.b_en),
+    .b_write(mutant_out.b_write),
+    .b_addr(mutant_out.b_addr),
+    .b_wdata(mutant_out.b_wdata),
+    .stream_valid(mutant_out.stream_valid),
+    .stream_last(mutant_out.stream_last),
+    .stream_addr(mutant_out.stream_addr),
+    .stream_data(mutant_out.stream_data)
+  );
+
+  // Compare every output in every step after the first reset
+  always @* begin
+    if (started) begin
+      assert (mutant_out == reference_out);
+    end
+  end
+
+  // Cut multipliers, bound by multiply_equal_16 and multiply_reset: equal operands at the
+  // last edge give equal products, and a reset since the last edge gives zero products
+  logic same_re;
+  logic same_im;
+  logic cleared;
+
+  always @(posedge reference.gated_clk) begin
+    same_re <= (mutant.u_re.a == reference.u_re.a) && (mutant.u_re.b == reference.u_re.b);
+    same_im <= (mutant.u_im.a == reference.u_im.a) && (mutant.u_im.b == reference.u_im.b);
+  end
+
+  always @(posedge reference.gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cleared <= 1'b1;
+    end else begin
+      cleared <= 1'b0;
+    end
+  end
+
+  always @* begin
+    if (same_re) begin
+      assume (mutant.u_re.partial_high == reference.u_re.partial_high);
+      assume (mutant.u_re.partial_low == reference.u_re.partial_low);
+    end
+    if (same_im) begin
+      assume (mutant.u_im.partial_high == reference.u_im.partial_high);
+      assume (mutant.u_im.partial_low == reference.u_im.partial_low);
+    end
+    if (cleared) begin
+      assume (reference.u_re.partial_high == 0 && reference.u_re.partial_low == 0);
+      assume (reference.u_im.partial_high == 0 && reference.u_im.partial_low == 0);
+      assume (mutant.u_re.partial_high == 0 && mutant.u_re.partial_low == 0);
+      assume (mutant.u_im.partial_high == 0 && mutant.u_im.partial_low == 0);
+    end
+  end
+
+  // Lemmas proved alongside. They hold from the first step, and with no guard the prover
+  // can use each equality as it stands.
+  `define SAME(name) assert (mutant.name == reference.name)
+
+  // Mark read_word cleared since reset, and its taps carried down the pipe to the results
+  localparam bit NARROW = (mud_pkg::BINS_PER_CYCLE == 1);
+
+  logic       word_ready;
+  logic [3:0] tap_ready;
+  logic [1:0] chosen_ready;
+  logic       gain_ready;
+  logic       product_ready;
+  logic       result_ready;
+  logic       low_ready;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_ready <= 1'b0;
+    end else if (reference.setup[3]) begin
+      word_ready <= 1'b1;
+    end
+  end
+
+  always @(posedge reference.gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_ready <= '0;
+      chosen_ready <= '0;
+      gain_ready <= 1'b0;
+      product_ready <= 1'b0;
+      result_ready <= 1'b0;
+      low_ready <= 1'b0;
+    end else begin
+      tap_ready <= {tap_ready[2:0], word_ready};
+      chosen_ready <= {chosen_ready[0], tap_ready[2]};
+      gain_ready <= (NARROW && reference.read_pipe[3]) ? tap_ready[3] : tap_ready[2];
+      product_ready <= gain_ready;
+      result_ready <= product_ready && (NARROW || chosen_ready[1]);
+      low_ready <= result_ready;
+    end
+  end
+
+  // Read only a cleared read_word, and write only results of the marked taps, as
+  // cancel_read_word_load proves
+  always @* begin
+    if (reference.reading) begin
+      assume (word_ready);
+    end
+    if (reference.write_now) begin
+      assume (result_ready);
+      assume (low_ready || !NARROW);
+    end
+  end
+
+  // Registers that the mutant's read_word reaches are equal once marked
+  always @* begin
+    if (word_ready) begin
+      `SAME(read_word);
+    end
+    for (int stage = 0; stage < 4; stage++) begin
+      if (tap_ready[stage]) begin
+        `SAME(tap_pipe[stage]);
+      end
+    end
+    if (chosen_ready[0]) begin
+      `SAME(chosen_1);
+    end
+    if (chosen_ready[1]) begin
+      `SAME(chosen_2);
+    end
+    if (gain_ready) begin
+      `SAME(gain);
+    end
+    if (product_ready) begin
+      assert (same_re && same_im);
+    end
+  end
+
+  // Every other register is equal in both copies
+  always @* begin
+    `SAME(setup);
+    `SAME(busy);
+    `SAME(reading);
+    `SAME(read_phase);
+    `SAME(source_b);
+    `SAME(is_matched);
+    `SAME(position);
+    `SAME(residue);
+    `SAME(fine_center);
+    `SAME(center);
+    `SAME(center_bin);
+    `SAME(delta);
+    `SAME(read_pipe);
+    `SAME(fetch_pipe);
+    `SAME(p_re);
+    `SAME(p_im);
+    `SAME(write_pipe);
+    `SAME(write_word);
+    `SAME(u_gate.u_cell.enable_latched);
+  end
+
+  // Result stages
+  if (NARROW) begin : g_narrow
+    always @* begin
+      `SAME(chosen_1);
+      `SAME(chosen_2);
+      `SAME(g_select_narrow.held_high);
+      `SAME(g_lane[0].data_1);
+      `SAME(g_lane[0].data_2);
+      if (result_ready) begin
+        `SAME(element_result[0]);
+      end
+      if (low_ready) begin
+        `SAME(g_write_narrow.low_result);
+      end
+    end
+  end else begin : g_wide
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+      always @* begin
+        `SAME(g_lane[lane].data_1);
+        `SAME(g_lane[lane].data_2);
+        if (result_ready) begin
+          `SAME(element_result[lane]);
+        end
+      end
+    end
+  end
+
+endmodule
