@@ -61,8 +61,13 @@ Building and judging a release
 A release is the layout of one commit, built and judged from a clean clone of it by ``make
 signoff SIGNOFF_ARGS=--record``. That target rebuilds both grades from clean build folders
 to GDS, runs the whole sign-off on each level and then the project's own checks, and goes
-on from the wide grade's rebuilt top to the lane-enable ECO. ``--record`` writes the figures
-to ``runs/signoff.csv``. ``make handoff``, ``make handoff-bad``, ``make pictures`` and ``make
+on from the wide grade's rebuilt top to the lane-enable ECO. The wide grade's levels are
+judged at the sign-off command's release bars (``--release``), where a release run compares
+its figures with ``runs/signoff.csv`` instead of writing them, and only the top testbench
+counts for coverage and mutants. Where such a run fails only on a miss that
+``signoff/pending`` lists as a ``release:`` row, the level's run without the release bars
+stands. The 1-bin grade's levels are judged without the release bars, and ``--record``
+writes their figures to ``runs/signoff.csv``. ``make handoff``, ``make handoff-bad``, ``make pictures`` and ``make
 top-window-drc`` follow on the same build. The kit's extra DRC rules and the strict antenna
 deck then run with nothing else on the machine.
 
@@ -386,7 +391,8 @@ both levels with the same MD5 sums and left their rows of ``runs/signoff.csv`` u
 Status of the wide grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both levels of the wide grade are signed off:
+Both levels of the wide grade were signed off in releases 1.2 and 1.3 as below. Release 1.4
+judges them at the release bars (Release 1.4).
 
 * ``mud_lane_wide``: SIGNOFF PASS (28 passed) in the release run of 1.2, and again in that of
   1.3. The benches catch 26 of 30 mutants (18 of 20 in the control draw). The survivors, and
@@ -422,6 +428,12 @@ records and the table of runs are kept in ``runs/``.
      - Commit
      - Change
      - Verdicts
+   * - 1.4
+     - d003048, 8f74e31
+     - the wide grade at the release bars, new testbench checks, formal runs of mutant
+       survivors
+     - ``mud_top_wide_eco`` and ``mud_top_wide`` PASS at the release bars, ``mud_lane_wide``
+       PASS without them (25 of 30 mutants at the bars), ``mud_lane`` and ``mud_top`` OPEN
    * - 1.3
      - bf97d93
      - revision 2 of the wide top, by the lane-enable ECO
@@ -447,6 +459,27 @@ records and the table of runs are kept in ``runs/``.
      - 3c95129
      - first release
      - ``mud_lane`` and ``mud_top`` OPEN
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 changes no RTL, constraint or layout script, and its five routed DEFs equal
+release 1.3's by MD5. It judges the wide lane, the wide top and revision 2 at the sign-off
+command's release bars. The top testbench gained checks, written from the interface
+specification, for every mutant survivor that an input at the ports was shown to expose:
+the stop rule at its boundary in every lane, all 64 users tracked, settings read back before
+they change, the lane choice, the round robin, cancellation around a matched user's center
+and a reset in test mode. With them the wide top's draws with seeds 2 and 3 went from 20 and
+21 of 30 to 28 and 27, and the default draws of the wide top and revision 2 from 28 to 29.
+Survivors that no input exposes have formal runs in ``tests/mutants/``.
+
+Revision 2 and the wide top pass at the release bars. The wide lane misses them by one
+mutant (25 of 30 with the top testbench alone), since none of its five survivors can be
+reached from the top's ports, and its run without the bars stands (26 of 30 with the lane's
+own testbench). The first run stopped at the wide lane, because the sign-off command refuses
+``--record`` with ``--release``. Commit 8f74e31 fixed the target, and the wide grade's
+sign-off ran again on the layouts that the first run had built. The run record is Release
+1.4, and the formal runs are in the record Formal runs of mutant survivors.
 
 Release 1.3
 ~~~~~~~~~~~

@@ -613,3 +613,25 @@ fix.
      - 0
      - 244 added, 187 removed, 0 moved, 680 nets
      - ``signoff.csv``, ``release_1_3.rst``
+   * - lane
+     - d003048, make signoff --record, release 1.4, wide lane at the release bars, verdict
+       FAIL on mutants (25 of 30), then PASS without the bars (26 of 30)
+     - GDS
+     - +0.857
+     - 0
+     - +0.105 fast
+     - as 1.2
+     - 0
+     - as 1.2
+     - ``release_1_4.rst``, ``mutant_proofs.rst``
+   * - top
+     - 8f74e31, release 1.4, wide top and revision 2 at the release bars, verdicts PASS
+       (29 of 30 mutants each)
+     - GDS
+     - +1.602, +0.452
+     - 0
+     - +0.102, +0.096 fast
+     - as 1.3
+     - 0
+     - as 1.3
+     - ``release_1_4.rst``

@@ -96,7 +96,9 @@ mutants and 18 of 20 in the control draw. The survivors are those of release 1.2
 (4, 9, 104 and 108). Survivor 9 (``u_dispatch.oldest[3]`` stuck at 1) lies in the patched
 dispatcher. A formal run of the patched dispatcher against its mutant, under the same
 assumption as in release 1.2 (a lane is busy only after a window was sent to it), found every
-output equal (SymbiYosys, abc pdr, outside the repository's checks).
+output equal (SymbiYosys, abc pdr, outside the repository's checks). That run is replaced in
+release 1.4 by ``tests/mutants/dispatch_oldest3_eco``, whose assumption the lane's testbench
+now asserts (``runs/mutant_proofs.rst``).
 
 The testbench's lane_enable run measured the sustained workload with one lane disabled at
 71,510 cycles, a figure and not a target (``bench_three_lane_workload_cycles``).
@@ -149,4 +151,6 @@ only the register inputs of the dispatcher and the register file that it keeps; 
 equivalence checks of the final netlist prove the whole. A second mutant draw of the ECO,
 with seed 2, run on the working checkout outside sign-off, left mutant 11 (an address bit of the ``LOOP`` write decode stuck)
 with no input found that exposes it, and caught 21 of 30 overall, with the other survivors in
-frozen modules; the sign-off draw is the default one.
+frozen modules; the sign-off draw is the default one. Release 1.4 catches mutant 11 with a
+read-back of every setting before the testbench changes it, and records the seed-2 and
+seed-3 draws in ``runs/release_1_4.rst``.

@@ -45,6 +45,13 @@ rest on simulation and reading:
   and a reset clears the write and read pipelines, as in the 1-bin grade.
 * 93 is cleared by the first clock edge in reset, because the first issue is held low then.
 
+The scratch testbench and the formal runs above were not kept in the repository. Release
+1.4 replaces them by committed evidence: a patch and a formal run for each survivor in
+``tests/mutants/`` (``make mutant-proofs``), with the verdicts in ``runs/mutant_proofs.rst``
+and the scores at the release bars in ``runs/release_1_4.rst``. Of these survivors, 28 and
+31 stayed undecided there, 24 was not attempted, and 26 and 93 are listed with their
+verdicts in that record.
+
 The wide top's sign-off passed its mutants check (28 of 30, and 18 of 20 in the control
 draw). Its survivors were looked at in the same way, on patched copies of the RTL:
 

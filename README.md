@@ -17,11 +17,13 @@ which adds the register `LANE_ENABLE` by an ECO on the signed-off layout.
 
 ## Targets and results
 
-The figures below are those of the release run of 1.3, `make signoff SIGNOFF_ARGS=--record`
-on a clean clone of **bf97d93**. Where the run column says 1.2, the figure was recorded by
-the release run of 1.2 at 105a07d, whose wide lane and outline 1.3 kept unchanged (equal
-DEF MD5 sums, unchanged rows of `runs/signoff.csv`). Timing is at the slow corner (1.08 V,
-125 C) with 5% OCV and the specification's uncertainty unless the row says otherwise.
+The figures below were measured again by the release run of 1.4 (`make signoff
+SIGNOFF_ARGS=--record` on a clean clone of **d003048**, the wide grade's sign-off runs
+repeated at **8f74e31**, see `runs/release_1_4.rst`), whose layouts equal those of release
+1.3 by DEF MD5 and whose record check found every figure equal to `runs/signoff.csv`. The
+run column names the release that first recorded the figure: 1.2 at 105a07d or 1.3 at
+bf97d93. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
+uncertainty unless the row says otherwise.
 
 | Target | Specification | Revision 2 of the wide grade | Run |
 |---|---|---|---|
@@ -55,20 +57,26 @@ top's IR drop counts each lane at the power of the wide lane's own run.
 
 ### Signed off and open
 
-- `mud_top_wide_eco`, revision 2: **SIGNOFF PASS** (30 passed), its level check reading the
-  wide lane's PASS of the same run. The project's own checks pass on it: floorplan, scan,
-  flat timing, four-state reset, equivalence with the patched RTL, flow, SRAM reads and the
-  frozen exceptions.
-- `mud_lane_wide`: **SIGNOFF PASS** (28 passed), as is the wide grade's top before revision 2,
-  `mud_top_wide` (29 passed).
-- Not yet covered: the wide levels were judged without the sign-off command's release bars
-  (`--release`), under which the top testbench alone catches 25 of the wide lane's 30
-  mutants (83.3%, 85% needed). Release 1.4 will judge them at those bars. Survivor 9 of
-  revision 2 lies in the patched dispatcher, and the formal run that found it equal to the
-  design ran outside the repository's checks. Metal density was not checked, because the
-  GDS carries no fill.
+At 8f74e31, the release run of 1.4, the wide grade is judged at the sign-off command's
+release bars (`--release`), where only the top testbench counts:
+
+- `mud_top_wide_eco`, revision 2: **SIGNOFF PASS** at the release bars (31 passed). The
+  top testbench catches 29 of 30 mutants and 18 of 20 in the control draw. The project's
+  own checks pass on it: floorplan, scan, flat timing, four-state reset, equivalence with
+  the patched RTL, flow, SRAM reads and the frozen exceptions.
+- `mud_top_wide`: **SIGNOFF PASS** at the release bars (30 passed), 29 of 30 and 18 of 20.
+- `mud_lane_wide`: **SIGNOFF PASS** without the release bars (28 passed, 26 of 30 mutants
+  with the lane's own testbench), which the tops' level checks read. At the release bars it
+  fails on mutants alone: the top testbench catches 25 of 30, one short. None of the five
+  survivors can be reached from the top's ports as far as the RTL shows, and the formal runs
+  of two of them stayed undecided. The miss is listed in `signoff/pending` as a release
+  miss, with its evidence in `runs/mutant_proofs.rst`.
 - The 1-bin grade is **not signed off**. Its lane is OPEN on its mutant score (25 of 30
   caught, 26 needed), and its top is OPEN because its level check waits on the lane.
+- Every mutant survivor of the default draws and of the draws with seeds 2 and 3 is listed
+  in `tests/mutants/survivors.csv` with its answer: a test, a formal run with its verdict,
+  or the reason it stays open. Many of the seeded draws' survivors stay open.
+- Metal density was not checked, because the GDS carries no fill.
 
 Every open item stands in `signoff/pending` with its figure and cause. `doc/releases.rst`
 gives the 1-bin grade's figures, the wide grade's before revision 2 and every release.
