@@ -108,6 +108,23 @@ Verdicts
      - smtbmc yices, 4 s: the FFT's memory writes change at the third word of stage 1. No
        run of the top testbench fails on this mutant, and the harness's inputs (a window of
        zero samples, free start) are not shown to be the lane's, so it stays open
+   * - ``fft_b_write_stuck``
+     - 1-bin lane, default draw, 14
+     - UNDECIDED
+     - rests on the lemma ``lane_fft_exclusive`` (no read of spectrum B sees the extra
+       writes), which timed out after 30 minutes with abc pdr on the lane with free SRAM
+       read data
+   * - ``fft_gate_test_enable``, ``fft_second_pipe_reset``
+     - wide lane, default draw, 26 and control 93
+     - not run to an end
+     - harnesses committed; their runs did not end before this record was written
+   * - ``search_fraction_clip``
+     - 1-bin lane 23 and wide lane 24, default draws
+     - FAILED, open
+     - abc scorr and pdr, 5 s at the 1-bin grade: with the memories' read data free, a
+       neighbour can exceed the peak and the clip then acts. The lane-level invariant that
+       no neighbour of the peak is larger than the peak, which the claim needs, was not
+       proved
    * - ``search_denominator_bit12``
      - none: the method's failing case
      - FAILED, as it must
@@ -169,4 +186,4 @@ stage 4 on the inverted clock, the cancellation unit's ``center`` without reset,
 intake's descriptor condition). Those traced runs were made on scratch copies and are not
 rebuilt by make. The fraction's clip (1-bin 23, wide 24) and the divisor's bit 22 (wide seed
 3, 20) need the lane-level invariant that no neighbour of the peak is larger than the peak,
-which was not attempted as a proof.
+which was not proved.

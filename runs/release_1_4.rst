@@ -203,8 +203,9 @@ The wide lane's five survivors at the release bars:
   window's beats from its descriptor and sends none after the last, so only the lane's own
   testbench, which drives the lane's ports directly, reaches it (``lane_trailing``).
 * 24, the fraction's clip at a quotient of 8: the peak's neighbours are never larger than
-  the peak, so the quotient never exceeds 8. Not proved; the invariant is over the lane's
-  spectrum memory.
+  the peak, so the quotient never exceeds 8. Not proved: the invariant is over the lane's
+  spectrum memory, and the search alone with free read data (``search_fraction_clip``)
+  differs, as it must without it.
 * 26, the FFT's clock gate held open by its test enable: every register on the gated clock
   has its own enable or is a pipeline stage used in step with the ungated pipelines. The
   formal run in ``fft_gate_test_enable`` did not end for this release.
