@@ -228,5 +228,8 @@ What failed or went unchecked
 * Three survivors change ``win_ready`` in the first cycles after reset within what the
   specification allows, so no test can catch them.
 * A CI trial on 8f74e31, started beside the release run at a lower priority, passed 38 of
-  38 checks in 53 minutes, against 26.7 minutes for release 1.3. Its mutant checks repeat
-  the longer bench about 60 times per level.
+  38 checks in 53 minutes. A second trial on 5749b03, a clean clone run by ``.ci/run`` with
+  an empty environment and only formal runs beside it, passed 38 of 38 in 33.0 minutes,
+  against 26.7 minutes for release 1.3: its mutant checks repeat the longer bench about 60
+  times for each level. The commits after 5749b03 change only records, ``tests/mutants/``
+  and the reasons in ``signoff/pending``.
