@@ -26,7 +26,7 @@ verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-TI
   rtl/lane_multiply.sv rtl/lane_sine.sv rtl/lane_intake.sv rtl/lane_dechirp.sv rtl/lane_fft.sv rtl/lane_search.sv \
   rtl/lane_cancel.sv rtl/lane_ctrl.sv rtl/mud_lane.sv tb/cells/sg13g2_slgcp_1.sv \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  tests/lane/tb_lane.sv > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
+  tests/lane/tb_lane.sv tests/lane/lane_internal_checks.sv > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
 
 total_passed=0
 total_failed=0
