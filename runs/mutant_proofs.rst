@@ -48,8 +48,9 @@ Verdicts
    * - ``fft_top_delay_reset``
      - 1-bin lane, default draw, 0
      - PROVED
-     - abc scorr and pdr, 550 s; the FFT with the dechirp, which alone issues the words of
-       stage 1
+     - smtbmc yices, k-induction of depth 4 with lemmas, 62 s; the FFT with the dechirp,
+       which alone issues the words of stage 1. ``fft_top_delay_load`` (abc pdr) and the
+       multiplier contract PROVED in about 1 s each
    * - ``relay_report_reset``
      - wide top and revision 2, seed 2, 15
      - UNDECIDED
@@ -78,11 +79,16 @@ Verdicts
      - UNDECIDED
      - the intake PROVED in 1 s under the assumption that a descriptor reaches it only while
        its window memory is empty or filling; ``descriptor_free`` timed out at 1,200 s
-   * - ``cancel_p_re_reset``, ``cancel_read_word_reset``
-     - 1-bin lane 26 and 29, wide lane 28 and 31, default draws
-     - UNDECIDED
-     - smtbmc yices, k-induction with lemmas: timed out; the lemma ``cancel_p_re_load``
-       PROVED
+   * - ``cancel_p_re_reset``
+     - 1-bin lane 26 and wide lane 28, default draws
+     - PROVED
+     - smtbmc yices, k-induction of depth 4 with lemmas, 8 s (1-bin) and 10 s (wide);
+       ``lane_cancel`` alone with every input free. ``cancel_p_re_load`` (abc pdr) and the
+       multiplier contract PROVED in about 1 s each
+   * - ``cancel_read_word_reset``
+     - 1-bin lane 29 and wide lane 31, default draws
+     - PROVED
+     - as above, 9 s at both grades, with ``cancel_read_word_load``
    * - ``cancel_center_reset``
      - wide top, seed 3, 0
      - UNDECIDED
@@ -110,14 +116,20 @@ Verdicts
        zero samples, free start) are not shown to be the lane's, so it stays open
    * - ``fft_b_write_stuck``
      - 1-bin lane, default draw, 14
+     - PROVED
+     - abc scorr and pdr, 65 s; the FFT with the dechirp, ``b_write`` allowed to differ only
+       while both copies write spectrum A and leave B disabled. Rests on three checks that
+       the lane unit test runs (see Assumptions)
+   * - ``fft_gate_test_enable``
+     - wide lane, default draw, 26
      - UNDECIDED
-     - rests on the lemma ``lane_fft_exclusive`` (no read of spectrum B sees the extra
-       writes), which timed out after 30 minutes with abc pdr on the lane with free SRAM
-       read data
-   * - ``fft_gate_test_enable``, ``fft_second_pipe_reset``
-     - wide lane, default draw, 26 and control 93
-     - not run to an end
-     - harnesses committed; their runs did not end before this record was written
+     - abc scorr and pdr, stopped at 30 minutes with about 13,000 flops left after
+       ``scorr``; the FFT with the dechirp and the product stage's four multipliers cut
+   * - ``fft_second_pipe_reset``
+     - wide lane, default draw, control 93
+     - FAILED, open
+     - smtbmc yices, 5 s: a 1 kept through the reset issues a second butterfly, and the FFT
+       writes word 0 of spectrum A in the fourth cycle after the reset
    * - ``search_fraction_clip``
      - 1-bin lane 23 and wide lane 24, default draws
      - FAILED, open
@@ -131,7 +143,8 @@ Verdicts
      - abc scorr and pdr, 9 s; the testbench's ``unmatched`` run catches this mutant
 
 ``make mutant-proofs-bad`` runs the last one. A copy of ``search_denominator_bit0`` whose
-patch also clears bit 1 failed in 120 s, and ``bad_cancel_p_re_half`` fails in 27 s.
+patch also clears bit 1 failed in 120 s, and ``bad_cancel_p_re_half`` fails in 83 s on the harness of
+``cancel_p_re_reset`` (the lane testbench fails on it in 17 checks).
 
 Assumptions
 -----------
@@ -146,9 +159,84 @@ Assumptions
   intake ignores beat data without a valid beat, and ``matcher_slot`` that ``enter`` is the
   only reader of ``dispatch_slot``. That the beat's data and flag reach only the intake
   inside the lane is read from ``mud_lane.sv``, not proved.
+* ``fft_b_write_stuck`` assumes that ``sf_code`` holds and no start arrives while the FFT
+  runs, and the step from the FFT's ports to the lane's rests on a third fact: no other
+  unit asks for a spectrum memory while the FFT writes. ``mud_lane`` registers the units'
+  ORed requests, and the SRAM wrapper writes only with its enable, so the SRAM's pins are
+  then equal. ``tests/lane/lane_internal_checks.sv`` checks all three in every cycle of
+  every case. The lane unit test (``make lane-test``, both grades in CI) binds it into the
+  lane, so that the lane's testbench itself, which the sign-off command also runs, stays at
+  the ports. On a copy of the lane whose sequencer holds the FFT's start for two cycles and
+  whose search asks for a memory on every stream beat, the checks failed in 6 and 1,536
+  cycles of ``lane_users``, and the bound checker stopped ``lane_users`` at 4.38 us on a copy
+  whose search asks for spectrum A whenever the FFT writes it. The ``sf_code`` half of the first check was not seen
+  to fail: a copy that changed ``sf_code`` in mid-FFT hung the testbench's beat loop.
+  ``lane_fft_exclusive``, the same facts as a proof on the lane with free SRAM read data,
+  stayed undecided on abc pdr after 30 minutes, with and without the peak's magnitude cut.
+* The harnesses of ``cancel_p_re_reset``, ``cancel_read_word_reset`` and
+  ``fft_top_delay_reset`` cut every ``lane_multiply`` of the set in both copies and bind the
+  products by a contract: equal operands at a clock edge give equal products
+  (``multiply_equal_16`` and ``multiply_equal_17``, smtbmc yices, one step a clock) and a
+  reset since the last edge gives zero products (``multiply_reset``, abc pdr). They assume
+  one lemma on the unmutated unit alone, proved by abc pdr: that the first write of a pass
+  comes after P's load has passed the product and result stages (``cancel_p_re_load``), that
+  ``read_word`` is cleared before a pass reads and its taps reach the gain, products and
+  results before the first write (``cancel_read_word_load``), and that the first result
+  after a reset comes at least three gated edges after it (``fft_top_delay_load``).
 * ``fft_running_start`` and ``fft_have_low_stuck`` assume that the FFT's start is a one-cycle
   pulse from a register and that dechirp words arrive 5 cycles after each issue;
   ``start_pulse`` and ``dechirp_valid`` prove both against the lane's sequencer and dechirp.
+
+Lane survivors of the default draws
+-----------------------------------
+
+The claims are that ``top_delay`` (0), ``p_re`` (26, 28) and ``read_word`` (29, 31), kept
+through a reset, are written again before any output of their unit reads them, and that
+the extra ``b_write`` of 14 meets a disabled spectrum B. The last run of their rows printed
+(the summary lines of ``run_proof.py --table``)::
+
+    mud_lane,default,0,1bin: PROVED in 62.0 s
+    mud_lane,default,14,1bin: PROVED in 65.1 s
+    mud_lane,default,26,1bin: PROVED in 8.1 s
+    mud_lane,default,29,1bin: PROVED in 8.8 s
+    mud_lane_wide,default,26,wide: UNDECIDED in 1803.2 s
+    mud_lane_wide,default,28,wide: PROVED in 9.6 s
+    mud_lane_wide,default,31,wide: PROVED in 9.1 s
+    mud_lane_wide,default,93,wide: FAILED in 4.6 s
+
+The wide grade's 26 line is from the run before the last one, which ran only the other rows.
+
+The times include the lemmas. The other attempts:
+
+========================================  =========================================================
+Attempt                                   Outcome
+========================================  =========================================================
+``lane_cancel`` pair, abc scorr and pdr   UNDECIDED at 30 minutes, for 26 and for 29
+the same, smtbmc yices with lemmas        no answer from the solver in 25 minutes, on the step
+                                          from equal ``p_re`` to equal products
+two ``lane_multiply``, two steps a cycle  yices and z3 undecided at 5 minutes; yices decides them
+                                          in 0.5 s with one step a cycle, hence the contract
+``fft_top_delay_reset``, scorr and pdr    PROVED in 1,685 s without lemmas, near the time
+                                          limit, so the harness now uses the k-induction
+``fft_gate_test_enable``, scorr and pdr   UNDECIDED at 30 minutes
+``lane_fft_exclusive``, abc pdr           UNDECIDED at 30 minutes, twice
+========================================  =========================================================
+
+A first version of ``run_proof.py`` gave every register a zero start, the mutants'
+never-reset registers included, because its selection of registers without reset matched
+none. An earlier PROVED of ``fft_top_delay_reset`` by abc scorr and pdr in 550 s came from
+that version and covered only resets in mid-operation. The runner now prints how many
+registers start arbitrary in each copy (``mutant 3`` for ``top_delay``, ``mutant 1`` for
+``p_re``, ``read_word`` and ``second_pipe``), and every run above is from the corrected
+runner.
+
+Survivor 93 changes the FFT's writes in the patch's form. Read from the RTL, the word that
+it writes is written again by stage 1 of the next window before any unit reads spectrum A,
+so no lane output changes, but that is not proved. In the sign-off command's form the first
+clock edge in reset loads the register with the idle first issue, and the write does not
+happen. Survivor 26 of the wide grade stays open: a k-induction would need the FFT lemma
+that no butterfly result is collected while the FFT is not running, which rests on the
+relation between its read and write group counters.
 
 Survivors that change an output within the specification
 --------------------------------------------------------

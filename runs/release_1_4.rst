@@ -210,7 +210,13 @@ The wide lane's five survivors at the release bars:
   has its own enable or is a pipeline stage used in step with the ungated pipelines. The
   formal run in ``fft_gate_test_enable`` did not end for this release.
 * 28 and 31, ``u_cancel.p_re`` and ``u_cancel.read_word`` without reset: both are loaded at
-  the start of each cancellation pass before any use. The formal runs stayed undecided.
+  the start of each cancellation pass before any use. ``cancel_p_re_reset`` and
+  ``cancel_read_word_reset`` PROVED that no output of the cancellation unit changes, in 8 to
+  10 s at each grade, with lemmas that prove on their own.
+
+The same runs prove four of the 1-bin lane's five survivors (0, 14, 26, 29), the fifth (23)
+being the clip, so its pending row now cites them but cannot claim that every survivor is
+equivalent.
 
 Every survivor of every draw is listed in ``tests/mutants/survivors.csv`` with its answer:
 a test, a formal run and its verdict, or the reason it stays open.
@@ -224,7 +230,11 @@ What failed or went unchecked
   had built from d003048. The two commits differ only in ``scripts/checks.mk``.
 * Many survivors of the seeded draws stay open (``survivors.csv``). For several, the only
   evidence is a simulation outside the repository that compared every output port over 22
-  runs.
+  runs. The FFT's clock-gate survivor (wide 26) stayed undecided, and the second-pipe
+  survivor (wide 93) changes the FFT's own writes in the patch's form.
+* The proof of survivor 14 and the FFT harnesses rest on three facts that no formal run
+  decided: ``tests/lane/lane_internal_checks.sv`` checks them in every cycle of the lane
+  unit test, in CI, and was seen to fail on broken copies of the lane.
 * Three survivors change ``win_ready`` in the first cycles after reset within what the
   specification allows, so no test can catch them.
 * A CI trial on 8f74e31, started beside the release run at a lower priority, passed 38 of

@@ -49,9 +49,9 @@ The scratch testbench and the formal runs above were not kept in the repository.
 1.4 replaces them by committed evidence: a patch and a formal run for each survivor in
 ``tests/mutants/`` (``make mutant-proofs``), with the verdicts in ``runs/mutant_proofs.rst``
 and the scores at the release bars in ``runs/release_1_4.rst``. Of these survivors, 28 and
-31 stayed undecided there, 24 differs in a run of the search alone with free read data,
-which the lane's invariant would exclude but which was not proved, and the runs for 26 and
-93 did not end before the release.
+31 are PROVED there, 24 differs in a run of the search alone with free read data, which
+the lane's invariant would exclude but which was not proved, 26 stayed undecided, and 93
+changes the FFT's own writes in the patch's form and stays open.
 
 The wide top's sign-off passed its mutants check (28 of 30, and 18 of 20 in the control
 draw). Its survivors were looked at in the same way, on patched copies of the RTL:

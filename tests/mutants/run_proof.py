@@ -42,7 +42,7 @@ def unbounded(engine):
     words = engine.replace(";", " ").split()
     if words[0] == "abc":
         return words[-1] == "pdr"
-    return words[0] == "smtbmc"
+    return words[0] == "smtbmc" and "--basecase" not in words
 
 
 def declared_names(text):
@@ -124,7 +124,7 @@ def write_job(directory, config, files, timeout, build):
         script += [
         # Registers without an asynchronous reset keep an arbitrary start; every other state
         # element starts at zero in both copies, which the reset of the first cycle hides
-            "setattr -set start_free 1 t:$dff t:$dffe t:$sdff t:$sdffe t:$sdffce %co:+[Q] w:* %i",
+            "setattr -set start_free 1 t:$dff t:$dffe t:$sdff t:$sdffe t:$sdffce %u %u %u %u %co:+[Q] w:* %i",
             "clk2fflogic",
             "select -set free_state a:start_free %co:+$ff[D] a:clk2fflogic %i",
             "setundef -zero -init t:$ff @free_state %d",
@@ -164,10 +164,27 @@ def run_sby(label, job, timeout):
             break
     process.wait()
     log.close()
-    elapsed = int(time.monotonic() - start)
+    elapsed = round(time.monotonic() - start, 1)
     status_file = workdir / "status"
     status = status_file.read_text().split()[0] if status_file.is_file() else "ERROR"
     return status, elapsed, trace, last_line
+
+
+# Count the registers that start arbitrary in each copy, from the model that sby wrote
+def free_starts(job):
+    model = job.with_suffix("") / "model" / "design.il"
+    if not model.is_file():
+        return None
+    text = model.read_text()
+    initialised = set(re.findall(r"attribute \\init \S+\n\s*wire (?:width \d+ )?(\S+)", text))
+    counts = {}
+    for cell in re.finditer(r"attribute \\clk2fflogic 1\n\s*cell \$ff \S+\n(.*?)\n\s*end", text, re.S):
+        q = re.search(r"connect \\Q (\S+)", cell.group(1))
+        d = re.search(r"connect \\D \\(\w+)\.", cell.group(1))
+        if q and q.group(1) not in initialised:
+            copy = d.group(1) if d else "harness"
+            counts[copy] = counts.get(copy, 0) + 1
+    return counts
 
 
 def prove(directory, grade, timeout, build_root, label=None):
@@ -184,7 +201,11 @@ def prove(directory, grade, timeout, build_root, label=None):
         files = prepare_sources(label, directory, config, grade, build)
         job = write_job(directory, config, files, timeout, build)
         status, elapsed, trace, last_line = run_sby(label, job, timeout)
-    except (RuntimeError, OSError) as error:
+        counts = free_starts(job) if config.get("multiclock", True) else None
+        if counts is not None:
+            say(label, "registers that start arbitrary: " +
+                (", ".join(f"{copy} {count}" for copy, count in sorted(counts.items())) or "none"))
+    except (RuntimeError, OSError, tomllib.TOMLDecodeError) as error:
         verdict = ("UNDECIDED", 0, f"error: {error}")
     else:
         if status == "PASS":
@@ -200,33 +221,40 @@ def prove(directory, grade, timeout, build_root, label=None):
     return verdict
 
 
+# Run a job once a grade, also when several rows or proofs need it
+def prove_once(directory, grade, timeout, build_root, done, lock):
+    key = (directory.name, grade)
+    with lock:
+        future = done.get(key)
+        owner = future is None
+        if owner:
+            future = concurrent.futures.Future()
+            done[key] = future
+    if owner:
+        try:
+            future.set_result(prove(directory, grade, timeout, build_root))
+        except Exception as error:
+            future.set_result(("UNDECIDED", 0, f"error: {error}"))
+    return future.result()
+
+
 # Run a proof with the lemmas that its assumptions rest on
 def prove_with_lemmas(directory, grade, timeout, build_root, done, lock):
     directory = (HERE / directory).resolve() if not Path(directory).is_absolute() else Path(directory)
     parts = []
-    for lemma in load_config(directory).get("lemmas", []):
-        key = (lemma, grade)
-        with lock:
-            future = done.get(key)
-            if future is None:
-                future = concurrent.futures.Future()
-                done[key] = future
-                owner = True
-            else:
-                owner = False
-        if owner:
-            try:
-                future.set_result(prove(HERE / lemma, grade, timeout, build_root))
-            except Exception as error:
-                future.set_result(("UNDECIDED", 0, f"error: {error}"))
-        parts.append((lemma, future.result()))
-    main = prove(directory, grade, timeout, build_root)
+    try:
+        lemmas = load_config(directory).get("lemmas", [])
+    except (RuntimeError, OSError, tomllib.TOMLDecodeError) as error:
+        return "UNDECIDED", 0, f"{directory.name}: {error}"
+    for lemma in lemmas:
+        parts.append((lemma, prove_once(HERE / lemma, grade, timeout, build_root, done, lock)))
+    main = prove_once(directory, grade, timeout, build_root, done, lock)
     verdict = main[0]
     if verdict == "PROVED" and any(result[0] != "PROVED" for _, result in parts):
         verdict = "UNDECIDED"
     notes = [f"{directory.name} {main[0]} in {main[1]} s ({main[2]})"]
     notes += [f"lemma {name} {result[0]} in {result[1]} s ({result[2]})" for name, result in parts]
-    return verdict, main[1] + sum(result[1] for _, result in parts), "; ".join(notes)
+    return verdict, round(main[1] + sum(result[1] for _, result in parts), 1), "; ".join(notes)
 
 
 def run_table(table, jobs, timeout, build_root, summary):

@@ -1,4 +1,4 @@
-// Cancellation unit against its mutant
+// Cancellation unit, p_re without reset
 module proof (
   input logic        any_rst_n,
   input logic        any_scan_en,

@@ -1,4 +1,4 @@
-// Cancellation unit against its mutant, read_word
+// Cancellation unit, read_word without reset
 module proof (
   input logic        any_rst_n,
   input logic        any_scan_en,

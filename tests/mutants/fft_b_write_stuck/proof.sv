@@ -156,7 +156,7 @@ module proof (
     .stream_data(mutant_out.stream_data)
   );
 
-  // Hold sf_code and start no FFT while it runs, as the lane's testbench checks of the lane
+  // Hold sf_code and start no FFT while it runs, as the lane unit test checks of the lane
   always @* begin
     if (started && reference.running) begin
       assume (any_sf_code == sf_code);

@@ -163,4 +163,158 @@ module proof (
     end
   end
 
+  // Cut multipliers, bound by multiply_equal_16, multiply_equal_17 and multiply_reset: equal
+  // operands at the last edge give equal products, and a reset since the last edge gives zero
+  `define PRODUCTS(name) {name.partial_high, name.partial_low}
+  `define OPERANDS(name) {name.a, name.b}
+
+  logic [1:0] fft_same;
+  logic [3:0] dechirp_same;
+  logic       fft_cleared;
+  logic       dechirp_cleared;
+
+  always @(posedge reference.gated_clk) begin
+    fft_same[0] <= `OPERANDS(mutant.g_product_narrow.u_first) == `OPERANDS(reference.g_product_narrow.u_first);
+    fft_same[1] <= `OPERANDS(mutant.g_product_narrow.u_second) == `OPERANDS(reference.g_product_narrow.u_second);
+  end
+
+  always @(posedge reference_dechirp.gated_clk) begin
+    dechirp_same[0] <= `OPERANDS(mutant_dechirp.g_lane[0].u_ic) == `OPERANDS(reference_dechirp.g_lane[0].u_ic);
+    dechirp_same[1] <= `OPERANDS(mutant_dechirp.g_lane[0].u_qs) == `OPERANDS(reference_dechirp.g_lane[0].u_qs);
+    dechirp_same[2] <= `OPERANDS(mutant_dechirp.g_lane[0].u_is) == `OPERANDS(reference_dechirp.g_lane[0].u_is);
+    dechirp_same[3] <= `OPERANDS(mutant_dechirp.g_lane[0].u_qc) == `OPERANDS(reference_dechirp.g_lane[0].u_qc);
+  end
+
+  always @(posedge reference.gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fft_cleared <= 1'b1;
+    end else begin
+      fft_cleared <= 1'b0;
+    end
+  end
+
+  always @(posedge reference_dechirp.gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dechirp_cleared <= 1'b1;
+    end else begin
+      dechirp_cleared <= 1'b0;
+    end
+  end
+
+  always @* begin
+    if (fft_same[0]) assume (`PRODUCTS(mutant.g_product_narrow.u_first) == `PRODUCTS(reference.g_product_narrow.u_first));
+    if (fft_same[1]) assume (`PRODUCTS(mutant.g_product_narrow.u_second) == `PRODUCTS(reference.g_product_narrow.u_second));
+    if (dechirp_same[0]) assume (`PRODUCTS(mutant_dechirp.g_lane[0].u_ic) == `PRODUCTS(reference_dechirp.g_lane[0].u_ic));
+    if (dechirp_same[1]) assume (`PRODUCTS(mutant_dechirp.g_lane[0].u_qs) == `PRODUCTS(reference_dechirp.g_lane[0].u_qs));
+    if (dechirp_same[2]) assume (`PRODUCTS(mutant_dechirp.g_lane[0].u_is) == `PRODUCTS(reference_dechirp.g_lane[0].u_is));
+    if (dechirp_same[3]) assume (`PRODUCTS(mutant_dechirp.g_lane[0].u_qc) == `PRODUCTS(reference_dechirp.g_lane[0].u_qc));
+    if (fft_cleared) begin
+      assume (`PRODUCTS(reference.g_product_narrow.u_first) == 0 && `PRODUCTS(mutant.g_product_narrow.u_first) == 0);
+      assume (`PRODUCTS(reference.g_product_narrow.u_second) == 0 && `PRODUCTS(mutant.g_product_narrow.u_second) == 0);
+    end
+    if (dechirp_cleared) begin
+      assume (`PRODUCTS(reference_dechirp.g_lane[0].u_ic) == 0 && `PRODUCTS(mutant_dechirp.g_lane[0].u_ic) == 0);
+      assume (`PRODUCTS(reference_dechirp.g_lane[0].u_qs) == 0 && `PRODUCTS(mutant_dechirp.g_lane[0].u_qs) == 0);
+      assume (`PRODUCTS(reference_dechirp.g_lane[0].u_is) == 0 && `PRODUCTS(mutant_dechirp.g_lane[0].u_is) == 0);
+      assume (`PRODUCTS(reference_dechirp.g_lane[0].u_qc) == 0 && `PRODUCTS(mutant_dechirp.g_lane[0].u_qc) == 0);
+    end
+  end
+
+  // Lemmas proved alongside. They hold from the first step, and with no guard the prover
+  // can use each equality as it stands.
+  `define SAME(name) assert (mutant.name == reference.name)
+  `define SAME_DECHIRP(name) assert (mutant_dechirp.name == reference_dechirp.name)
+
+  // Count the FFT's gated edges since reset, up to the depth of the top-half delay
+  localparam int STAGES = 3;
+
+  logic [STAGES-1:0] loaded;
+
+  always @(posedge reference.gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded <= '0;
+    end else begin
+      loaded <= {loaded[STAGES-2:0], 1'b1};
+    end
+  end
+
+  // Collect a result only once the delay has been clocked through, as fft_top_delay_load proves
+  always @* begin
+    if (reference.result_valid) begin
+      assume (loaded[STAGES-1]);
+    end
+  end
+
+  // Delay stages equal once clocked since reset; products equal while their operands were
+  always @* begin
+    for (int stage = 0; stage < STAGES; stage++) begin
+      if (loaded[stage]) begin
+        `SAME(top_delay[stage]);
+      end
+    end
+    assert (fft_same[0] || fft_cleared);
+    assert (fft_same[1] || fft_cleared);
+    for (int index = 0; index < 4; index++) begin
+      assert (dechirp_same[index] || dechirp_cleared);
+    end
+  end
+
+  // Every other register is equal in both copies
+  always @* begin
+    `SAME(running);
+    `SAME(reading);
+    `SAME(stage);
+    `SAME(read_group);
+    `SAME(read_phase);
+    `SAME(write_group);
+    `SAME(read_pipe);
+    `SAME(have_low);
+    `SAME(second_pipe);
+    `SAME(twiddle_pipe);
+    `SAME(twiddle_group);
+    `SAME(low_word);
+    `SAME(high_word);
+    `SAME(top);
+    `SAME(diff_re);
+    `SAME(diff_im);
+    `SAME(butterfly_pipe);
+    `SAME(butterfly_second);
+    `SAME(u_twiddle.cosine_address);
+    `SAME(u_twiddle.cosine_negate);
+    `SAME(u_twiddle.sine_address);
+    `SAME(u_twiddle.sine_negate);
+    `SAME(u_twiddle.cosine);
+    `SAME(u_twiddle.sine);
+    `SAME(g_product_narrow.held_cos);
+    `SAME(g_product_narrow.held_sin);
+    `SAME(g_product_narrow.imaginary_product);
+    `SAME(bottom_re);
+    `SAME(bottom_im);
+    `SAME(first_top);
+    `SAME(first_bottom);
+    `SAME(pending_word);
+    `SAME(pending_pipe);
+    `SAME(u_gate.u_cell.enable_latched);
+    `SAME_DECHIRP(valid_pipe);
+    `SAME_DECHIRP(phase_even);
+    `SAME_DECHIRP(phase_odd);
+    `SAME_DECHIRP(step_even);
+    `SAME_DECHIRP(step_odd);
+    `SAME_DECHIRP(step_increment);
+    `SAME_DECHIRP(half_offset);
+    `SAME_DECHIRP(g_select_narrow.high_delayed);
+    `SAME_DECHIRP(g_select_narrow.held_sample);
+    `SAME_DECHIRP(g_lane[0].index);
+    `SAME_DECHIRP(g_lane[0].u_sine.cosine_address);
+    `SAME_DECHIRP(g_lane[0].u_sine.cosine_negate);
+    `SAME_DECHIRP(g_lane[0].u_sine.sine_address);
+    `SAME_DECHIRP(g_lane[0].u_sine.sine_negate);
+    `SAME_DECHIRP(g_lane[0].u_sine.cosine);
+    `SAME_DECHIRP(g_lane[0].u_sine.sine);
+    `SAME_DECHIRP(result_re);
+    `SAME_DECHIRP(result_im);
+    `SAME_DECHIRP(g_out_narrow.low_result);
+    `SAME_DECHIRP(u_gate.u_cell.enable_latched);
+  end
+
 endmodule

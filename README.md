@@ -68,8 +68,8 @@ release bars (`--release`), where only the top testbench counts:
 - `mud_lane_wide`: **SIGNOFF PASS** without the release bars (28 passed, 26 of 30 mutants
   with the lane's own testbench), which the tops' level checks read. At the release bars it
   fails on mutants alone: the top testbench catches 25 of 30, one short. None of the five
-  survivors can be reached from the top's ports as far as the RTL shows, and the formal runs
-  of two of them stayed undecided. The miss is listed in `signoff/pending` as a release
+  survivors can be reached from the top's ports as far as the RTL shows; formal runs prove
+  two of them (28, 31) equivalent, one stayed undecided and two rest on reading. The miss is listed in `signoff/pending` as a release
   miss, with its evidence in `runs/mutant_proofs.rst`.
 - The 1-bin grade is **not signed off**. Its lane is OPEN on its mutant score (25 of 30
   caught, 26 needed), and its top is OPEN because its level check waits on the lane.
