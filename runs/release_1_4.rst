@@ -241,5 +241,5 @@ What failed or went unchecked
   38 checks in 53 minutes. A second trial on 5749b03, a clean clone run by ``.ci/run`` with
   an empty environment and only formal runs beside it, passed 38 of 38 in 33.0 minutes,
   against 26.7 minutes for release 1.3: its mutant checks repeat the longer bench about 60
-  times for each level. The commits after 5749b03 change only records, ``tests/mutants/``
-  and the reasons in ``signoff/pending``.
+  times for each level. A third trial on 509fba7, which adds the bound checker to the lane
+  unit test, passed 38 of 38 in 27.3 minutes with the machine otherwise idle.

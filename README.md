@@ -91,7 +91,7 @@ into `build/`, which is never committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that CI runs, on both grades and revision 2, in about 33 minutes on 15 cores |
+| `make test` | the checks that CI runs, on both grades and revision 2, in about 27 minutes on 15 cores |
 | `make signoff` | rebuilds every level of both grades and revision 2 from clean build folders to GDS, and runs the whole sign-off and the project's own checks (about 71 minutes); `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `make handoff` | the hand-off views of both grades and of revision 2, each read back; revision 2's are in `build/wide/mud_top_eco/handoff/` |
 | `make pictures` | the unit pictures in `runs/` from the routed layouts, and with `GRADE=wide ECO=lane_enable` the picture of the ECO's changes |
