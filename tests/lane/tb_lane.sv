@@ -227,6 +227,9 @@ module tb_lane;
     $readmemh({"tests/cases/", run_name, ".info.hex"}, info);
     $display("run %s: %0d beats, %0d reports, %0d windows, threshold %0d, users %0d", run_name, info[0], info[1],
              info[2], info[3], info[4]);
+    // Fail a case whose files are missing, since it would otherwise send nothing and pass
+    check(!$isunknown(info[0]) && info[0] != 0 && !$isunknown(info[2]) && info[2] != 0,
+          $sformatf("case files of %s read", run_name));
     cfg_threshold = info[3][16:0];
     cfg_users = info[4][2:0];
 
