@@ -108,8 +108,10 @@ def prove_toml(proof, grade, out_root, timeout):
     """Run a directory that run_proof.py builds from its proof.toml."""
     print(f"mutant-proof: {proof.name} ({grade}) from proof.toml started", flush=True)
     start = time.time()
+
+    # Give each run its own build folder, since parallel runs would otherwise share the lemmas' folders
     result = subprocess.run([sys.executable, str(HERE / "run_proof.py"), str(proof), "--grade", grade,
-                             "--timeout", str(timeout), "--build", str(out_root / "toml")],
+                             "--timeout", str(timeout), "--build", str(out_root / "toml" / f"{proof.name}.{grade}")],
                             capture_output=True, text=True)
     seconds = time.time() - start
     last = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else ""
@@ -122,8 +124,6 @@ def prove_toml(proof, grade, out_root, timeout):
 def prove(proof, grade, out_root, timeout):
     """Run every job of one directory; the mutation is proved only if all prove."""
     if (proof / "proof.toml").exists():
-        if grade == "eco":
-            return "UNDECIDED", [("proof.toml", "UNDECIDED", "run_proof.py has no revision 2 grade", 0.0)]
         return prove_toml(proof, grade, out_root, timeout)
     jobs = sorted(p.stem for p in proof.glob("*.sby"))
     if not jobs:

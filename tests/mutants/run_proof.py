@@ -14,7 +14,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 HERE = ROOT / "tests" / "mutants"
-PACKAGES = {"1bin": "mud_pkg.sv", "wide": "mud_pkg_wide.sv"}
+PACKAGES = {"1bin": "mud_pkg.sv", "wide": "mud_pkg_wide.sv", "eco": "mud_pkg_wide.sv"}
+REVISIONS = {"eco": ROOT / "eco" / "lane_enable" / "rtl.patch"}
 CELL_MODELS = [ROOT / "tb" / "cells" / "sg13g2_slgcp_1.sv"]
 CLOCK = HERE / "common" / "formal_clock.v"
 SUFFIX = "_mutant"
@@ -49,18 +50,34 @@ def declared_names(text):
     return re.findall(r"^\s*(?:module|package)\s+(\w+)", text, re.MULTILINE)
 
 
+# Apply a grade's revision patch to a copy of rtl/, or use rtl/ itself
+def grade_sources(label, grade, build):
+    if grade not in REVISIONS:
+        return ROOT / "rtl"
+    revision = build / "revision"
+    shutil.copytree(ROOT / "rtl", revision / "rtl")
+    patch = REVISIONS[grade]
+    result = subprocess.run(["patch", "-p1", "--forward", "--batch", "-i", str(patch)], cwd=revision,
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise RuntimeError(f"{patch} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
+    say(label, f"applied {patch.relative_to(ROOT)} to a copy of rtl/ in {revision}")
+    return revision / "rtl"
+
+
 # Copy the set of one grade, and a patched and renamed copy of it
 def prepare_sources(label, directory, config, grade, build):
     sources = list(config["sources"])
     for name in sources:
         if not (ROOT / "rtl" / name).is_file():
             raise RuntimeError(f"rtl/{name} does not exist")
+    rtl = grade_sources(label, grade, build)
 
     reference = build / "reference"
     reference.mkdir(parents=True)
-    shutil.copy(ROOT / "rtl" / PACKAGES[grade], reference / "mud_pkg.sv")
+    shutil.copy(rtl / PACKAGES[grade], reference / "mud_pkg.sv")
     for name in sources:
-        shutil.copy(ROOT / "rtl" / name, reference / name)
+        shutil.copy(rtl / name, reference / name)
     files = [reference / "mud_pkg.sv"] + [reference / name for name in sources]
     say(label, f"copied the {grade} grade's package and {len(sources)} files of rtl/ to {reference}")
 
@@ -69,13 +86,13 @@ def prepare_sources(label, directory, config, grade, build):
         return files
 
     tree = build / "patched"
-    shutil.copytree(ROOT / "rtl", tree / "rtl")
+    shutil.copytree(rtl, tree / "rtl")
     result = subprocess.run(["patch", "-p1", "--forward", "--batch", "-i", str(patch)], cwd=tree,
                             capture_output=True, text=True)
     if result.returncode != 0:
         raise RuntimeError(f"{patch.name} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
     changed = sorted(path.name for path in (tree / "rtl").glob("*.sv")
-                     if path.read_bytes() != (ROOT / "rtl" / path.name).read_bytes())
+                     if path.read_bytes() != (rtl / path.name).read_bytes())
     if not changed:
         raise RuntimeError(f"{patch.name} changes nothing")
     outside = [name for name in changed if name not in sources and name != PACKAGES[grade]]

@@ -1,66 +1,79 @@
-// Cancellation unit against its mutant
+// Cancellation unit, delta loaded outside its setup step
 module proof (
-  (* gclk *) input logic global_clock,
-  input logic        rst_n,
-  input logic        scan_en,
-  input logic        start,
-  input logic [1:0]  sf_code,
-  input logic        source,
-  input logic        matched,
-  input logic [11:0] tau,
-  input logic [11:0] nu,
-  input logic [9:0]  peak_bin,
-  input logic [3:0]  peak_fraction,
-  input logic [63:0] a_rdata,
-  input logic [63:0] b_rdata
+  input logic        any_rst_n,
+  input logic        any_scan_en,
+  input logic        any_start,
+  input logic [1:0]  any_sf_code,
+  input logic        any_source,
+  input logic        any_matched,
+  input logic [11:0] any_tau,
+  input logic [11:0] any_nu,
+  input logic [9:0]  any_peak_bin,
+  input logic [3:0]  any_peak_fraction,
+  input logic [63:0] any_a_rdata,
+  input logic [63:0] any_b_rdata
 );
 
-  // Clock at half the solver's step, for the clock gate's latch
-  logic clk = 1'b0;
+  logic clk;
+  logic started;
 
-  always_ff @(posedge global_clock) begin
-    clk <= !clk;
+  formal_clock u_clock (
+    .clk(clk),
+    .started(started)
+  );
+
+  // Change the inputs on the falling edge; hold reset through the first cycle
+  logic        rst_n_input;
+  logic        scan_en;
+  logic        start;
+  logic [1:0]  sf_code;
+  logic        source;
+  logic        matched;
+  logic [11:0] tau;
+  logic [11:0] nu;
+  logic [9:0]  peak_bin;
+  logic [3:0]  peak_fraction;
+  logic [63:0] a_rdata;
+  logic [63:0] b_rdata;
+  logic        rst_n;
+
+  always @(negedge clk) begin
+    rst_n_input <= any_rst_n;
+    scan_en <= any_scan_en;
+    start <= any_start;
+    sf_code <= any_sf_code;
+    source <= any_source;
+    matched <= any_matched;
+    tau <= any_tau;
+    nu <= any_nu;
+    peak_bin <= any_peak_bin;
+    peak_fraction <= any_peak_fraction;
+    a_rdata <= any_a_rdata;
+    b_rdata <= any_b_rdata;
   end
 
-  // Hold reset in the first cycle
-  logic started = 1'b0;
+  assign rst_n = rst_n_input & started;
 
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
+  // Outputs of the unit
+  typedef struct packed {
+    logic        a_en;
+    logic        a_write;
+    logic [8:0]  a_addr;
+    logic [63:0] a_wdata;
+    logic        b_en;
+    logic        b_write;
+    logic [8:0]  b_addr;
+    logic [63:0] b_wdata;
+    logic        stream_valid;
+    logic        stream_last;
+    logic [8:0]  stream_addr;
+    logic [63:0] stream_data;
+  } outputs_t;
 
-  always_comb begin
-    if (!started) begin
-      assume (!rst_n);
-    end
-  end
+  outputs_t reference_out;
+  outputs_t mutant_out;
 
-  localparam int OUTPUTS = 2 * (1 + 1 + 9 + 64) + 1 + 1 + 9 + 64;
-
-  logic [OUTPUTS-1:0] gold_outputs;
-  logic [OUTPUTS-1:0] mutant_outputs;
-
-  // A pass starts only once the last one has streamed its last word, which
-  // cancel_idle.sby proves of the lane
-  logic pass_open;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pass_open <= 1'b0;
-    end else if (start) begin
-      pass_open <= 1'b1;
-    end else if (gold_outputs[151]) begin
-      pass_open <= 1'b0;
-    end
-  end
-
-  always_comb begin
-    if (start) begin
-      assume (!pass_open);
-    end
-  end
-
-  lane_cancel gold (
+  lane_cancel reference (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -74,18 +87,18 @@ module proof (
     .peak_fraction(peak_fraction),
     .a_rdata(a_rdata),
     .b_rdata(b_rdata),
-    .a_en(gold_outputs[0]),
-    .a_write(gold_outputs[1]),
-    .a_addr(gold_outputs[10:2]),
-    .a_wdata(gold_outputs[74:11]),
-    .b_en(gold_outputs[75]),
-    .b_write(gold_outputs[76]),
-    .b_addr(gold_outputs[85:77]),
-    .b_wdata(gold_outputs[149:86]),
-    .stream_valid(gold_outputs[150]),
-    .stream_last(gold_outputs[151]),
-    .stream_addr(gold_outputs[160:152]),
-    .stream_data(gold_outputs[224:161])
+    .a_en(reference_out.a_en),
+    .a_write(reference_out.a_write),
+    .a_addr(reference_out.a_addr),
+    .a_wdata(reference_out.a_wdata),
+    .b_en(reference_out.b_en),
+    .b_write(reference_out.b_write),
+    .b_addr(reference_out.b_addr),
+    .b_wdata(reference_out.b_wdata),
+    .stream_valid(reference_out.stream_valid),
+    .stream_last(reference_out.stream_last),
+    .stream_addr(reference_out.stream_addr),
+    .stream_data(reference_out.stream_data)
   );
 
   lane_cancel_mutant mutant (
@@ -102,24 +115,171 @@ module proof (
     .peak_fraction(peak_fraction),
     .a_rdata(a_rdata),
     .b_rdata(b_rdata),
-    .a_en(mutant_outputs[0]),
-    .a_write(mutant_outputs[1]),
-    .a_addr(mutant_outputs[10:2]),
-    .a_wdata(mutant_outputs[74:11]),
-    .b_en(mutant_outputs[75]),
-    .b_write(mutant_outputs[76]),
-    .b_addr(mutant_outputs[85:77]),
-    .b_wdata(mutant_outputs[149:86]),
-    .stream_valid(mutant_outputs[150]),
-    .stream_last(mutant_outputs[151]),
-    .stream_addr(mutant_outputs[160:152]),
-    .stream_data(mutant_outputs[224:161])
+    .a_en(mutant_out.a_en),
+    .a_write(mutant_out.a_write),
+    .a_addr(mutant_out.a_addr),
+    .a_wdata(mutant_out.a_wdata),
+    .b_en(mutant_out.b_en),
+    .b_write(mutant_out.b_write),
+    .b_addr(mutant_out.b_addr),
+    .b_wdata(mutant_out.b_wdata),
+    .stream_valid(mutant_out.stream_valid),
+    .stream_last(mutant_out.stream_last),
+    .stream_addr(mutant_out.stream_addr),
+    .stream_data(mutant_out.stream_data)
   );
 
-  // Compare every output after the first cycle
-  always_comb begin
+  // Compare every output in every step after the first reset
+  always @* begin
     if (started) begin
-      assert (gold_outputs == mutant_outputs);
+      assert (mutant_out == reference_out);
+    end
+  end
+
+  // Cut multipliers, bound by multiply_equal_16 and multiply_reset: equal operands at the
+  // last edge give equal products, and a reset since the last edge gives zero products
+  logic same_re;
+  logic same_im;
+  logic cleared;
+
+  always @(posedge reference.gated_clk) begin
+    same_re <= (mutant.u_re.a == reference.u_re.a) && (mutant.u_re.b == reference.u_re.b);
+    same_im <= (mutant.u_im.a == reference.u_im.a) && (mutant.u_im.b == reference.u_im.b);
+  end
+
+  always @(posedge reference.gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cleared <= 1'b1;
+    end else begin
+      cleared <= 1'b0;
+    end
+  end
+
+  always @* begin
+    if (same_re) begin
+      assume (mutant.u_re.partial_high == reference.u_re.partial_high);
+      assume (mutant.u_re.partial_low == reference.u_re.partial_low);
+    end
+    if (same_im) begin
+      assume (mutant.u_im.partial_high == reference.u_im.partial_high);
+      assume (mutant.u_im.partial_low == reference.u_im.partial_low);
+    end
+    if (cleared) begin
+      assume (reference.u_re.partial_high == 0 && reference.u_re.partial_low == 0);
+      assume (reference.u_im.partial_high == 0 && reference.u_im.partial_low == 0);
+      assume (mutant.u_re.partial_high == 0 && mutant.u_re.partial_low == 0);
+      assume (mutant.u_im.partial_high == 0 && mutant.u_im.partial_low == 0);
+    end
+  end
+
+  // Start only between passes, with sf_code held through each pass, as the lane checks
+  logic       pass_open;
+  logic [1:0] pass_sf_code;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_open <= 1'b0;
+    end else if (start) begin
+      pass_open <= 1'b1;
+    end else if (reference_out.stream_last) begin
+      pass_open <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (start) begin
+      pass_sf_code <= sf_code;
+    end
+  end
+
+  // Judge a start while the clock is low, before the edge that takes it opens the pass
+  always @* begin
+    if (start && !clk) begin
+      assume (!pass_open);
+    end
+    if (pass_open) begin
+      assume (sf_code == pass_sf_code);
+    end
+  end
+
+  // Run the setup steps one at a time inside the pass, clear of the last pass's writes,
+  // as cancel_pass_setup proves
+  always @* begin
+    if (started) begin
+      assume (reference.busy == pass_open);
+      assume ((reference.setup & (reference.setup - 4'd1)) == 0);
+      if (!pass_open) begin
+        assume (reference.setup == 0 && reference.fetch_pipe == 0);
+        assume (!reference.reading && reference.write_pipe == 0);
+      end
+      if (reference.setup != 0) begin
+        assume (!reference.reading && reference.write_pipe == 0);
+      end
+      for (int stage = 0; stage < 3; stage++) begin
+        if (reference.fetch_pipe[stage]) begin
+          assume ((reference.write_pipe >> (stage + 1)) == 0);
+        end
+      end
+    end
+  end
+
+  // Lemmas proved alongside
+  `define SAME(name) assert (mutant.name == reference.name)
+
+  // Keep delta on center's low bits, except in the step after center loads
+  always @* begin
+    if (!reference.setup[2]) begin
+      assert (reference.delta == reference.center[3:0]);
+    end
+  end
+
+  // Let the mutant's delta lag in the step after the load, and the gain, products and
+  // results that it reaches in one step each after that
+  always @* begin
+    if (!reference.setup[3]) begin
+      `SAME(delta);
+    end
+    if (!reference.fetch_pipe[0]) begin
+      `SAME(gain);
+    end
+    if (!reference.fetch_pipe[1]) begin
+      assert ((same_re && same_im) || cleared);
+    end
+  end
+
+  // Every other register is equal in both copies
+  always @* begin
+    `SAME(center);
+    `SAME(setup);
+    `SAME(busy);
+    `SAME(reading);
+    `SAME(read_word);
+    `SAME(read_phase);
+    `SAME(source_b);
+    `SAME(is_matched);
+    `SAME(position);
+    `SAME(residue);
+    `SAME(fine_center);
+    `SAME(center_bin);
+    `SAME(read_pipe);
+    `SAME(fetch_pipe);
+    `SAME(tap_pipe);
+    `SAME(p_re);
+    `SAME(p_im);
+    `SAME(chosen_1);
+    `SAME(chosen_2);
+    `SAME(write_pipe);
+    `SAME(write_word);
+    `SAME(u_gate.u_cell.enable_latched);
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_result
+    always @* begin
+      `SAME(g_lane[lane].data_1);
+      `SAME(g_lane[lane].data_2);
+      if (!reference.fetch_pipe[2]) begin
+        `SAME(element_result[lane]);
+      end
     end
   end
 

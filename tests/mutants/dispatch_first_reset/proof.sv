@@ -8,6 +8,7 @@ module proof
   input logic                      win_first,
   input logic [63:0]               win_data,
   input logic [CHANNELS*20-1:0]    frequencies,
+  input logic [LANES-1:0]          lane_enable,
   input logic [LANES-1:0]          lane_ready,
   input logic [LANES-1:0]          lane_busy
 );
@@ -41,7 +42,9 @@ module proof
     .rst_n_out(clk_rst_n)
   );
 
-  // Dispatchers, with the lanes' status free
+  // Dispatchers, with the lanes' status free. Revision 2's lane_enable port
+  // is connected by .* to the free input of that name, so that the same
+  // harness runs at both grades.
   logic             gold_win_ready;
   logic [LANES-1:0] gold_lane_valid;
   logic             gold_lane_first;
@@ -69,7 +72,8 @@ module proof
     .lane_first(gold_lane_first),
     .lane_data(gold_lane_data),
     .dispatch_valid(gold_dispatch_valid),
-    .dispatch_slot(gold_dispatch_slot)
+    .dispatch_slot(gold_dispatch_slot),
+    .*
   );
 
   mud_dispatch_mutant mutant (
@@ -86,7 +90,8 @@ module proof
     .lane_first(mutant_lane_first),
     .lane_data(mutant_lane_data),
     .dispatch_valid(mutant_dispatch_valid),
-    .dispatch_slot(mutant_dispatch_slot)
+    .dispatch_slot(mutant_dispatch_slot),
+    .*
   );
 
   // Compare the outputs. The beat flag and data count only where a lane

@@ -4,8 +4,8 @@ module proof (
   input logic        any_scan_en,
   input logic        any_start,
   input logic [1:0]  any_sf_code,
-  input logic [19:0] any_frequency,
-  input logic [63:0] any_window_rdata,
+  input logic        any_chirp_valid,
+  input logic [63:0] any_chirp_word,
   input logic [63:0] any_a_rdata,
   input logic [63:0] any_b_rdata
 );
@@ -23,8 +23,8 @@ module proof (
   logic        scan_en;
   logic        start;
   logic [1:0]  sf_code;
-  logic [19:0] frequency;
-  logic [63:0] window_rdata;
+  logic        chirp_valid;
+  logic [63:0] chirp_word;
   logic [63:0] a_rdata;
   logic [63:0] b_rdata;
   logic        rst_n;
@@ -34,18 +34,15 @@ module proof (
     scan_en <= any_scan_en;
     start <= any_start;
     sf_code <= any_sf_code;
-    frequency <= any_frequency;
-    window_rdata <= any_window_rdata;
+    chirp_valid <= any_chirp_valid;
+    chirp_word <= any_chirp_word;
     a_rdata <= any_a_rdata;
     b_rdata <= any_b_rdata;
   end
 
   assign rst_n = rst_n_input & started;
 
-  // Outputs of the dechirp and the FFT
   typedef struct packed {
-    logic        word_valid;
-    logic [63:0] word;
     logic        chirp_issue;
     logic        chirp_high;
     logic        window_en;
@@ -68,29 +65,14 @@ module proof (
   outputs_t reference_out;
   outputs_t mutant_out;
 
-  // Unmutated set
-  lane_dechirp reference_dechirp (
-    .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .start(start),
-    .sf_code(sf_code),
-    .frequency(frequency),
-    .issue(reference_out.chirp_issue),
-    .issue_high(reference_out.chirp_high),
-    .window_rdata(window_rdata),
-    .word_valid(reference_out.word_valid),
-    .word(reference_out.word)
-  );
-
   lane_fft reference (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .start(start),
     .sf_code(sf_code),
-    .chirp_valid(reference_out.word_valid),
-    .chirp_word(reference_out.word),
+    .chirp_valid(chirp_valid),
+    .chirp_word(chirp_word),
     .a_rdata(a_rdata),
     .b_rdata(b_rdata),
     .chirp_issue(reference_out.chirp_issue),
@@ -112,29 +94,14 @@ module proof (
     .stream_data(reference_out.stream_data)
   );
 
-  // Mutated set
-  lane_dechirp_mutant mutant_dechirp (
-    .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .start(start),
-    .sf_code(sf_code),
-    .frequency(frequency),
-    .issue(mutant_out.chirp_issue),
-    .issue_high(mutant_out.chirp_high),
-    .window_rdata(window_rdata),
-    .word_valid(mutant_out.word_valid),
-    .word(mutant_out.word)
-  );
-
   lane_fft_mutant mutant (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .start(start),
     .sf_code(sf_code),
-    .chirp_valid(mutant_out.word_valid),
-    .chirp_word(mutant_out.word),
+    .chirp_valid(chirp_valid),
+    .chirp_word(chirp_word),
     .a_rdata(a_rdata),
     .b_rdata(b_rdata),
     .chirp_issue(mutant_out.chirp_issue),
@@ -156,49 +123,20 @@ module proof (
     .stream_data(mutant_out.stream_data)
   );
 
-  // Hold sf_code while the FFT runs, as the lane unit test checks of the lane
+  // Hold sf_code and start no FFT while it runs, as the lane unit test checks of the lane
   always @* begin
     if (started && reference.running) begin
       assume (any_sf_code == sf_code);
+      assume (!any_start);
     end
   end
 
-  // Cut multipliers, bound by multiply_equal_17 and multiply_reset: equal operands at the
-  // last edge give equal products, and a reset since the last edge gives zero products
-  logic [3:0] same;
-  logic       cleared;
-
-  always @(posedge reference.gated_clk) begin
-    same[0] <= (mutant.g_product_wide.u_rc.a == reference.g_product_wide.u_rc.a) &&
-               (mutant.g_product_wide.u_rc.b == reference.g_product_wide.u_rc.b);
-    same[1] <= (mutant.g_product_wide.u_is.a == reference.g_product_wide.u_is.a) &&
-               (mutant.g_product_wide.u_is.b == reference.g_product_wide.u_is.b);
-    same[2] <= (mutant.g_product_wide.u_rs.a == reference.g_product_wide.u_rs.a) &&
-               (mutant.g_product_wide.u_rs.b == reference.g_product_wide.u_rs.b);
-    same[3] <= (mutant.g_product_wide.u_ic.a == reference.g_product_wide.u_ic.a) &&
-               (mutant.g_product_wide.u_ic.b == reference.g_product_wide.u_ic.b);
-  end
-
-  always @(posedge reference.gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cleared <= 1'b1;
-    end else begin
-      cleared <= 1'b0;
-    end
-  end
-
-  `define PRODUCTS(copy, name) {copy.g_product_wide.name.partial_high, copy.g_product_wide.name.partial_low}
-
+  // Run the FFT while a read, word, butterfly or write is in flight, as the lane unit test checks
   always @* begin
-    if (same[0]) assume (`PRODUCTS(mutant, u_rc) == `PRODUCTS(reference, u_rc));
-    if (same[1]) assume (`PRODUCTS(mutant, u_is) == `PRODUCTS(reference, u_is));
-    if (same[2]) assume (`PRODUCTS(mutant, u_rs) == `PRODUCTS(reference, u_rs));
-    if (same[3]) assume (`PRODUCTS(mutant, u_ic) == `PRODUCTS(reference, u_ic));
-    if (cleared) begin
-      assume (`PRODUCTS(reference, u_rc) == 0 && `PRODUCTS(reference, u_is) == 0);
-      assume (`PRODUCTS(reference, u_rs) == 0 && `PRODUCTS(reference, u_ic) == 0);
-      assume (`PRODUCTS(mutant, u_rc) == 0 && `PRODUCTS(mutant, u_is) == 0);
-      assume (`PRODUCTS(mutant, u_rs) == 0 && `PRODUCTS(mutant, u_ic) == 0);
+    if (started && rst_n && (reference.reading || reference.read_pipe != 0 || reference.word_valid ||
+                             reference.second_pipe != 0 || reference.butterfly_pipe != 0 ||
+                             reference.pending_pipe != 0)) begin
+      assume (reference.running);
     end
   end
 
@@ -206,6 +144,122 @@ module proof (
   always @* begin
     if (started) begin
       assert (mutant_out == reference_out);
+    end
+  end
+
+  // Cut multipliers, bound by multiply_equal_17 and multiply_reset. Products load at their own
+  // copy's gated edges: they are equal after a common edge with equal operands until either
+  // copy loads again, and zero from a reset until the copy's next edge.
+  `define PRODUCTS(name) {name.partial_high, name.partial_low}
+  `define OPERANDS(name) {name.a, name.b}
+
+  logic reference_tick;
+  logic mutant_tick;
+
+  assign reference_tick = reference.u_gate.u_cell.enable_latched;
+  assign mutant_tick = mutant.u_gate.u_cell.enable_latched;
+
+  logic [3:0] product_same;
+  logic       reference_cleared;
+  logic       mutant_cleared;
+
+  always @(posedge clk) begin
+    if (reference_tick && mutant_tick) begin
+      product_same[0] <= `OPERANDS(mutant.g_product_wide.u_rc) == `OPERANDS(reference.g_product_wide.u_rc);
+      product_same[1] <= `OPERANDS(mutant.g_product_wide.u_is) == `OPERANDS(reference.g_product_wide.u_is);
+      product_same[2] <= `OPERANDS(mutant.g_product_wide.u_rs) == `OPERANDS(reference.g_product_wide.u_rs);
+      product_same[3] <= `OPERANDS(mutant.g_product_wide.u_ic) == `OPERANDS(reference.g_product_wide.u_ic);
+    end else if (reference_tick || mutant_tick) begin
+      product_same <= '0;
+    end
+  end
+
+  always @(posedge reference.gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_cleared <= 1'b1;
+    end else begin
+      reference_cleared <= 1'b0;
+    end
+  end
+
+  always @(posedge mutant.gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mutant_cleared <= 1'b1;
+    end else begin
+      mutant_cleared <= 1'b0;
+    end
+  end
+
+  always @* begin
+    if (product_same[0]) assume (`PRODUCTS(mutant.g_product_wide.u_rc) == `PRODUCTS(reference.g_product_wide.u_rc));
+    if (product_same[1]) assume (`PRODUCTS(mutant.g_product_wide.u_is) == `PRODUCTS(reference.g_product_wide.u_is));
+    if (product_same[2]) assume (`PRODUCTS(mutant.g_product_wide.u_rs) == `PRODUCTS(reference.g_product_wide.u_rs));
+    if (product_same[3]) assume (`PRODUCTS(mutant.g_product_wide.u_ic) == `PRODUCTS(reference.g_product_wide.u_ic));
+    if (reference_cleared) begin
+      assume (`PRODUCTS(reference.g_product_wide.u_rc) == 0);
+      assume (`PRODUCTS(reference.g_product_wide.u_is) == 0);
+      assume (`PRODUCTS(reference.g_product_wide.u_rs) == 0);
+      assume (`PRODUCTS(reference.g_product_wide.u_ic) == 0);
+    end
+    if (mutant_cleared) begin
+      assume (`PRODUCTS(mutant.g_product_wide.u_rc) == 0);
+      assume (`PRODUCTS(mutant.g_product_wide.u_is) == 0);
+      assume (`PRODUCTS(mutant.g_product_wide.u_rs) == 0);
+      assume (`PRODUCTS(mutant.g_product_wide.u_ic) == 0);
+    end
+  end
+
+  // Lemmas proved alongside
+  `define SAME(name) assert (mutant.name == reference.name)
+
+  // Registers on the ungated clock, and those loaded only with a word, an issue or a result,
+  // are equal in both copies
+  always @* begin
+    `SAME(running);
+    `SAME(reading);
+    `SAME(stage);
+    `SAME(read_group);
+    `SAME(read_phase);
+    `SAME(write_group);
+    `SAME(read_pipe);
+    `SAME(have_low);
+    `SAME(second_pipe);
+    `SAME(twiddle_pipe);
+    `SAME(twiddle_group);
+    `SAME(butterfly_pipe);
+    `SAME(butterfly_second);
+    `SAME(pending_pipe);
+    `SAME(low_word);
+    `SAME(high_word);
+    `SAME(top);
+    `SAME(diff_re);
+    `SAME(diff_im);
+    `SAME(first_top);
+    `SAME(first_bottom);
+    `SAME(pending_word);
+  end
+
+  // The other registers of the gated clock differ while the FFT is idle, and are equal in the
+  // stage that carries a butterfly
+  always @* begin
+    if (reference.first_issue || reference.second_issue) begin
+      `SAME(u_twiddle.cosine_address);
+      `SAME(u_twiddle.cosine_negate);
+      `SAME(u_twiddle.sine_address);
+      `SAME(u_twiddle.sine_negate);
+    end
+    if (reference.butterfly_pipe[0]) begin
+      `SAME(u_twiddle.cosine);
+      `SAME(u_twiddle.sine);
+    end
+    if (reference.butterfly_pipe[1]) begin
+      `SAME(top_delay[0]);
+      assert (product_same == 4'hf || (reference_cleared && mutant_cleared));
+    end
+    if (reference.butterfly_pipe[2]) begin
+      `SAME(top_delay[1]);
+      `SAME(bottom_re);
+      `SAME(bottom_im);
     end
   end
 

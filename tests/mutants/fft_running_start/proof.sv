@@ -1,14 +1,15 @@
-// FFT against its mutant
+// FFT running flag set while no start is seen
 module proof (
-  input logic        rst_n,
-  input logic        start_next,
-  input logic [1:0]  sf_code,
-  input logic [63:0] chirp_word,
-  input logic [63:0] a_rdata,
-  input logic [63:0] b_rdata
+  input logic        any_rst_n,
+  input logic        any_scan_en,
+  input logic        any_start,
+  input logic [1:0]  any_sf_code,
+  input logic [19:0] any_frequency,
+  input logic [63:0] any_window_rdata,
+  input logic [63:0] any_a_rdata,
+  input logic [63:0] any_b_rdata
 );
 
-  // Clock toggling in every solver step
   logic clk;
   logic started;
 
@@ -17,120 +18,315 @@ module proof (
     .started(started)
   );
 
-  // Hold reset in the first cycle
-  always_comb begin
-    if (!started) begin
-      assume (!rst_n);
-    end
+  // Change the inputs on the falling edge; hold reset through the first cycle
+  logic        rst_n_input;
+  logic        scan_en;
+  logic        start;
+  logic [1:0]  sf_code;
+  logic [19:0] frequency;
+  logic [63:0] window_rdata;
+  logic [63:0] a_rdata;
+  logic [63:0] b_rdata;
+  logic        rst_n;
+
+  always @(negedge clk) begin
+    rst_n_input <= any_rst_n;
+    scan_en <= any_scan_en;
+    start <= any_start;
+    sf_code <= any_sf_code;
+    frequency <= any_frequency;
+    window_rdata <= any_window_rdata;
+    a_rdata <= any_a_rdata;
+    b_rdata <= any_b_rdata;
   end
 
-  // Drive start from a register, and only after a cycle out of reset with
-  // start low. start_pulse.sby proves both for the lane's sequencer.
-  logic start;
-  logic start_allowed = 1'b0;
+  assign rst_n = rst_n_input & started;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      start <= 1'b0;
-    end else begin
-      start <= start_next;
-    end
-  end
+  typedef struct packed {
+    logic        chirp_issue;
+    logic        chirp_high;
+    logic        window_en;
+    logic [8:0]  window_addr;
+    logic        window_read_done;
+    logic        a_en;
+    logic        a_write;
+    logic [8:0]  a_addr;
+    logic [63:0] a_wdata;
+    logic        b_en;
+    logic        b_write;
+    logic [8:0]  b_addr;
+    logic [63:0] b_wdata;
+    logic        stream_valid;
+    logic        stream_last;
+    logic [8:0]  stream_addr;
+    logic [63:0] stream_data;
+  } outputs_t;
 
-  always_ff @(posedge clk) begin
-    start_allowed <= rst_n && !start;
-  end
+  outputs_t reference_out;
+  outputs_t mutant_out;
 
-  always_comb begin
-    if (start) begin
-      assume (start_allowed);
-    end
-  end
+  // One dechirp serves both copies, because the mutation is outside it and both copies issue
+  // the same reads. Its products are cut and left free.
+  logic        chirp_valid;
+  logic [63:0] chirp_word;
 
-  localparam int OUTPUTS = 13 + 3 * 75;
-
-  logic [OUTPUTS-1:0] gold_outputs;
-  logic [OUTPUTS-1:0] mutant_outputs;
-
-  // Words come back from the dechirp a fixed delay after each issue, as
-  // dechirp_valid.sby proves; their data is free
-  localparam int CHIRP_DELAY = mud_pkg::BINS_PER_CYCLE == 2 ? 5 : 6;
-
-  logic [CHIRP_DELAY-1:0] chirp_pipe;
-  logic                   chirp_valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      chirp_pipe <= '0;
-    end else begin
-      chirp_pipe <= {chirp_pipe[CHIRP_DELAY-2:0], gold_outputs[0]};
-    end
-  end
-
-  assign chirp_valid = chirp_pipe[CHIRP_DELAY-1];
-
-  lane_fft gold (
+  lane_dechirp dechirp (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(1'b0),
+    .scan_en(scan_en),
+    .start(start),
+    .sf_code(sf_code),
+    .frequency(frequency),
+    .issue(reference_out.chirp_issue),
+    .issue_high(reference_out.chirp_high),
+    .window_rdata(window_rdata),
+    .word_valid(chirp_valid),
+    .word(chirp_word)
+  );
+
+  lane_fft reference (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(start),
     .sf_code(sf_code),
     .chirp_valid(chirp_valid),
     .chirp_word(chirp_word),
     .a_rdata(a_rdata),
     .b_rdata(b_rdata),
-    .chirp_issue(gold_outputs[0]),
-    .chirp_high(gold_outputs[1]),
-    .window_en(gold_outputs[2]),
-    .window_addr(gold_outputs[11:3]),
-    .window_read_done(gold_outputs[12]),
-    .a_en(gold_outputs[13]),
-    .a_write(gold_outputs[14]),
-    .a_addr(gold_outputs[23:15]),
-    .a_wdata(gold_outputs[87:24]),
-    .b_en(gold_outputs[88]),
-    .b_write(gold_outputs[89]),
-    .b_addr(gold_outputs[98:90]),
-    .b_wdata(gold_outputs[162:99]),
-    .stream_valid(gold_outputs[163]),
-    .stream_last(gold_outputs[164]),
-    .stream_addr(gold_outputs[173:165]),
-    .stream_data(gold_outputs[237:174])
+    .chirp_issue(reference_out.chirp_issue),
+    .chirp_high(reference_out.chirp_high),
+    .window_en(reference_out.window_en),
+    .window_addr(reference_out.window_addr),
+    .window_read_done(reference_out.window_read_done),
+    .a_en(reference_out.a_en),
+    .a_write(reference_out.a_write),
+    .a_addr(reference_out.a_addr),
+    .a_wdata(reference_out.a_wdata),
+    .b_en(reference_out.b_en),
+    .b_write(reference_out.b_write),
+    .b_addr(reference_out.b_addr),
+    .b_wdata(reference_out.b_wdata),
+    .stream_valid(reference_out.stream_valid),
+    .stream_last(reference_out.stream_last),
+    .stream_addr(reference_out.stream_addr),
+    .stream_data(reference_out.stream_data)
   );
 
   lane_fft_mutant mutant (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(1'b0),
+    .scan_en(scan_en),
     .start(start),
     .sf_code(sf_code),
     .chirp_valid(chirp_valid),
     .chirp_word(chirp_word),
     .a_rdata(a_rdata),
     .b_rdata(b_rdata),
-    .chirp_issue(mutant_outputs[0]),
-    .chirp_high(mutant_outputs[1]),
-    .window_en(mutant_outputs[2]),
-    .window_addr(mutant_outputs[11:3]),
-    .window_read_done(mutant_outputs[12]),
-    .a_en(mutant_outputs[13]),
-    .a_write(mutant_outputs[14]),
-    .a_addr(mutant_outputs[23:15]),
-    .a_wdata(mutant_outputs[87:24]),
-    .b_en(mutant_outputs[88]),
-    .b_write(mutant_outputs[89]),
-    .b_addr(mutant_outputs[98:90]),
-    .b_wdata(mutant_outputs[162:99]),
-    .stream_valid(mutant_outputs[163]),
-    .stream_last(mutant_outputs[164]),
-    .stream_addr(mutant_outputs[173:165]),
-    .stream_data(mutant_outputs[237:174])
+    .chirp_issue(mutant_out.chirp_issue),
+    .chirp_high(mutant_out.chirp_high),
+    .window_en(mutant_out.window_en),
+    .window_addr(mutant_out.window_addr),
+    .window_read_done(mutant_out.window_read_done),
+    .a_en(mutant_out.a_en),
+    .a_write(mutant_out.a_write),
+    .a_addr(mutant_out.a_addr),
+    .a_wdata(mutant_out.a_wdata),
+    .b_en(mutant_out.b_en),
+    .b_write(mutant_out.b_write),
+    .b_addr(mutant_out.b_addr),
+    .b_wdata(mutant_out.b_wdata),
+    .stream_valid(mutant_out.stream_valid),
+    .stream_last(mutant_out.stream_last),
+    .stream_addr(mutant_out.stream_addr),
+    .stream_data(mutant_out.stream_data)
   );
 
-  // Compare every output after the first cycle
-  always_comb begin
+  // Hold sf_code and start no FFT while it runs, as the lane unit test checks of the lane
+  always @* begin
+    if (started && reference.running) begin
+      assume (any_sf_code == sf_code);
+      assume (!any_start);
+    end
+  end
+
+  // Keep the issues of the last six cycles, the dechirp's delay
+  logic [5:0] issue_history;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_history <= '0;
+    end else begin
+      issue_history <= {issue_history[4:0], reference.issue_any};
+    end
+  end
+
+  // Run the FFT while a read, word, butterfly or write is in flight, and take the high word of a
+  // group in the cycle after its low word, as the lane unit test checks
+  always @* begin
+    if (started && (reference.reading || issue_history != 0 || reference.read_pipe != 0 ||
+                    dechirp.valid_pipe != 0 || reference.word_valid || reference.second_pipe != 0 ||
+                    reference.butterfly_pipe != 0 || reference.pending_pipe != 0)) begin
+      assume (reference.running);
+    end
+    if (started && reference.have_low) begin
+      assume (reference.word_valid);
+    end
+  end
+
+  // Compare every output in every step after the first reset
+  always @* begin
     if (started) begin
-      assert (gold_outputs == mutant_outputs);
+      assert (mutant_out == reference_out);
+    end
+  end
+
+  // Cut multipliers, bound by multiply_equal_17 and multiply_reset. Products load at their own
+  // copy's gated edges: they are equal after a common edge with equal operands until either
+  // copy loads again, and zero from a reset until the copy's next edge.
+  `define PRODUCTS(name) {name.partial_high, name.partial_low}
+  `define OPERANDS(name) {name.a, name.b}
+
+  logic reference_tick;
+  logic mutant_tick;
+
+  assign reference_tick = reference.u_gate.u_cell.enable_latched;
+  assign mutant_tick = mutant.u_gate.u_cell.enable_latched;
+
+  logic [3:0] product_same;
+  logic       reference_cleared;
+  logic       mutant_cleared;
+
+  always @(posedge clk) begin
+    if (reference_tick && mutant_tick) begin
+      product_same[0] <= `OPERANDS(mutant.g_product_wide.u_rc) == `OPERANDS(reference.g_product_wide.u_rc);
+    end else if (reference_tick || mutant_tick) begin
+      product_same[0] <= 1'b0;
+    end
+    if (reference_tick && mutant_tick) begin
+      product_same[1] <= `OPERANDS(mutant.g_product_wide.u_is) == `OPERANDS(reference.g_product_wide.u_is);
+    end else if (reference_tick || mutant_tick) begin
+      product_same[1] <= 1'b0;
+    end
+    if (reference_tick && mutant_tick) begin
+      product_same[2] <= `OPERANDS(mutant.g_product_wide.u_rs) == `OPERANDS(reference.g_product_wide.u_rs);
+    end else if (reference_tick || mutant_tick) begin
+      product_same[2] <= 1'b0;
+    end
+    if (reference_tick && mutant_tick) begin
+      product_same[3] <= `OPERANDS(mutant.g_product_wide.u_ic) == `OPERANDS(reference.g_product_wide.u_ic);
+    end else if (reference_tick || mutant_tick) begin
+      product_same[3] <= 1'b0;
+    end
+  end
+
+  always @(posedge reference.gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_cleared <= 1'b1;
+    end else begin
+      reference_cleared <= 1'b0;
+    end
+  end
+
+  always @(posedge mutant.gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mutant_cleared <= 1'b1;
+    end else begin
+      mutant_cleared <= 1'b0;
+    end
+  end
+
+  always @* begin
+    if (product_same[0]) assume (`PRODUCTS(mutant.g_product_wide.u_rc) == `PRODUCTS(reference.g_product_wide.u_rc));
+    if (product_same[1]) assume (`PRODUCTS(mutant.g_product_wide.u_is) == `PRODUCTS(reference.g_product_wide.u_is));
+    if (product_same[2]) assume (`PRODUCTS(mutant.g_product_wide.u_rs) == `PRODUCTS(reference.g_product_wide.u_rs));
+    if (product_same[3]) assume (`PRODUCTS(mutant.g_product_wide.u_ic) == `PRODUCTS(reference.g_product_wide.u_ic));
+    if (reference_cleared) begin
+      assume (`PRODUCTS(reference.g_product_wide.u_rc) == 0);
+      assume (`PRODUCTS(reference.g_product_wide.u_is) == 0);
+      assume (`PRODUCTS(reference.g_product_wide.u_rs) == 0);
+      assume (`PRODUCTS(reference.g_product_wide.u_ic) == 0);
+    end
+    if (mutant_cleared) begin
+      assume (`PRODUCTS(mutant.g_product_wide.u_rc) == 0);
+      assume (`PRODUCTS(mutant.g_product_wide.u_is) == 0);
+      assume (`PRODUCTS(mutant.g_product_wide.u_rs) == 0);
+      assume (`PRODUCTS(mutant.g_product_wide.u_ic) == 0);
+    end
+  end
+
+  // Lemmas proved alongside
+  `define SAME(name) assert (mutant.name == reference.name)
+
+  // Remember a start in the cycle before
+  logic start_before;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_before <= 1'b0;
+    end else begin
+      start_before <= start;
+    end
+  end
+
+  // The mutant runs whenever the unmutated FFT does, except in the cycle after a start that
+  // came in the first cycle out of reset. The stage stays in range while the FFT runs.
+  always @* begin
+    if (reference.running && !mutant.running) begin
+      assert (start_before);
+    end
+    if (reference.running) begin
+      assert (reference.stage >= 4'd1 && reference.stage <= reference.sf);
+    end
+  end
+
+  // Registers on the ungated clock, and those loaded only with a word, an issue or a result,
+  // are equal in both copies
+  always @* begin
+    `SAME(reading);
+    `SAME(stage);
+    `SAME(read_group);
+    `SAME(read_phase);
+    `SAME(write_group);
+    `SAME(read_pipe);
+    `SAME(have_low);
+    `SAME(second_pipe);
+    `SAME(twiddle_pipe);
+    `SAME(twiddle_group);
+    `SAME(butterfly_pipe);
+    `SAME(butterfly_second);
+    `SAME(pending_pipe);
+    `SAME(low_word);
+    `SAME(high_word);
+    `SAME(top);
+    `SAME(diff_re);
+    `SAME(diff_im);
+    `SAME(first_top);
+    `SAME(first_bottom);
+    `SAME(pending_word);
+  end
+
+  // The other registers of the gated clock differ while the FFT is idle, and are equal in the
+  // stage that carries a butterfly
+  always @* begin
+    if (reference.first_issue || reference.second_issue) begin
+      `SAME(u_twiddle.cosine_address);
+      `SAME(u_twiddle.cosine_negate);
+      `SAME(u_twiddle.sine_address);
+      `SAME(u_twiddle.sine_negate);
+    end
+    if (reference.butterfly_pipe[0]) begin
+      `SAME(u_twiddle.cosine);
+      `SAME(u_twiddle.sine);
+    end
+    if (reference.butterfly_pipe[1]) begin
+      `SAME(top_delay[0]);
+      assert (product_same == 4'hf || (reference_cleared && mutant_cleared));
+    end
+    if (reference.butterfly_pipe[2]) begin
+      `SAME(top_delay[1]);
+      `SAME(bottom_re);
+      `SAME(bottom_im);
     end
   end
 

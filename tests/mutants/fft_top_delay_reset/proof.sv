@@ -167,23 +167,11 @@ module proof (
   // operands at the last edge give equal products, and a reset since the last edge gives zero
   `define PRODUCTS(name) {name.partial_high, name.partial_low}
   `define OPERANDS(name) {name.a, name.b}
+  `define SAME(name) assert (mutant.name == reference.name)
+  `define SAME_DECHIRP(name) assert (mutant_dechirp.name == reference_dechirp.name)
 
-  logic [1:0] fft_same;
-  logic [3:0] dechirp_same;
-  logic       fft_cleared;
-  logic       dechirp_cleared;
-
-  always @(posedge reference.gated_clk) begin
-    fft_same[0] <= `OPERANDS(mutant.g_product_narrow.u_first) == `OPERANDS(reference.g_product_narrow.u_first);
-    fft_same[1] <= `OPERANDS(mutant.g_product_narrow.u_second) == `OPERANDS(reference.g_product_narrow.u_second);
-  end
-
-  always @(posedge reference_dechirp.gated_clk) begin
-    dechirp_same[0] <= `OPERANDS(mutant_dechirp.g_lane[0].u_ic) == `OPERANDS(reference_dechirp.g_lane[0].u_ic);
-    dechirp_same[1] <= `OPERANDS(mutant_dechirp.g_lane[0].u_qs) == `OPERANDS(reference_dechirp.g_lane[0].u_qs);
-    dechirp_same[2] <= `OPERANDS(mutant_dechirp.g_lane[0].u_is) == `OPERANDS(reference_dechirp.g_lane[0].u_is);
-    dechirp_same[3] <= `OPERANDS(mutant_dechirp.g_lane[0].u_qc) == `OPERANDS(reference_dechirp.g_lane[0].u_qc);
-  end
+  logic fft_cleared;
+  logic dechirp_cleared;
 
   always @(posedge reference.gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -201,32 +189,100 @@ module proof (
     end
   end
 
-  always @* begin
-    if (fft_same[0]) assume (`PRODUCTS(mutant.g_product_narrow.u_first) == `PRODUCTS(reference.g_product_narrow.u_first));
-    if (fft_same[1]) assume (`PRODUCTS(mutant.g_product_narrow.u_second) == `PRODUCTS(reference.g_product_narrow.u_second));
-    if (dechirp_same[0]) assume (`PRODUCTS(mutant_dechirp.g_lane[0].u_ic) == `PRODUCTS(reference_dechirp.g_lane[0].u_ic));
-    if (dechirp_same[1]) assume (`PRODUCTS(mutant_dechirp.g_lane[0].u_qs) == `PRODUCTS(reference_dechirp.g_lane[0].u_qs));
-    if (dechirp_same[2]) assume (`PRODUCTS(mutant_dechirp.g_lane[0].u_is) == `PRODUCTS(reference_dechirp.g_lane[0].u_is));
-    if (dechirp_same[3]) assume (`PRODUCTS(mutant_dechirp.g_lane[0].u_qc) == `PRODUCTS(reference_dechirp.g_lane[0].u_qc));
-    if (fft_cleared) begin
-      assume (`PRODUCTS(reference.g_product_narrow.u_first) == 0 && `PRODUCTS(mutant.g_product_narrow.u_first) == 0);
-      assume (`PRODUCTS(reference.g_product_narrow.u_second) == 0 && `PRODUCTS(mutant.g_product_narrow.u_second) == 0);
+  // Dechirp products, four a lane
+  for (genvar lane = 0; lane < mud_pkg::BINS_PER_CYCLE; lane++) begin : g_dechirp_lane
+    logic [3:0] same;
+
+    always @(posedge reference_dechirp.gated_clk) begin
+      same[0] <= `OPERANDS(mutant_dechirp.g_lane[lane].u_ic) == `OPERANDS(reference_dechirp.g_lane[lane].u_ic);
+      same[1] <= `OPERANDS(mutant_dechirp.g_lane[lane].u_qs) == `OPERANDS(reference_dechirp.g_lane[lane].u_qs);
+      same[2] <= `OPERANDS(mutant_dechirp.g_lane[lane].u_is) == `OPERANDS(reference_dechirp.g_lane[lane].u_is);
+      same[3] <= `OPERANDS(mutant_dechirp.g_lane[lane].u_qc) == `OPERANDS(reference_dechirp.g_lane[lane].u_qc);
     end
-    if (dechirp_cleared) begin
-      assume (`PRODUCTS(reference_dechirp.g_lane[0].u_ic) == 0 && `PRODUCTS(mutant_dechirp.g_lane[0].u_ic) == 0);
-      assume (`PRODUCTS(reference_dechirp.g_lane[0].u_qs) == 0 && `PRODUCTS(mutant_dechirp.g_lane[0].u_qs) == 0);
-      assume (`PRODUCTS(reference_dechirp.g_lane[0].u_is) == 0 && `PRODUCTS(mutant_dechirp.g_lane[0].u_is) == 0);
-      assume (`PRODUCTS(reference_dechirp.g_lane[0].u_qc) == 0 && `PRODUCTS(mutant_dechirp.g_lane[0].u_qc) == 0);
+
+    always @* begin
+      if (same[0]) assume (`PRODUCTS(mutant_dechirp.g_lane[lane].u_ic) == `PRODUCTS(reference_dechirp.g_lane[lane].u_ic));
+      if (same[1]) assume (`PRODUCTS(mutant_dechirp.g_lane[lane].u_qs) == `PRODUCTS(reference_dechirp.g_lane[lane].u_qs));
+      if (same[2]) assume (`PRODUCTS(mutant_dechirp.g_lane[lane].u_is) == `PRODUCTS(reference_dechirp.g_lane[lane].u_is));
+      if (same[3]) assume (`PRODUCTS(mutant_dechirp.g_lane[lane].u_qc) == `PRODUCTS(reference_dechirp.g_lane[lane].u_qc));
+      if (dechirp_cleared) begin
+        assume (`PRODUCTS(reference_dechirp.g_lane[lane].u_ic) == 0 && `PRODUCTS(mutant_dechirp.g_lane[lane].u_ic) == 0);
+        assume (`PRODUCTS(reference_dechirp.g_lane[lane].u_qs) == 0 && `PRODUCTS(mutant_dechirp.g_lane[lane].u_qs) == 0);
+        assume (`PRODUCTS(reference_dechirp.g_lane[lane].u_is) == 0 && `PRODUCTS(mutant_dechirp.g_lane[lane].u_is) == 0);
+        assume (`PRODUCTS(reference_dechirp.g_lane[lane].u_qc) == 0 && `PRODUCTS(mutant_dechirp.g_lane[lane].u_qc) == 0);
+      end
+    end
+
+    // Lemmas of the lane, proved alongside
+    always @* begin
+      assert (same == 4'hf || dechirp_cleared);
+      `SAME_DECHIRP(g_lane[lane].index);
+      `SAME_DECHIRP(g_lane[lane].u_sine.cosine_address);
+      `SAME_DECHIRP(g_lane[lane].u_sine.cosine_negate);
+      `SAME_DECHIRP(g_lane[lane].u_sine.sine_address);
+      `SAME_DECHIRP(g_lane[lane].u_sine.sine_negate);
+      `SAME_DECHIRP(g_lane[lane].u_sine.cosine);
+      `SAME_DECHIRP(g_lane[lane].u_sine.sine);
     end
   end
 
-  // Lemmas proved alongside. They hold from the first step, and with no guard the prover
-  // can use each equality as it stands.
-  `define SAME(name) assert (mutant.name == reference.name)
-  `define SAME_DECHIRP(name) assert (mutant_dechirp.name == reference_dechirp.name)
+  // FFT products and the registers of each grade's product stage
+  if (mud_pkg::BINS_PER_CYCLE == 1) begin : g_narrow
+    logic [1:0] fft_same;
+
+    always @(posedge reference.gated_clk) begin
+      fft_same[0] <= `OPERANDS(mutant.g_product_narrow.u_first) == `OPERANDS(reference.g_product_narrow.u_first);
+      fft_same[1] <= `OPERANDS(mutant.g_product_narrow.u_second) == `OPERANDS(reference.g_product_narrow.u_second);
+    end
+
+    always @* begin
+      if (fft_same[0]) assume (`PRODUCTS(mutant.g_product_narrow.u_first) == `PRODUCTS(reference.g_product_narrow.u_first));
+      if (fft_same[1]) assume (`PRODUCTS(mutant.g_product_narrow.u_second) == `PRODUCTS(reference.g_product_narrow.u_second));
+      if (fft_cleared) begin
+        assume (`PRODUCTS(reference.g_product_narrow.u_first) == 0 && `PRODUCTS(mutant.g_product_narrow.u_first) == 0);
+        assume (`PRODUCTS(reference.g_product_narrow.u_second) == 0 && `PRODUCTS(mutant.g_product_narrow.u_second) == 0);
+      end
+    end
+
+    always @* begin
+      assert (fft_same == 2'b11 || fft_cleared);
+      `SAME(g_product_narrow.held_cos);
+      `SAME(g_product_narrow.held_sin);
+      `SAME(g_product_narrow.imaginary_product);
+      `SAME_DECHIRP(g_select_narrow.high_delayed);
+      `SAME_DECHIRP(g_select_narrow.held_sample);
+      `SAME_DECHIRP(g_out_narrow.low_result);
+    end
+  end else begin : g_wide
+    logic [3:0] fft_same;
+
+    always @(posedge reference.gated_clk) begin
+      fft_same[0] <= `OPERANDS(mutant.g_product_wide.u_rc) == `OPERANDS(reference.g_product_wide.u_rc);
+      fft_same[1] <= `OPERANDS(mutant.g_product_wide.u_is) == `OPERANDS(reference.g_product_wide.u_is);
+      fft_same[2] <= `OPERANDS(mutant.g_product_wide.u_rs) == `OPERANDS(reference.g_product_wide.u_rs);
+      fft_same[3] <= `OPERANDS(mutant.g_product_wide.u_ic) == `OPERANDS(reference.g_product_wide.u_ic);
+    end
+
+    always @* begin
+      if (fft_same[0]) assume (`PRODUCTS(mutant.g_product_wide.u_rc) == `PRODUCTS(reference.g_product_wide.u_rc));
+      if (fft_same[1]) assume (`PRODUCTS(mutant.g_product_wide.u_is) == `PRODUCTS(reference.g_product_wide.u_is));
+      if (fft_same[2]) assume (`PRODUCTS(mutant.g_product_wide.u_rs) == `PRODUCTS(reference.g_product_wide.u_rs));
+      if (fft_same[3]) assume (`PRODUCTS(mutant.g_product_wide.u_ic) == `PRODUCTS(reference.g_product_wide.u_ic));
+      if (fft_cleared) begin
+        assume (`PRODUCTS(reference.g_product_wide.u_rc) == 0 && `PRODUCTS(mutant.g_product_wide.u_rc) == 0);
+        assume (`PRODUCTS(reference.g_product_wide.u_is) == 0 && `PRODUCTS(mutant.g_product_wide.u_is) == 0);
+        assume (`PRODUCTS(reference.g_product_wide.u_rs) == 0 && `PRODUCTS(mutant.g_product_wide.u_rs) == 0);
+        assume (`PRODUCTS(reference.g_product_wide.u_ic) == 0 && `PRODUCTS(mutant.g_product_wide.u_ic) == 0);
+      end
+    end
+
+    always @* begin
+      assert (fft_same == 4'hf || fft_cleared);
+    end
+  end
 
   // Count the FFT's gated edges since reset, up to the depth of the top-half delay
-  localparam int STAGES = 3;
+  localparam int STAGES = (mud_pkg::BINS_PER_CYCLE == 1) ? 3 : 2;
 
   logic [STAGES-1:0] loaded;
 
@@ -245,17 +301,14 @@ module proof (
     end
   end
 
-  // Delay stages equal once clocked since reset; products equal while their operands were
+  // Lemmas proved alongside. They hold from the first step, and with no guard the prover can
+  // use each equality as it stands. A delay stage is equal once it has been clocked since the
+  // reset ended, whatever the mutant loaded while in reset.
   always @* begin
     for (int stage = 0; stage < STAGES; stage++) begin
       if (loaded[stage]) begin
         `SAME(top_delay[stage]);
       end
-    end
-    assert (fft_same[0] || fft_cleared);
-    assert (fft_same[1] || fft_cleared);
-    for (int index = 0; index < 4; index++) begin
-      assert (dechirp_same[index] || dechirp_cleared);
     end
   end
 
@@ -285,9 +338,6 @@ module proof (
     `SAME(u_twiddle.sine_negate);
     `SAME(u_twiddle.cosine);
     `SAME(u_twiddle.sine);
-    `SAME(g_product_narrow.held_cos);
-    `SAME(g_product_narrow.held_sin);
-    `SAME(g_product_narrow.imaginary_product);
     `SAME(bottom_re);
     `SAME(bottom_im);
     `SAME(first_top);
@@ -302,18 +352,8 @@ module proof (
     `SAME_DECHIRP(step_odd);
     `SAME_DECHIRP(step_increment);
     `SAME_DECHIRP(half_offset);
-    `SAME_DECHIRP(g_select_narrow.high_delayed);
-    `SAME_DECHIRP(g_select_narrow.held_sample);
-    `SAME_DECHIRP(g_lane[0].index);
-    `SAME_DECHIRP(g_lane[0].u_sine.cosine_address);
-    `SAME_DECHIRP(g_lane[0].u_sine.cosine_negate);
-    `SAME_DECHIRP(g_lane[0].u_sine.sine_address);
-    `SAME_DECHIRP(g_lane[0].u_sine.sine_negate);
-    `SAME_DECHIRP(g_lane[0].u_sine.cosine);
-    `SAME_DECHIRP(g_lane[0].u_sine.sine);
     `SAME_DECHIRP(result_re);
     `SAME_DECHIRP(result_im);
-    `SAME_DECHIRP(g_out_narrow.low_result);
     `SAME_DECHIRP(u_gate.u_cell.enable_latched);
   end
 

@@ -12,15 +12,15 @@ module proof (
   input logic [8:0]  watch
 );
 
-  // Hold reset in the first cycle
-  logic started = 1'b0;
+  // Hold reset in the first step
+  logic first = 1'b1;
 
   always_ff @(posedge clk) begin
-    started <= 1'b1;
+    first <= 1'b0;
   end
 
-  always_comb begin
-    if (!started) begin
+  always @* begin
+    if (first) begin
       assume (!rst_n);
     end
   end
@@ -32,18 +32,18 @@ module proof (
     watch_held <= watch;
   end
 
-  always_comb begin
-    if (started) begin
+  always @* begin
+    if (!first) begin
       assume (watch == watch_held);
     end
   end
 
-  logic        gold_win_ready;
-  logic        gold_window_full;
-  logic [63:0] gold_descriptor;
-  logic        gold_mem_en;
-  logic [8:0]  gold_mem_addr;
-  logic [63:0] gold_mem_wdata;
+  logic        reference_win_ready;
+  logic        reference_window_full;
+  logic [63:0] reference_descriptor;
+  logic        reference_mem_en;
+  logic [8:0]  reference_mem_addr;
+  logic [63:0] reference_mem_wdata;
   logic        mutant_win_ready;
   logic        mutant_window_full;
   logic [63:0] mutant_descriptor;
@@ -51,7 +51,7 @@ module proof (
   logic [8:0]  mutant_mem_addr;
   logic [63:0] mutant_mem_wdata;
 
-  lane_intake gold (
+  lane_intake reference (
     .clk(clk),
     .rst_n(rst_n),
     .beat_valid(beat_valid),
@@ -59,12 +59,12 @@ module proof (
     .beat_data(beat_data),
     .window_take(window_take),
     .window_read_done(window_read_done),
-    .win_ready(gold_win_ready),
-    .window_full(gold_window_full),
-    .descriptor(gold_descriptor),
-    .mem_en(gold_mem_en),
-    .mem_addr(gold_mem_addr),
-    .mem_wdata(gold_mem_wdata)
+    .win_ready(reference_win_ready),
+    .window_full(reference_window_full),
+    .descriptor(reference_descriptor),
+    .mem_en(reference_mem_en),
+    .mem_addr(reference_mem_addr),
+    .mem_wdata(reference_mem_wdata)
   );
 
   lane_intake_mutant mutant (
@@ -83,71 +83,70 @@ module proof (
     .mem_wdata(mutant_mem_wdata)
   );
 
-  // Reader of the window memory, as window_reads.sby proves of the lane: it
-  // reads only from window_take to window_read_done, and only words of the
-  // window that the descriptor gives
-  logic       reading;
+  // Drive the intake as the lane does. The sequencer takes a window only when it is full,
+  // the FFT ends the window read only while the intake is reading (intake_read_done), and
+  // it reads the window memory only while the intake is reading and only words up to the
+  // last sample beat of the held window (intake_window_reads).
+  logic reading;
   logic [8:0] last_beat;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reading <= 1'b0;
-    end else if (window_take) begin
-      reading <= 1'b1;
-    end else if (window_read_done) begin
-      reading <= 1'b0;
-    end
-  end
+  assign reading = reference.state == 2'd3;
+  assign last_beat = (9'd64 << reference_descriptor[17:16]) - 9'd1;
 
-  assign last_beat = (9'd64 << gold_descriptor[17:16]) - 9'd1;
-
-  always_comb begin
+  always @* begin
     if (window_take) begin
-      assume (gold_window_full);
+      assume (reference_window_full);
+    end
+    if (window_read_done) begin
+      assume (reading);
     end
     if (read_en) begin
-      assume (reading || window_take);
+      assume (reading);
       assume (read_addr <= last_beat);
     end
   end
 
-  // Watched word of each copy, unrelated at the start
-  logic [63:0] gold_word;
+  // Follow the watched word of each copy's window memory, unrelated at the start
+  logic [63:0] reference_word;
   logic [63:0] mutant_word;
 
   always_ff @(posedge clk) begin
-    if (gold_mem_en && gold_mem_addr == watch) begin
-      gold_word <= gold_mem_wdata;
+    if (reference_mem_en && reference_mem_addr == watch) begin
+      reference_word <= reference_mem_wdata;
     end
     if (mutant_mem_en && mutant_mem_addr == watch) begin
       mutant_word <= mutant_mem_wdata;
     end
   end
 
-  // Helper invariants for the induction: the copies differ only in the
-  // memory, and the watched word agrees once the window has written it
-  always_comb begin
-    if (started) begin
-      assert (gold.state == mutant.state);
-      assert (gold.count == mutant.count);
-      assert (reading == (gold.state == 2'd3));
-      if (gold.state == 2'd1 && watch < gold.count) begin
-        assert (gold_word == mutant_word);
+  // Strengthen the induction: the copies differ only in their memory writes, and the
+  // watched word agrees once the window has written it
+  always @* begin
+    if (!first) begin
+      assert (reference.state == mutant.state);
+      assert (reference.count == mutant.count);
+      if (reference.state == 2'd1 && watch < reference.count) begin
+        assert (reference_word == mutant_word);
       end
-      if (gold.state[1] && watch <= last_beat) begin
-        assert (gold_word == mutant_word);
+      if (reference.state[1] && watch <= last_beat) begin
+        assert (reference_word == mutant_word);
       end
     end
   end
 
-  // Compare what the lane sees: the outputs other than the writes, and the watched word when it is read
-  always_comb begin
-    if (started) begin
-      assert (gold_win_ready == mutant_win_ready);
-      assert (gold_window_full == mutant_window_full);
-      assert (gold_descriptor == mutant_descriptor);
-      assert (!(read_en && read_addr == watch) || gold_word == mutant_word);
-      assert (!(read_en && gold_mem_en));
+  // Compare every output but the memory writes, the watched word at every read of it, and
+  // keep the writes clear of the reads
+  always @* begin
+    if (!first) begin
+      assert (reference_win_ready == mutant_win_ready);
+      assert (reference_window_full == mutant_window_full);
+      assert (reference_descriptor == mutant_descriptor);
+      if (read_en && read_addr == watch) begin
+        assert (reference_word == mutant_word);
+      end
+      if (read_en) begin
+        assert (!reference_mem_en && !mutant_mem_en);
+      end
     end
   end
 
