@@ -537,3 +537,30 @@ bind mud_lane lane_search_stream_checks u_search_stream_checks (
   .rst_n(lane_rst_n),
   .stream_valid(fft_stream_valid | cancel_stream_valid)
 );
+
+// Search start against the stream
+//
+// Bound like the checks above. The formal run of the search's stream-valid survivor assumes
+// that a search start never comes in the cycle of a stream beat.
+module lane_search_start_checks (
+  input logic clk,
+  input logic rst_n,
+  input logic search_start,
+  input logic stream_valid
+);
+
+  // Flag a start together with a beat
+  always @(posedge clk) begin
+    if (rst_n && search_start && stream_valid) begin
+      $error("lane internal check: search start in the cycle of a stream beat");
+    end
+  end
+
+endmodule
+
+bind mud_lane lane_search_start_checks u_search_start_checks (
+  .clk(clk),
+  .rst_n(lane_rst_n),
+  .search_start(search_start),
+  .stream_valid(fft_stream_valid | cancel_stream_valid)
+);
