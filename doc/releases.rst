@@ -471,11 +471,15 @@ the stop rule at its boundary in every lane, all 64 users tracked, settings read
 they change, the lane choice, the round robin, cancellation around a matched user's center
 and a reset in test mode. With them the wide top's draws with seeds 2 and 3 went from 20 and
 21 of 30 to 28 and 27, and the default draws of the wide top and revision 2 from 28 to 29.
-Survivors that no input exposes have formal runs in ``tests/mutants/``.
+Survivors that no input exposes have formal runs in ``tests/mutants/``, which prove 50 of
+the 53 survivors of the default draws and of the draws with seeds 2 and 3 equivalent at
+the outputs that the top can see. The other 3 change ``win_ready`` after a reset within the
+specification.
 
 Revision 2 and the wide top pass at the release bars. The wide lane misses them by one
 mutant (25 of 30 with the top testbench alone), since none of its five survivors can be
-reached from the top's ports, and its run without the bars stands (26 of 30 with the lane's
+reached from the top's ports (all five are proved equivalent), and its run without the
+bars stands (26 of 30 with the lane's
 own testbench). The first run stopped at the wide lane, because the sign-off command refuses
 ``--record`` with ``--release``. Commit 8f74e31 fixed the target, and the wide grade's
 sign-off ran again on the layouts that the first run had built. The run record is Release

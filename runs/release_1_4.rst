@@ -221,6 +221,29 @@ equivalent.
 Every survivor of every draw is listed in ``tests/mutants/survivors.csv`` with its answer:
 a test, a formal run and its verdict, or the reason it stays open.
 
+Survivors answered after the release run
+----------------------------------------
+
+The release run left many survivors of the seeded draws open, and 24 and 26 of the wide
+lane undecided. The formal runs that followed answer all 53 survivors of the table, with
+no change to the RTL, the testbench or the layouts (``runs/mutant_proofs.rst``):
+
+* 50 are PROVED to change no output that the top can see, or for the 1-bin lane no output
+  of the lane. Among them are all five of the wide lane's survivors at the release bars
+  (15, 24, 26, 28, 31) and all five of the 1-bin lane's (0, 14, 23, 26, 29), so both
+  lanes' mutant misses are misses of equivalent mutants that no test can catch, and their
+  ``signoff/pending`` rows say so.
+* 3 change ``win_ready`` after a reset within what the specification allows, and their
+  runs fail as expected.
+* The proofs rest on lemmas that prove in the same run and on facts that the lane unit test
+  checks in every cycle. Eight blocks of checks were added to
+  ``tests/lane/lane_internal_checks.sv`` for them, each seen to fail on a broken copy of the
+  lane.
+* Every never-reset patch now follows the sign-off command's form of the mutant, in which
+  the register loads in every clock, also in reset.
+
+The scores at the release bars are unchanged: no test can raise them.
+
 What failed or went unchecked
 -----------------------------
 
@@ -228,13 +251,12 @@ What failed or went unchecked
 * ``SIGNOFF_ARGS=--record`` together with ``--release`` stopped the first run's wide grade,
   fixed in 8f74e31, so the wide grade's sign-off ran again on layouts that the first run
   had built from d003048. The two commits differ only in ``scripts/checks.mk``.
-* Many survivors of the seeded draws stay open (``survivors.csv``). For several, the only
-  evidence is a simulation outside the repository that compared every output port over 22
-  runs. The FFT's clock-gate survivor (wide 26) stayed undecided, and the second-pipe
-  survivor (wide 93) changes the FFT's own writes in the patch's form.
-* The proof of survivor 14 and the FFT harnesses rest on three facts that no formal run
-  decided: ``tests/lane/lane_internal_checks.sv`` checks them in every cycle of the lane
-  unit test, in CI, and was seen to fail on broken copies of the lane.
+* At the release run many survivors of the seeded draws were open, some resting only on a
+  simulation outside the repository. They are answered since (Survivors answered after the
+  release run).
+* Several proofs rest on facts about the whole lane that no formal run decided:
+  ``tests/lane/lane_internal_checks.sv`` checks them in every cycle of the lane unit test,
+  in CI, and each block was seen to fail on a broken copy of the lane.
 * Three survivors change ``win_ready`` in the first cycles after reset within what the
   specification allows, so no test can catch them.
 * A CI trial on 8f74e31, started beside the release run at a lower priority, passed 38 of

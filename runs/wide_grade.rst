@@ -48,10 +48,10 @@ rest on simulation and reading:
 The scratch testbench and the formal runs above were not kept in the repository. Release
 1.4 replaces them by committed evidence: a patch and a formal run for each survivor in
 ``tests/mutants/`` (``make mutant-proofs``), with the verdicts in ``runs/mutant_proofs.rst``
-and the scores at the release bars in ``runs/release_1_4.rst``. Of these survivors, 28 and
-31 are PROVED there, 24 differs in a run of the search alone with free read data, which
-the lane's invariant would exclude but which was not proved, 26 stayed undecided, and 93
-changes the FFT's own writes in the patch's form and stays open.
+and the scores at the release bars in ``runs/release_1_4.rst``. All five survivors (24, 26,
+28, 31 and 93) are PROVED there to change no output of the lane, 24 with the proved lemma
+that no neighbour of the peak is larger than the peak, and 28, 31 and 93 in the sign-off
+command's form of the mutant.
 
 The wide top's sign-off passed its mutants check (28 of 30, and 18 of 20 in the control
 draw). Its survivors were looked at in the same way, on patched copies of the RTL:
@@ -69,6 +69,11 @@ draw). Its survivors were looked at in the same way, on patched copies of the RT
 * 108 (the second reset stage of lane 3 without reset) lets the lane enter reset one clock
   late. The lane's testbench fails on it, but the top's relays reset at once through the
   top's own synchronizer, so no top output changes.
+
+Release 1.4 replaces the side-by-side runs by committed formal runs: 9 in
+``dispatch_oldest3``, 104 in ``spectrum_b_enable`` and 108 in ``lane_reset_second_stage``,
+each PROVED (``runs/mutant_proofs.rst``). Survivor 4 is caught by the top testbench since
+release 1.4.
 
 Lane floorplan
 --------------

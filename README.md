@@ -67,15 +67,20 @@ release bars (`--release`), where only the top testbench counts:
 - `mud_top_wide`: **SIGNOFF PASS** at the release bars (30 passed), 29 of 30 and 18 of 20.
 - `mud_lane_wide`: **SIGNOFF PASS** without the release bars (28 passed, 26 of 30 mutants
   with the lane's own testbench), which the tops' level checks read. At the release bars it
-  fails on mutants alone: the top testbench catches 25 of 30, one short. None of the five
-  survivors can be reached from the top's ports as far as the RTL shows; formal runs prove
-  two of them (28, 31) equivalent, one stayed undecided and two rest on reading. The miss is listed in `signoff/pending` as a release
-  miss, with its evidence in `runs/mutant_proofs.rst`.
+  fails on mutants alone: the top testbench catches 25 of 30, one short. Formal runs prove
+  that none of the five survivors changes what the top can see, so no test at the top's
+  ports can catch them. The miss is listed in `signoff/pending` as a release miss, with its
+  evidence in `runs/mutant_proofs.rst`.
 - The 1-bin grade is **not signed off**. Its lane is OPEN on its mutant score (25 of 30
-  caught, 26 needed), and its top is OPEN because its level check waits on the lane.
-- Every mutant survivor of the default draws and of the draws with seeds 2 and 3 is listed
-  in `tests/mutants/survivors.csv` with its answer: a test, a formal run with its verdict,
-  or the reason it stays open. Many of the seeded draws' survivors stay open.
+  caught, 26 needed), although formal runs prove all five survivors equivalent, and its top
+  is OPEN because its level check waits on the lane.
+- Every mutant survivor of the default draws and of the draws with seeds 2 and 3 (53 in all)
+  is answered in `tests/mutants/`: 50 are proved to change no visible output by a formal run
+  of the smallest set of modules, on proved lemmas and on facts that the lane unit test
+  checks in every cycle, and 3 change `win_ready` after a reset within the specification.
+  The verdicts are from `make mutant-proofs` on a clean clone of **3e8c678**
+  (`runs/mutant_proofs.rst`), which adds to the release only formal runs and checks in the
+  lane unit test.
 - Metal density was not checked, because the GDS carries no fill.
 
 Every open item stands in `signoff/pending` with its figure and cause. `doc/releases.rst`
@@ -109,6 +114,6 @@ into `build/`, which is never committed.
 | `doc/integration.rst` | how to place, supply, clock, reset, test and time revision 2 in the SoC, and the 1-bin grade as an alternative |
 | `doc/plan.rst` | the plan: units, memories, clocks, floorplan, budgets, RTL freeze, the wide grade and the lane-enable ECO |
 | `doc/design_review.rst` | faults found in the plan and later, their fixes and the tests that cover them |
-| `doc/releases.rst` | both grades' figures, how a release is built and judged, and releases 1.0 to 1.3 |
+| `doc/releases.rst` | both grades' figures, how a release is built and judged, and releases 1.0 to 1.4 |
 | `runs/README.rst` | the table of runs, with a record of each run that decided something, and the unit pictures |
 | `tools/README.rst` | the installed tools, their versions and which one runs each step |
