@@ -384,10 +384,11 @@ a stream beat, and which then differed until the lane unit test's check that no 
 a start was added and assumed, and ``search_read_data``, which asked its memory choice to
 hold half a cycle early. For every harness, a cover run or a bounded run with the
 harness's own assumptions reached the behaviour that its mutant changes and an output that
-follows it, except ``fft_window_en_stage``: the mutant's extra window read after stage 1
-was not reached, since the solvers stalled at step 151, where the second stage can first
-issue, on abc bmc3 and smtbmc yices after 8 to 26 minutes. Those runs were made on scratch
-copies of the harnesses and are not committed, because the runner has no cover mode.
+follows it. The hardest was ``fft_window_en_stage``: the mutant's extra window read after
+stage 1 first comes at step 151, where abc bmc3 and smtbmc yices stalled in runs stopped
+after 8 to 26 minutes, and a third abc bmc3 run, with the harness's own assertions off and
+the read as its one target, reached it in 2,082 s. Those runs were made on scratch copies
+of the harnesses and are not committed, because the runner has no cover mode.
 
 Attempts that did not decide
 ----------------------------
