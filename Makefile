@@ -11,6 +11,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
 include flow/common/grade.mk
+include flow/common/sources.mk
 include tools/tools.mk
 include flow/mud_lane/mud_lane.mk
 include flow/mud_top/mud_top.mk

@@ -41,7 +41,7 @@ FLOWCHECK_BUILD = $(BUILD_ROOT)/flowcheck
 FLOWCHECK_THREADS ?= 4
 FLOWCHECK_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOWCHECK = $(PYTHON) scripts/check_flow.py
-flowcheck_modes = $(patsubst constraints/$(1).%.sdc,%,$(wildcard constraints/$(1).*.sdc))
+flowcheck_modes = $(patsubst $(CONSTRAINTS_DIR)/$(1).%.sdc,%,$(wildcard $(CONSTRAINTS_DIR)/$(1).*.sdc))
 
 .PHONY: lane-flow-check top-flow-check flow-check-bad signoff grade-signoff signoff-checks \
   signoff-build lane-signoff top-signoff top-full-drc \
@@ -66,7 +66,7 @@ endef
 define flow_check_mode
 -FLOWCHECK_DB=$$($(FLOWCHECK) $(1) $(2) --print database) \
   FLOWCHECK_LIBS="$$($(FLOWCHECK) $(1) $(2) --print libraries --mode $(3))" \
-  FLOWCHECK_SDC=$(abspath constraints/$(1).$(3).sdc) FLOWCHECK_OUT=$(abspath $(FLOWCHECK_BUILD)/$(1))/$(3) \
+  FLOWCHECK_SDC=$(abspath $(CONSTRAINTS_DIR)/$(1).$(3).sdc) FLOWCHECK_OUT=$(abspath $(FLOWCHECK_BUILD)/$(1))/$(3) \
   FLOWCHECK_SPEF=$(abspath $(FLOWCHECK_BUILD)/$(1))/layout/parasitics.spef FLOWCHECK_RC=$(FLOWCHECK_KIT)/setRC.tcl \
   $(call layout_script,scripts/flow_timing.tcl,$(FLOWCHECK_BUILD)/$(1)/$(3)/session.log)
 endef
@@ -135,7 +135,7 @@ signoff-build:
 # figures with runs/signoff.csv instead of writing them, so it never gets --record. Where it fails
 # only on misses that signoff/pending lists as release:LEVEL:CHECK rows, its report is kept in
 # OUT-release and the level's run without the release bars stands.
-SIGNOFF_RELEASE = $(if $(filter wide,$(GRADE)),--release)
+SIGNOFF_RELEASE = $(if $(filter wide fast,$(GRADE)),--release)
 
 # $(call signoff_level,NAME,OUT)
 define signoff_level

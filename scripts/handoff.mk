@@ -26,7 +26,7 @@ HANDOFF_LANE_RESULTS ?= $(LANE_RESULTS)
 HANDOFF_LANE_VIEWS ?= $(LANE_BUILD)/views
 HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
 HANDOFF_FLAT ?= $(BUILD_ROOT)/flat
-HANDOFF_CONSTRAINTS ?= constraints
+HANDOFF_CONSTRAINTS ?= $(CONSTRAINTS_DIR)
 HANDOFF_RC_CORNERS ?= $(firstword $(wildcard flow/common/rc_corners.tcl) flow/handoff/rc_corners.tcl)
 HANDOFF_RC_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 

@@ -12,32 +12,17 @@
 # Every other target of the top runs on the ECO'd top with GRADE=wide ECO=lane_enable, for
 # example make GRADE=wide ECO=lane_enable top-scan.
 
-ECO_DIR = eco/lane_enable
 ECO_ROOT = build/wide/mud_top_eco
 ECO_SOURCES = $(ECO_ROOT)/src
 ECO_FROZEN = build/wide/mud_top
-ECO_PATCHES = $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_MAKE = $(MAKE) --no-print-directory GRADE=wide ECO=lane_enable
 
 .PHONY: eco-sources eco-final eco-bench eco-bench-frozen eco-except eco-except-check eco-test eco-signoff eco-bench-ci
 
 eco-sources: $(ECO_SOURCES)/applied
 
-# Copy rtl/ and tb/ and apply each patch, so that the frozen sources stay as they are. Files
-# whose content did not change keep their dates, so that a testbench patch does not redo the
-# synthesis and the layout.
-$(ECO_SOURCES)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/tables/* tb/*.sv tb/*.f tb/cells/* tests/reset4/*)
-	rm -rf $(ECO_SOURCES).new
-	mkdir -p $(ECO_SOURCES).new/tests $(ECO_SOURCES)
-	cp -r rtl tb $(ECO_SOURCES).new/
-	cp -r tests/reset4 $(ECO_SOURCES).new/tests/
-	for patch in $(ECO_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES).new < $$patch || exit 1; \
-	done
-	rsync -rc --delete --exclude applied $(ECO_SOURCES).new/ $(ECO_SOURCES)/
-	rm -rf $(ECO_SOURCES).new
-	touch $@
+$(ECO_SOURCES)/applied: $(PATCHED_INPUTS)
+	$(call apply_patches,$(ECO_SOURCES))
 
 $(ECO_SOURCES)/rtl/%.sv $(ECO_SOURCES)/tb/%.sv $(ECO_SOURCES)/tests/reset4/%.sv: $(ECO_SOURCES)/applied ;
 

@@ -25,7 +25,7 @@ FLAT_TOP_DB ?= $(TOP_RESULTS)/3_place.odb
 FLAT_CLOCKS ?= ideal
 
 # Constraints of the top, one file a mode
-FLAT_SDC_DIR ?= constraints
+FLAT_SDC_DIR ?= $(CONSTRAINTS_DIR)
 
 FLAT_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLAT_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib

@@ -12,7 +12,7 @@ export DESIGN_NICKNAME = mud_lane
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(LANE_BUILD)/synth/mud_lane.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/mud_lane.func.sdc
+export SDC_FILE = $(PROJECT_DIR)/$(CONSTRAINTS_DIR)/mud_lane.func.sdc
 export LANE_SDC = $(SDC_FILE)
 
 # SRAMs
@@ -47,8 +47,8 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LANE_DIR)/place_post.tcl
-# The wide grade fixes its port registers beside the pins, which the placer drew away
-export LANE_PORT_REGISTERS = $(if $(filter wide,$(GRADE)),1,0)
+# Lanes of 2 bins per cycle fix their port registers beside the pins, which the placer drew away
+export LANE_PORT_REGISTERS = $(if $(WIDE_LANE),1,0)
 
 # Clock tree
 # The SRAMs leave the tree before it is built and get their own branch after; the flow's

@@ -24,8 +24,8 @@ include flow/common/cells.mk
 LANE_CONFIG = flow/mud_lane/config.mk
 LANE_BUILD = $(GRADE_ROOT)/mud_lane
 LANE_RESULTS = $(LANE_BUILD)/results
-LANE_SDC = constraints/mud_lane.func.sdc
-LANE_SHIFT_SDC = constraints/mud_lane.shift.sdc
+LANE_SDC = $(CONSTRAINTS_DIR)/mud_lane.func.sdc
+LANE_SHIFT_SDC = $(CONSTRAINTS_DIR)/mud_lane.shift.sdc
 LANE_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(LANE_NAME).json"))["files"]))')
 LANE_FLOW = $(call layout_flow,$(LANE_CONFIG),$(LANE_BUILD))
 LANE_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -72,6 +72,7 @@ $(LANE_RESULTS)/1_synth.odb: $(LANE_BUILD)/synth/mud_lane.v $(LANE_SDC) $(LANE_S
 LANE_SIDE_CHANNELS ?= 80 60
 LANE_FLOORPLAN_ARGS_1bin =
 LANE_FLOORPLAN_ARGS_wide = --band-split area --side-channels $(LANE_SIDE_CHANNELS) $(LANE_CLEAR_CHANNELS)
+LANE_FLOORPLAN_ARGS_fast = $(LANE_FLOORPLAN_ARGS_wide)
 LANE_CLEAR_CHANNELS ?= --clear-channels
 
 $(LANE_BUILD)/floorplan/floorplan.tcl: $(LANE_BUILD)/synth/mud_lane.v flow/mud_lane/floorplan.py

@@ -12,7 +12,7 @@ export DESIGN_NICKNAME = mud_top
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/mud_top.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/mud_top.func.sdc
+export SDC_FILE = $(PROJECT_DIR)/$(CONSTRAINTS_DIR)/mud_top.func.sdc
 
 # Lane views from the lane's own flow
 LANE_VIEWS ?= $(PROJECT_DIR)/$(GRADE_ROOT)/mud_lane/views
@@ -68,7 +68,7 @@ export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(TOP_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
-export TOP_SDC = $(PROJECT_DIR)/constraints/mud_top.func.sdc
+export TOP_SDC = $(PROJECT_DIR)/$(CONSTRAINTS_DIR)/mud_top.func.sdc
 
 # Global routing
 # Diodes go beside the lanes' pins first, since the lane's abstract has no antenna figures.

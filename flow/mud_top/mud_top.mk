@@ -25,7 +25,7 @@ include flow/common/cells.mk
 TOP_CONFIG = flow/mud_top/config.mk
 TOP_BUILD = $(BUILD_ROOT)/mud_top
 TOP_RESULTS = $(TOP_BUILD)/results
-TOP_SDC = constraints/mud_top.func.sdc
+TOP_SDC = $(CONSTRAINTS_DIR)/mud_top.func.sdc
 LANE_VIEWS ?= $(GRADE_ROOT)/mud_lane/views
 TOP_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(TOP_NAME).json"))["files"]))')
 TOP_FLOW = $(call layout_flow,$(TOP_CONFIG),$(TOP_BUILD)) LANE_VIEWS=$(abspath $(LANE_VIEWS))

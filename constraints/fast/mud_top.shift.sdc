@@ -1,0 +1,89 @@
+# mud_top scan shift mode, 150 MHz grade
+
+# Clocks
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.23 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks reg_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
+
+# Mode
+# The tester drives the resets straight through the reset synchronizers; scan_en stays free so
+# that its buffer tree and the shift paths are timed.
+set_case_analysis 1 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+# Scan chains
+# Chains 0 to 21 shift on clk and chain 22 on reg_clk; scan_en reaches both domains.
+set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+  scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
+  scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]
+  scan_in[21]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+  scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+  scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]
+  scan_out[19] scan_out[20] scan_out[21]}]
+set_input_delay {*}$clk_outside -max 8.0 $clk_scan_in
+set_input_delay {*}$clk_outside -min 0.0 $clk_scan_in
+set_output_delay {*}$clk_outside -max 8.0 $clk_scan_out
+set_output_delay {*}$clk_outside -min 0.0 $clk_scan_out
+
+set_input_delay {*}$reg_outside -max 8.0 [get_ports scan_in[22]]
+set_input_delay {*}$reg_outside -min 0.0 [get_ports scan_in[22]]
+set_output_delay {*}$reg_outside -max 8.0 [get_ports scan_out[22]]
+set_output_delay {*}$reg_outside -min 0.0 [get_ports scan_out[22]]
+
+set_input_delay {*}$clk_outside -max 8.0 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$reg_outside -max 8.0 [get_ports scan_en] -add_delay
+set_input_delay {*}$reg_outside -min 0.0 [get_ports scan_en] -add_delay
+
+# Window input, results and register port keep their functional budgets
+set window_inputs [get_ports {win_valid win_first win_last win_data[*]}]
+set_input_delay {*}$clk_outside -max 3.1 $window_inputs
+set_input_delay {*}$clk_outside -min 0.0 $window_inputs
+set_output_delay {*}$clk_outside -max 3.1 [get_ports win_ready]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports win_ready]
+
+set_input_delay {*}$clk_outside -max 3.8 [get_ports res_ready]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports res_ready]
+set result_outputs [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$clk_outside -max 3.8 $result_outputs
+set_output_delay {*}$clk_outside -min 0.0 $result_outputs
+
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$reg_outside -max 9.0 $register_inputs
+set_input_delay {*}$reg_outside -min 0.0 $register_inputs
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg_outside -max 9.0 $register_outputs
+set_output_delay {*}$reg_outside -min 0.0 $register_outputs
+
+# Resets
+# With test_mode high the resets pass the synchronizers straight to the clear pins. The tester
+# changes them only while the clocks stand, so bound them to one period and drop hold.
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# Register port crossings
+# The synchronizers still sit between the domains in shift; chains never cross domains, so
+# the functional crossings keep their bound and lose only the meaningless hold check. The
+# bound starts at the registers, because scan_en carries an input delay on both clocks and
+# is timed against the 40 ns shift period like every other scan input.
+set_max_delay -ignore_clock_latency 6.666 -from [all_registers -clock reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 6.666 -from [all_registers -clock clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
