@@ -1467,6 +1467,159 @@ are goals on the sign-off command's figures, each derived from the patch:
 The sign-off command does not count fill cells in ``cells_added`` either, so the fill that
 closes the gaps is not in that target.
 
+150 MHz grade
+-------------
+
+The 150 MHz grade is revision 2 of the wide grade with ``clk`` at 6.666 ns. It has revision 2's
+function: 2 bins per cycle, ``LANE_ENABLE`` and the same register map and values, so that
+software can tell the two apart only by speed. Each lane then takes 15% more windows a second
+in the same slot. You select it with ``make GRADE=fast``, which builds into ``build/fast/``.
+Its levels are ``mud_lane_fast``, hardened once and placed four times, and ``mud_top_fast``,
+signed off with ``signoff/mud_lane_fast.toml`` and ``signoff/mud_top_fast.toml``. Their
+limits are those of the wide grade with the period at 6.666 ns.
+
+The grade reads ``rtl/mud_pkg_fast.sv``, the lane's files as they are, and the top's files
+with the patch of revision 2 applied. make copies ``rtl/`` and ``tb/`` to ``build/fast/src/``
+and applies ``eco/lane_enable/`` there, as it does for the ECO. The grade's constraints are in
+``constraints/fast/``, and every layout script and setting is that of the wide grade. Its
+testbench is revision 2's, run with a period of 6.666 ns.
+
+Trial
+~~~~~
+
+Revision 2's RTL went through synthesis and placement at both levels at 6.666 ns, with scan
+flops, clock gates, 5% OCV and the specification's uncertainty, and then through the clock
+tree with repair. The record is ``runs/fast_grade.rst``. The paths fall into the classes of
+the table, at the slow corner. Placed timing uses ideal clocks. The lane repairs timing at
+placement, while the top repairs it only once its tree is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 14 28
+
+   * - Class
+     - Level
+     - Placed (ns)
+     - After the tree (ns)
+     - Limited by
+   * - SRAM read into its ``rdata`` register, 192 endpoints
+     - lane
+     - -0.77
+     - +0.11
+     - the 512x64's clock-to-output
+   * - dechirp multipliers, window data to partial products
+     - lane
+     - -0.28
+     - +0.15
+     - fan-out of the window read register
+   * - FFT twiddle products
+     - lane
+     - -0.11
+     - +0.33
+     - logic depth
+   * - cancellation multipliers
+     - lane
+     - -0.04
+     - +0.44
+     - logic depth
+   * - register read multiplexer, ``access_addr`` to ``access_rdata``
+     - top
+     - -1.95
+     - above +0.54
+     - wires to the status and settings registers, before repair
+   * - matcher to tracker (``s3_user`` to ``s4_symbol`` and the loop steps)
+     - top
+     - -1.47
+     - +0.64
+     - logic depth and wires, before repair
+   * - user-state SRAM read into its ``rdata`` register
+     - top
+     - met
+     - +0.54
+     - the 64x64's clock-to-output
+   * - far lane's report, boundary register to the matcher
+     - top
+     - met
+     - +1.45
+     - about 1.6 mm of wire
+   * - lane ports, inside the lane
+     - lane
+     - met
+     - +1.14
+     - the port budget
+
+Every class but the SRAM reads is within 5% of the period (0.33 ns) once the lane has been
+repaired at placement. The SRAM reads meet timing only with the early SRAM clock of the lane's
+tree, which ideal clocks leave out, and the top's classes only after repair. Placed timing
+after repair is therefore within 5% of the period at both levels, and no path needs a change
+of the RTL or of the floorplan. The grade keeps every pipeline depth of revision 2. The round
+trip stays at 8 cycles, and the testbench measures 6,876 cycles for a 1,024-point window with
+four users, 837 for 128 points and 2 bins per cycle, as at 130 MHz.
+
+Budgets at 6.666 ns
+~~~~~~~~~~~~~~~~~~~
+
+Every figure that follows from the period is derived again below. The others, the port
+budgets at the top's edges among them, are the specification's and do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Budget
+     - At 6.666 ns
+     - Trial, after the tree
+   * - lane port budgets
+     - The top keeps 4.2 ns of each lane port's path: its boundary register's clock-to-output
+       (about 0.4 ns) and up to 600 um of buffered wire (about 1.5 ns), with about 2.3 ns for the
+       skew between the trees and for wire that repair adds. The lane keeps 6.666 - 4.2 - 0.23 =
+       2.236 ns for its port buffer, at most 150 um of wire and its port register. Hold counts on
+       0.1 ns after the mean clock arrival, as before.
+     - lane ports +1.14 ns; top to lane pins +3.1 ns, lane pins to the top +3.7 ns, through the
+       lane's placed views
+   * - spine hops
+     - A hop from a lane's port register to the top's boundary register, or back, has no logic.
+       The far hops are lane 0's, whose pins lie about 1.6 mm (x plus y) from the matcher. The
+       placer shares that distance between the report's two hops, lane to boundary register and
+       boundary register to matcher. Each then needs at most about 1.5 ns of buffered wire after
+       0.4 ns of clock-to-output, inside 6.436 ns.
+     - lane 0's report pins to their boundary registers +3.69 ns, boundary registers to the
+       matcher +1.45 ns
+   * - lane SRAM read
+     - The 512x64's clock-to-output is 6.42 to 6.56 ns at the slow corner, 6.74 to 6.89 ns with
+       5% derate. With about 0.35 ns of setup at the capture register and 6.436 ns in the cycle,
+       the SRAM must be clocked at least 0.8 ns before its ``rdata`` register. The SRAM's inputs
+       have negative setup (-0.2 to -0.74 ns) and start at registers, so they give that time up.
+     - SRAM clocks at 0.46 to 0.50 ns, ``rdata`` registers at about 1.59 ns, so 1.1 ns early;
+       read +0.11 ns
+   * - top SRAM read
+     - The 64x64 and 256x32 give 5.13 to 5.29 ns, 5.38 to 5.56 ns with derate, which leaves about
+       0.5 ns after setup. They stay clocked with their neighbours.
+     - +0.54 ns
+   * - far lane's report and answer
+     - The round trip keeps its 8 cycles and the hops of its table in the section Match round
+       trip. The far lane's report and answer each take one cycle along the spine, as above.
+     - report +1.45 ns, answer path over +1.5 ns
+   * - resets
+     - ``rst_n`` and ``reg_rst_n`` are bounded to one ``clk`` period, 6.666 ns, so that every
+       synchronizer and lane sees the same release edge. In shift they keep 40 ns.
+     - recovery paths over +0.97 ns
+   * - crossings
+     - The register port's held words are bounded to one period of the faster clock, 6.666 ns,
+       in both modes. Each synchronizer's second stage then has a whole ``clk`` cycle to settle.
+     - met at placement
+   * - channels and outline
+     - The lane keeps the wide lane's outline of 928.32 x 1,323 um, which the trial fills to
+       62.1% (see RTL freeze of the 150 MHz grade below). The L, the 19.2 um channels, the
+       corridor and the region beside lane 3 are then those of the wide grade.
+     - placed 62.1%, 63.3% after the tree
+   * - power and IR drop
+     - Dynamic power grows with the clock, by 7.692 / 6.666 = 1.154: about 25.5 mW a lane from
+       22.12 mW, and about 125 mW for the bank from 108.56 mW. Static drop grows in proportion,
+       to about 0.10% in the lane and 0.10% at the top on each rail, against 1.5% a level and 3%
+       together.
+     - to be measured by the sign-off command
+
 Known weaknesses
 ----------------
 

@@ -635,3 +635,43 @@ fix.
      - 0
      - as 1.3
      - ``release_1_4.rst``
+   * - lane
+     - 150 MHz grade, trial at 6.666 ns, wide lane's outline
+     - placement
+     - -0.772
+     - -139.1
+     -
+     -
+     -
+     - 35,037 cells, 62.1%
+     - ``fast_grade.rst``
+   * - lane
+     - 150 MHz grade, trial, after the tree with early SRAM clocks
+     - CTS
+     - +0.115 CTS
+     - 0
+     - +0.200 CTS
+     -
+     -
+     - 63.3%
+     - ``fast_grade.rst``
+   * - top
+     - 150 MHz grade, trial at 6.666 ns, on the lane's placed views, no repair before the tree
+     - placement
+     - -1.953
+     - -49.7
+     -
+     -
+     -
+     - 27,316 cells
+     - ``fast_grade.rst``
+   * - top
+     - 150 MHz grade, trial, after the tree and repair
+     - CTS
+     - +0.541 CTS
+     - 0
+     - +0.096 fast, CTS
+     -
+     -
+     -
+     - ``fast_grade.rst``
