@@ -15,9 +15,12 @@ RESET4_BUILD = $(BUILD_ROOT)/reset4
 RESET4_THREADS ?= 4
 RESET4_RUN = $(PYTHON) tools/reset4.py --threads $(RESET4_THREADS) \
   --design designs/$(TOP_NAME).json --lane-design designs/$(LANE_NAME).json
-# An ECO runs the test as its patches leave it
+# An ECO, and the 150 MHz grade that carries its change, run the test as the patches leave it
 ifneq ($(ECO),)
 RESET4_RUN += --testbench $(ECO_SOURCES)/tests/reset4/reset4_tb.sv
+endif
+ifeq ($(GRADE),fast)
+RESET4_RUN += --testbench $(FAST_SOURCES)/tests/reset4/reset4_tb.sv
 endif
 
 .PHONY: reset4 reset4-netlist reset4-bad
