@@ -5,6 +5,7 @@
 #   make signoff     every level of both grades through the whole sign-off
 #   make handoff     the hand-off views and the pin map of both grades
 #   GRADE=wide       the wide grade, at 2 bins per cycle, for any other target
+#   GRADE=fast       the 150 MHz grade of revision 2, for any other target
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -24,7 +25,7 @@ include scripts/pictures.mk
 include flow/eco/lane_enable.mk
 include tests/mutants/mutants.mk
 
-.PHONY: all test wide-test grade-test model-test cases lane-test lane-bench top-bench place route early docs-check \
+.PHONY: all test wide-test fast-test grade-test model-test cases lane-test lane-bench top-bench place route early docs-check \
   handoff
 
 all: place
@@ -38,7 +39,7 @@ cases:
 
 # Lane unit test against the model
 lane-test:
-	tests/lane/run_lane_tests.sh $(if $(filter wide,$(GRADE)),2)
+	tests/lane/run_lane_tests.sh $(if $(filter wide fast,$(GRADE)),2)
 
 # Testbench, coverage and mutants on the RTL, through the sign-off command
 lane-bench:
@@ -58,7 +59,7 @@ early: lane-early top-early
 docs-check:
 	$(PYTHON) -c 'import docutils.core, sys; [docutils.core.publish_string(open(f).read(), writer_name="null", settings_overrides={"report_level": 2, "halt_level": 2}) for f in sys.argv[1:]]; print("documents render")' doc/*.rst
 
-CHECKS = +wide-test docs-check package-check package-check-bad model-test lane-test top-bench lane-bench \
+CHECKS = +wide-test +fast-test docs-check package-check package-check-bad model-test lane-test top-bench lane-bench \
   lane-place lane-report lane-early lane-final +lane-strict-antenna lane-views lane-flow-check \
   top-place top-report top-early top-check top-final top-flow-check flow-check-bad \
   lane-sram-check top-sram-check sram-check-bad \
@@ -83,6 +84,16 @@ WIDE_CHECKS = lane-test lane-bench top-bench lane-place lane-report lane-early l
 
 wide-test:
 	$(MAKE) --no-print-directory GRADE=wide grade-test GRADE_CHECKS="$(WIDE_CHECKS)"
+
+# The 150 MHz grade's checks in CI, started beside the other two: its testbench, coverage and
+# mutants, both levels through routing with the early sign-off, flow, floorplan, scan and
+# SRAM-read checks, equivalence and flat timing. The rest of its checks run in make signoff.
+FAST_CHECKS = lane-test lane-bench top-bench lane-place lane-report lane-early lane-final lane-views lane-flow-check \
+  top-place top-report top-early top-check top-final top-flow-check lane-sram-check top-sram-check \
+  lane-equivalence top-equivalence flat-timing
+
+fast-test:
+	$(MAKE) --no-print-directory GRADE=fast grade-test GRADE_CHECKS="$(FAST_CHECKS)"
 
 grade-test:
 	$(ROUTED_DATABASES) scripts/run_checks.sh $(GRADE_CHECKS)

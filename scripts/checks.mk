@@ -3,11 +3,11 @@
 #   make lane-flow-check   the lane's last database and flow reports after routing
 #   make top-flow-check    the same for the top, as far as its flow has gone
 #   make flow-check-bad    must fail each check once on the reports in tests/cases/flow_bad
-#   make signoff           both grades, each level rebuilt to GDS from an empty build folder, the
+#   make signoff           every grade, each level rebuilt to GDS from an empty build folder, the
 #                          sign-off command on each, then the project's own checks;
 #                          SIGNOFF_ARGS=--record writes the figures of every run to runs/signoff.csv
 #                          The wide grade's part goes on with the lane-enable ECO (make eco-signoff).
-#   make grade-signoff     the same for one grade (GRADE=1bin or wide)
+#   make grade-signoff     the same for one grade (GRADE=1bin, wide or fast)
 #   make top-full-drc      the top's drc with the kit's extra rules, on the layout in build/,
 #                          outside the release sign-off (over an hour)
 #   make top-window-drc    the kit's main deck on the merged GDS round each Metal2 marker that
@@ -17,7 +17,7 @@
 #                          the kit's antenna deck, with a diode counted only where it is joined,
 #                          on each level's GDS (the top's with the lanes merged)
 #   make strict-antenna-bad  the strict deck must flag a net whose diode only Metal2 joins
-#   make package-check     the wide grade's package matches the 1-bin one but for BINS_PER_CYCLE
+#   make package-check     the wide and 150 MHz grades' packages match the 1-bin one but for BINS_PER_CYCLE
 #   make package-check-bad must see the check fail on a wide package with one other constant changed
 #   make release-miss-bad  must see the release-miss check fail on a failed item that is not listed
 
@@ -97,19 +97,23 @@ SIGNOFF_CHECKS = top-check lane-scan top-scan flat-timing reset4 \
   lane-equivalence top-equivalence lane-flow-check top-flow-check lane-sram-check top-sram-check \
   lane-signoff top-signoff
 
-# Both grades side by side, the wide grade's log printed when both have ended. The sign-off
-# command runs one level at a time, since each run takes most of the machine and every run
-# writes runs/signoff.csv.
+# The three grades side by side, the wide and 150 MHz grades' logs printed when all have ended.
+# The sign-off command runs one level at a time, since each run takes most of the machine and
+# every run writes runs/signoff.csv.
 SIGNOFF_LOCK = build/signoff.lock
 
 signoff:
 	mkdir -p build
 	( $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) GRADE=wide grade-signoff && \
 	  $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) GRADE=wide eco-signoff ) > build/signoff-wide.log 2>&1 & \
+	  wide_pid=$$!; \
+	  $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) GRADE=fast grade-signoff > build/signoff-fast.log 2>&1 & \
+	  fast_pid=$$!; \
 	  $(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) GRADE=1bin grade-signoff; onebin=$$?; \
-	  wait $$!; wide=$$?; \
+	  wait $$wide_pid; wide=$$?; wait $$fast_pid; fast=$$?; \
 	  echo "== wide grade, from build/signoff-wide.log"; cat build/signoff-wide.log; \
-	  [ $$onebin -eq 0 ] && [ $$wide -eq 0 ]
+	  echo "== 150 MHz grade, from build/signoff-fast.log"; cat build/signoff-fast.log; \
+	  [ $$onebin -eq 0 ] && [ $$wide -eq 0 ] && [ $$fast -eq 0 ]
 
 grade-signoff:
 	$(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) lane-clean top-clean
@@ -130,7 +134,7 @@ signoff-build:
 	$(MAKE) --no-print-directory -f $(SIGNOFF_MAKEFILE) top-synth top-floorplan top-place top-report top-cts top-grt top-route \
 	  top-final
 
-# The wide grade's levels, its ECO'd top among them, are judged at the release bars. The 1-bin
+# The wide and 150 MHz grades' levels, the ECO'd top among them, are judged at the release bars. The 1-bin
 # grade's are not, since its listed misses would fail a release run. A release run compares its
 # figures with runs/signoff.csv instead of writing them, so it never gets --record. Where it fails
 # only on misses that signoff/pending lists as release:LEVEL:CHECK rows, its report is kept in
@@ -210,6 +214,7 @@ PACKAGECHECK_BUILD = $(BUILD_ROOT)/packagecheck
 
 package-check:
 	$(PACKAGECHECK) rtl/mud_pkg.sv rtl/mud_pkg_wide.sv
+	$(PACKAGECHECK) rtl/mud_pkg.sv rtl/mud_pkg_fast.sv
 
 # The doctored copy changes TOP_SCAN_CHAINS, and the check must name its line
 package-check-bad:

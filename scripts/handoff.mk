@@ -1,7 +1,7 @@
 # Hand-off views of both levels, each read back once
 #
 #   make handoff           both grades: views, resolved constraints, pin map and flat report in
-#                          build/handoff and build/wide/handoff (make grade-handoff does one),
+#                          build/handoff, build/wide/handoff and build/fast/handoff (make grade-handoff does one),
 #                          and the lane-enable ECO's in build/wide/mud_top_eco/handoff,
 #                          failing where a view does not read back
 #   make handoff-bad       the abstract check on a lane abstract with a pin off its edge, the
@@ -286,11 +286,12 @@ HANDOFF_REPORTS = $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_CHECKS)/$(stem)/sdc.
   $(HANDOFF_CHECKS)/layout/abstract.rpt $(HANDOFF_CHECKS)/mud_lane/gds.rpt $(HANDOFF_CHECKS)/mud_top/gds.rpt \
   $(HANDOFF_CHECKS)/mud_top/merge.rpt
 
-# Both grades' views, each in the grade's own build folder, and the lane-enable ECO's in its own
+# Every grade's views, each in the grade's own build folder, and the lane-enable ECO's in its own
 handoff:
 	$(MAKE) --no-print-directory GRADE=1bin grade-handoff
 	$(MAKE) --no-print-directory GRADE=wide grade-handoff
 	$(MAKE) --no-print-directory GRADE=wide ECO=lane_enable grade-handoff
+	$(MAKE) --no-print-directory GRADE=fast grade-handoff
 
 grade-handoff: $(foreach level,mud_lane mud_top,$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level).gds \
   $(HANDOFF)/$(level)/$(level).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef) \

@@ -38,5 +38,6 @@ $(FAST_SOURCES)/rtl/%.sv $(FAST_SOURCES)/tb/%.sv $(FAST_SOURCES)/tests/reset4/%.
 
 # Steps of the 150 MHz grade that read the patched copy through the design files
 ifeq ($(GRADE),fast)
-lane-bench top-bench lane-test reset4 reset4-netlist lane-equivalence top-equivalence top-scan lane-scan: $(FAST_SOURCES)/applied
+lane-bench top-bench lane-test reset4 reset4-netlist lane-equivalence top-equivalence top-scan lane-scan \
+  lane-signoff top-signoff lane-early top-early: $(FAST_SOURCES)/applied
 endif

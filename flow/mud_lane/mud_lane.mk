@@ -37,7 +37,7 @@ ECO_HOLD_MARGIN ?= 0.03
 LANE_SETTINGS = $(LANE_CONFIG) flow/common/platform.mk flow/common/cells.mk \
   flow/common/layer_rc.tcl flow/common/rc_corners.tcl
 
-.PHONY: lane-synth lane-floorplan lane-place lane-report lane-cts lane-grt lane-route lane-final lane-views \
+.PHONY: lane-files-listed lane-synth lane-floorplan lane-place lane-report lane-cts lane-grt lane-route lane-final lane-views \
   lane-early lane-clean
 
 lane-synth: $(LANE_BUILD)/synth/mud_lane.v
@@ -53,10 +53,16 @@ lane-views: $(LANE_BUILD)/views/mud_lane.lef \
   $(foreach view,slow typ fast shift_slow shift_typ shift_fast,$(LANE_BUILD)/views/mud_lane_$(view).lib)
 
 # Synthesis
-$(LANE_BUILD)/synth/mud_lane.v: $(LANE_FILES) $(LANE_SDC) designs/$(LANE_NAME).json tools/synth.tcl \
+# The file list is rewritten only when it changes, so that an edit of the design file's bench
+# does not redo the layout.
+$(LANE_BUILD)/synth/files.f: lane-files-listed
+	mkdir -p $(@D)
+	printf '%s\n' $(LANE_FILES) > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(LANE_BUILD)/synth/mud_lane.v: $(LANE_FILES) $(LANE_SDC) $(LANE_BUILD)/synth/files.f tools/synth.tcl \
   flow/common/cells.mk
 	mkdir -p $(@D)
-	printf '%s\n' $(LANE_FILES) > $(@D)/files.f
 	$(call synthesize,mud_lane,$(@D)/files.f,$(LANE_SDC),$(@D),$(LANE_SYNTH_LIBS),$(COMMON_SYNTH_DONT_USE))
 	grep -E 'FLOW-040|wns|tns' $(@D)/synth.log
 

@@ -43,7 +43,7 @@ TOP_SETTINGS = $(TOP_CONFIG) flow/common/platform.mk flow/common/cells.mk \
   flow/common/layer_rc.tcl flow/common/rc_corners.tcl
 TOP_LANE_VIEWS = $(LANE_VIEWS)/mud_lane.lef $(LANE_VIEWS)/mud_lane_slow.lib $(LANE_VIEWS)/mud_lane_fast.lib
 
-.PHONY: top-synth top-floorplan top-place top-report top-cts top-grt top-route top-final top-early \
+.PHONY: top-files-listed top-synth top-floorplan top-place top-report top-cts top-grt top-route top-final top-early \
   top-check top-check-bad top-clean
 
 top-synth: $(TOP_BUILD)/synth/mud_top.v
@@ -56,11 +56,16 @@ top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/reports/routed_slow.rpt $(TOP_BUILD)/reports/routed_fast.rpt \
   runs/$(TOP_NAME)_routed.png
 
-# Synthesis: the lane's Liberty cell takes the place of its RTL, so the lane stays a black box
-$(TOP_BUILD)/synth/mud_top.v: $(TOP_FILES) $(TOP_SDC) designs/$(TOP_NAME).json tools/synth.tcl \
+# Synthesis: the lane's Liberty cell takes the place of its RTL, so the lane stays a black box.
+# The file list is rewritten only when it changes, as the lane's is.
+$(TOP_BUILD)/synth/files.f: top-files-listed
+	mkdir -p $(@D)
+	printf '%s\n' $(TOP_FILES) > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(TOP_BUILD)/synth/mud_top.v: $(TOP_FILES) $(TOP_SDC) $(TOP_BUILD)/synth/files.f tools/synth.tcl \
   flow/common/cells.mk $(LANE_VIEWS)/mud_lane_slow.lib
 	mkdir -p $(@D)
-	printf '%s\n' $(TOP_FILES) > $(@D)/files.f
 	$(call synthesize,mud_top,$(@D)/files.f,$(TOP_SDC),$(@D),$(TOP_SYNTH_LIBS),$(COMMON_SYNTH_DONT_USE))
 	grep -E 'FLOW-040|wns|tns' $(@D)/synth.log
 
