@@ -15,7 +15,9 @@ the plan; the release run of 1.1 answers those that need a layout. Rows 47 to 56
 come from an independent review of the wide grade's plan (the plan's section Wide
 grade), given only the specification and the plan. Rows 57 to 65 come from an
 independent review of the plan's section Lane-enable ECO, given only the
-specification and the plan.
+specification and the plan. Rows 66 to 72 come from an independent review of
+the plan's section 150 MHz grade, given only the specification, the locked
+limits, the grade's constraints, the kit's Liberty files and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -600,4 +602,69 @@ specification and the plan.
      - low
      - The plan reports where the new cells landed and the free sites of
        separate areas.
+     - the plan
+   * - 66
+     - The section said that the lane keeps the wide lane's outline, and
+       cited a freeze section that did not exist. At the wide outline the
+       trial's cells would fill 62.1%, over the 62% of the specification,
+       and nothing locked held the grade to any outline.
+     - medium
+     - The floorplan script sizes the lane from the grade's own netlist, as
+       in the wide grade: 928.32 x 1,330.56 um, an expected 61.8%. The plan
+       gives the top's box and L that follow, and the section RTL freeze of
+       the 150 MHz grade gives the outline that joins the limits.
+     - the floorplan check (lane utilization, pins, outline) and sign-off's
+       ``die_area_um2`` goal at the top
+   * - 67
+     - The spine-hop row put lane 0's 1.6 mm into two hops of at most
+       1.5 ns, which cover only 1.2 mm at the plan's 2.5 ns a mm. The answer
+       hop, from the tracker's read registers to lane 0's boundary registers,
+       and the result word's path into the FIFO SRAM had no budget; at the
+       plan's wire rate the far answer register would miss by 0.28 ns.
+     - medium
+     - The budgets give each of the three hops its own row, with the distance
+       up to which it meets timing, and the routed top's slack for each.
+     - routed timing of the top, lane 0's answer +3.71 ns and the FIFO's
+       inputs +3.75 ns; sign-off's slack check
+   * - 68
+     - The lane SRAM's inputs were said to have negative setup, but the write
+       and memory enables need up to 0.56 ns, and the 0.8 ns of early SRAM
+       clock ignored the derates on the two clock branches.
+     - low
+     - The plan gives each input's setup, states that every input path starts
+       at a register, and asks for 0.9 ns of nominal difference between the
+       SRAM branch and the read registers.
+     - the lane's timing after the tree and sign-off's slack check
+   * - 69
+     - The round trip's edge budgets (three compare levels into the SRAM
+       address, the loop update) and the time left inside the block at the
+       top's ports were not derived again at 6.666 ns.
+     - low
+     - The plan derives them and gives the routed slack of each.
+     - routed timing of the top; sign-off's slack check
+   * - 70
+     - A one-period bound on the resets was said to make every synchronizer
+       see the same release edge, which no bound can do, and the lane's shift
+       bound was quoted as 40 ns where its constraints give 20 ns.
+     - low
+     - The bound keeps the spread of the release under one cycle, so the
+       lanes and the top leave reset within about two cycles, inside the
+       8 cycles in which ``win_ready`` stays low. The shift bounds are quoted
+       for each level.
+     - the reset runs of the testbench and the four-state reset simulation
+   * - 71
+     - The interface specification gave ``clk`` at 130 MHz only, the minimum
+       reset as ten ``clk`` cycles, and revision 2's scan counts from the
+       ECO's stitching, which the 150 MHz grade does not use.
+     - low
+     - The specification gives the 150 MHz clock, twelve cycles for 80 ns at
+       that clock, and the grade's top chains of 640 or 641 flops.
+     - the floorplan and scan check and the scan shift simulation of the
+       grade
+   * - 72
+     - The crossing row said that each synchronizer's second stage has a
+       whole ``clk`` cycle to settle. It has about 5.9 ns once uncertainty,
+       setup and clock-to-output are taken off.
+     - low
+     - The plan gives the settling time.
      - the plan

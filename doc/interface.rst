@@ -15,7 +15,7 @@ Top-level ports
 ====================  =====  ========  ==========================================
 Port                  Dir    Clock     Meaning
 ====================  =====  ========  ==========================================
-``clk``               in               main clock, 130 MHz
+``clk``               in               main clock, 130 MHz, or 150 MHz in the 150 MHz grade
 ``rst_n``             in               reset of the ``clk`` domain, active low
 ``reg_clk``           in               register port clock, 50 MHz, asynchronous
 ``reg_rst_n``         in               reset of the ``reg_clk`` domain, active low
@@ -152,6 +152,9 @@ follows the new value.
 after reset. ``reg_rst_n`` alone leaves it unchanged. An access to it in
 the first cycles after either reset ends is carried out as for any other
 register of the ``clk`` domain.
+
+The 150 MHz grade has revision 2's function, register map and values, so
+software tells the two apart only by the speed of ``clk``.
 
 Software tells revision 2 from the top of release 1.2 by the low byte of
 the identification register (0x02 against 0x01). Release 1.2's top and the
@@ -366,7 +369,8 @@ Resets
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released
 through a two-stage synchronizer in their own domain. Each must be held low
-for at least 80 ns (four ``reg_clk`` cycles, ten ``clk`` cycles). The two
+for at least 80 ns (four ``reg_clk`` cycles, ten ``clk`` cycles at 130 MHz and twelve at
+150 MHz). The two
 resets may overlap in any way.
 
 =========================  ==================================================
@@ -440,7 +444,9 @@ The counts are those that the scan shift simulation traced in the routed
 top of this revision. A new layout can move a few flops between the top's
 ``clk`` chains but keeps them equal. In revision 2 of the wide grade, chain 17
 also holds the eight flops of ``LANE_ENABLE`` and the dispatcher's copy of it,
-647 in all, and the other top chains are unchanged.
+647 in all, and the other top chains are unchanged. The 150 MHz grade builds revision 2's
+top from its RTL and stitches it like any other layout, so its 3,842 ``clk`` flops of the top
+form six runs of 640 or 641, and a pattern still shifts in 740 cycles.
 
 Lane ports
 ----------

@@ -1476,7 +1476,8 @@ software can tell the two apart only by speed. Each lane then takes 15% more win
 in the same slot. You select it with ``make GRADE=fast``, which builds into ``build/fast/``.
 Its levels are ``mud_lane_fast``, hardened once and placed four times, and ``mud_top_fast``,
 signed off with ``signoff/mud_lane_fast.toml`` and ``signoff/mud_top_fast.toml``. Their
-limits are those of the wide grade with the period at 6.666 ns.
+limits are those of the wide grade with the period at 6.666 ns, and the lane's outline joins
+them at this grade's RTL freeze.
 
 The grade reads ``rtl/mud_pkg_fast.sv``, the lane's files as they are, and the top's files
 with the patch of revision 2 applied. make copies ``rtl/`` and ``tb/`` to ``build/fast/src/``
@@ -1550,9 +1551,10 @@ placement, while the top repairs it only once its tree is built.
 
 Every class but the SRAM reads is within 5% of the period (0.33 ns) once the lane has been
 repaired at placement. The SRAM reads meet timing only with the early SRAM clock of the lane's
-tree, which ideal clocks leave out, and the top's classes only after repair. Placed timing
-after repair is therefore within 5% of the period at both levels, and no path needs a change
-of the RTL or of the floorplan. The grade keeps every pipeline depth of revision 2. The round
+tree, which ideal clocks leave out, and the top's classes only after repair, which its flow
+runs once the tree is built. After the tree both levels meet timing, with 0.115 ns to spare
+in the lane and 0.541 ns at the top, and no path needs a change of the RTL or of the
+floorplan. The grade keeps every pipeline depth of revision 2. The round
 trip stays at 8 cycles, and the testbench measures 6,876 cycles for a 1,024-point window with
 four users, 837 for 128 points and 2 bins per cycle, as at 130 MHz.
 
@@ -1560,65 +1562,143 @@ Budgets at 6.666 ns
 ~~~~~~~~~~~~~~~~~~~
 
 Every figure that follows from the period is derived again below. The others, the port
-budgets at the top's edges among them, are the specification's and do not change.
+budgets at the top's edges among them, are the specification's and do not change. The last
+column gives the trial's figure after the tree, or the routed top's with extracted wires at
+the slow corner from the first full pass (see Full pass of the 150 MHz grade).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 37 37
+   :widths: 22 46 32
 
    * - Budget
      - At 6.666 ns
-     - Trial, after the tree
+     - Measured
    * - lane port budgets
      - The top keeps 4.2 ns of each lane port's path: its boundary register's clock-to-output
        (about 0.4 ns) and up to 600 um of buffered wire (about 1.5 ns), with about 2.3 ns for the
        skew between the trees and for wire that repair adds. The lane keeps 6.666 - 4.2 - 0.23 =
        2.236 ns for its port buffer, at most 150 um of wire and its port register. Hold counts on
-       0.1 ns after the mean clock arrival, as before.
-     - lane ports +1.14 ns; top to lane pins +3.1 ns, lane pins to the top +3.7 ns, through the
-       lane's placed views
-   * - spine hops
-     - A hop from a lane's port register to the top's boundary register, or back, has no logic.
-       The far hops are lane 0's, whose pins lie about 1.6 mm (x plus y) from the matcher. The
-       placer shares that distance between the report's two hops, lane to boundary register and
-       boundary register to matcher. Each then needs at most about 1.5 ns of buffered wire after
-       0.4 ns of clock-to-output, inside 6.436 ns.
-     - lane 0's report pins to their boundary registers +3.69 ns, boundary registers to the
-       matcher +1.45 ns
+       0.1 ns after the mean clock arrival, which the boundary register's fast clock-to-output
+       (at least 0.11 ns) gives.
+     - lane ports +1.14 ns (trial); routed top, answer registers to lane pins +4.58 ns and lane
+       pins to report registers +2.90 ns at lane 0, through the lane's views
+   * - spine hops, report
+     - The report's boundary register stands where the placer puts it between the lane's pins
+       and the matcher. For lane 0, the farthest, the two hops share about 1.6 mm (x plus y). At
+       the plan's 2.5 ns a mm, the whole distance in one hop would take (0.4 + 4.0) x 1.05 +
+       0.31 = 4.93 ns of the 6.436 ns, so either hop alone may carry it.
+     - lane 0, pins to boundary register +2.90 ns, boundary register to matcher +1.30 ns (routed)
+   * - spine hops, answer
+     - The answer starts at the tracker's read-data registers at the user-state SRAMs' pin edge,
+       at x 1,465 um, and ends at the boundary register beside the lane. Lane 0's answer pins lie
+       1.4 to 2.3 mm away. At 2.5 ns a mm the far end would miss by 0.28 ns, so the answer's
+       boundary registers must stand within about 2.1 mm of the tracker, that is at the west end
+       of lane 0's pin span or in the spine towards the elbow. The routed top is checked for it.
+     - tracker to lane 0's answer registers +3.71 ns, lanes 1 to 3 +3.30 to +4.11 ns (routed)
+   * - result word into the FIFO SRAM
+     - The tracker's result registers drive the FIFO SRAM in the corridor, at least 1.7 mm away.
+       The SRAM's write and memory enables need +0.16 to +0.56 ns of setup, so the path has
+       about 6.436 - 0.56 - 0.4 x 1.05 = 5.46 ns, about 2.1 mm of wire at 2.5 ns a mm.
+     - +3.75 ns (routed)
    * - lane SRAM read
      - The 512x64's clock-to-output is 6.42 to 6.56 ns at the slow corner, 6.74 to 6.89 ns with
-       5% derate. With about 0.35 ns of setup at the capture register and 6.436 ns in the cycle,
-       the SRAM must be clocked at least 0.8 ns before its ``rdata`` register. The SRAM's inputs
-       have negative setup (-0.2 to -0.74 ns) and start at registers, so they give that time up.
-     - SRAM clocks at 0.46 to 0.50 ns, ``rdata`` registers at about 1.59 ns, so 1.1 ns early;
-       read +0.11 ns
+       5% derate. With about 0.31 to 0.35 ns of setup at the capture register and 6.436 ns in the
+       cycle, the SRAM must be clocked at least 0.8 ns before its ``rdata`` register after
+       derates. With the late derate on the SRAM branch and the early derate on the register
+       tree, that asks for about 0.9 ns of nominal difference.
+     - SRAM clocks at 0.46 to 0.50 ns, ``rdata`` registers at about 1.59 ns, so about 1.1 ns
+       nominal and 1.0 ns after derates; read +0.11 ns (trial)
+   * - lane SRAM inputs
+     - Address, data and mask have negative setup (-0.47 to -0.97 ns), but the write and memory
+       enables need +0.16 to +0.56 ns and the read enable -0.23 to +0.24 ns. With the SRAM
+       clocked 1.1 ns early every input path has about 6.436 - 1.2 - 0.56 = 4.7 ns, so each must
+       start at a register, as every one does. The early clock also gives the inputs' hold of
+       0.22 to 0.42 ns at the fast corner.
+     - met after the tree (trial)
    * - top SRAM read
-     - The 64x64 and 256x32 give 5.13 to 5.29 ns, 5.38 to 5.56 ns with derate, which leaves about
+     - The 64x64 and 256x32 give 5.13 to 5.30 ns, 5.38 to 5.56 ns with derate, which leaves about
        0.5 ns after setup. They stay clocked with their neighbours.
-     - +0.54 ns
-   * - far lane's report and answer
-     - The round trip keeps its 8 cycles and the hops of its table in the section Match round
-       trip. The far lane's report and answer each take one cycle along the spine, as above.
-     - report +1.45 ns, answer path over +1.5 ns
+     - +0.54 ns (trial)
+   * - round trip, edge 4 to 5
+     - Three compare levels (about 3.6 ns) after a register's clock-to-output drive the user-state
+       SRAMs' address: 6.436 - (0.4 + 3.6) x 1.05 = 2.24 ns, plus the address's negative setup of
+       about 0.47 ns, leave about 2.7 ns for the address multiplexer and the wire.
+     - matcher to the SRAMs' address +1.46 ns (routed)
+   * - round trip, edge 6 to 7
+     - The loop update: two variable shifts of the error by the gains, a three-operand sum for
+       ``tau``, and the ``nu`` sum and clip beside it. Synthesis maps it at 6.666 ns, and repair
+       meets it after the tree.
+     - matcher and tracker registers into the tracker's update registers +0.90 ns (routed)
+   * - top ports
+     - The specification's budgets stay, so the time left inside the block shrinks by 1.026 ns:
+       window inputs have 6.666 - 3.1 - 0.23 = 3.336 ns, including revision 2's path from
+       ``win_valid`` and ``win_first`` to the dispatcher's lane choice, and results 2.636 ns.
+     - window inputs +1.13 ns, ``win_ready`` +2.55 ns, results +1.38 ns, ``res_ready`` +0.84 ns
+       (routed)
    * - resets
-     - ``rst_n`` and ``reg_rst_n`` are bounded to one ``clk`` period, 6.666 ns, so that every
-       synchronizer and lane sees the same release edge. In shift they keep 40 ns.
-     - recovery paths over +0.97 ns
+     - ``rst_n`` and ``reg_rst_n`` are bounded to 6.666 ns in ``func``, the shorter of the two
+       periods. No bound makes every synchronizer see the same edge, since the pins' arrivals
+       spread over a few ns, but it keeps the spread under one cycle, so that the lanes and the
+       top leave reset within about two cycles of each other. That is well inside the 8 cycles
+       in which ``win_ready`` stays low after ``rst_n`` rises. In ``shift`` the top keeps 40 ns
+       and the lane 20 ns.
+     - recovery paths over +0.97 ns (trial)
    * - crossings
-     - The register port's held words are bounded to one period of the faster clock, 6.666 ns,
-       in both modes. Each synchronizer's second stage then has a whole ``clk`` cycle to settle.
-     - met at placement
+     - The register port's held words are bounded to 6.666 ns in both modes, the period of the
+       faster clock, so that they settle before a synchronized request or acknowledge uses them,
+       at least two cycles later. Each synchronizer's first stage then has about 6.666 - 0.23 -
+       0.35 - 0.2 = 5.9 ns to settle before the second samples it, against 6.9 ns at 130 MHz.
+     - met (routed)
    * - channels and outline
-     - The lane keeps the wide lane's outline of 928.32 x 1,323 um, which the trial fills to
-       62.1% (see RTL freeze of the 150 MHz grade below). The L, the 19.2 um channels, the
-       corridor and the region beside lane 3 are then those of the wide grade.
-     - placed 62.1%, 63.3% after the tree
+     - The lane's floorplan script sizes the lane from its netlist for 62%, as in the wide grade.
+       The 150 MHz netlist has 480 cells more, and the script gives a lane of 928.32 x 1,330.56
+       um (core 924.48 x 1,323 um), two rows taller than the wide lane, with an expected
+       utilization of 61.8%. The top's box becomes 3,094.56 x 2,955.96 um (9,147,396 um2, under
+       9,333,333), the L 6.848 mm2 of the 7 mm2 slot, with the elbow at (1,540.8, 1,476.0) um
+       and the channels at 19.2 um.
+     - placed 62.1% (trial), 63.3% after the tree
    * - power and IR drop
      - Dynamic power grows with the clock, by 7.692 / 6.666 = 1.154: about 25.5 mW a lane from
        22.12 mW, and about 125 mW for the bank from 108.56 mW. Static drop grows in proportion,
        to about 0.10% in the lane and 0.10% at the top on each rail, against 1.5% a level and 3%
        together.
-     - to be measured by the sign-off command
+     - sign-off's power and IR checks (see Full pass)
+
+Full pass of the 150 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels routed with no violation and met timing in every mode and corner at their first
+full pass, without a change of the RTL, the floorplan scripts or the flow settings: the lane
+with +0.170 ns of setup at the slow corner and +0.091 ns of hold at the fast corner, the top
+with +0.634 ns and +0.104 ns, and flat timing across both levels with +0.176 ns and +0.090 ns.
+``runs/fast_grade.rst`` records the run and what it left open.
+
+RTL freeze of the 150 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's RTL is frozen at commit ``229232c``, which added ``rtl/mud_pkg_fast.sv``. No other
+RTL file changed for the grade, and the top's files are revision 2's through the committed
+patch, so the netlists of the 1-bin grade, the wide grade and revision 2 are untouched. Its
+package differs from the 1-bin grade's only in ``BINS_PER_CYCLE`` (2), as ``make
+package-check`` reports. The lane's outline at this freeze is the one that its floorplan
+script derives for 62%:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure at freeze
+     - Value
+   * - Lane outline
+     - 928.32 x 1,330.56 um (1,235,185 um2), core 924.48 x 1,323 um
+   * - Lane utilization, cells over the core less the SRAMs
+     - 61.8% expected, 62.1% placed
+   * - Top bounding box
+     - 3,094.56 x 2,955.96 um (9,147,396 um2), elbow at (1,540.8, 1,476.0) um
+   * - Top die, the L
+     - 6.848 mm2 of the 7 mm2 slot
+   * - Channels between lanes
+     - 19.2 um
 
 Known weaknesses
 ----------------

@@ -80,7 +80,9 @@ Diagnosis and fix
 No path needs a change of the RTL or of the floorplan. The SRAM reads are met by the lane's
 early SRAM clocks, which already give more than the 0.8 ns that the read needs at 6.666 ns,
 and the other classes by the flows' repair. The grade therefore keeps every pipeline depth of
-revision 2, and the lane keeps the wide lane's outline, which the trial filled to 62.1%.
+revision 2. The lane's floorplan script sized the lane from the 150 MHz netlist for 62%, as
+in the wide grade: 928.32 x 1,330.56 um, two rows taller than the wide lane, which the trial
+filled to 62.1%.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +109,68 @@ revision 2, and the lane keeps the wide lane's outline, which the trial filled t
 
 Not checked in the trial: global route, the fast corner in the lane, and flat timing across
 the levels, which need the routed layouts.
+
+Full pass
+---------
+
+Both levels then went through scan, clock trees, routing and GDS with the grade's RTL as it
+stands (``make GRADE=fast lane-final lane-views top-final``), and through the project's checks
+and the whole sign-off of each level. The routers ended with no violation at either level, and
+the flows' own routed timing at the slow corner was +0.165 ns in the lane and +0.637 ns at the
+top. The lane came out 928.32 x 1,330.56 um, and the top's box 3,094.56 x 2,955.96 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Lane
+     - Top
+   * - setup, slow corner, ``func``
+     - +0.170 ns, spectrum B's read
+     - +0.634 ns, the count SRAM's read
+   * - hold, fast corner
+     - +0.091 ns, into spectrum B's data
+     - +0.104 ns, into a count SRAM read register
+   * - setup, ``shift``
+     - +12.249 ns
+     - +4.690 ns
+   * - DRC, LVS, antennas, routing
+     - pass
+     - pass; 8 Metal2 markers inside the lanes' black boxes, not counted
+   * - static IR drop, VDD and VSS
+     - not run (see below)
+     - 0.126% and 0.081%, with each lane at no power (see below)
+   * - cells at synthesis
+     - 31,306
+     - 22,279
+   * - sign-off verdict
+     - FAIL: gatesim, power, ir and record
+     - FAIL: levels and record
+
+Flat timing across both levels (``make GRADE=fast flat-timing`` with propagated clocks and
+extracted wires) gave:
+
+.. code-block:: text
+
+    view          setup wns  setup tns  failing   hold wns   hold tns  failing    rst_n     skew
+    func_slow         0.176      0.000        0      0.263      0.000        0    3.948    0.108
+    func_fast         1.873      0.000        0      0.090      0.000        0    5.620    0.064
+    shift_slow        4.687      0.000        0      0.263      0.000        0   32.672    0.108
+    shift_fast        5.923      0.000        0      0.090      0.000        0   37.127    0.064
+
+The scan simulation shifted and captured through all 23 chains (the lane's 740, 740, 740 and
+738 flops, the top's six ``clk`` chains of 640 or 641 and its 71 ``reg_clk`` flops). The
+four-state reset simulation left no control output unknown. Both routed netlists were proved
+equivalent to their RTL, every SRAM read was registered at once (192 lane outputs, 88 used top
+outputs), the floorplan and scan check passed 58 items (lane utilization 62.1%, channels 19.2
+um, L 6.848 mm2 of the 7 mm2 slot), and both flow checks passed.
+
+The lane's run used the lane testbench as its main bench while that change was being made, and
+the testbench then checked ``scan_out`` low on the netlists as it does on the RTL. The netlists
+drive ``scan_out`` from the last flop of each chain, so every gate-level run failed, and the
+power and IR checks, which run the workload on the final netlist, could not run. The top's
+level check failed because the lane's run failed, and the top's power counted no power inside
+the lanes for the same reason. Neither level had a recorded row in ``runs/signoff.csv`` yet.
+Everything else passed at both levels: bench, coverage and mutants, equivalence, crossings,
+corners, parasitics, slack, electrical, clocks, constraints, placement, grid and goals.
