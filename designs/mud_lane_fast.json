@@ -30,22 +30,9 @@
     "sync": false
   },
   "bench": {
-    "top": "mud_tb",
+    "top": "tb_lane",
     "files": [
-      "rtl/mud_sync.sv",
-      "rtl/mud_sram_64x64.sv",
-      "rtl/mud_sram_256x32.sv",
-      "rtl/mud_spine_relay.sv",
-      "build/fast/src/rtl/mud_dispatch.sv",
-      "rtl/mud_matcher.sv",
-      "rtl/mud_tracker.sv",
-      "rtl/mud_result_fifo.sv",
-      "rtl/mud_reg_port.sv",
-      "build/fast/src/rtl/mud_regs.sv",
-      "build/fast/src/rtl/mud_top.sv",
-      "build/fast/src/tb/mud_tb_pkg.sv",
-      "build/fast/src/tb/mud_tb_case_pkg.sv",
-      "build/fast/src/tb/mud_tb.sv"
+      "tests/lane/tb_lane.sv"
     ],
     "inc": [],
     "data": [
@@ -56,20 +43,14 @@
       "FUNCTIONAL"
     ],
     "timescale": "1ns/1ps",
-    "instance": "dut.g_lane[0].u_lane",
     "plusargs": [
-      "+test=workload",
-      "+test=sf_sweep",
-      "+test=busy_channel",
-      "+test=unmatched",
-      "+test=halfstep",
-      "+test=silence",
-      "+test=backpressure",
-      "+test=reg_traffic",
-      "+test=framing",
-      "+test=reset_alone",
-      "+test=reset_min +seed=3",
-      "+test=lane_enable"
+      "+case=lane_workload",
+      "+case=lane_users",
+      "+case=lane_stop",
+      "+case=lane_reset",
+      "+case=lane_trailing",
+      "+case=lane_tags",
+      "+case=lane_edges"
     ]
   },
   "spec": "doc/interface.rst",

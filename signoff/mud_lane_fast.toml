@@ -10,13 +10,6 @@ gds = "build/fast/mud_lane/results/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# The top's SRAMs, for the testbench, which runs the lane inside the whole top
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/fast/mud_lane.func.sdc"]
@@ -66,10 +59,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
-
-# The lane's own testbench: drives the lane's ports directly, including beats that the
-# top's dispatcher never sends, against reports computed by the reference model
-[[extra_bench]]
-top = "tb_lane"
-files = ["tests/lane/tb_lane.sv"]
-plusargs = ["+case=lane_users", "+case=lane_stop", "+case=lane_reset", "+case=lane_trailing", "+case=lane_tags"]

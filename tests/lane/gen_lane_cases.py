@@ -33,6 +33,7 @@ class Window:
     killed: bool = False
     reset_before: bool = False
     idle_before: bool = False
+    users_lowered: int = 0
 
 
 @dataclass
@@ -43,6 +44,7 @@ class Run:
     windows: list
     leading: int = 0
     hold_ready: int = 0
+    sustained: bool = False
 
 
 def descriptor(window):
@@ -71,7 +73,8 @@ def expected_reports(window, run, i_samples, q_samples, rng):
     re, im = lane.spectrum(i_samples, q_samples, window.sf, window.freq)
     reports = []
     answers = []
-    steps = lane.window_reports(re, im, window.sf, run.threshold, run.users)
+    users = window.users_lowered or run.users
+    steps = lane.window_reports(re, im, window.sf, run.threshold, users)
     try:
         report = next(steps)
         while True:
@@ -114,6 +117,109 @@ def random_answers(rng, waited_every=0):
         waited = bool(waited_every and rank % waited_every == 1)
         answers.append((matched, waited))
     return answers
+
+
+def fraction(m0, minus, plus):
+    numerator = plus - minus
+    denominator = 2 * (2 * m0 - minus - plus)
+    if denominator == 0:
+        return 0
+    value = 16 * abs(numerator) // denominator
+    return max(-8, min(7, -value if numerator < 0 else value))
+
+
+def peak_of(sf, freq, tones):
+    i_samples, q_samples = window_samples(sf, freq, tones)
+    re, im = lane.spectrum(i_samples, q_samples, sf, freq)
+    return re, im, lane.search(lane.magnitude(re, im))
+
+
+def swapped_magnitude(larger_first, a, b):
+    larger, smaller = (a, b) if larger_first else (b, a)
+    return larger + (smaller >> 1)
+
+
+def close_part_windows(rng, seq):
+    """SF7 windows of one tone on a whole bin, each with a peak whose I and Q parts lie so close
+    that inverting one of their low bits in the comparison of the magnitude changes m0. Peaks lie
+    in the lower and the upper half of the spectrum, whose bins travel in different elements of
+    a memory word."""
+    wanted = {(half, part, bit) for half in (0, 1) for part in (0, 1) for bit in (0, 1, 2)}
+    windows = []
+    for _ in range(40):
+        if not wanted:
+            break
+        half = min(wanted)[0]
+        bin_index = int(rng.integers(0, 64)) + 64 * half
+        freq = int(rng.integers(0, 1 << 20))
+
+        def parts(phase):
+            re, im, peak = peak_of(7, freq, [Tone(float(bin_index), 6000.0, phase)])
+            return abs(int(re[bin_index])), abs(int(im[bin_index])), peak
+
+        # Find where |I| and |Q| cross, then step through each crossing finely
+        coarse = np.arange(0.0, 2 * np.pi, 0.01)
+        difference = [parts(phase)[0] - parts(phase)[1] for phase in coarse]
+        best = None
+        for index in range(len(coarse)):
+            if np.sign(difference[index]) == np.sign(difference[index - 1]):
+                continue
+            for phase in np.arange(coarse[index - 1], coarse[index - 1] + 0.01, 0.0002):
+                a, b, peak = parts(phase)
+                if peak.bin != bin_index:
+                    continue
+                normal = swapped_magnitude(a > b, a, b)
+                covered = set()
+                for part, bit in [(part, bit) for part in (0, 1) for bit in (0, 1, 2)]:
+                    flipped = (a ^ (1 << bit)) > b if part == 0 else a > (b ^ (1 << bit))
+                    if swapped_magnitude(flipped, a, b) != normal:
+                        covered.add((half, part, bit))
+                covered &= wanted
+                if covered and (best is None or len(covered) > len(best[1])):
+                    best = (phase, covered)
+        if best is None:
+            continue
+        wanted -= best[1]
+        windows.append(Window(sf=7, channel=int(rng.integers(0, 8)), freq=freq, seq=seq + len(windows),
+                              half=0, tag=len(windows) % 2, tones=[Tone(float(bin_index), 6000.0, best[0])],
+                              answers=random_answers(rng)))
+    if wanted:
+        raise SystemExit(f"no close I and Q parts found for {sorted(wanted)}")
+    return windows
+
+
+def fraction_edge_windows(rng, seq, tag):
+    """SF7 windows of one tone between bins, each with a peak whose fraction moves when one of
+    the low four bits of a neighbour's magnitude is set or cleared."""
+    wanted = {(side, bit, value) for side in (0, 1) for bit in range(4) for value in (0, 1)}
+    windows = []
+    for _ in range(20000):
+        if not wanted:
+            break
+        freq = int(rng.integers(0, 1 << 20))
+        tone = Tone(float(rng.integers(0, 128) + rng.uniform(0.05, 0.95)), 6000.0,
+                    float(rng.uniform(0, 2 * np.pi)))
+        re, im, peak = peak_of(7, freq, [tone])
+        magnitudes = lane.magnitude(re, im)
+        minus = int(magnitudes[(peak.bin - 1) % 128])
+        plus = int(magnitudes[(peak.bin + 1) % 128])
+        covered = set()
+        for side, bit, value in wanted:
+            neighbour = plus if side else minus
+            if (neighbour >> bit) & 1 == value:
+                continue
+            changed = neighbour ^ (1 << bit)
+            moved = fraction(peak.magnitude, minus, changed) if side else fraction(peak.magnitude, changed, plus)
+            if moved != peak.fraction:
+                covered.add((side, bit, value))
+        if covered:
+            wanted -= covered
+            windows.append(Window(sf=7, channel=int(rng.integers(0, 8)), freq=freq, seq=seq + len(windows),
+                                  half=1, tag=(tag + len(windows)) % 2, tones=[tone],
+                                  answers=random_answers(rng)))
+    if wanted:
+        raise SystemExit(f"no fraction edge found for {sorted(wanted)}")
+    return windows
 
 
 def build_runs():
@@ -186,6 +292,28 @@ def build_runs():
                tones=random_tones(rng, 7, 3, 6000.0), noise=40.0, answers=random_answers(rng)),
     ]
     runs.append(Run("lane_tags", threshold=0, users=3, windows=windows))
+
+    # A sustained stream of four-user windows at SF10 and SF7 with uncontended answers, for the
+    # lane's throughput and its activity
+    windows = []
+    for index, sf in enumerate([10, 7, 7, 10, 7, 7, 10, 7, 7]):
+        windows.append(Window(
+            sf=sf, channel=index % 8, freq=int(rng.integers(0, 1 << 20)), seq=1000 + index,
+            half=index % 2, tag=index % 2,
+            tones=random_tones(rng, sf, 4, 6000.0, near_half=index % 3 == 1), noise=40.0,
+            answers=random_answers(rng)))
+    runs.append(Run("lane_workload", threshold=1024, users=4, windows=windows, sustained=True))
+
+    # Edges of the search arithmetic, USERS lowered in the middle of a window, and more than 16
+    # windows, so that bit 4 of sts_windows is set
+    windows = close_part_windows(rng, 2000)
+    windows += fraction_edge_windows(rng, 2100, len(windows))
+    windows.append(Window(
+        sf=8, channel=5, freq=int(rng.integers(0, 1 << 20)), seq=2200, half=0, tag=len(windows) % 2,
+        tones=random_tones(rng, 8, 4, 6000.0), noise=40.0, answers=random_answers(rng), users_lowered=2))
+    if len(windows) <= 16:
+        raise SystemExit(f"lane_edges has {len(windows)} windows, not more than 16")
+    runs.append(Run("lane_edges", threshold=1024, users=4, windows=windows))
     return runs
 
 
@@ -194,6 +322,7 @@ def write_run(run, folder):
     reports = []
     answers = []
     cycles = []
+    users_change = (0, 0)
     for _ in range(run.leading):
         beats.append((0, 0, 0x5A5A5A5A00000000 | len(beats)))
     for window in run.windows:
@@ -218,6 +347,14 @@ def write_run(run, folder):
             print(f"{run.name}: window {window.seq} SF{window.sf}: cut by a reset")
             continue
         window_reports, window_answers = expected_reports(window, run, i_samples, q_samples, rng)
+        if window.users_lowered:
+            # The lane is told after the answer to the last report that the lower limit allows
+            full = Run(run.name, run.threshold, run.users, [])
+            more = expected_reports(Window(**{**window.__dict__, "users_lowered": 0}), full, i_samples, q_samples,
+                                    np.random.default_rng(0))[0]
+            if len(more) <= window.users_lowered or len(window_reports) != window.users_lowered:
+                raise SystemExit(f"{run.name}: window {window.seq} does not stop on the lowered USERS")
+            users_change = (len(reports) + window.users_lowered - 1, window.users_lowered)
         reports += window_reports
         answers += window_answers
         cycles.append(len(window_reports) | (window.sf << 8) | (window.tag << 12))
@@ -234,7 +371,8 @@ def write_run(run, folder):
     dump("reports", reports, 14)
     dump("answers", answers, 8)
     dump("windows", cycles, 4)
-    dump("info", [len(beats), len(reports), len(processed), run.threshold, run.users, run.hold_ready], 8)
+    dump("info", [len(beats), len(reports), len(processed), run.threshold, run.users, run.hold_ready,
+                  int(run.sustained), *users_change], 8)
 
 
 def main():

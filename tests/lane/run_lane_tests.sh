@@ -30,7 +30,7 @@ verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-TI
 
 total_passed=0
 total_failed=0
-for case in lane_users lane_stop lane_reset lane_trailing lane_tags; do
+for case in lane_workload lane_users lane_stop lane_reset lane_trailing lane_tags lane_edges; do
   echo "running $case"
   "$build/tb_lane" +case=$case | tee "$build/$case.log" | grep -E "FAIL|FIGURE|passed" || true
   line=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$build/$case.log" || echo "0 passed, 1 failed")

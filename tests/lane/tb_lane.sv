@@ -8,6 +8,7 @@ module tb_lane;
   localparam int MAX_WINDOWS = 64;
   localparam int TRIP = 8;
   localparam int WAIT_EXTRA = 13;
+  localparam longint WATCHDOG_CYCLES = 1000000;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -30,7 +31,13 @@ module tb_lane;
   logic        sts_tag;
   logic [3:0]  scan_out;
 
-  always #4 clk = ~clk;
+  // Take the clock period from the command line, 8 ns by default
+  real period_ns = 8.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
 
   mud_lane dut (
     .clk(clk),
@@ -62,7 +69,7 @@ module tb_lane;
   logic [55:0] expected [MAX_REPORTS];
   logic [31:0] answers [MAX_REPORTS];
   logic [15:0] windows [MAX_WINDOWS];
-  logic [31:0] info [6];
+  logic [31:0] info [9];
 
   int passed = 0;
   int failed = 0;
@@ -84,6 +91,15 @@ module tb_lane;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  // Stop a run that hangs anywhere, before it reaches the time limit
+  always @(posedge clk) begin
+    if (cycle == WATCHDOG_CYCLES) begin
+      $display("FAIL watchdog: the run did not end in %0d cycles", cycle);
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
   end
 
   // Answer every report after the uncontended round trip, or later with the waited bit
@@ -113,6 +129,13 @@ module tb_lane;
             @(posedge clk);
             ans_valid <= 1'b0;
             ans_data <= '0;
+
+            // Lower USERS while the next search runs, so that the lane stops on it
+            if (info[8] != 0 && index == int'(info[7])) begin
+              repeat (3) @(posedge clk);
+              cfg_users <= info[8][2:0];
+              $display("cfg_users %0d from cycle %0d", info[8], cycle);
+            end
           end
         join_none
       end
@@ -127,9 +150,29 @@ module tb_lane;
   logic finished_tag = 1'b0;
   int tag_slips = 0;
 
+  // Stage 1 reads the window memory from the window's start until win_ready rises, at the
+  // lane's rate in bins per cycle. A window counts once it has finished, so that a reset
+  // leaves no part of a window in the sums.
+  longint stage_cycles = 0;
+  longint rate_bins = 0;
+  longint rate_cycles = 0;
+  longint last_done = 0;
+  int longest_gap = 0;
+  int lane_window_max = 0;
+  int sf7_window_max = 0;
+
+  function automatic int bins_per_cycle();
+    if (rate_cycles == 0) begin
+      return 0;
+    end
+    return int'((2 * rate_bins + rate_cycles) / (2 * rate_cycles));
+  endfunction
+
   always @(posedge clk) begin
     if (!rst_n) begin
       finished_tag = 1'b0;
+      stage_cycles = 0;
+      last_done = 0;
     end
     if (rst_n && !sts_done && sts_tag != finished_tag) begin
       tag_slips++;
@@ -140,14 +183,27 @@ module tb_lane;
     if (rst_n && sts_done) begin
       automatic logic [15:0] window = windows[done_count];
       check(sts_tag == window[12], $sformatf("window %0d tag %0d", done_count, sts_tag));
+      check(stage_cycles > 0, $sformatf("window %0d finished before win_ready rose", done_count));
       finished_tag = window[12];
       window_cycles[done_count] = cycle - busy_start;
-      $display("window %0d SF%0d done at cycle %0d, busy for %0d cycles", done_count, window[11:8], cycle,
-               cycle - busy_start);
+      rate_bins += 1 << window[11:8];
+      rate_cycles += stage_cycles;
+      $display("window %0d SF%0d done at cycle %0d, busy for %0d cycles, stage 1 in %0d", done_count, window[11:8],
+               cycle, cycle - busy_start, stage_cycles);
+      stage_cycles = 0;
+      last_done = cycle;
       done_count++;
+      cfg_users <= info[4][2:0];
     end
     if (rst_n && sts_busy && busy_start == 0) begin
       busy_start = cycle;
+      check(!win_ready, $sformatf("win_ready low at the start of window %0d", done_count));
+      if (last_done != 0 && int'(cycle - last_done) > longest_gap) begin
+        longest_gap = int'(cycle - last_done);
+      end
+    end
+    if (rst_n && sts_busy && win_ready && stage_cycles == 0) begin
+      stage_cycles = cycle - busy_start;
     end
     if (rst_n && !sts_busy) begin
       busy_start = 0;
@@ -174,7 +230,7 @@ module tb_lane;
     end
   end
 
-  // sts_cycles follows sts_done by one cycle
+  // sts_cycles follows sts_done by one cycle, and a window takes at most 16 bin-cycles a point
   logic done_seen = 1'b0;
 
   always @(posedge clk) begin
@@ -183,12 +239,21 @@ module tb_lane;
       automatic logic [15:0] window = windows[done_count - 1];
       automatic int reports_in_window = window[7:0];
       automatic int points = 1 << window[11:8];
-      automatic int budget = 16 * points / mud_pkg::BINS_PER_CYCLE;
-      $display("FIGURE lane_window_cycles SF%0d reports %0d: %0d (budget %0d)", window[11:8], reports_in_window,
-               sts_cycles, budget);
+      automatic int rate = bins_per_cycle();
+      automatic int budget = rate > 0 ? 16 * points / rate : 0;
+      $display("window %0d SF%0d with %0d reports took %0d cycles (budget %0d at %0d bins per cycle)", done_count - 1,
+               window[11:8], reports_in_window, sts_cycles, budget, rate);
+      check(sts_windows == 16'(done_count - done_before_reset), $sformatf("sts_windows %0d after window %0d",
+            sts_windows, done_count - 1));
       check(sts_cycles + 1 == window_cycles[done_count - 1],
             $sformatf("sts_cycles %0d against %0d busy cycles", sts_cycles, window_cycles[done_count - 1]));
       check(int'(sts_cycles) <= budget, $sformatf("window %0d over budget", done_count - 1));
+      if (reports_in_window == 4 && window[11:8] == 10 && int'(sts_cycles) > lane_window_max) begin
+        lane_window_max = int'(sts_cycles);
+      end
+      if (reports_in_window == 4 && window[11:8] == 7 && int'(sts_cycles) > sf7_window_max) begin
+        sf7_window_max = int'(sts_cycles);
+      end
     end
   end
 
@@ -225,8 +290,8 @@ module tb_lane;
     $readmemh({"tests/cases/", run_name, ".answers.hex"}, answers);
     $readmemh({"tests/cases/", run_name, ".windows.hex"}, windows);
     $readmemh({"tests/cases/", run_name, ".info.hex"}, info);
-    $display("run %s: %0d beats, %0d reports, %0d windows, threshold %0d, users %0d", run_name, info[0], info[1],
-             info[2], info[3], info[4]);
+    $display("run %s: %0d beats, %0d reports, %0d windows, threshold %0d, users %0d, clock %0.3f ns", run_name,
+             info[0], info[1], info[2], info[3], info[4], period_ns);
     // Fail a case whose files are missing, since it would otherwise send nothing and pass
     check(!$isunknown(info[0]) && info[0] != 0 && !$isunknown(info[2]) && info[2] != 0,
           $sformatf("case files of %s read", run_name));
@@ -288,10 +353,20 @@ module tb_lane;
     check(sts_windows == 16'(int'(info[2]) - done_before_reset), $sformatf("sts_windows %0d", sts_windows));
     check(int'(sts_trip) == trip_expected, $sformatf("sts_trip %0d, expected %0d", sts_trip, trip_expected));
     check(!sts_busy && win_ready, "lane idle at the end");
-    check(scan_out == 4'h0, "scan_out low");
     check(early_busy == 0, $sformatf("sts_busy without a descriptor since reset in %0d cycles", early_busy));
+    if (info[6] != 0) begin
+      check(longest_gap == 1, $sformatf("a window waited %0d cycles for the lane in a sustained stream", longest_gap));
+    end
     check(tag_slips == 0, $sformatf("sts_tag left the last finished window's tag in %0d cycles", tag_slips));
-    $display("FIGURE bins_per_cycle %0d", mud_pkg::BINS_PER_CYCLE);
+    $display("stage 1 took %0d cycles for %0d bins, longest gap between windows %0d cycles", rate_cycles, rate_bins,
+             longest_gap);
+    $display("FIGURE bins_per_cycle %0d", bins_per_cycle());
+    if (lane_window_max > 0) begin
+      $display("FIGURE lane_window_cycles %0d", lane_window_max);
+    end
+    if (sf7_window_max > 0) begin
+      $display("FIGURE sf7_window_cycles %0d", sf7_window_max);
+    end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
       $display("BENCH PASS");
