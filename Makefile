@@ -39,7 +39,7 @@ cases:
 
 # Lane unit test against the model
 lane-test:
-	tests/lane/run_lane_tests.sh $(if $(filter wide fast,$(GRADE)),2)
+	LANE_BUILD=$(BUILD_ROOT)/lane_rtl tests/lane/run_lane_tests.sh $(if $(filter wide fast,$(GRADE)),2)
 
 # Testbench, coverage and mutants on the RTL, through the sign-off command
 lane-bench:
@@ -87,8 +87,9 @@ wide-test:
 
 # The 150 MHz grade's checks in CI, started beside the other two: its testbench, coverage and
 # mutants, both levels through routing with the early sign-off, flow, floorplan, scan and
-# SRAM-read checks, equivalence and flat timing. The rest of its checks run in make signoff.
-FAST_CHECKS = lane-test lane-bench top-bench lane-place lane-report lane-early lane-final lane-views lane-flow-check \
+# SRAM-read checks, equivalence and flat timing. The lane unit test at 2 bins per cycle runs in
+# the wide grade's checks, on the same lane RTL. The rest of its checks run in make signoff.
+FAST_CHECKS = lane-bench top-bench lane-place lane-report lane-early lane-final lane-views lane-flow-check \
   top-place top-report top-early top-check top-final top-flow-check lane-sram-check top-sram-check \
   lane-equivalence top-equivalence flat-timing
 

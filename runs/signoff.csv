@@ -16,6 +16,22 @@ mud_lane,setup_slack_ns,0.792809
 mud_lane,synth_cells,22339
 mud_lane,timed_endpoints,19282
 mud_lane,wire_length_um,1.26501e+06
+mud_lane_fast,bench_bins_per_cycle,2
+mud_lane_fast,bench_lane_window_cycles,6873
+mud_lane_fast,bench_sf7_window_cycles,833
+mud_lane_fast,cell_area_um2,499067
+mud_lane_fast,core_area_um2,1.22309e+06
+mud_lane_fast,die_area_um2,1.23519e+06
+mud_lane_fast,excepted_endpoints,5930
+mud_lane_fast,exceptions,7
+mud_lane_fast,hold_slack_ns,0.090555
+mud_lane_fast,max_delays_ns,26.666
+mud_lane_fast,period_ns,6.666
+mud_lane_fast,power_mw,37.7941
+mud_lane_fast,setup_slack_ns,0.170162
+mud_lane_fast,synth_cells,31306
+mud_lane_fast,timed_endpoints,21389
+mud_lane_fast,wire_length_um,1.63701e+06
 mud_lane_wide,bench_bins_per_cycle,2
 mud_lane_wide,bench_lane_window_cycles,6876
 mud_lane_wide,bench_match_round_trip_cycles,8
@@ -52,6 +68,24 @@ mud_top,sf7_window_bin_cycles,1493
 mud_top,synth_cells,22270
 mud_top,timed_endpoints,28683
 mud_top,wire_length_um,2.2343e+06
+mud_top_fast,bench_bins_per_cycle,2
+mud_top_fast,bench_lane_window_cycles,6876
+mud_top_fast,bench_match_round_trip_cycles,8
+mud_top_fast,bench_sf7_window_cycles,837
+mud_top_fast,bench_three_lane_workload_cycles,71510
+mud_top_fast,cell_area_um2,511265
+mud_top_fast,core_area_um2,9.11268e+06
+mud_top_fast,die_area_um2,9.1474e+06
+mud_top_fast,excepted_endpoints,11884
+mud_top_fast,exceptions,15
+mud_top_fast,hold_slack_ns,0.10395
+mud_top_fast,max_delays_ns,46.666
+mud_top_fast,period_ns,6.666
+mud_top_fast,power_mw,173.995
+mud_top_fast,setup_slack_ns,0.634417
+mud_top_fast,synth_cells,22279
+mud_top_fast,timed_endpoints,28732
+mud_top_fast,wire_length_um,2.34036e+06
 mud_top_wide,bench_bins_per_cycle,2
 mud_top_wide,bench_lane_window_cycles,6876
 mud_top_wide,bench_match_round_trip_cycles,8
