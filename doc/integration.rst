@@ -163,6 +163,67 @@ its own hand-off folder: positions from its ``pin_map.csv`` and abstract,
 the clock arrivals from the headers of its resolved constraints, and the
 lane slacks from its ``lane_budgets.csv``.
 
+The 150 MHz grade
+-----------------
+
+The 150 MHz grade has revision 2's function, ports, register map and values, and runs
+``clk`` at 6.666 ns (150 MHz) instead of 7.692 ns, so each lane takes 15% more windows a
+second. Your software cannot tell it from revision 2 except by speed: the identification
+register reads 0x4D554402 and register 0x0004 reads 0x00400402 in both. Build its views
+with::
+
+    make GRADE=fast grade-handoff
+
+This writes them into ``build/fast/handoff/``, with the same files as every other folder,
+and reads each one back. What differs for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Revision 2
+     - 150 MHz grade
+   * - ``clk``
+     - 7.692 ns, 0.23 ns setup uncertainty
+     - 6.666 ns, 0.23 ns setup uncertainty
+   * - bounding box
+     - 3,094.56 x 2,940.84 um
+     - 3,094.56 x 2,955.96 um (9,147,396 um2)
+   * - notch
+     - above y = 1,468.8 um, right of x = 1,540.8 um
+     - above y = 1,476.0 um, right of x = 1,540.8 um
+   * - L
+     - 6.813 mm2
+     - 6.848 mm2
+   * - lanes
+     - 928.32 x 1,323 um
+     - 928.32 x 1,330.56 um, built from the same RTL at 6.666 ns
+   * - window pins
+     - along the notch's inner edge at y = 1,468.8 um
+     - along the notch's inner edge at y = 1,476.0 um
+   * - top scan chains 16 to 21
+     - 639 or 640, chain 17 647
+     - 640 or 641
+   * - minimum reset
+     - 80 ns, ten ``clk`` cycles
+     - 80 ns, twelve ``clk`` cycles
+   * - power on the workload
+     - 108.56 mW
+     - at most 174.0 mW (see below)
+
+The port budgets at the block's edges are the specification's at both speeds: 3.1 ns on the
+window input and ``win_ready``, 3.8 ns on the results, 9 ns on the register port. At 6.666 ns
+your stager and fabric therefore keep the same time outside the block, and the block keeps
+1.026 ns less inside. Read the pin positions of this grade from its own ``pin_map.csv``, since
+the taller lanes move the window pins and the spine.
+
+The sign-off counts each lane at the power of the lane's own sign-off run, which at this
+grade is the lane testbench's sustained workload with the lane busy throughout (37.79 mW a
+lane). The 174.0 mW of the bank is therefore an upper bound on the top testbench's workload,
+and the static drops that follow from it, 0.155% in the lane and 0.126% at the top on
+``VDD`` and 0.083% and 0.081% on ``VSS``, are upper bounds too.
+
 The 1-bin grade
 ---------------
 

@@ -5,41 +5,55 @@ Chickadee-MUD is built in two grades from the same sources. The 1-bin grade runs
 at 1 bin per cycle. The wide grade runs it at the planned 2 bins per cycle, so a window
 takes about half the cycles, in lanes of 928.32 x 1,323 um instead of 878.4 x 1,209.6 um.
 Revision 2 of the wide grade's top adds the register ``LANE_ENABLE`` by an ECO on the
-signed-off layout of release 1.2, and it is the design that the SoC integrates. Its targets
-and figures stand on the repository's front page (the README).
+signed-off layout of release 1.2, and it is the design that the SoC integrates. The 150 MHz
+grade builds revision 2's function from its RTL with ``clk`` at 6.666 ns. The targets and
+figures of revision 2 and of the 150 MHz grade stand on the repository's front page (the
+README).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 20 20 20 20 20
 
    * -
      - 1-bin grade
      - Wide grade
      - Revision 2 of the wide top
+     - 150 MHz grade
    * - make value
      - ``GRADE=1bin``, the default
      - ``GRADE=wide``
      - ``GRADE=wide ECO=lane_enable``
+     - ``GRADE=fast``
    * - bins per cycle
      - 1
      - 2
      - 2
+     - 2
+   * - ``clk``
+     - 7.692 ns
+     - 7.692 ns
+     - 7.692 ns
+     - 6.666 ns
    * - build folder
      - ``build/``
      - ``build/wide/``
      - ``build/wide/mud_top_eco/``
+     - ``build/fast/``
    * - hand-off views
      - ``build/handoff/``
      - ``build/wide/handoff/``
      - ``build/wide/mud_top_eco/handoff/``
+     - ``build/fast/handoff/``
    * - sign-off configurations
      - ``signoff/mud_lane.toml``, ``signoff/mud_top.toml``
      - ``signoff/mud_lane_wide.toml``, ``signoff/mud_top_wide.toml``
      - ``signoff/mud_top_wide_eco.toml``, with the wide lane's
-   * - state at release 1.3
+     - ``signoff/mud_lane_fast.toml``, ``signoff/mud_top_fast.toml``
+   * - state
      - not signed off
      - signed off
      - signed off
+     - signed off at the release bars at 795ff61, before a release run
 
 The package ``rtl/mud_pkg_wide.sv`` sets ``BINS_PER_CYCLE`` to 2 for the wide grade. Every
 other source, constraint and script is shared, and each grade has its own design files,
@@ -413,6 +427,25 @@ Detailed routing ends without a violation at both levels.
 deck finds no violation in either level's GDS. The top's drc lists 8 Metal2 markers inside
 the lanes, of the same kind as the 1-bin top's 24 and also uncounted, and ``make GRADE=wide
 top-window-drc`` finds none of them in the merged GDS (run record Release 1.2).
+
+The 150 MHz grade
+-----------------
+
+The 150 MHz grade is built with ``make GRADE=fast`` into ``build/fast/``. It reads
+``rtl/mud_pkg_fast.sv``, which differs from the 1-bin grade's package only in
+``BINS_PER_CYCLE``, the lane's RTL as it is, the top's RTL with revision 2's patch applied,
+and its own constraints in ``constraints/fast/``. Its layout scripts and settings are the wide
+grade's, and its lane is sized by the same floorplan script from its own netlist, which
+gives 928.32 x 1,330.56 um. The plan's section 150 MHz grade derives its budgets, and the
+run record 150 MHz grade records its trial, full pass and sign-off.
+
+Its lane is judged by the lane's own testbench, which drives the lane's ports and catches 26
+of 30 mutants and 18 of 20 in the control draw. The top testbench cannot reach the lane's bar,
+because the lane's remaining survivors are proved invisible from the top, and it runs in the
+top's sign-off with the lanes' RTL inside. Each lane's power is therefore that of the lane
+testbench's sustained workload, in which the lane is busy throughout (37.79 mW), and the top
+counts every lane at that figure, so its 174.0 mW for the bank is an upper bound for the top
+testbench's workload.
 
 Release history
 ---------------

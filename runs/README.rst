@@ -675,3 +675,24 @@ fix.
      -
      -
      - ``fast_grade.rst``
+   * - lane
+     - 150 MHz grade, full pass, lane testbench as the main bench, sign-off at the release
+       bars at 795ff61, verdict PASS
+     - GDS
+     - +0.170
+     - 0
+     - +0.091 fast
+     - 2 tracks on 2 edges, no edge short
+     - 0
+     - 1.235 mm2, 62.1% placed
+     - ``fast_grade.rst``
+   * - top
+     - 150 MHz grade, full pass, sign-off at the release bars at 795ff61, verdict PASS
+     - GDS
+     - +0.634
+     - 0
+     - +0.104 fast
+     - 18 tracks on 18 edges, no edge short
+     - 0
+     - L 6.85 mm2
+     - ``fast_grade.rst``

@@ -174,3 +174,45 @@ level check failed because the lane's run failed, and the top's power counted no
 the lanes for the same reason. Neither level had a recorded row in ``runs/signoff.csv`` yet.
 Everything else passed at both levels: bench, coverage and mutants, equivalence, crossings,
 corners, parasitics, slack, electrical, clocks, constraints, placement, grid and goals.
+
+Sign-off
+--------
+
+The lane testbench became the lane's main bench (commit 6a6180f), without the check of
+``scan_out``, which the specification leaves free in functional mode. Both levels were then
+signed off on the full pass's layouts, first with ``--record``, which wrote their figures to
+``runs/signoff.csv``, and then at the release bars at commit 795ff61, which compared every
+figure with those rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Run
+     - ``mud_lane_fast``
+     - ``mud_top_fast``
+   * - with ``--record``
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+   * - at the release bars
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+   * - mutants, main bench
+     - 26 of 30, 18 of 20 (lane testbench)
+     - 29 of 30, 18 of 20 (top testbench)
+   * - coverage, lines and branches
+     - 99.7%, 97.7%
+     - 99.7%, 98.5%
+   * - power on the workload, typical corner
+     - 37.79 mW, the lane busy throughout
+     - 174.0 mW, every lane at the lane's figure
+   * - static IR drop, VDD and VSS
+     - 0.155%, 0.083%
+     - 0.126%, 0.081%
+
+The lane's survivors are mutants 24, 26, 28 and 31 of the default draw and 93 and 111 of the
+control draw. Each is proved equivalent on the same lane RTL in ``tests/mutants/``
+(``runs/mutant_proofs.rst``). The top's drc lists 8 Metal2 markers inside the lanes' black
+boxes (4 M2.a, 4 M2.b), which it does not count; ``make GRADE=fast top-window-drc`` found none
+of them in the merged GDS and all 8 in the sign-off's own copy, as in the other grades.
+``make GRADE=fast grade-handoff`` built the views and read back 24 of 24.

@@ -236,6 +236,13 @@ register file and the top's wiring: each directory that holds one of those modul
 the revision-2 draws name, was run with the revision-2 sources (grade ``eco`` in
 ``survivors.csv``).
 
+The 150 MHz grade has the wide lane's RTL and revision 2's top, with a package that differs
+only in its title, so the sign-off command draws the same mutants. Its survivors at its
+sign-off at 795ff61 were those of the wide lane's default draw under the lane testbench (24,
+26, 28, 31, 93 and 111) and those of revision 2's (9, 104 and 108). ``survivors.csv`` lists
+them under ``mud_lane_fast`` and ``mud_top_fast`` with the same directories and grades, so
+``make mutant-proofs`` answers them by the same runs and adds none.
+
 Lemmas
 ------
 

@@ -11,7 +11,9 @@ through a request/acknowledge register port on its own clock. The lane `mud_lane
 hardened once and placed four times under the L-shaped top `mud_top`. The block is built in
 two grades from the same sources, the 1-bin grade (1 bin per cycle) and the wide grade (2
 bins per cycle). The SoC integrates revision 2 of the wide grade's top, `mud_top_wide_eco`,
-which adds the register `LANE_ENABLE` by an ECO on the signed-off layout.
+which adds the register `LANE_ENABLE` by an ECO on the signed-off layout. The 150 MHz grade
+(`GRADE=fast`) builds revision 2's function from its RTL at 6.666 ns, for 15% more windows a
+second in the same slot.
 
 <img src="runs/mud_top_wide_eco_routed.png" width="300" alt="Routed revision 2 of the wide grade's top: four lanes, the spine and the region beside lane 3">
 
@@ -22,34 +24,38 @@ SIGNOFF_ARGS=--record` on a clean clone of **d003048**, the wide grade's sign-of
 repeated at **8f74e31**, see `runs/release_1_4.rst`), whose layouts equal those of release
 1.3 by DEF MD5 and whose record check found every figure equal to `runs/signoff.csv`. The
 run column names the release that first recorded the figure: 1.2 at 105a07d or 1.3 at
-bf97d93. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
-uncertainty unless the row says otherwise.
+bf97d93. The 150 MHz grade's figures come from its first full pass: both levels built by
+`make GRADE=fast` from the sources of **795ff61** (no source, constraint or layout script of
+the grade changed after 4c710e0) and signed off at the release bars at 795ff61, with the
+project's checks on the same layouts (`runs/fast_grade.rst`). Timing is at the slow corner
+(1.08 V, 125 C) with 5% OCV and the specification's uncertainty unless the row says
+otherwise.
 
-| Target | Specification | Revision 2 of the wide grade | Run |
-|---|---|---|---|
-| Main clock, setup | 130 MHz (7.692 ns), 0.23 ns uncertainty | lane +0.857 ns, top +0.452 ns, TNS 0 at both | sign-off, lane 1.2, top 1.3 |
-| Main clock, hold | 0.05 ns uncertainty, fast corner | lane +0.105 ns, top +0.096 ns | sign-off, lane 1.2, top 1.3 |
-| Flat timing across both levels | both modes, extracted parasitics | functional setup +0.370 ns (slow) and hold +0.081 ns (fast), shift setup +5.576 ns, skew at the lane boundaries 0.100 ns | `make GRADE=wide ECO=lane_enable flat-timing`, 1.3 |
-| Register port clock | 50 MHz, asynchronous, 0.6 ns setup uncertainty | timed in the top's sign-off, no miss | sign-off, 1.3 |
-| Scan shift | 25 MHz | lane shift setup +12.014 ns, and all 23 chains shift and capture, chain 17 holding 647 flops, in 740 cycles a pattern | sign-off 1.2, scan simulation 1.3 |
-| Window input and `win_ready` | 3.1 ns input and output delay | met | sign-off, 1.3 |
-| Result output | 3.8 ns output delay | met | sign-off, 1.3 |
-| Register port | 9 ns input and output delay on `reg_clk` | met | sign-off, 1.3 |
-| Peak-match round trip | at most 10 cycles, uncontended | 8 cycles | testbench, 1.3 |
-| 1,024-point window, four users | 8,192 cycles at 2 bins per cycle (16,384 bin-cycles) | 6,876 cycles | testbench, 1.3 |
-| 128-point window, four users | 1,024 cycles at 2 bins per cycle (2,048 bin-cycles) | 837 cycles | testbench, 1.3 |
-| Bins per cycle | planned 2, accepted 1 to 2 | 2 | testbench, 1.3 |
-| Lane utilization | 62% at RTL freeze (cells over the core less the SRAMs) | 62.7% placed, 64.9% routed (sign-off's cell area) | `make GRADE=wide lane-report` and sign-off, 1.2 |
-| Channels between lanes | at most 40 um | 19.2 um | `make GRADE=wide top-check`, 1.2 |
-| Outline | within the 7 mm2 slot, the wide grade's box at most 9,333,333 um2 | L of 6.813 mm2 in a 3,094.56 x 2,940.84 um box (9,100,606 um2), kept by the ECO | `make GRADE=wide top-check` 1.2, sign-off's goals and frozen check 1.3 |
-| Static IR drop | 3% per rail over both levels | VDD: lane 0.085% + top 0.083% = 0.168%; VSS: 0.078% + 0.076% = 0.154% | sign-off's ir check, lane 1.2, top 1.3 |
-| SRAM reads | registered at once | every used SRAM output drives one register's data pin beside the SRAM (192 lane outputs at most 46.3 fF, 88 top outputs at most 7.1 fF in the wide top) | `make GRADE=wide lane-sram-check top-sram-check` 1.2, passed on revision 2 in 1.3 |
-| Cells | at most 48,000 a level | lane 30,826, top 22,259 at synthesis | sign-off, lane 1.2, top 1.3 |
-| Power on the workload | reported | lane 22.12 mW, bank 108.56 mW | sign-off's power check, lane 1.2, bank 1.3 |
-| ECO, frozen cells moved | 0 | 0 | sign-off's frozen check, 1.3 |
-| ECO, cells added | at most 276 | 244 (199 gates, 8 flops, 1 clock buffer, 36 repair buffers), 187 removed | sign-off's frozen check, 1.3 |
-| ECO, nets rerouted | at most 1,024 | 680 | sign-off's frozen check, 1.3 |
-| Workload with one lane disabled | a figure, no target | 71,510 cycles | testbench, 1.3 |
+| Target | Specification | Revision 2 of the wide grade | Run | 150 MHz grade | Run |
+|---|---|---|---|---|---|
+| Main clock, setup | 130 MHz (7.692 ns), or 150 MHz (6.666 ns) in the 150 MHz grade, 0.23 ns uncertainty | lane +0.857 ns, top +0.452 ns, TNS 0 at both | sign-off, lane 1.2, top 1.3 | lane +0.170 ns, top +0.634 ns, TNS 0 at both, at 6.666 ns | sign-off |
+| Main clock, hold | 0.05 ns uncertainty, fast corner | lane +0.105 ns, top +0.096 ns | sign-off, lane 1.2, top 1.3 | lane +0.091 ns, top +0.104 ns | sign-off |
+| Flat timing across both levels | both modes, extracted parasitics | functional setup +0.370 ns (slow) and hold +0.081 ns (fast), shift setup +5.576 ns, skew at the lane boundaries 0.100 ns | `make GRADE=wide ECO=lane_enable flat-timing`, 1.3 | functional setup +0.176 ns (slow) and hold +0.090 ns (fast), shift setup +4.687 ns, skew at the lane boundaries 0.108 ns | `make GRADE=fast flat-timing` |
+| Register port clock | 50 MHz, asynchronous, 0.6 ns setup uncertainty | timed in the top's sign-off, no miss | sign-off, 1.3 | timed in the top's sign-off, no miss | sign-off |
+| Scan shift | 25 MHz | lane shift setup +12.014 ns, and all 23 chains shift and capture, chain 17 holding 647 flops, in 740 cycles a pattern | sign-off 1.2, scan simulation 1.3 | lane shift setup +12.249 ns, and all 23 chains shift and capture, the top's of 640 or 641 flops, in 740 cycles a pattern | sign-off, scan simulation |
+| Window input and `win_ready` | 3.1 ns input and output delay | met | sign-off, 1.3 | met | sign-off |
+| Result output | 3.8 ns output delay | met | sign-off, 1.3 | met | sign-off |
+| Register port | 9 ns input and output delay on `reg_clk` | met | sign-off, 1.3 | met | sign-off |
+| Peak-match round trip | at most 10 cycles, uncontended | 8 cycles | testbench, 1.3 | 8 cycles | top testbench |
+| 1,024-point window, four users | 8,192 cycles at 2 bins per cycle (16,384 bin-cycles) | 6,876 cycles | testbench, 1.3 | 6,876 cycles | top testbench |
+| 128-point window, four users | 1,024 cycles at 2 bins per cycle (2,048 bin-cycles) | 837 cycles | testbench, 1.3 | 837 cycles | top testbench |
+| Bins per cycle | planned 2, accepted 1 to 2 | 2 | testbench, 1.3 | 2 | both testbenches |
+| Lane utilization | 62% at RTL freeze (cells over the core less the SRAMs) | 62.7% placed, 64.9% routed (sign-off's cell area) | `make GRADE=wide lane-report` and sign-off, 1.2 | 62.1% placed, 64.6% routed (sign-off's cell area) | `make GRADE=fast lane-report` and sign-off |
+| Channels between lanes | at most 40 um | 19.2 um | `make GRADE=wide top-check`, 1.2 | 19.2 um | `make GRADE=fast top-check` |
+| Outline | within the 7 mm2 slot, the wide grade's box at most 9,333,333 um2 | L of 6.813 mm2 in a 3,094.56 x 2,940.84 um box (9,100,606 um2), kept by the ECO | `make GRADE=wide top-check` 1.2, sign-off's goals and frozen check 1.3 | L of 6.848 mm2 in a 3,094.56 x 2,955.96 um box (9,147,396 um2) | `make GRADE=fast top-check`, sign-off's goals |
+| Static IR drop | 3% per rail over both levels | VDD: lane 0.085% + top 0.083% = 0.168%; VSS: 0.078% + 0.076% = 0.154% | sign-off's ir check, lane 1.2, top 1.3 | VDD: lane 0.155% + top 0.126% = 0.281%; VSS: 0.083% + 0.081% = 0.164% | sign-off's ir check |
+| SRAM reads | registered at once | every used SRAM output drives one register's data pin beside the SRAM (192 lane outputs at most 46.3 fF, 88 top outputs at most 7.1 fF in the wide top) | `make GRADE=wide lane-sram-check top-sram-check` 1.2, passed on revision 2 in 1.3 | the same, 192 lane outputs and 88 top outputs | `make GRADE=fast lane-sram-check top-sram-check` |
+| Cells | at most 48,000 a level | lane 30,826, top 22,259 at synthesis | sign-off, lane 1.2, top 1.3 | lane 31,306, top 22,279 at synthesis | sign-off |
+| Power on the workload | reported | lane 22.12 mW, bank 108.56 mW | sign-off's power check, lane 1.2, bank 1.3 | lane 37.79 mW on the lane testbench's workload, bank 174.0 mW with every lane at that figure | sign-off's power check |
+| ECO, frozen cells moved | 0 | 0 | sign-off's frozen check, 1.3 | not an ECO |  |
+| ECO, cells added | at most 276 | 244 (199 gates, 8 flops, 1 clock buffer, 36 repair buffers), 187 removed | sign-off's frozen check, 1.3 | not an ECO |  |
+| ECO, nets rerouted | at most 1,024 | 680 | sign-off's frozen check, 1.3 | not an ECO |  |
+| Workload with one lane disabled | a figure, no target | 71,510 cycles | testbench, 1.3 | 71,510 cycles | top testbench |
 
 Revision 2 is judged by `signoff/mud_top_wide_eco.toml`, which includes the wide top's
 locked limits and adds the ECO's own targets that the plan derives from the patch. The
@@ -81,6 +87,13 @@ release bars (`--release`), where only the top testbench counts:
   The verdicts are from `make mutant-proofs` on a clean clone of **3e8c678**
   (`runs/mutant_proofs.rst`), which adds to the release only formal runs and checks in the
   lane unit test.
+- The 150 MHz grade (`GRADE=fast`), at 795ff61 on the layouts of its first full pass:
+  `mud_lane_fast` **SIGNOFF PASS** at the release bars (30 passed), judged by the lane's own
+  testbench, which catches 26 of 30 mutants and 18 of 20 in the control draw; `mud_top_fast`
+  **SIGNOFF PASS** at the release bars (31 passed), with the top testbench catching 29 of 30 and 18 of 20. The project's own checks
+  pass on it: floorplan, scan, flat timing, four-state reset, equivalence, flow, SRAM reads and
+  the hand-off views' read-back. The grade has not yet been through a release run from a clean
+  clone.
 - Metal density was not checked, because the GDS carries no fill.
 
 Every open item stands in `signoff/pending` with its figure and cause. `doc/releases.rst`
@@ -96,12 +109,13 @@ into `build/`, which is never committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that CI runs, on both grades and revision 2, in about 27 minutes on 15 cores |
-| `make signoff` | rebuilds every level of both grades and revision 2 from clean build folders to GDS, and runs the whole sign-off and the project's own checks (about 71 minutes); `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
-| `make handoff` | the hand-off views of both grades and of revision 2, each read back; revision 2's are in `build/wide/mud_top_eco/handoff/` |
+| `make test` | the checks that CI runs, on all three grades and revision 2 side by side, in about 43 minutes on 15 cores |
+| `make signoff` | rebuilds every level of the three grades and revision 2 from clean build folders to GDS, and runs the whole sign-off and the project's own checks; `SIGNOFF_ARGS=--record` writes the 1-bin grade's figures to `runs/signoff.csv` |
+| `make handoff` | the hand-off views of the three grades and of revision 2, each read back; revision 2's are in `build/wide/mud_top_eco/handoff/`, the 150 MHz grade's in `build/fast/handoff/` |
 | `make pictures` | the unit pictures in `runs/` from the routed layouts, and with `GRADE=wide ECO=lane_enable` the picture of the ECO's changes |
 | `GRADE=wide` | builds the wide grade into `build/wide/` (for example `make GRADE=wide route`) |
 | `GRADE=wide ECO=lane_enable` | any top target on revision 2, built in `build/wide/mud_top_eco/` (for example `make GRADE=wide ECO=lane_enable grade-handoff`) |
+| `GRADE=fast` | builds the 150 MHz grade into `build/fast/` (for example `make GRADE=fast route`) |
 | `make mutant-proofs` | formal runs of the mutant survivors, outside CI |
 
 `doc/releases.rst` lists the other targets.
@@ -111,9 +125,9 @@ into `build/`, which is never committed.
 | Document | Contents |
 |---|---|
 | `doc/interface.rst` | the interface specification: ports, formats, arithmetic, register map, resets and scan, enough to verify from |
-| `doc/integration.rst` | how to place, supply, clock, reset, test and time revision 2 in the SoC, and the 1-bin grade as an alternative |
-| `doc/plan.rst` | the plan: units, memories, clocks, floorplan, budgets, RTL freeze, the wide grade and the lane-enable ECO |
+| `doc/integration.rst` | how to place, supply, clock, reset, test and time revision 2 in the SoC, what differs at 150 MHz, and the 1-bin grade as an alternative |
+| `doc/plan.rst` | the plan: units, memories, clocks, floorplan, budgets, RTL freeze, the wide grade, the lane-enable ECO and the 150 MHz grade |
 | `doc/design_review.rst` | faults found in the plan and later, their fixes and the tests that cover them |
-| `doc/releases.rst` | both grades' figures, how a release is built and judged, and releases 1.0 to 1.4 |
+| `doc/releases.rst` | every grade's figures, how a release is built and judged, and releases 1.0 to 1.4 |
 | `runs/README.rst` | the table of runs, with a record of each run that decided something, and the unit pictures |
 | `tools/README.rst` | the installed tools, their versions and which one runs each step |
