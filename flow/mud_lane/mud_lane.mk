@@ -54,11 +54,11 @@ lane-views: $(LANE_BUILD)/views/mud_lane.lef \
 
 # Synthesis
 # The file list is rewritten only when it changes, so that an edit of the design file's bench
-# does not redo the layout.
+# does not redo the layout. Each make writes its own temporary copy, since checks that run side
+# by side reach this rule at the same time.
 $(LANE_BUILD)/synth/files.f: lane-files-listed
 	mkdir -p $(@D)
-	printf '%s\n' $(LANE_FILES) > $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	list=$@.$$$$; printf '%s\n' $(LANE_FILES) > $$list; cmp -s $$list $@ && rm $$list || mv $$list $@
 
 $(LANE_BUILD)/synth/mud_lane.v: $(LANE_FILES) $(LANE_SDC) $(LANE_BUILD)/synth/files.f tools/synth.tcl \
   flow/common/cells.mk

@@ -60,8 +60,7 @@ top-final: $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/reports/routed_slow.rpt $(TOP
 # The file list is rewritten only when it changes, as the lane's is.
 $(TOP_BUILD)/synth/files.f: top-files-listed
 	mkdir -p $(@D)
-	printf '%s\n' $(TOP_FILES) > $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	list=$@.$$$$; printf '%s\n' $(TOP_FILES) > $$list; cmp -s $$list $@ && rm $$list || mv $$list $@
 
 $(TOP_BUILD)/synth/mud_top.v: $(TOP_FILES) $(TOP_SDC) $(TOP_BUILD)/synth/files.f tools/synth.tcl \
   flow/common/cells.mk $(LANE_VIEWS)/mud_lane_slow.lib
