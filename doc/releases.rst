@@ -53,7 +53,7 @@ README).
      - not signed off
      - signed off
      - signed off
-     - signed off at the release bars at 795ff61, before a release run
+     - signed off at the release bars in release 1.5
 
 The package ``rtl/mud_pkg_wide.sv`` sets ``BINS_PER_CYCLE`` to 2 for the wide grade. Every
 other source, constraint and script is shared, and each grade has its own design files,
@@ -492,6 +492,20 @@ records and the table of runs are kept in ``runs/``.
      - 3c95129
      - first release
      - ``mud_lane`` and ``mud_top`` OPEN
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is the layout of commit 2edc910, built and judged by ``make signoff
+SIGNOFF_ARGS=--record`` on a clean clone of it in 139 minutes on 15 cores, a CI trial beside
+it for part of the time. It adds the 150 MHz grade, whose lane and top give SIGNOFF PASS at
+the release bars, the lane judged by its own testbench. It changes no RTL file of the
+released grades, and their five routed DEFs keep the MD5 sums of release 1.4, with the same
+verdicts and recorded figures. The 150 MHz grade's DEFs equal those of its full pass, and its
+record check found every figure equal to the rows recorded at 795ff61. ``make handoff`` read
+back 24 of 24 views for every grade and revision 2.
+
+Records: run records Release 1.5 and 150 MHz grade.
 
 Release 1.4
 ~~~~~~~~~~~

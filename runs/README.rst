@@ -696,3 +696,25 @@ fix.
      - 0
      - L 6.85 mm2
      - ``fast_grade.rst``
+   * - lane
+     - 2edc910, make signoff --record, release 1.5, 150 MHz grade at the release bars, verdict
+       PASS; DEF as in the full pass, released DEFs as in 1.4
+     - GDS
+     - +0.170
+     - 0
+     - +0.091 fast
+     - as in the full pass
+     - 0
+     - as in the full pass
+     - ``release_1_5.rst``
+   * - top
+     - 2edc910, release 1.5, 150 MHz top at the release bars, verdict PASS; the released
+       levels' verdicts as in 1.4
+     - GDS
+     - +0.634
+     - 0
+     - +0.104 fast
+     - as in the full pass
+     - 0
+     - as in the full pass
+     - ``release_1_5.rst``

@@ -216,3 +216,6 @@ control draw. Each is proved equivalent on the same lane RTL in ``tests/mutants/
 boxes (4 M2.a, 4 M2.b), which it does not count; ``make GRADE=fast top-window-drc`` found none
 of them in the merged GDS and all 8 in the sign-off's own copy, as in the other grades.
 ``make GRADE=fast grade-handoff`` built the views and read back 24 of 24.
+
+The release run of 1.5 rebuilt both levels from a clean clone of 2edc910 with the same DEF
+MD5 sums, and signed them off at the release bars again (``runs/release_1_5.rst``).

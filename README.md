@@ -24,10 +24,11 @@ SIGNOFF_ARGS=--record` on a clean clone of **d003048**, the wide grade's sign-of
 repeated at **8f74e31**, see `runs/release_1_4.rst`), whose layouts equal those of release
 1.3 by DEF MD5 and whose record check found every figure equal to `runs/signoff.csv`. The
 run column names the release that first recorded the figure: 1.2 at 105a07d or 1.3 at
-bf97d93. The 150 MHz grade's figures come from its first full pass: both levels built by
-`make GRADE=fast` from the sources of **795ff61** (no source, constraint or layout script of
-the grade changed after 4c710e0) and signed off at the release bars at 795ff61, with the
-project's checks on the same layouts (`runs/fast_grade.rst`). Timing is at the slow corner
+bf97d93. The 150 MHz grade's figures come from its first full pass, signed off at the release
+bars at 795ff61 (`runs/fast_grade.rst`), and the release run of 1.5 (`make signoff
+SIGNOFF_ARGS=--record` on a clean clone of **2edc910**, `runs/release_1_5.rst`) rebuilt the
+same layouts, by DEF MD5, and found every figure equal to `runs/signoff.csv`. That run also
+rebuilt the five released DEFs with their MD5 sums of release 1.4. Timing is at the slow corner
 (1.08 V, 125 C) with 5% OCV and the specification's uncertainty unless the row says
 otherwise.
 
@@ -63,8 +64,9 @@ top's IR drop counts each lane at the power of the wide lane's own run.
 
 ### Signed off and open
 
-At 8f74e31, the release run of 1.4, the wide grade is judged at the sign-off command's
-release bars (`--release`), where only the top testbench counts:
+In the release run of 1.5 at 2edc910 the wide and 150 MHz grades are judged at the sign-off
+command's release bars (`--release`), where only each level's main bench counts, and every
+released level keeps its verdict of release 1.4:
 
 - `mud_top_wide_eco`, revision 2: **SIGNOFF PASS** at the release bars (31 passed). The
   top testbench catches 29 of 30 mutants and 18 of 20 in the control draw. The project's
@@ -85,15 +87,13 @@ release bars (`--release`), where only the top testbench counts:
   of the smallest set of modules, on proved lemmas and on facts that the lane unit test
   checks in every cycle, and 3 change `win_ready` after a reset within the specification.
   The verdicts are from `make mutant-proofs` on a clean clone of **3e8c678**
-  (`runs/mutant_proofs.rst`), which adds to the release only formal runs and checks in the
-  lane unit test.
-- The 150 MHz grade (`GRADE=fast`), at 795ff61 on the layouts of its first full pass:
-  `mud_lane_fast` **SIGNOFF PASS** at the release bars (30 passed), judged by the lane's own
-  testbench, which catches 26 of 30 mutants and 18 of 20 in the control draw; `mud_top_fast`
-  **SIGNOFF PASS** at the release bars (31 passed), with the top testbench catching 29 of 30 and 18 of 20. The project's own checks
-  pass on it: floorplan, scan, flat timing, four-state reset, equivalence, flow, SRAM reads and
-  the hand-off views' read-back. The grade has not yet been through a release run from a clean
-  clone.
+  (`runs/mutant_proofs.rst`). The 150 MHz grade's nine survivors are survivors of the wide
+  lane and of revision 2 on the same RTL, answered by the same runs.
+- The 150 MHz grade (`GRADE=fast`): `mud_lane_fast` **SIGNOFF PASS** at the release bars,
+  judged by the lane's own testbench, which catches 26 of 30 mutants and 18 of 20 in the
+  control draw; `mud_top_fast` **SIGNOFF PASS** at the release bars, with the top testbench
+  catching 29 of 30 and 18 of 20. The project's own checks pass on it: floorplan, scan, flat
+  timing, four-state reset, equivalence, flow, SRAM reads and the hand-off views' read-back.
 - Metal density was not checked, because the GDS carries no fill.
 
 Every open item stands in `signoff/pending` with its figure and cause. `doc/releases.rst`
@@ -109,7 +109,7 @@ into `build/`, which is never committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that CI runs, on all three grades and revision 2 side by side, in about 43 minutes on 15 cores |
+| `make test` | the checks that CI runs, on all three grades and revision 2 side by side, in about 36 minutes on 15 cores |
 | `make signoff` | rebuilds every level of the three grades and revision 2 from clean build folders to GDS, and runs the whole sign-off and the project's own checks; `SIGNOFF_ARGS=--record` writes the 1-bin grade's figures to `runs/signoff.csv` |
 | `make handoff` | the hand-off views of the three grades and of revision 2, each read back; revision 2's are in `build/wide/mud_top_eco/handoff/`, the 150 MHz grade's in `build/fast/handoff/` |
 | `make pictures` | the unit pictures in `runs/` from the routed layouts, and with `GRADE=wide ECO=lane_enable` the picture of the ECO's changes |
