@@ -126,7 +126,9 @@ placed views.
 
 The CI trial, ``.ci/run`` with an empty environment on a clean clone of d4e7891 (2edc910 with
 a fix of a race between two makes that write the synthesis file list), passed 39 of 39 checks
-in 35.5 minutes, beside this run's sign-off phase.
+in 35.5 minutes, beside this run's sign-off phase. A second trial, on a clean clone of
+6130b41, which adds only records to d4e7891, passed 39 of 39 in 31.5 minutes with the machine
+to itself.
 
 Open, and not checked:
 
