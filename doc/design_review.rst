@@ -668,3 +668,19 @@ limits, the grade's constraints, the kit's Liberty files and the plan.
      - low
      - The plan gives the settling time.
      - the plan
+   * - 73
+     - A request that the master still held after its acknowledgement
+       through a reset of one domain was taken as a new transfer after the
+       release. When the master lowered it before that transfer completed,
+       the completion still raised ``reg_ack``, and the master took it as the
+       acknowledgement of its next request, whose fields the port never took:
+       the next write was lost. The reason given for the reset bound in the
+       constraints said that it makes every synchronizer see the same
+       release edge.
+     - serious
+     - The port notes that ``reg_req`` fell while a transfer was under way
+       and returns to idle at its completion without raising ``reg_ack``, so
+       that the next request is taken afresh. The interface specification
+       states the outcome in its Resets table. The constraints give the
+       bound's reason as in row 70.
+     - reset_min

@@ -401,7 +401,10 @@ after both are released    ``reg_ack`` stays low until both domains are out of
                            ``clk`` side idle. ``reg_req`` still high then is
                            a new transfer, carried out and acknowledged
                            normally, even if the interrupted one had
-                           already taken effect.
+                           already taken effect. If ``reg_req`` falls
+                           before that transfer is acknowledged, it may
+                           still take effect but is not acknowledged, and
+                           the next request is carried out normally.
 =========================  ==================================================
 
 Each domain learns of the other's reset through a synchronizer, and its own

@@ -58,6 +58,7 @@ module mud_reg_port (
   } port_state_t;
 
   port_state_t state;
+  logic        withdrawn;
   logic        hold_write;
   logic [15:2] hold_addr;
   logic [31:0] hold_wdata;
@@ -65,15 +66,21 @@ module mud_reg_port (
   // reg_ack comes straight from this register, so it never moves against reg_clk. An access
   // that the clk side finished just before rst_n can therefore still be acknowledged in the
   // first reg_clk cycles of that reset, until clk_up falls.
+  //
+  // withdrawn notes that reg_req fell while the transfer was in BUSY. Such a transfer may still
+  // take effect, but its completion is not acknowledged: the port goes back through WAIT_IDLE,
+  // so that a later request is taken afresh, with its own fields, once the clk side is idle.
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       state <= WAIT_IDLE;
       request <= 1'b0;
       reg_ack <= 1'b0;
+      withdrawn <= 1'b0;
     end else if (!clk_up) begin
       state <= WAIT_IDLE;
       request <= 1'b0;
       reg_ack <= 1'b0;
+      withdrawn <= 1'b0;
     end else begin
       case (state)
         WAIT_IDLE: begin
@@ -82,6 +89,7 @@ module mud_reg_port (
           end
         end
         IDLE: begin
+          withdrawn <= 1'b0;
           if (reg_req) begin
             state <= BUSY;
             request <= 1'b1;
@@ -89,9 +97,15 @@ module mud_reg_port (
         end
         BUSY: begin
           if (ack_seen) begin
-            state <= DONE;
             request <= 1'b0;
-            reg_ack <= 1'b1;
+            if (withdrawn || !reg_req) begin
+              state <= WAIT_IDLE;
+            end else begin
+              state <= DONE;
+              reg_ack <= 1'b1;
+            end
+          end else if (!reg_req) begin
+            withdrawn <= 1'b1;
           end
         end
         default: begin
