@@ -41,8 +41,9 @@ set_output_delay {*}$clk_outside -max 5.0 $outputs
 set_output_delay {*}$clk_outside -min 0.0 $outputs
 
 # Reset
-# rst_n is asserted asynchronously and released through the lane's reset synchronizer. Bound
-# it to one period so that all lanes see the release in the same cycle; hold has no meaning
-# for an asynchronous input.
+# rst_n is asserted asynchronously and released through the lane's own reset synchronizer.
+# Bound it to one period, which keeps the spread of its arrivals under one period, so that the
+# lanes and the top leave reset within about two clk cycles of each other, inside the 8 cycles
+# in which win_ready stays low; hold has no meaning for an asynchronous input.
 set_max_delay -ignore_clock_latency 7.692 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

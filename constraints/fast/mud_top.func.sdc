@@ -51,8 +51,10 @@ set_output_delay {*}$reg_outside -min 0.0 $register_outputs
 
 # Resets
 # Both resets are asserted asynchronously and released through a two-stage synchronizer in
-# each domain and each lane. Bound them to one clk period so that every synchronizer and lane
-# sees the same release edge; hold is meaningless for an asynchronous input.
+# each domain and each lane, each synchronizer on its own. Bound them to one clk period, which
+# keeps the spread of their arrivals under one period, so that the lanes and the top leave
+# reset within about two clk cycles of each other, inside the 8 cycles in which win_ready stays
+# low; hold is meaningless for an asynchronous input.
 set_max_delay -ignore_clock_latency 6.666 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
