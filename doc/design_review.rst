@@ -76,7 +76,7 @@ limits, the grade's constraints, the kit's Liberty files and the plan.
        channel's loop updates arrived out of order.
      - serious
      - A window goes to an idle lane first, and otherwise to the free
-       window SRAM of the lane whose current window started earliest.
+       window SRAM of the lane whose current window was dispatched earliest.
      - busy_channel
    * - 6
      - The SF7 budget came to 964 of the 1,024 cycles before any wait at

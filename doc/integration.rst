@@ -467,8 +467,9 @@ until both domains are out of reset. The interface specification, section
 Resets, gives the behaviour of a transfer in flight. In revision 2,
 ``rst_n`` sets ``LANE_ENABLE`` to 0xF and ``reg_rst_n`` leaves it as it is.
 
-``rst_n`` is bounded to one ``clk`` period from the port, so that every lane
-leaves reset on the same edge. Flat timing meets that bound into every lane
+``rst_n`` is bounded to one ``clk`` period from the port, so that the lanes
+and the top leave reset within about two ``clk`` cycles of each other, inside
+the 8 cycles in which ``win_ready`` stays low. Flat timing meets that bound into every lane
 with at least 5.691 ns of slack at the slow corner in the 1-bin grade, and
 5.681 ns in the wide grade of release 1.2. The lane's timing view carries
 ``rst_n`` as a recovery check against the lane's clock, so a top timed with

@@ -93,7 +93,7 @@ Framing rules:
 
 Dispatch: a window goes to an idle lane (no window in processing and none
 waiting) if there is one, the lowest-numbered first. Otherwise it goes to
-the lane with a free window memory whose current window started earliest.
+the lane with a free window memory whose current window was dispatched earliest.
 A descriptor that cuts a window short goes to the lane of the cut window,
 because that lane's window memory is already claimed for it. Which lane
 takes a window is not visible at the ports, except through the order of
@@ -176,7 +176,9 @@ Reference chirp
   For sample ``n`` of a window on channel ``c`` with frequency word
   ``F[c]`` (register ``CHAN_FREQ``, 20 bits):
   ``phi[n] = (n*n*2**(19-SF) - n*2**19 + n*F[c]) mod 2**20`` and
-  ``(Rc, Rs) = T[phi[n] >> 10]``.
+  ``(Rc, Rs) = T[phi[n] >> 10]``. A window takes ``F[c]`` when its
+  descriptor is given a lane, so a write acknowledged before the descriptor
+  is accepted applies to it.
 
 Dechirp
   Sample ``s = I + jQ``:
@@ -212,7 +214,8 @@ Search
 Stop rule
   A lane reports a peak only while ``m0 >= THRESHOLD`` and fewer than
   ``USERS`` peaks of this window have been reported. Otherwise the window
-  is done.
+  is done. A write to ``THRESHOLD`` or ``USERS`` applies to every stop
+  decision after its acknowledgement, also in windows already in a lane.
 
 Cancellation center
   From the answer to a report. For a matched answer with the user's timing
@@ -271,8 +274,9 @@ with ``A = GAIN_TIMING`` and ``B = GAIN_FREQ`` from the ``LOOP`` register:
 * ``nu' = clip(nu + (E >> B), -2048, 2047)``
 * ``P' = ((tau' + nu') mod 4096) >> 4``
 
-A matched report whose window is not newer leaves the user state as it was,
-and still gets an answer and a result. The answer to the lane always carries
+A matched report whose window is not newer leaves ``tau``, ``nu`` and ``P``
+as they were, counts a match and no measurement, and still gets an answer and
+a result. The answer to the lane always carries
 ``tau`` and ``nu`` as they were before the update.
 
 Window age
@@ -291,7 +295,9 @@ Order of matches
   from different lanes are served round robin. The order between windows of
   one channel that are in different lanes at the same time is free; it is
   visible as the order of the result words, which is the order of matching.
-  Within one window, reports are served in the order of their rank.
+  Within one window, reports are served in the order of their rank. A write
+  to ``TOLERANCE`` or ``LOOP`` lands between two matches, as a write to a
+  user does.
 
 Result words
 ------------
@@ -299,6 +305,7 @@ Result words
 One result word is written to the result FIFO for each report, matched or
 not, in the order of matching. The FIFO holds 256 words. While it is full,
 the matcher takes no new report, so lanes wait and nothing is lost.
+Register accesses to user state are still served.
 
 ==========  ==============================================================
 Bits        Field
@@ -312,7 +319,9 @@ Bits        Field
 ==========  ==============================================================
 
 ``res_valid`` and ``res_data`` come from registers. A result written into an
-empty FIFO appears at the output two cycles later at the earliest.
+empty FIFO appears at the output two cycles later at the earliest, and,
+while ``res_ready`` is high, at most four cycles after the word ahead of it
+was taken, if it was written by then.
 ``res_valid`` stays high, with ``res_data`` unchanged, until ``res_ready``
 is high. The FIFO is a single-port memory in which writes come first, so
 while results arrive ``res_valid`` can fall between words; it is low while
@@ -335,19 +344,19 @@ Address        Acc    Reset               Contents
 0x0000         R      0x4D554401          identification, 0x4D554402 in revision 2 of the wide grade
 0x0004         R      see text            bits 1:0 ``BINS_PER_CYCLE``, 15:8 lanes (4), 23:16 users (64): 0x00400401, or 0x00400402 in the wide grade
 0x0008         RW     0x00000400          ``THRESHOLD``, bits 16:0, unsigned magnitude
-0x000C         RW     0x00000004          ``USERS``, bits 2:0, peaks a window at most (1 to 4; 0 acts as 1, above 4 as 4)
+0x000C         RW     0x00000004          ``USERS``, bits 2:0, peaks a window at most (1 to 4; 0 acts as 1, above 4 as 4); reads return the value written
 0x0010         RW     0x00000018          ``TOLERANCE``, bits 7:0, sixteenths of a bin
 0x0014         RW     0x00000031          ``LOOP``: bits 3:0 ``GAIN_TIMING`` (A), bits 7:4 ``GAIN_FREQ`` (B)
 0x0018         RW     0x0000000F          ``LANE_ENABLE``, bits 3:0, bit ``L`` enables lane ``L`` (revision 2 of the wide grade only)
 0x0040+16L     R      0                   lane ``L``: windows finished, bits 15:0, wraps
 0x0044+16L     R      0                   lane ``L``: cycles of its last finished window, bits 15:0, saturates
 0x0048+16L     R      0                   lane ``L``: worst round trip of an answer that did not wait, bits 7:0
-0x004C+16L     R      0                   lane ``L``: bit 0 busy, bit 1 window waiting
+0x004C+16L     R      0                   lane ``L``: bit 0 busy, bit 1 window waiting (the lane's window memory is receiving a window or holds one that FFT stage 1 has not finished reading)
 0x0100+4c      RW     0                   ``CHAN_FREQ[c]``, bits 19:0, for channel ``c`` 0 to 7
 0x1000+4u      RW     0                   user ``u``: bit 0 active, bits 3:1 channel
 0x1100+4u      RW     not reset           user ``u``: ``tau``, bits 11:0
 0x1200+4u      RW     not reset           user ``u``: ``nu``, bits 11:0 (read sign-extended to 32 bits)
-0x1300+4u      R      not reset           user ``u``: bits 15:0 matches counted, bits 31:16 measurements taken
+0x1300+4u      R      not reset           user ``u``: bits 15:0 matches counted, bits 31:16 measurements taken, each wraps
 =============  =====  ==================  ====================================
 
 Accesses to 0x1000 to 0x13FC go through the matcher's arbiter as a fifth
