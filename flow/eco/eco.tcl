@@ -401,7 +401,8 @@ proc chain_links {port} {
   set links {}
   set previous ""
   while {1} {
-    # Follow buffers, delay cells and inverters to the next scan input
+    # Follow buffers, delay cells and inverters to the next scan input. The delay cells'
+    # names go on without an underscore (sg13g2_dlygate4sd3_1), as hold repair puts them.
     set next ""
     set search [list $net]
     while {$next eq "" && [llength $search]} {
@@ -411,7 +412,7 @@ proc chain_links {port} {
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           set next $inst
-        } elseif {![$iterm isOutputSignal] && [regexp {^sg13g2_(buf|dlygate|dlyb|inv)_} $master]} {
+        } elseif {![$iterm isOutputSignal] && [regexp {^sg13g2_(buf_|dlygate|dlyb|inv_)} $master]} {
           lappend search [output_net $inst]
         }
       }
@@ -509,7 +510,8 @@ eco_extract routed
 # Repair on the new cells and the nets that the patch touched, with every other cell and net
 # left as it is, then route what the repair changed
 set hold_margin $::env(ECO_HOLD_MARGIN)
-if {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin || $::eco_electrical > 0} {
+set setup_margin $::env(ECO_SETUP_MARGIN)
+if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin || $::eco_electrical > 0} {
   set frozen {}
   foreach inst [$block getInsts] {
     if {![dict exists $added_names [$inst getName]] && ![is_filler $inst]} {
@@ -535,7 +537,7 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin || $::eco_electr
   repair_design
   check_places "design repair"
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
   check_places "timing repair"
   detailed_placement
   check_places "repair"

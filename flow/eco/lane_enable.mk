@@ -38,7 +38,7 @@ eco-bench-ci: $(ECO_SOURCES)/applied
 	$(SIGNOFF) run signoff/mud_top_wide_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	  --out $(ECO_ROOT)/signoff-bench-ci
 
-# The patched testbench must fail on the frozen RTL of release 1.2
+# The patched testbench must fail on the frozen RTL
 eco-bench-frozen: $(ECO_SOURCES)/applied
 	! SOURCES=frozen TESTS=lane_enable tests/eco/lane_enable_bench.sh
 	grep -m1 'BENCH FAIL' $(ECO_ROOT)/bench-frozen/lane_enable.log
@@ -95,13 +95,17 @@ $(TOP_BUILD)/patch/patch.txt: $(TOP_BUILD)/synth/mud_top.v $(ECO_FROZEN)/results
 ECO_CLOCK_FANOUT = 8
 ECO_SCAN_CHAINS = 16 17 18 19 20 21
 
+# Setup margin of the ECO's timing repair. It repairs on global-route wires, and the paths into
+# the dispatcher's new flops lost up to 0.2 ns more once routed and timed with sign-off's derates.
+ECO_SETUP_MARGIN = 0.3
+
 $(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/patch/patch.txt flow/eco/eco.tcl $(ECO_FROZEN)/results/6_final.odb
 	mkdir -p $(@D) $(TOP_BUILD)/reports
 	cp $(ECO_FROZEN)/results/6_final.odb $(@D)/eco_start.odb
 	cp $(ECO_FROZEN)/results/6_final.sdc $(@D)/eco_start.sdc
 	rm -f $@
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/eco/eco.tcl) RUN_LOG_NAME_STEM=5_eco \
-	  ECO_PATCH=$(abspath $<) ECO_PREFIX=eco_ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_PATCH=$(abspath $<) ECO_PREFIX=eco_ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_CLOCK_FANOUT=$(ECO_CLOCK_FANOUT) ECO_SCAN_CHAINS="$(ECO_SCAN_CHAINS)" \
 	  ECO_REPORT=$(abspath $(TOP_BUILD))/reports/eco.txt ECO_EXCEPT=$(abspath $(TOP_BUILD))/reports/frozen_except.txt
 	test -f $@ || (tail -20 $(TOP_BUILD)/logs/5_eco.log; exit 1)

@@ -423,6 +423,11 @@ class Patch:
         self.fixed = set()
         self.count = 0
 
+        # Routed nets that the patch reads as they are, and nets whose driver it rewires. A net
+        # can be one or the other, never both, or a reader would see the new function.
+        self.reused = set()
+        self.repurposed = set()
+
     def index_old(self):
         for net in list(self.old.driver):
             owner, _ = self.old.driver[net]
@@ -440,7 +445,7 @@ class Patch:
     def candidates(self, new_net, anchor, inverted=False):
         value = self.new_sim.value(new_net)
         signature = (~value if inverted else value).tobytes()
-        nets = self.signatures.get(signature, [])
+        nets = [net for net in self.signatures.get(signature, []) if net not in self.repurposed]
         if anchor is not None:
             nets = sorted(nets, key=lambda net: distance(self.where(net), anchor))
         return nets[:6]
@@ -472,8 +477,10 @@ class Patch:
             if twin is not None:
                 result = self.built[twin]
             elif existing is not None and not inverted:
+                self.reused.add(existing)
                 result = 'old:' + existing
             elif existing is not None:
+                self.reused.add(existing)
                 result = self.add_cell('sg13g2_inv_1', {'A': 'old:' + existing}, 'Y')
             elif owner == 'alias':
                 result = self.build(pin, anchor)
@@ -523,9 +530,14 @@ class Patch:
         if self.old_sim.value(old_net).tobytes() == self.new_sim.value(new_net).tobytes() \
                 and self.prover.equal(old_net, new_net):
             return
-        # Keep a gate of the same function that drives this pin alone, and fix its inputs
+        # Keep a gate of the same function that drives this pin alone, and fix its inputs. A
+        # buffer is passed only where the patch reads neither its output nor, for a port's own
+        # buffer, takes the port away from it.
         owner, out_pin = self.old.driver.get(old_net, (None, None))
-        while owner in self.old.instances and self.old.is_buffer(owner) and len(self.old.loads[old_net]) == 1:
+        while owner in self.old.instances and self.old.is_buffer(owner) and len(self.old.loads[old_net]) == 1 \
+                and old_net not in self.reused \
+                and self.old.driver.get(self.old.instances[owner][1]['A'], (None, None))[0] != 'port':
+            self.repurposed.add(old_net)
             instance, pin = owner, 'A'
             old_net = self.old.instances[owner][1]['A']
             owner, out_pin = self.old.driver.get(old_net, (None, None))
@@ -535,7 +547,8 @@ class Patch:
             new_owner, new_pin = self.new.driver.get(new_net, (None, None))
         if owner in self.old.instances and new_owner in self.new.instances \
                 and self.old.kind(owner) == 'gate' and self.new.kind(new_owner) == 'gate' \
-                and len(self.old.loads[old_net]) == 1:
+                and len(self.old.loads[old_net]) == 1 and old_net not in self.reused:
+            self.repurposed.add(old_net)
             old_master, old_pins = self.old.instances[owner]
             new_master, new_pins = self.new.instances[new_owner]
             old_cell = self.old.library.cells[old_master]
