@@ -446,7 +446,7 @@ Chains     Owner     Clock     Flops in each chain
                                wide grade
 16 to 21   top       clk       639 or 640, the top's 3,835 ``clk`` flops cut
                                into six equal runs
-22         top       reg_clk   71
+22         top       reg_clk   72
 =========  ========  ========  ==============================================
 
 No chain of the top is longer than a lane chain, so the longest lane chain
@@ -454,7 +454,7 @@ sets the shift: 665 cycles a pattern, 26.6 us at the 25 MHz shift clock,
 or 740 cycles and 29.6 us in the wide grade.
 The counts are those that the scan shift simulation traced in the routed
 top of this revision. A new layout can move a few flops between the top's
-``clk`` chains but keeps them equal. In revision 2 of the wide grade, chain 17
+``clk`` chains but keeps them equal. In revision 2 of the wide grade, chain 18
 also holds the eight flops of ``LANE_ENABLE`` and the dispatcher's copy of it,
 647 in all, and the other top chains are unchanged. The 150 MHz grade builds revision 2's
 top from its RTL and stitches it like any other layout, so its 3,842 ``clk`` flops of the top

@@ -1288,11 +1288,10 @@ Lane-enable ECO
 Release 1.3 adds the register ``LANE_ENABLE`` to the wide grade's top, so that the SoC can take
 a lane out of dispatch, for example one whose SRAMs fail their built-in self-test, and keep
 demodulating on the other three. The interface specification, section Lane enable, gives its
-behaviour. The change is made as an ECO on the signed-off wide top of release 1.2, not as a
-new build: the frozen design is the wide top that the unchanged RTL and scripts build, whose
-routed DEF equals release 1.2's by MD5. Every lane stays the wide lane of release 1.2, with
-its GDS, LEF, netlist and sign-off. The revised top reads 0x4D554402 in the identification
-register, against 0x4D554401 in release 1.2.
+behaviour. The change is made as an ECO on the signed-off wide top, not as a new build: the
+frozen design is the wide top that the unchanged RTL and scripts build. Every lane stays the
+wide lane, with its GDS, LEF, netlist and sign-off. The revised top reads 0x4D554402 in the
+identification register, against 0x4D554401 in the wide grade.
 
 RTL patch
 ~~~~~~~~~
@@ -1369,12 +1368,13 @@ Where a new gate has the same function as the old gate that it replaces, the old
 kept and only its changed inputs are reconnected. Gates left without a load are removed.
 
 The patch, computed by ``flow/eco/patch_netlist.py`` from the frozen routed netlist and the
-patched RTL's synthesis, finds 106 register inputs whose function changes. It keeps the
-gates in front of 64 of them (the input register's data multiplexers, whose select alone
-changes) and reconnects 171 pins of kept gates. It adds 199 gates, 35 of them inverters of
-nets that already exist, and 8 flops, and leaves 187 gates of the old lane choice without a
-load. The lane choice is new logic as a whole, because every net in it depends on
-``enabled``.
+patched RTL's synthesis, finds 106 register inputs whose function changes. It reconnects 182
+pins of kept gates, adds 200 gates, 39 of them inverters of nets that already exist, and 8
+flops, and leaves 178 gates and diodes of the old lane choice without a load. The lane choice
+is new logic as a whole, because every net in it depends on ``enabled``. The patch passes
+back through a buffer that drives the changed pin alone only where no other part of the patch
+reads the buffer's output, and never takes a port's own buffer from its port, so a routed net
+is either read as it is or given a new driver, never both.
 
 Placement of the new cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1390,9 +1390,9 @@ joins only new gates takes the centres found in the pass before, over four passe
 detailed placer then moves the new cells to free sites with every other cell fixed, and
 fill cells are taken out first and put back, under their own names, wherever no new cell
 stands. Removed gates free their sites first, so a rewritten gate often lands where its
-predecessor stood. In the ECO stage's run, legalization moved no new cell more than 18.6 um
+predecessor stood. In the ECO stage's run, legalization moved no new cell more than 27.3 um
 from its centre. The eight new flops and their clock buffer stand together at the elbow
-(x 1,478 to 1,545 um, y 1,402 to 1,425 um), because each ``lane_enable`` bit feeds the
+(x 1,478 to 1,559 um, y 1,436 to 1,459 um), because each ``lane_enable`` bit feeds the
 lane choice there. 10 of the 200 new gates stand in the matcher's region and none in a
 channel between the lanes, which end at y = 1,323 um.
 
@@ -1407,13 +1407,16 @@ full ``clk`` cycle. The window input adds one new path, from ``win_valid`` and `
 through the hold test to ``enabled``, after the input delay of 3.1 ns, which leaves 4.36 ns.
 ``win_ready`` still comes straight from a register, so its output budget does not change.
 
-Before repair, the routed patch missed setup by 2.44 ns, with 218 slew, capacitance and fanout
+Before repair, the routed patch missed setup by 3.78 ns, with 166 slew, capacitance and fanout
 violations, nearly all on the load enable of the input register (64 multiplexer selects on
 one new net) and on long new nets. The ECO's repair round buffers and sizes only new cells and
 the nets that the patch touched, with every frozen cell fixed and untouched, and repairs hold
 at the fast corner with the margin of 0.03 ns that the flow's own repair stage uses, over
-every endpoint in functional mode. After it the ECO stage measured setup +0.37 ns and hold
-+0.10 ns on its extracted wires, with no electrical violation. Shift mode is judged by the
+every endpoint in functional mode. It repairs setup to a margin of 0.3 ns, because it works
+on global-route wires: with no margin, the path from lane 0's status relay into
+``enabled[3]`` ended 0.09 ns short once routed and 0.20 ns short at sign-off. After the repair
+the ECO stage measured setup +0.26 ns and hold +0.11 ns on its extracted wires, with no
+electrical violation, and sign-off measured setup +0.35 ns. Shift mode is judged by the
 sign-off command and by flat timing.
 
 Scan after the ECO
@@ -1423,9 +1426,9 @@ The new flops are scan flops (``sg13g2_sdfrbpq_1``). Their reset is the ``clk`` 
 net that the patch names, and each takes the scan enable of its chain successor. The ``clk``
 tree's leaves near the elbow are full at the fanout limit of 8, so the new flops get a leaf
 buffer of their own, of the same cell as its nearest sibling and on that sibling's parent net,
-which had room (7 sinks after). The ECO stage stitches each flop into the top ``clk`` chain
+which had room (8 sinks after). The ECO stage stitches each flop into the top ``clk`` chain
 that the new flops lengthen least, between the two neighbours of that chain nearest to it.
-All eight stand at the elbow among chain 17's flops, so chain 17 grows from 639 to 647 flops,
+All eight stand at the elbow among chain 18's flops, so chain 18 grows from 639 to 647 flops,
 still shorter than a wide lane chain (740), and a pattern still shifts in 740 cycles. The
 scan shift simulation traces every chain of the ECO'd top at its new length, and the scan
 capture and four-state reset simulations run on its netlist.
@@ -1455,14 +1458,16 @@ are goals on the sign-off command's figures, each derived from the patch:
      - no cell of the frozen layout moves, and the ECO's repair resizes only new cells
    * - ``cells_added``
      - 276
-     - the patch's 199 gates and 8 flops, one leaf buffer, and 68 cells for repair, a third
-       of the patch's cells, as synthesis to routing grew the frozen top by 33% (22,358 to
-       29,724 cells)
+     - derived from the patch as first computed: its 199 gates and 8 flops, one leaf buffer,
+       and 68 cells for repair, a third of the patch's cells, as synthesis to routing grew the
+       frozen top by 33% (22,358 to 29,724 cells). The patch now has 200 gates, and the ECO
+       adds 249 cells.
    * - ``nets_rerouted``
      - 1,024
-     - the 376 nets whose pins the patch, the clock leaf and the scan stitching change, as the
-       ECO stage counts them before routing, two for each allowed repair cell (136), and as
-       many again for neighbouring nets that the router moves to make room
+     - derived from the patch as first computed: the 376 nets whose pins the patch, the clock
+       leaf and the scan stitching change, as the ECO stage counts them before routing, two
+       for each allowed repair cell (136), and as many again for neighbouring nets that the
+       router moves to make room. The ECO reroutes 646 nets.
 
 The sign-off command does not count fill cells in ``cells_added`` either, so the fill that
 closes the gaps is not in that target.

@@ -53,71 +53,71 @@ mud_top,bench_bins_per_cycle,1
 mud_top,bench_lane_window_cycles,13554
 mud_top,bench_match_round_trip_cycles,8
 mud_top,bench_sf7_window_cycles,1493
-mud_top,cell_area_um2,508542
+mud_top,cell_area_um2,505221
 mud_top,core_area_um2,7.95575e+06
 mud_top,die_area_um2,7.9884e+06
-mud_top,excepted_endpoints,11863
+mud_top,excepted_endpoints,11866
 mud_top,exceptions,15
-mud_top,hold_slack_ns,0.088856
+mud_top,hold_slack_ns,0.101548
 mud_top,lane_window_bin_cycles,13554
 mud_top,max_delays_ns,47.692
 mud_top,period_ns,7.692
-mud_top,power_mw,93.5218
-mud_top,setup_slack_ns,1.25289
+mud_top,power_mw,93.5314
+mud_top,setup_slack_ns,1.26337
 mud_top,sf7_window_bin_cycles,1493
-mud_top,synth_cells,22270
-mud_top,timed_endpoints,28683
-mud_top,wire_length_um,2.2343e+06
+mud_top,synth_cells,22257
+mud_top,timed_endpoints,28690
+mud_top,wire_length_um,2.3298e+06
 mud_top_fast,bench_bins_per_cycle,2
 mud_top_fast,bench_lane_window_cycles,6876
 mud_top_fast,bench_match_round_trip_cycles,8
 mud_top_fast,bench_sf7_window_cycles,837
 mud_top_fast,bench_three_lane_workload_cycles,71510
-mud_top_fast,cell_area_um2,511265
+mud_top_fast,cell_area_um2,510396
 mud_top_fast,core_area_um2,9.11268e+06
 mud_top_fast,die_area_um2,9.1474e+06
-mud_top_fast,excepted_endpoints,11884
+mud_top_fast,excepted_endpoints,11890
 mud_top_fast,exceptions,15
-mud_top_fast,hold_slack_ns,0.10395
+mud_top_fast,hold_slack_ns,0.099814
 mud_top_fast,max_delays_ns,46.666
 mud_top_fast,period_ns,6.666
-mud_top_fast,power_mw,173.995
-mud_top_fast,setup_slack_ns,0.634417
-mud_top_fast,synth_cells,22279
-mud_top_fast,timed_endpoints,28732
-mud_top_fast,wire_length_um,2.34036e+06
+mud_top_fast,power_mw,173.814
+mud_top_fast,setup_slack_ns,0.579234
+mud_top_fast,synth_cells,22360
+mud_top_fast,timed_endpoints,28746
+mud_top_fast,wire_length_um,2.3186e+06
 mud_top_wide,bench_bins_per_cycle,2
 mud_top_wide,bench_lane_window_cycles,6876
 mud_top_wide,bench_match_round_trip_cycles,8
 mud_top_wide,bench_sf7_window_cycles,837
-mud_top_wide,cell_area_um2,508016
+mud_top_wide,cell_area_um2,508146
 mud_top_wide,core_area_um2,9.06595e+06
 mud_top_wide,die_area_um2,9.10061e+06
-mud_top_wide,excepted_endpoints,11863
+mud_top_wide,excepted_endpoints,11866
 mud_top_wide,exceptions,15
-mud_top_wide,hold_slack_ns,0.101606
+mud_top_wide,hold_slack_ns,0.084816
 mud_top_wide,max_delays_ns,47.692
 mud_top_wide,period_ns,7.692
-mud_top_wide,power_mw,108.481
-mud_top_wide,setup_slack_ns,1.6022
-mud_top_wide,synth_cells,22358
-mud_top_wide,timed_endpoints,28683
-mud_top_wide,wire_length_um,2.26522e+06
+mud_top_wide,power_mw,108.305
+mud_top_wide,setup_slack_ns,0.909278
+mud_top_wide,synth_cells,22359
+mud_top_wide,timed_endpoints,28690
+mud_top_wide,wire_length_um,2.30364e+06
 mud_top_wide_eco,bench_bins_per_cycle,2
 mud_top_wide_eco,bench_lane_window_cycles,6876
 mud_top_wide_eco,bench_match_round_trip_cycles,8
 mud_top_wide_eco,bench_sf7_window_cycles,837
 mud_top_wide_eco,bench_three_lane_workload_cycles,71510
-mud_top_wide_eco,cell_area_um2,509032
+mud_top_wide_eco,cell_area_um2,509204
 mud_top_wide_eco,core_area_um2,9.06595e+06
 mud_top_wide_eco,die_area_um2,9.10061e+06
-mud_top_wide_eco,excepted_endpoints,11887
+mud_top_wide_eco,excepted_endpoints,11890
 mud_top_wide_eco,exceptions,15
-mud_top_wide_eco,hold_slack_ns,0.095791
+mud_top_wide_eco,hold_slack_ns,0.086678
 mud_top_wide_eco,max_delays_ns,47.692
 mud_top_wide_eco,period_ns,7.692
-mud_top_wide_eco,power_mw,108.555
-mud_top_wide_eco,setup_slack_ns,0.451856
-mud_top_wide_eco,synth_cells,22259
-mud_top_wide_eco,timed_endpoints,28739
-mud_top_wide_eco,wire_length_um,2.29153e+06
+mud_top_wide_eco,power_mw,108.375
+mud_top_wide_eco,setup_slack_ns,0.346289
+mud_top_wide_eco,synth_cells,22342
+mud_top_wide_eco,timed_endpoints,28746
+mud_top_wide_eco,wire_length_um,2.32853e+06
