@@ -718,3 +718,56 @@ fix.
      - 0
      - as in the full pass
      - ``release_1_5.rst``
+   * - lane
+     - e5b2c05, make signoff --record, release 1.6, every lane rebuilt with the same DEF as in
+       1.5; verdicts as in 1.5
+     - GDS
+     - as in 1.5
+     - 0
+     - as in 1.5
+     - as in 1.5
+     - 0
+     - as in 1.5
+     - ``release_1_6.rst``
+   * - top
+     - e5b2c05, release 1.6, 1-bin top laid out again with the repaired register port, verdict
+       OPEN (levels)
+     - GDS
+     - +1.263
+     - 0
+     - +0.102 fast
+     - 2 tracks on 2 edges, no edge short
+     - 0
+     - L 5.98 mm2
+     - ``release_1_6.rst``
+   * - top
+     - e5b2c05, release 1.6, wide top laid out again, at the release bars, verdict PASS
+     - GDS
+     - +0.909
+     - 0
+     - +0.085 fast
+     - 3 tracks on 3 edges, no edge short
+     - 0
+     - L 6.81 mm2
+     - ``release_1_6.rst``
+   * - top
+     - f96ba22, make GRADE=wide eco-signoff, release 1.6, revision 2 by its ECO on the new wide
+       top, at the release bars, verdict PASS
+     - GDS
+     - +0.346
+     - 0
+     - +0.087 fast
+     - as the wide top
+     - 0
+     - 249 cells added, 0 moved
+     - ``release_1_6.rst``
+   * - top
+     - e5b2c05, release 1.6, 150 MHz top laid out again, at the release bars, verdict PASS
+     - GDS
+     - +0.579
+     - 0
+     - +0.100 fast
+     - 1 track on 1 edge, no edge short
+     - 0
+     - L 6.85 mm2
+     - ``release_1_6.rst``
