@@ -5,7 +5,7 @@ Chickadee-MUD is built in two grades from the same sources. The 1-bin grade runs
 at 1 bin per cycle. The wide grade runs it at the planned 2 bins per cycle, so a window
 takes about half the cycles, in lanes of 928.32 x 1,323 um instead of 878.4 x 1,209.6 um.
 Revision 2 of the wide grade's top adds the register ``LANE_ENABLE`` by an ECO on the
-signed-off layout of release 1.2, and it is the design that the SoC integrates. The 150 MHz
+wide grade's signed-off top, and it is the design that the SoC integrates. The 150 MHz
 grade builds revision 2's function from its RTL with ``clk`` at 6.666 ns. The targets and
 figures of revision 2 and of the 150 MHz grade stand on the repository's front page (the
 README).
@@ -53,7 +53,7 @@ README).
      - not signed off
      - signed off
      - signed off
-     - signed off at the release bars in release 1.5
+     - signed off at the release bars
 
 The package ``rtl/mud_pkg_wide.sv`` sets ``BINS_PER_CYCLE`` to 2 for the wide grade. Every
 other source, constraint and script is shared, and each grade has its own design files,
@@ -118,7 +118,7 @@ which builds the wide grade into ``build/wide/`` (for example ``make GRADE=wide 
        four-state reset simulations, which the wide grade's part of CI leaves out. It then
        rebuilds the lane-enable ECO from the wide top and signs it off with its own checks
        (``make eco-signoff``). ``SIGNOFF_ARGS=--record`` writes the figures to
-       ``runs/signoff.csv``. It takes about 71 minutes. ``make grade-signoff`` does one
+       ``runs/signoff.csv``. The release run of 1.5 took 139 minutes on 15 cores. ``make grade-signoff`` does one
        grade.
    * - ``make GRADE=wide ECO=lane_enable TARGET``
      - Any top target on revision 2 of the wide top, which the ECO builds in
@@ -164,12 +164,14 @@ Hand-off views, list the files.
 The 1-bin grade
 ---------------
 
-The 1-bin grade runs each lane at 1 bin per cycle. Its layout is that of release 1.1: the
-release runs of 1.2 and 1.3 rebuilt routed DEFs with the same MD5 sums and left its rows of
-``runs/signoff.csv`` unchanged. The figures come from ``make signoff SIGNOFF_ARGS=--record``
-on a clean clone of commit 105a07d (the release run of 1.2), at the slow corner (1.08 V,
-125 C) with 5% OCV and the specification's uncertainty, unless the row says otherwise. They
-are the same as those of the release run of 1.1 (c17ed8e).
+The 1-bin grade runs each lane at 1 bin per cycle. Its lane's layout is that of release
+1.1, because every release run since then has rebuilt a routed DEF with the same MD5 sum. Its
+top was laid out again from its RTL in the release run of 1.6, ``make signoff
+SIGNOFF_ARGS=--record`` at commit e5b2c05 from empty build folders. The lane's figures come
+from the release run of 1.2 on a clean clone of commit 105a07d, and the release runs of 1.1
+(c17ed8e) and 1.6 gave the same. The top's figures, the testbench figures and flat timing
+come from the release run of 1.6. All are at the slow corner (1.08 V, 125 C) with 5% OCV and
+the specification's uncertainty, unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -181,17 +183,17 @@ are the same as those of the release run of 1.1 (c17ed8e).
      - Run
    * - Main clock, setup
      - 130 MHz (7.692 ns), 0.23 ns uncertainty, slow corner
-     - lane +0.793 ns, top +1.253 ns, TNS 0 at both
+     - lane +0.793 ns, top +1.263 ns, TNS 0 at both
      - sign-off
    * - Main clock, hold
      - 0.05 ns uncertainty, fast corner
-     - lane +0.082 ns, top +0.089 ns
+     - lane +0.082 ns, top +0.102 ns
      - sign-off
    * - Flat timing across both levels
      - both modes, extracted parasitics
-     - functional setup +0.713 ns (slow) and hold +0.087 ns (fast), TNS 0, shift setup
-       +5.733 ns, skew at the lane boundaries at most 0.133 ns, ``rst_n`` into each lane
-       at least +5.691 ns
+     - functional setup +0.713 ns (slow) and hold +0.077 ns (fast), TNS 0, shift setup
+       +6.083 ns, skew at the lane boundaries at most 0.148 ns, ``rst_n`` into each lane
+       at least +5.639 ns
      - ``make flat-timing``
    * - Register port clock
      - 50 MHz, asynchronous, 0.6 ns setup uncertainty
@@ -199,7 +201,7 @@ are the same as those of the release run of 1.1 (c17ed8e).
      - sign-off
    * - Scan shift
      - 25 MHz
-     - shift setup lane +13.841 ns, top +5.711 ns, and all 23 chains shift and capture in
+     - shift setup lane +13.841 ns, top +6.074 ns, and all 23 chains shift and capture in
        simulation, 665 cycles a pattern
      - sign-off, ``make top-scan``
    * - Window input and ``win_ready``
@@ -244,20 +246,20 @@ are the same as those of the release run of 1.1 (c17ed8e).
      - ``make top-check``, sign-off's goals
    * - Static IR drop
      - 3% per rail over both levels
-     - VDD: lane 0.062% + top 0.089% = 0.151%. VSS: 0.061% + 0.073% = 0.134%.
+     - VDD: lane 0.062% + top 0.087% = 0.149%. VSS: 0.061% + 0.080% = 0.141%.
      - sign-off's ir check
    * - SRAM reads
      - registered at once
      - every used SRAM output drives one register's data pin, beside the SRAM, within
-       64 fF (192 lane outputs at most 33.5 fF, 88 read top outputs at most 7.6 fF)
+       64 fF (192 lane outputs at most 33.5 fF, 88 read top outputs at most 7.5 fF)
      - ``make lane-sram-check top-sram-check``
    * - Cells
      - at most 48,000 a level
-     - lane 22,339, top 22,270 at synthesis
+     - lane 22,339, top 22,257 at synthesis
      - sign-off
    * - Power on the workload
      - reported
-     - lane 18.54 mW, bank 93.52 mW with four lanes
+     - lane 18.54 mW, bank 93.53 mW with four lanes
      - sign-off's power check
 
 The top's IR drop counts each lane at the power of that grade's own lane run.
@@ -265,34 +267,37 @@ The top's IR drop counts each lane at the power of that grade's own lane run.
 Status of the 1-bin grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 1-bin grade is not signed off. The release runs of 1.2 and 1.3 gave these verdicts:
+The 1-bin grade is not signed off. The release run of 1.6 gave these verdicts:
 
-* ``mud_lane``: SIGNOFF OPEN (27 passed). Every check passes but mutants: the benches catch
+* ``mud_lane``: SIGNOFF OPEN (28 passed). Every check passes but mutants: the benches catch
   25 of 30 against 26 needed. The command's proof replaced six other mutants of the draw
-  (five proved equivalent, one set aside) and leaves the five survivors undecided. Reading
-  the RTL, though not a proof, finds that none of them changes a lane output for any input
-  (registers without reset that are loaded before use, a clip that the quotient never
-  reaches, a write select that never meets a read), so the row in ``signoff/pending``
-  begins with ``tool:``. Run again in every release run since 1.0.2, mutants gave the same
-  25 of 30. The lane testbench's case ``lane_tags`` catches control mutant 94 but none of
-  those five.
-* ``mud_top``: SIGNOFF OPEN (28 passed). Every check passes but levels, which waits on the
+  (five proved equivalent, one set aside) and leaves the five survivors undecided. Formal
+  runs prove that none of them changes a lane output (registers without reset that are
+  loaded before use, a clip that the quotient never reaches, a write select that never
+  meets a read), so the row in ``signoff/pending`` begins with ``tool:``. The run record
+  Formal runs of mutant survivors gives the proofs. Run again in every release run since
+  1.0.2, mutants gave the same 25 of 30. The lane testbench's case ``lane_tags`` catches
+  control mutant 94 but none of those five.
+* ``mud_top``: SIGNOFF OPEN (29 passed). Every check passes but levels, which waits on the
   lane's verdict.
 
-The project's own checks pass in the same runs: floorplan, scan shift and capture of all 23
+The project's own checks pass in the same run: floorplan, scan shift and capture of all 23
 chains, flat timing, four-state reset, equivalence, flow gates and SRAM reads.
 
-Global route of the top ends without overflow at the flow's fixed seed. Placement seeds 2
-and 3, run once each on the release layout, ended without overflow and with 2 tracks over,
-with free tracks, inside the matcher. The lane's global route overflows only its reserve,
-by 1,563 tracks on 679 edges, all with free tracks. Detailed routing ends without a
-violation at both levels.
+Global route of the top ends at the flow's fixed seed with 2 tracks over on 2 edges, both
+with free tracks, in the matcher below the user-state SRAMs. Placement seeds 2 and 3 were
+run once each on the top's layout of release 1.1 and ended without overflow and with 2
+tracks over, with free tracks, inside the matcher. They have not been run on the top of
+release 1.6. The lane's global route overflows only its reserve, by 1,563 tracks on 679
+edges, all with free tracks. Detailed routing ends without a violation at both levels.
 
 The kit's extra DRC rules are left out of the top's drc in the release sign-off, as for a
 block of over 10,000 cells. ``make top-full-drc`` ran them with nothing else on the machine
-and passed on the layout of 1.1. A strict copy of the kit's antenna deck finds no violation
-in either level's GDS. Metal density was not checked, because the GDS carries no fill, and
-the SoC fills the block (integration notes, section Fill and DRC).
+and passed on the top's layout of release 1.1. It has not been run on the top of release
+1.6. A strict copy of the kit's antenna deck finds no violation in the lane's GDS. On the top
+it ran on the layout of release 1.1, with no violation, and has not been run on the top of
+release 1.6. Metal density was not checked, because the GDS carries no fill, and the SoC
+fills the block (integration notes, section Fill and DRC).
 
 Sign-off's drc of the top lists 24 Metal2 slivers of 5 nm inside the lanes, which it does
 not count. They lie in sign-off's own copy of the GDS, which keeps some of the lanes' wires
@@ -310,9 +315,11 @@ The wide grade before revision 2
 The wide grade is built with ``make GRADE=wide`` into ``build/wide/`` and judged by its own
 sign-off configurations, ``signoff/mud_lane_wide.toml`` and ``signoff/mud_top_wide.toml``,
 from which every figure below comes. Revision 2 changes only its top, and every lane of
-revision 2 is this grade's lane. The figures come from the release run of 1.2 at commit
-105a07d, under the same conditions as the 1-bin grade's. The release run of 1.3 rebuilt
-both levels with the same MD5 sums and left their rows of ``runs/signoff.csv`` unchanged.
+revision 2 is this grade's lane. The lane's layout is that of release 1.2, and every release
+run since then has rebuilt its routed DEF with the same MD5 sum. Its figures come from the
+release run of 1.2 at commit 105a07d, and the release run of 1.6 gave the same. The top was
+laid out again from its RTL in the release run of 1.6, from which the top's figures, the
+testbench figures and flat timing come. The conditions are the same as the 1-bin grade's.
 
 .. list-table::
    :header-rows: 1
@@ -324,16 +331,16 @@ both levels with the same MD5 sums and left their rows of ``runs/signoff.csv`` u
      - Run
    * - Main clock, setup
      - 130 MHz (7.692 ns), 0.23 ns uncertainty, slow corner
-     - lane +0.857 ns, top +1.602 ns, TNS 0 at both
+     - lane +0.857 ns, top +0.909 ns, TNS 0 at both
      - sign-off
    * - Main clock, hold
      - 0.05 ns uncertainty, fast corner
-     - lane +0.105 ns, top +0.102 ns
+     - lane +0.105 ns, top +0.085 ns
      - sign-off
    * - Flat timing across both levels
      - both modes, extracted parasitics
-     - functional setup +1.048 ns and hold +0.090 ns, TNS 0, shift setup +5.576 ns, skew
-       at most 0.099 ns, ``rst_n`` at least +5.681 ns
+     - functional setup +0.852 ns and hold +0.077 ns, TNS 0, shift setup +6.002 ns, skew
+       at most 0.173 ns, ``rst_n`` at least +5.538 ns
      - ``make GRADE=wide flat-timing``
    * - Register port clock
      - 50 MHz, asynchronous, 0.6 ns setup uncertainty
@@ -341,7 +348,7 @@ both levels with the same MD5 sums and left their rows of ``runs/signoff.csv`` u
      - sign-off
    * - Scan shift
      - 25 MHz
-     - shift setup lane +12.014 ns, top +5.576 ns, and all 23 chains shift and capture,
+     - shift setup lane +12.014 ns, top +6.012 ns, and all 23 chains shift and capture,
        740 cycles a pattern
      - sign-off, ``make GRADE=wide top-scan``
    * - Window input and ``win_ready``
@@ -386,47 +393,51 @@ both levels with the same MD5 sums and left their rows of ``runs/signoff.csv`` u
      - ``make GRADE=wide top-check``, sign-off's goals
    * - Static IR drop
      - 3% per rail over both levels
-     - VDD: lane 0.085% + top 0.083% = 0.168%. VSS: 0.078% + 0.076% = 0.154%.
+     - VDD: lane 0.0853% + top 0.0858% = 0.1711%. VSS: 0.0783% + 0.0784% = 0.1568%.
      - sign-off's ir check
    * - SRAM reads
      - registered at once
      - as in the 1-bin grade (192 lane outputs at most 46.3 fF, 88 top outputs at most
-       7.1 fF)
+       7.6 fF)
      - ``make GRADE=wide lane-sram-check top-sram-check``
    * - Cells
      - at most 48,000 a level
-     - lane 30,826, top 22,358 at synthesis
+     - lane 30,826, top 22,359 at synthesis
      - sign-off
    * - Power on the workload
      - reported
-     - lane 22.12 mW, bank 108.48 mW
+     - lane 22.12 mW, bank 108.30 mW
      - sign-off's power check
 
 Status of the wide grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both levels of the wide grade were signed off in releases 1.2 and 1.3 as below. Release 1.4
-judges them at the release bars (Release 1.4).
+Both levels of the wide grade are signed off. The release run of 1.6 judged them at the
+sign-off command's release bars and gave these verdicts:
 
-* ``mud_lane_wide``: SIGNOFF PASS (28 passed) in the release run of 1.2, and again in that of
-  1.3. The benches catch 26 of 30 mutants (18 of 20 in the control draw). The survivors, and
-  the evidence that none of them changes a lane output, are in the run record Wide grade.
-  Note that the run was not made with ``--release``, under which the top testbench alone
-  must reach 85% and catches 25 of 30.
-* ``mud_top_wide``: SIGNOFF PASS (29 passed) in the same runs, its level check reading the
-  wide lane's PASS. The benches catch 28 of 30 mutants (18 of 20 in the control draw), and
-  the run record Wide grade gives the survivors and their evidence.
+* ``mud_lane_wide``: SIGNOFF PASS (29 passed) without the release bars. The benches catch 26
+  of 30 mutants (18 of 20 in the control draw). At the release bars the top testbench alone
+  catches 25 of 30 against 26 needed, and that run fails on mutants alone. None of the five
+  survivors can be reached from the top's ports, so the row of ``signoff/pending`` that
+  begins with ``release:`` lets the run without the bars stand. The survivors, and the
+  evidence that none of them changes a lane output, are in the run records Wide grade and
+  Formal runs of mutant survivors.
+* ``mud_top_wide``: SIGNOFF PASS (31 passed) at the release bars, its level check reading the
+  wide lane's PASS. The benches catch 29 of 30 mutants (18 of 20 in the control draw).
 
 The project's own checks pass at this grade too. Global route of the top ends without
-overflow at the fixed seed, and placement seeds 2 and 3, run once each, ended without
-overflow and with 1 track over, with free tracks, inside the matcher. The lane's global
+overflow at the fixed seed. Placement seeds 2 and 3 were run once each on the top's
+layout of release 1.2 and ended without overflow and with 1 track over, with free tracks,
+inside the matcher. They have not been run on the top of release 1.6. The lane's global
 route overflows only its reserve, by 759 tracks on 518 edges, all with free tracks.
 Detailed routing ends without a violation at both levels.
 
-``make GRADE=wide top-full-drc`` passed with the kit's extra rules, and the strict antenna
-deck finds no violation in either level's GDS. The top's drc lists 8 Metal2 markers inside
-the lanes, of the same kind as the 1-bin top's 24 and also uncounted, and ``make GRADE=wide
-top-window-drc`` finds none of them in the merged GDS (run record Release 1.2).
+``make GRADE=wide top-full-drc`` passed with the kit's extra rules on the top's layout of
+release 1.2 and has not been run on the top of release 1.6. The strict antenna deck finds no
+violation in the lane's GDS. On the top it ran on the layout of release 1.2, with no
+violation, and has not been run on the top of release 1.6. The top's drc lists 8 Metal2
+markers inside the lanes, of the same kind as the 1-bin top's 24 and also uncounted, and
+``make GRADE=wide top-window-drc`` finds none of them in the merged GDS.
 
 The 150 MHz grade
 -----------------
@@ -444,7 +455,7 @@ of 30 mutants and 18 of 20 in the control draw. The top testbench cannot reach t
 because the lane's remaining survivors are proved invisible from the top, and it runs in the
 top's sign-off with the lanes' RTL inside. Each lane's power is therefore that of the lane
 testbench's sustained workload, in which the lane is busy throughout (37.79 mW), and the top
-counts every lane at that figure, so its 174.0 mW for the bank is an upper bound for the top
+counts every lane at that figure, so its 173.8 mW for the bank is an upper bound for the top
 testbench's workload.
 
 Release history
@@ -461,6 +472,17 @@ records and the table of runs are kept in ``runs/``.
      - Commit
      - Change
      - Verdicts
+   * - 1.6
+     - e5b2c05, f96ba22
+     - the register port's repair, every top laid out again, revision 2 by its ECO on the new
+       wide top
+     - ``mud_top_wide_eco``, ``mud_top_wide``, ``mud_lane_fast`` and ``mud_top_fast`` PASS at
+       the release bars, ``mud_lane_wide`` PASS without them, ``mud_lane`` and ``mud_top``
+       OPEN
+   * - 1.5
+     - 2edc910
+     - the 150 MHz grade
+     - ``mud_lane_fast`` and ``mud_top_fast`` PASS at the release bars, the others as in 1.4
    * - 1.4
      - d003048, 8f74e31
      - the wide grade at the release bars, new testbench checks, formal runs of mutant
@@ -492,6 +514,28 @@ records and the table of runs are kept in ``runs/``.
      - 3c95129
      - first release
      - ``mud_lane`` and ``mud_top`` OPEN
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 repairs the register port in every grade: the port no longer acknowledges a
+transfer whose request fell before its completion, so a request held after its
+acknowledgement through a reset of one domain can no longer make the master's next write go
+missing (interface specification, section Resets). The RTL change is one flop and its logic
+in ``mud_reg_port``, which every grade's top holds, so every top was laid out again from its
+RTL and revision 2 was made again by its ECO on the new wide top. The lanes did not change,
+and their routed DEFs keep the MD5 sums of release 1.5. The new wide top showed three faults
+of the ECO's scripts (the scan stitching stopped at a delay cell, the netlist patch took a
+port's buffer from its port, and timing repair left no margin for routing), which were
+mended before the ECO was signed off.
+
+``make signoff SIGNOFF_ARGS=--record`` ran at commit e5b2c05 from empty build folders in the
+working tree, not in a clean clone, and ``make GRADE=wide eco-signoff`` at f96ba22. The
+release-bar tops' figures, which the new layouts moved, were recorded by ``--record`` runs
+of the checks that give them before their release runs. Every level keeps the verdict of
+release 1.5, and the project's own checks pass for every grade and revision 2.
+
+Records: run record Release 1.6.
 
 Release 1.5
 ~~~~~~~~~~~

@@ -736,7 +736,7 @@ fix.
      - +1.263
      - 0
      - +0.102 fast
-     - 2 tracks on 2 edges, no edge short
+     - 2 tracks on 2 edges, all with free tracks
      - 0
      - L 5.98 mm2
      - ``release_1_6.rst``
@@ -746,7 +746,7 @@ fix.
      - +0.909
      - 0
      - +0.085 fast
-     - 3 tracks on 3 edges, no edge short
+     - 0
      - 0
      - L 6.81 mm2
      - ``release_1_6.rst``
@@ -767,7 +767,7 @@ fix.
      - +0.579
      - 0
      - +0.100 fast
-     - 1 track on 1 edge, no edge short
+     - 0
      - 0
      - L 6.85 mm2
      - ``release_1_6.rst``

@@ -133,14 +133,14 @@ slow corner, hold at the fast corner, power on the workload at the typical corne
      - +0.102
      - +0.085
      - 22,358 / 22,359
-     - 108.48 / 108.31
+     - 108.48 / 108.30
    * - ``mud_top_wide_eco``
      - +0.452
      - +0.346
      - +0.096
      - +0.087
      - 22,259 / 22,342
-     - 108.56 / 108.38
+     - 108.56 / 108.37
    * - ``mud_top_fast``
      - +0.634
      - +0.579
@@ -186,9 +186,9 @@ corner and hold at the fast corner:
      - +0.090
      - +0.081
 
-Global route of the tops ends with 2 tracks of overflow on 2 edges in the 1-bin grade, 3 on 3
-in the wide grade and 1 on 1 in the 150 MHz grade, none short of tracks, and detailed
-routing without a violation.
+Global route of the 1-bin top ends with 2 tracks of overflow on 2 edges, both with free
+tracks, and that of the wide and 150 MHz tops without overflow. Detailed routing ends without
+a violation at every top.
 
 Not checked or open
 -------------------

@@ -48,7 +48,7 @@ specification's uncertainty unless the row says otherwise.
 | Static IR drop | 3% per rail over both levels | VDD: lane 0.085% + top 0.087% = 0.172%; VSS: 0.078% + 0.079% = 0.157% | sign-off's ir check, lane 1.2, top 1.6 | VDD: lane 0.15467% + top 0.12150% = 0.27617%; VSS: 0.08267% + 0.10375% = 0.18642% | sign-off's ir check, lane 1.5, top 1.6 |
 | SRAM reads | registered at once | every used SRAM output drives one register's data pin beside the SRAM (192 lane outputs at most 46.3 fF, 88 top outputs at most 7.6 fF) | `make GRADE=wide lane-sram-check` 1.2, `make GRADE=wide ECO=lane_enable top-sram-check` 1.6 | the same, 192 lane outputs and 88 top outputs at most 6.3 fF | `make GRADE=fast lane-sram-check top-sram-check`, 1.6 |
 | Cells | at most 48,000 a level | lane 30,826, top 22,342 at synthesis | sign-off, lane 1.2, top 1.6 | lane 31,306, top 22,360 at synthesis | sign-off, lane 1.5, top 1.6 |
-| Power on the workload | reported | lane 22.12 mW, bank 108.38 mW | sign-off's power check, lane 1.2, bank 1.6 | lane 37.79 mW on the lane testbench's workload, bank 173.81 mW with every lane at that figure | sign-off's power check, lane 1.5, bank 1.6 |
+| Power on the workload | reported | lane 22.12 mW, bank 108.37 mW | sign-off's power check, lane 1.2, bank 1.6 | lane 37.79 mW on the lane testbench's workload, bank 173.81 mW with every lane at that figure | sign-off's power check, lane 1.5, bank 1.6 |
 | ECO, frozen cells moved | 0 | 0 | sign-off's frozen check, 1.6 | not an ECO |  |
 | ECO, cells added | at most 276 | 249 (200 gates, 8 flops, 1 clock buffer, 40 repair buffers), 178 removed | sign-off's frozen check, 1.6 | not an ECO |  |
 | ECO, nets rerouted | at most 1,024 | 646 | sign-off's frozen check, 1.6 | not an ECO |  |
