@@ -5,8 +5,8 @@ The design that you integrate is revision 2 of the wide grade's top,
 ``mud_top_wide_eco``. It is a hard macro in IHP SG13G2 that you place once
 in the SoC. It contains four copies of the hardened wide lane, which runs at
 2 bins per cycle, and the top's own logic, and it is routed to GDS with the
-lanes merged. Revision 2 adds the register ``LANE_ENABLE`` to the wide top
-of release 1.2 by an ECO on its signed-off layout. These notes tell you how
+lanes merged. Revision 2 adds the register ``LANE_ENABLE`` to the wide
+grade's top by an ECO on its signed-off layout. These notes tell you how
 to place it, supply it, clock and reset it, hook up its scan chains and time
 it. The ports and their behaviour are specified in the interface
 specification.
@@ -27,12 +27,12 @@ Revision 2 of the wide grade
 Revision 2 runs each lane at 2 bins per cycle, so a 1,024-point window with
 four users takes 6,876 cycles and one of 128 points 837 cycles. It has the
 same ports, clocks, resets, modes, budgets and register map as the 1-bin
-grade, and register 0x0004 reads 0x00400402. Release 1.3 revised the wide
-grade's top by an ECO on its routed layout of release 1.2. It adds the
-register ``LANE_ENABLE`` (0x0018), with which your software takes a lane out
-of dispatch, and reads 0x4D554402 at the identification register, against
-0x4D554401 before. The interface specification, section Lane enable, gives
-its behaviour. Clear the bit of a lane whose SRAMs fail their built-in
+grade, and register 0x0004 reads 0x00400402. It is made from the wide
+grade's top by an ECO on that top's routed layout. It adds the register
+``LANE_ENABLE`` (0x0018), with which your software takes a lane out of
+dispatch, and reads 0x4D554402 at the identification register, where the
+wide grade reads 0x4D554401. The interface specification, section Lane
+enable, gives its behaviour. Clear the bit of a lane whose SRAMs fail their built-in
 self-test before you start the window traffic. Every lane is the wide lane
 of release 1.2, with the same GDS, LEF, Liberty and netlist.
 
@@ -41,27 +41,26 @@ of x = 1,540.8 um, is the notch in which you place the channelizer and the
 window stager. The lanes are 928.32 x 1,323 um, and the channels between
 them are 19.2 um wide. The outline, the pins, their layers and order, the
 supply straps, the clocks, the budgets and the modes are those of the wide
-grade. The ECO moved no cell, added 244 cells beside the dispatcher and the
-register file and removed 187, so you read the revised top's views from
+grade. The ECO moved no cell, added 249 cells beside the dispatcher and the
+register file and removed 178, so you read the revised top's views from
 ``build/wide/mud_top_eco/handoff/``, and not from the wide grade's
 ``build/wide/handoff/``. Every folder holds the same files, with the levels
-named ``mud_top`` and ``mud_lane``. Top scan chain 17 holds 647 flops
+named ``mud_top`` and ``mud_lane``. Top scan chain 18 holds 647 flops
 instead of 639, and the shift of a pattern is still set by the lanes' 740
 flops.
 
-Revision 2 is signed off. It gave SIGNOFF PASS in the release run of 1.3
-(commit bf97d93), with the wide lane's PASS of the same run. In that run,
+Revision 2 is signed off. It gave SIGNOFF PASS in the release run of 1.6
+(commit e5b2c05), with the wide lane's PASS of the same run. In that run,
 flat timing across revision 2 and the wide lanes gave functional setup
-+0.370 ns at the slow corner and hold +0.081 ns at the fast corner, shift
-setup +5.576 ns and a skew of 0.100 ns at the lane boundaries. The block
-takes 108.56 mW on the workload at the typical corner, and the top's static
-drop is 0.083% on VDD and 0.076% on VSS, as before.
++0.263 ns at the slow corner and hold +0.088 ns at the fast corner, shift
+setup +6.002 ns and a skew of 0.172 ns at the lane boundaries. The block
+takes 108.37 mW on the workload at the typical corner, and the top's static
+drop is 0.087% on VDD and 0.079% on VSS.
 
-The table compares revision 2 with the wide grade's top of release 1.2, from
-which it was made, and with the 1-bin grade. The wide grade's figures come
-from the release run of 1.2 (``make signoff`` at commit 105a07d) and from
-``make handoff``, which writes the wide grade's views into
-``build/wide/handoff/``.
+The table compares revision 2 with the wide grade's top, from which it was
+made, and with the 1-bin grade. Every figure comes from the release run of
+1.6 (``make signoff`` at commit e5b2c05) and from ``make handoff``, which
+writes the wide grade's views into ``build/wide/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +68,7 @@ from the release run of 1.2 (``make signoff`` at commit 105a07d) and from
 
    * - Figure
      - Revision 2
-     - Wide grade, release 1.2
+     - Wide grade
      - 1-bin grade
    * - bounding box
      - 3,094.56 x 2,940.84 um (9.10 mm2)
@@ -98,11 +97,11 @@ from the release run of 1.2 (``make signoff`` at commit 105a07d) and from
    * - notch pins, x on the notch's edge
      - 1,571.04 to 1,802.4 um
      - the same
-     - 1,498.8 to 1,730.6 um
+     - 1,499.04 to 1,730.4 um
    * - bottom pins, x
      - 10.08 to 258.72 um
      - the same
-     - 10 to 258.8 um
+     - 10.08 to 258.72 um
    * - identification register (0x0000)
      - 0x4D554402
      - 0x4D554401
@@ -119,7 +118,7 @@ from the release run of 1.2 (``make signoff`` at commit 105a07d) and from
      - 740, 740, 740 and 738 flops
      - the same
      - 665, 665, 665 and 662 flops
-   * - top scan chain 17
+   * - top scan chain 18
      - 647 flops
      - 639 flops
      - 639 flops
@@ -128,29 +127,29 @@ from the release run of 1.2 (``make signoff`` at commit 105a07d) and from
      - the same
      - 665 cycles, 26.6 us
    * - power on the workload, typical corner
-     - lane 22.12 mW, block 108.56 mW
-     - lane 22.12 mW, block 108.48 mW
-     - lane 18.54 mW, block 93.52 mW
+     - lane 22.12 mW, block 108.37 mW
+     - lane 22.12 mW, block 108.30 mW
+     - lane 18.54 mW, block 93.53 mW
    * - static IR drop, VDD, lane and top
-     - 0.085% and 0.083%
-     - 0.085% and 0.083%
-     - 0.062% and 0.089%
+     - 0.085% and 0.087%
+     - 0.085% and 0.086%
+     - 0.062% and 0.087%
    * - static IR drop, VSS, lane and top
-     - 0.078% and 0.076%
-     - 0.078% and 0.076%
-     - 0.061% and 0.073%
+     - 0.078% and 0.079%
+     - 0.078% and 0.078%
+     - 0.061% and 0.080%
    * - flat timing, functional setup (slow) and hold (fast)
-     - +0.370 and +0.081 ns
-     - +1.048 and +0.090 ns
-     - +0.713 and +0.087 ns
+     - +0.263 and +0.088 ns
+     - +0.852 and +0.077 ns
+     - +0.713 and +0.077 ns
    * - flat timing, shift setup (slow)
-     - +5.576 ns
-     - +5.576 ns
-     - +5.733 ns
+     - +6.002 ns
+     - +6.002 ns
+     - +6.083 ns
    * - skew at the lane boundaries
-     - 0.100 ns
-     - 0.099 ns
-     - 0.133 ns
+     - 0.172 ns
+     - 0.173 ns
+     - 0.148 ns
    * - sign-off
      - PASS
      - PASS
@@ -203,14 +202,14 @@ and reads each one back. What differs for you:
      - along the notch's inner edge at y = 1,468.8 um
      - along the notch's inner edge at y = 1,476.0 um
    * - top scan chains 16 to 21
-     - 639 or 640, chain 17 647
+     - 639 or 640, chain 18 647
      - 640 or 641
    * - minimum reset
      - 80 ns, ten ``clk`` cycles
      - 80 ns, twelve ``clk`` cycles
    * - power on the workload
-     - 108.56 mW
-     - at most 174.0 mW (see below)
+     - 108.37 mW
+     - at most 173.8 mW (see below)
 
 The port budgets at the block's edges are the specification's at both speeds: 3.1 ns on the
 window input and ``win_ready``, 3.8 ns on the results, 9 ns on the register port. At 6.666 ns
@@ -220,9 +219,9 @@ the taller lanes move the window pins and the spine.
 
 The sign-off counts each lane at the power of the lane's own sign-off run, which at this
 grade is the lane testbench's sustained workload with the lane busy throughout (37.79 mW a
-lane). The 174.0 mW of the bank is therefore an upper bound on the top testbench's workload,
-and the static drops that follow from it, 0.155% in the lane and 0.126% at the top on
-``VDD`` and 0.083% and 0.081% on ``VSS``, are upper bounds too.
+lane). The 173.8 mW of the bank is therefore an upper bound on the top testbench's workload,
+and the static drops that follow from it, 0.155% in the lane and 0.122% at the top on
+``VDD`` and 0.083% and 0.104% on ``VSS``, are upper bounds too.
 
 The 1-bin grade
 ---------------
@@ -234,10 +233,9 @@ register at 0x0018, which reads 0 and ignores writes. Its views are built by
 ``build/handoff/``. The 1-bin grade is not signed off, and the open items
 are listed at the end.
 
-Every figure of the 1-bin grade below comes from one release build,
-``make signoff`` at commit c17ed8e (release 1.1), and from ``make handoff``
-run on its routed databases. The release runs of 1.2 and 1.3 rebuilt the
-same layout, with equal MD5 sums of its routed DEFs.
+Every figure of the 1-bin grade below comes from the release run of 1.6,
+``make signoff`` at commit e5b2c05, and from ``make handoff`` run on its
+routed databases.
 
 Outline and pins
 ----------------
@@ -252,12 +250,7 @@ and nothing of the notch. The GDS's boundary layer (189/4) holds the same L.
 
 In the 1-bin grade the bounding box is 2,943.36 x 2,714.04 um (7.99 mm2).
 The notch lies above y = 1,353.6 um and right of x = 1,468.8 um, and the L
-covers 5.98 mm2. This outline has changed since release 1.0.2, whose box was
-2,913.12 x 2,921.94 um with the notch's inner corner at (1,454.4, 1,461.6)
-um. The box is now 30.24 um wider and 207.9 um less tall. The inner corner is
-at (1,468.8, 1,353.6) um, so the notch and the window pins along its edge
-sit 108 um lower than before, and the notch's vertical edge lies 14.4 um
-further right.
+covers 5.98 mm2.
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +312,7 @@ held to 1.5% in its own sign-off. Both analyses assume ideal supplies at the
 level's own supply pins, and the top's analysis draws each lane's power at
 that lane's pins. The rest of the 3% is left to your grid and package. In
 revision 2 the wide lane drops 0.085% on VDD and 0.078% on VSS and the top
-0.083% and 0.076%, which makes 0.168% and 0.154% for both levels. The 1-bin
+0.087% and 0.079%, which makes 0.172% and 0.157% for both levels. The 1-bin
 grade drops:
 
 .. list-table::
@@ -333,18 +326,18 @@ grade drops:
      - Left to the SoC
    * - ``VDD``
      - 0.062% (0.74 mV)
-     - 0.089% (1.07 mV)
-     - 0.151% (1.81 mV)
-     - 2.849% (34.2 mV)
+     - 0.087% (1.04 mV)
+     - 0.149% (1.79 mV)
+     - 2.851% (34.2 mV)
    * - ``VSS``
      - 0.061% (0.74 mV)
-     - 0.073% (0.87 mV)
-     - 0.134% (1.61 mV)
-     - 2.866% (34.4 mV)
+     - 0.080% (0.96 mV)
+     - 0.141% (1.70 mV)
+     - 2.859% (34.3 mV)
 
 Sign-off's power check runs the testbench's sustained workload at the
 typical corner in functional mode. In revision 2 one wide lane takes
-22.12 mW and the whole bank 108.56 mW. In the 1-bin grade:
+22.12 mW and the whole bank 108.37 mW. In the 1-bin grade:
 
 .. list-table::
    :header-rows: 1
@@ -357,10 +350,10 @@ typical corner in functional mode. In revision 2 one wide lane takes
      - 18.54
      - 6
    * - the top's own logic and its three SRAMs
-     - 19.35
+     - 19.36
      - 7
    * - the whole bank, four lanes and the top
-     - 93.52
+     - 93.53
      -
 
 The top's check counts each lane at the power of the lane's own run, 18.54
@@ -412,39 +405,39 @@ the headers of its own resolved constraints.
      - Assumed arrival, late (ns)
    * - ``clk``
      - slow
-     - 1.933
-     - 1.894
-     - 2.093
+     - 1.801
+     - 1.757
+     - 1.942
    * - ``clk``
      - typical
-     - 1.216
-     - 1.191
-     - 1.316
+     - 1.132
+     - 1.103
+     - 1.219
    * - ``clk``
      - fast
-     - 0.808
-     - 0.788
-     - 0.871
+     - 0.756
+     - 0.733
+     - 0.810
    * - ``reg_clk``
      - slow
-     - 0.691
-     - 0.688
-     - 0.761
+     - 0.531
+     - 0.547
+     - 0.605
    * - ``reg_clk``
      - typical
-     - 0.433
-     - 0.429
-     - 0.475
+     - 0.335
+     - 0.343
+     - 0.379
    * - ``reg_clk``
      - fast
-     - 0.290
-     - 0.286
-     - 0.316
+     - 0.229
+     - 0.231
+     - 0.256
 
 Your clock must allow for these delays at the ports: the stager's and the
 fabric's registers see the window and result ports as if they were clocked
 at the assumed arrival. In the 1-bin grade, sign-off measured a skew of at
-most 0.064 ns among the top's ``clk`` port registers and 0.015 ns among its
+most 0.053 ns among the top's ``clk`` port registers and 0.026 ns among its
 ``reg_clk`` port registers in functional mode.
 
 Resets
@@ -470,8 +463,8 @@ Resets, gives the behaviour of a transfer in flight. In revision 2,
 ``rst_n`` is bounded to one ``clk`` period from the port, so that the lanes
 and the top leave reset within about two ``clk`` cycles of each other, inside
 the 8 cycles in which ``win_ready`` stays low. Flat timing meets that bound into every lane
-with at least 5.691 ns of slack at the slow corner in the 1-bin grade, and
-5.681 ns in the wide grade of release 1.2. The lane's timing view carries
+with at least 5.639 ns of slack at the slow corner in the 1-bin grade, and
+5.538 ns in the wide grade. The lane's timing view carries
 ``rst_n`` as a recovery check against the lane's clock, so a top timed with
 the views also times the lanes' resets.
 
@@ -499,11 +492,11 @@ on all 23.
    * - 16 to 21
      - top
      - ``clk``
-     - 639, and 640 in chain 21, except chain 17 of revision 2 with 647
+     - 639, and 640 in chain 21, except chain 18 of revision 2 with 647
    * - 22
      - top
      - ``reg_clk``
-     - 71
+     - 72
 
 A pattern therefore shifts in 740 cycles in revision 2, 29.6 us at 25 MHz,
 and in 665 cycles, 26.6 us, in the 1-bin grade. To shift, hold
@@ -580,11 +573,11 @@ and loaded with 10 fF in the budgets. Both grades have the same budgets.
      - 8.0 / 0 in ``shift``, held at 0 in ``func``
      -
 
-In revision 2, sign-off gave the top +0.452 ns of setup at the slow corner
-and +0.096 ns of hold at the fast corner, and the wide lane +0.857 ns and
+In revision 2, sign-off gave the top +0.346 ns of setup at the slow corner
+and +0.087 ns of hold at the fast corner, and the wide lane +0.857 ns and
 +0.105 ns, with +12.014 ns of shift setup. Flat timing across both levels
 gave the figures of the table under Revision 2 of the wide grade. Its worst
-functional setup path is the one into the dispatcher's ``enabled`` register,
+functional setup path ends at the dispatcher's buffer tag register ``tag``,
 which sign-off also reports. The worst slacks of each level's sign-off in
 the 1-bin grade, and of the flat timing across both levels with the lanes
 as netlists, are:
@@ -599,20 +592,20 @@ as netlists, are:
      - Flat (ns)
    * - ``func`` setup, slow
      - 0.793
-     - 1.253
+     - 1.263
      - 0.713
    * - ``func`` hold, fast
      - 0.082
-     - 0.089
-     - 0.087
+     - 0.102
+     - 0.077
    * - ``shift`` setup, slow
      - 13.841
-     - 5.711
-     - 5.733
+     - 6.074
+     - 6.083
    * - ``shift`` hold, fast
      - 0.082
-     - 0.089
-     - 0.087
+     - 0.102
+     - 0.077
 
 Sign-off times the top with the lanes by their timing views, and flat timing
 reads every lane's netlist and parasitics, so the flat figures are the ones
@@ -640,30 +633,30 @@ measured for it.
 =====  ========  ====  ====================  ===================
 Lane   Group     Pins  Setup slack, slow     Hold slack, fast
 =====  ========  ====  ====================  ===================
-0      ``win_``  67    5.420                 0.187
-0      ``rpt_``  58    4.462                 0.194
-0      ``ans_``  33    4.655                 0.204
-0      ``cfg_``  20    4.023                 0.516
-0      ``sts_``  43    5.144                 0.320
-0      scan      9     3.216                 0.519
-1      ``win_``  67    5.911                 0.189
-1      ``rpt_``  58    5.098                 0.222
-1      ``ans_``  33    5.636                 0.203
-1      ``cfg_``  20    4.494                 0.397
-1      ``sts_``  43    5.517                 0.329
-1      scan      9     3.520                 0.476
-2      ``win_``  67    5.336                 0.195
-2      ``rpt_``  58    6.090                 0.214
-2      ``ans_``  33    6.004                 0.208
-2      ``cfg_``  20    4.890                 0.250
-2      ``sts_``  43    6.058                 0.227
-2      scan      9     4.210                 0.393
-3      ``win_``  67    5.707                 0.199
-3      ``rpt_``  58    6.000                 0.199
-3      ``ans_``  33    5.985                 0.179
-3      ``cfg_``  20    4.727                 0.313
-3      ``sts_``  43    6.002                 0.211
-3      scan      9     4.404                 0.317
+0      ``win_``  67    5.632                 0.186
+0      ``rpt_``  58    4.208                 0.204
+0      ``ans_``  33    4.497                 0.184
+0      ``cfg_``  20    3.999                 0.516
+0      ``sts_``  43    5.214                 0.210
+0      scan      9     3.293                 0.637
+1      ``win_``  67    5.959                 0.188
+1      ``rpt_``  58    5.190                 0.251
+1      ``ans_``  33    5.930                 0.184
+1      ``cfg_``  20    4.584                 0.378
+1      ``sts_``  43    6.013                 0.212
+1      scan      9     3.450                 0.525
+2      ``win_``  67    5.147                 0.184
+2      ``rpt_``  58    6.057                 0.204
+2      ``ans_``  33    6.018                 0.202
+2      ``cfg_``  20    4.870                 0.338
+2      ``sts_``  43    6.058                 0.207
+2      scan      9     4.044                 0.415
+3      ``win_``  67    5.416                 0.176
+3      ``rpt_``  58    6.066                 0.180
+3      ``ans_``  33    6.031                 0.186
+3      ``cfg_``  20    4.873                 0.340
+3      ``sts_``  43    6.016                 0.215
+3      scan      9     4.196                 0.280
 =====  ========  ====  ====================  ===================
 
 Slacks are in ns. The ``win_`` and ``rpt_`` groups each hold one pin of the
@@ -709,9 +702,13 @@ and the wide lane. Each input is a make variable (``HANDOFF_LANE_RESULTS``,
      - the read-back of every view
 
 Each view is read back once, and ``make handoff`` fails when one does not
-read back as expected. In the release run of 1.3 every read-back passed for
-each grade and for revision 2, 24 of 24 each. On the 1-bin grade's release
-1.1 every check passed with these figures:
+read back as expected. On the layouts of the release run of 1.6 every
+read-back passed for the 1-bin, wide and 150 MHz grades, 24 of 24 each.
+Revision 2 passed 22 of 24, so its hand-off build fails. At the slow corner,
+in ``func`` and in ``shift``, its top's timing view gives ``win_valid``
+0.064 ns less setup slack than flat timing, against the tolerance of
+0.030 ns, which makes the view pessimistic there. On the 1-bin grade every
+check passed with these figures:
 
 .. list-table::
    :header-rows: 1
@@ -726,14 +723,14 @@ each grade and for revision 2, 24 of 24 each. On the 1-bin grade's release
        register shared with the reference register.
      - 12 of 12 pass. The largest difference without credit is 0.000 ns.
        With credit, outputs are lower by up to 0.098 ns in the lane and
-       0.162 ns in the top, both at the slow corner.
+       0.122 ns in the top, both at the slow corner.
    * - Timing views of both levels in both modes at slow and fast, read into
        OpenSTA with the resolved constraints. The lane's port slacks are
        compared with the routed lane's, the top's with flat timing. Every
        slack must lie within 0.030 ns.
      - 8 of 8 pass, with 446 (``func``) and 448 (``shift``) checks in the
        lane and 432 and 434 in the top, none beyond the tolerance. The
-       largest difference is 0.014 ns for setup and 0.009 ns for hold.
+       largest difference is 0.007 ns for setup and 0.005 ns for hold.
    * - Both abstracts and all twelve Liberty views in the layout tool. Every
        signal pin must lie on the outline's edge, every layer from Metal1 to
        Metal5 must be blocked, and both supplies must have pins.
@@ -752,7 +749,7 @@ each grade and for revision 2, 24 of 24 each. On the 1-bin grade's release
        that macro's own GDS, every other cell those of the top's stream, and
        the top cell's drawn metal in addition exactly the pin shapes of the
        top and of the lanes.
-     - Pass. The merged GDS holds 433 cells. The lane's 216 cells, the
+     - Pass. The merged GDS holds 434 cells. The lane's 216 cells, the
        SRAMs' 124 and 135, and the top's own cells match their sources.
 
 ``make handoff-bad`` shows the abstract check refusing a lane abstract with a
@@ -765,13 +762,13 @@ In the top's GDS each lane and SRAM refers to its own layout. The GDS step
 copies every cell of a macro's GDS once. Where the top already holds a cell of
 the same name and content, that cell serves. Where the content differs, the
 macro's cell is copied under the name ``MACRO__CELL`` (83 cells in the 1-bin
-grade's release 1.1, all inside the SRAMs, whose kit files define some leaf
+grade, all inside the SRAMs, whose kit files define some leaf
 cells of one name with different texts or child cells). The lane's standard
 cells and vias are the top's.
 
 The setup checks of ``rst_n`` and ``reg_rst_n`` are not compared, because a
 view cannot hold their bounds that ignore clock latency. The views are
-optimistic there, in the 1-bin grade by up to 1.75 ns (the top's ``rst_n``
+optimistic there, in the 1-bin grade by up to 1.66 ns (the top's ``rst_n``
 at the slow corner), so time the reset inputs from the netlists and
 parasitics, as flat timing does. ``scan_en`` and ``test_mode`` are not
 compared in a mode that holds them constant.
@@ -805,14 +802,15 @@ each of them and finds none.
 Open items
 ----------
 
-Revision 2 and the wide lane are signed off: the release run of 1.3 at
-commit bf97d93 gave SIGNOFF PASS for ``mud_top_wide_eco`` and for
-``mud_lane_wide``. That run, like the release run of 1.2, did not apply the
-sign-off command's release bars (``--release``), under which the top
-testbench alone catches 25 of the wide lane's 30 mutants, below the 85%
-required.
+Revision 2 and the wide lane are signed off: the release run of 1.6 at
+commit e5b2c05 gave SIGNOFF PASS for ``mud_top_wide_eco`` and for
+``mud_lane_wide``. Revision 2 passes the sign-off command's release bars
+(``--release``). The wide lane misses them on mutants only, because the top
+testbench by itself catches 25 of its 30 mutants, below the 85% required.
+``signoff/pending`` lists that miss, and the lane's run without the release
+bars, in which its own testbench counts too, passes with 26 of 30.
 
-The 1-bin grade is not signed off at c17ed8e. The two sign-off reports give
+The 1-bin grade is not signed off at e5b2c05. The two sign-off reports give
 these verdicts:
 
 * ``mud_lane``: SIGNOFF OPEN. Every check passes except mutants, where the
@@ -823,10 +821,10 @@ these verdicts:
 * ``mud_top``: SIGNOFF OPEN. Every check passes except levels, which is open
   while the lane is open, as ``signoff/pending`` lists.
 
-The release runs of 1.2 at commit 105a07d and of 1.3 gave the same verdicts
-for the 1-bin grade, whose layout is unchanged, and SIGNOFF PASS for both
-levels of the wide grade, ``mud_lane_wide`` and ``mud_top_wide``.
+The same run gave SIGNOFF PASS at the release bars for the wide grade's
+top, ``mud_top_wide``.
 
-Global route of the 1-bin top ends without overflow since release 1.1, so
-the one track of overflow that release 1.0.2 left is gone. Detailed routing
-ends without a violation, and sign-off's routing check passes.
+Global route of the 1-bin top ends with 2 tracks of overflow on 2 gcell
+edges of Metal4, counted against the capacity that the layer adjustments
+leave, and both edges still have free tracks. Detailed routing ends without
+a violation, and sign-off's routing check passes.

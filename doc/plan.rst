@@ -1676,7 +1676,11 @@ Both levels routed with no violation and met timing in every mode and corner at 
 full pass, without a change of the RTL, the floorplan scripts or the flow settings: the lane
 with +0.170 ns of setup at the slow corner and +0.091 ns of hold at the fast corner, the top
 with +0.634 ns and +0.104 ns, and flat timing across both levels with +0.176 ns and +0.090 ns.
-``runs/fast_grade.rst`` records the run and what it left open.
+``runs/fast_grade.rst`` records the run and what it left open. The register port's repair of
+release 1.6 added one flop and its logic to the top, which was laid out again with the same
+scripts and settings: sign-off gives it +0.579 ns of setup and +0.100 ns of hold, and flat
+timing +0.176 ns and +0.081 ns (run record Release 1.6). The routed figures in the table above
+are those of the first full pass.
 
 RTL freeze of the 150 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1685,7 +1689,9 @@ The grade's RTL is frozen at commit ``229232c``, which added ``rtl/mud_pkg_fast.
 RTL file changed for the grade, and the top's files are revision 2's through the committed
 patch, so the netlists of the 1-bin grade, the wide grade and revision 2 are untouched. Its
 package differs from the 1-bin grade's only in ``BINS_PER_CYCLE`` (2), as ``make
-package-check`` reports. The lane's outline at this freeze is the one that its floorplan
+package-check`` reports. The register port's repair of release 1.6 changed
+``rtl/mud_reg_port.sv`` for every grade alike, and left the lane's RTL as it was. The lane's
+outline at this freeze is the one that its floorplan
 script derives for 62%:
 
 .. list-table::

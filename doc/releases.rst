@@ -533,7 +533,10 @@ mended before the ECO was signed off.
 working tree, not in a clean clone, and ``make GRADE=wide eco-signoff`` at f96ba22. The
 release-bar tops' figures, which the new layouts moved, were recorded by ``--record`` runs
 of the checks that give them before their release runs. Every level keeps the verdict of
-release 1.5, and the project's own checks pass for every grade and revision 2.
+release 1.5, and the project's own checks pass for every grade and revision 2. The hand-off
+views read back 24 of 24 for every grade, and 22 of 24 for revision 2, whose timing view
+gives ``win_valid`` 0.064 ns less setup slack than flat timing at the slow corner, beyond the
+read-back's tolerance of 0.030 ns.
 
 Records: run record Release 1.6.
 

@@ -151,7 +151,7 @@ slow corner, hold at the fast corner, power on the workload at the typical corne
 
 The wide top's setup is now set by ``res_ready`` into the result FIFO's output register
 (+0.909 ns), a port path. Revision 2's is the path from lane 0's status relay into
-``u_dispatch.enabled[3]`` (+0.346 ns). Revision 2's ECO added 249 cells (200 gates, 8 flops,
+``u_dispatch.tag[3]`` (+0.346 ns). Revision 2's ECO added 249 cells (200 gates, 8 flops,
 1 clock buffer, 40 repair buffers) against 244, removed 178 against 187, and rerouted 646
 nets against 680, with no frozen cell moved. Flat timing, functional setup at the slow
 corner and hold at the fast corner:
@@ -204,5 +204,13 @@ Not checked or open
 * ``make mutant-proofs`` was not run again, and the mutant draws with seeds 2 and 3 were not
   run at the new RTL. The survivors of the default draws are the mutants that the proofs
   answer, by number and change.
+* Revision 2's hand-off views read back 24 of 24 but for its timing views: ``make GRADE=wide
+  ECO=lane_enable grade-handoff`` passes 22 of 24 and fails. At the slow corner, in both
+  modes, the view gives ``win_valid`` 0.064 ns less setup slack than flat timing of the same
+  constraints (1.816 against 1.880 ns in ``func``), against a tolerance of 0.030 ns. Flat
+  timing's worst path from ``win_valid`` ends at ``u_dispatch.enabled[3]``, clocked from the
+  ECO's own leaf buffer. The view is on the safe side, and every other port of every view
+  lies within 0.017 ns. The cause was not found. The 1-bin, wide and 150 MHz grades read
+  back 24 of 24.
 * This run was made in the working tree from empty build folders, not in a clean clone. The
   CI trial below rebuilt every layout from a clean clone.

@@ -94,6 +94,11 @@ release bars (`--release`), where only each level's main bench counts:
   testbench catching 29 of 30 and 18 of 20. The project's own checks pass on it: floorplan,
   scan, flat timing, four-state reset, equivalence, flow, SRAM reads and the hand-off views'
   read-back.
+- Revision 2's hand-off views fail their read-back on one figure: at the slow corner the
+  timing view gives `win_valid` 0.064 ns less setup slack than flat timing (tolerance 0.030
+  ns), so `make GRADE=wide ECO=lane_enable grade-handoff` passes 22 of 24 checks and fails.
+  The view errs on the safe side, and the cause was not found (`runs/release_1_6.rst`). The
+  other grades' views read back 24 of 24.
 - Metal density was not checked, because the GDS carries no fill. The kit's extra DRC rules
   and the strict antenna deck were not run on the new top layouts.
 
