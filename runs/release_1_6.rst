@@ -212,5 +212,12 @@ Not checked or open
   ECO's own leaf buffer. The view is on the safe side, and every other port of every view
   lies within 0.017 ns. The cause was not found. The 1-bin, wide and 150 MHz grades read
   back 24 of 24.
-* This run was made in the working tree from empty build folders, not in a clean clone. The
-  CI trial below rebuilt every layout from a clean clone.
+* This run was made in the working tree from empty build folders, not in a clean clone.
+
+CI trial
+--------
+
+``.ci/run`` with an empty environment on a clean clone of ad31f7b, which holds every source,
+script and recorded figure of this release, passed 39 of 39 checks in 2,255 seconds (37.6
+minutes), the first six of them beside the hand-off and picture runs of revision 2. It
+rebuilt all seven routed DEFs of this release, and each has the MD5 sum given above.
