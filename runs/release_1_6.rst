@@ -210,7 +210,11 @@ Not checked or open
   constraints (1.816 against 1.880 ns in ``func``), against a tolerance of 0.030 ns. Flat
   timing's worst path from ``win_valid`` ends at ``u_dispatch.enabled[3]``, clocked from the
   ECO's own leaf buffer. The view is on the safe side, and every other port of every view
-  lies within 0.017 ns. The cause was not found. The 1-bin, wide and 150 MHz grades read
+  lies within 0.017 ns. Timed in the view's own session, which leaves out the port drivers,
+  the path has +1.781 ns. Flat timing counts the drivers on ``clk`` and ``win_valid``, and its
+  capture clock arrives 0.124 ns later (0.066 ns at the port and 0.057 ns more in the first
+  tree buffer), which gives +1.880 ns. The view's tables, read with the drivers, give
+  +1.816 ns. Why they take in only part of the drivers' effect on this path was not found. The 1-bin, wide and 150 MHz grades read
   back 24 of 24.
 * This run was made in the working tree from empty build folders, not in a clean clone.
 
