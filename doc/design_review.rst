@@ -17,7 +17,9 @@ grade), given only the specification and the plan. Rows 57 to 65 come from an
 independent review of the plan's section Lane-enable ECO, given only the
 specification and the plan. Rows 66 to 72 come from an independent review of
 the plan's section 150 MHz grade, given only the specification, the locked
-limits, the grade's constraints, the kit's Liberty files and the plan.
+limits, the grade's constraints, the kit's Liberty files and the plan. Rows 73
+and 74 are faults that later runs found: a test of the register port, and the
+hand-off read-back of revision 2.
 
 .. list-table::
    :header-rows: 1
@@ -684,3 +686,16 @@ limits, the grade's constraints, the kit's Liberty files and the plan.
        states the outcome in its Resets table. The constraints give the
        bound's reason as in row 70.
      - reset_min
+   * - 74
+     - Revision 2's netlist patch read ``win_ready`` for the new lane choice
+       from the output port's own net, behind the port buffer, instead of from
+       the register that drives that buffer. The block's path from
+       ``win_valid`` into ``u_dispatch.enabled`` then slowed with the load
+       hung on ``win_ready``, through the output slew of the gate that read
+       it, and the slow-corner timing view, made at the view's own loads,
+       gave ``win_valid`` 0.064 ns less setup slack than flat timing.
+     - low
+     - The patch no longer matches an output port's net behind its own
+       buffer, so new gates read the buffer's input, which carries the same
+       value. The plan's section Lane-enable ECO says so.
+     - the hand-off read-back of revision 2's timing views

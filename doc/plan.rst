@@ -1374,7 +1374,10 @@ flops, and leaves 178 gates and diodes of the old lane choice without a load. Th
 is new logic as a whole, because every net in it depends on ``enabled``. The patch passes
 back through a buffer that drives the changed pin alone only where no other part of the patch
 reads the buffer's output, and never takes a port's own buffer from its port, so a routed net
-is either read as it is or given a new driver, never both.
+is either read as it is or given a new driver, never both. Nor does it read an output port's
+own net behind the port's buffer: a gate there would slow with the load that the integrator
+hangs on the port, through its output slew, which no timing view can model. The lane choice
+therefore reads ``win_ready`` from the register, ahead of the port buffer.
 
 Placement of the new cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

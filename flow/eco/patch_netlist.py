@@ -429,8 +429,17 @@ class Patch:
         self.repurposed = set()
 
     def index_old(self):
+        # An output port's net behind its own buffer is left to the port: a gate on it would
+        # see the load that the integrator hangs on the port, through its output slew, and the
+        # timing views, made at other loads, would no longer hold. The buffer's input carries
+        # the same value.
+        port_nets = {net for net in self.old.outputs
+                     if self.old.driver.get(net, (None, None))[0] in self.old.instances
+                     and self.old.is_buffer(self.old.driver[net][0])}
         for net in list(self.old.driver):
             owner, _ = self.old.driver[net]
+            if net in port_nets:
+                continue
             if owner != 'alias' and (owner == 'port' or owner in self.old.instances):
                 try:
                     signature = self.old_sim.value(net).tobytes()
