@@ -108,16 +108,16 @@ mud_top_wide_eco,bench_lane_window_cycles,6876
 mud_top_wide_eco,bench_match_round_trip_cycles,8
 mud_top_wide_eco,bench_sf7_window_cycles,837
 mud_top_wide_eco,bench_three_lane_workload_cycles,71510
-mud_top_wide_eco,cell_area_um2,509204
+mud_top_wide_eco,cell_area_um2,509210
 mud_top_wide_eco,core_area_um2,9.06595e+06
 mud_top_wide_eco,die_area_um2,9.10061e+06
 mud_top_wide_eco,excepted_endpoints,11890
 mud_top_wide_eco,exceptions,15
-mud_top_wide_eco,hold_slack_ns,0.086678
+mud_top_wide_eco,hold_slack_ns,0.086739
 mud_top_wide_eco,max_delays_ns,47.692
 mud_top_wide_eco,period_ns,7.692
 mud_top_wide_eco,power_mw,108.375
-mud_top_wide_eco,setup_slack_ns,0.346289
+mud_top_wide_eco,setup_slack_ns,0.341671
 mud_top_wide_eco,synth_cells,22342
 mud_top_wide_eco,timed_endpoints,28746
-mud_top_wide_eco,wire_length_um,2.32853e+06
+mud_top_wide_eco,wire_length_um,2.32859e+06
