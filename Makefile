@@ -64,7 +64,7 @@ CHECKS = +wide-test +fast-test docs-check package-check package-check-bad model-
   top-place top-report top-early top-check top-final top-flow-check flow-check-bad \
   lane-sram-check top-sram-check sram-check-bad \
   lane-equivalence top-equivalence reset4 reset4-netlist lane-scan lane-scan-bad top-scan flat-timing \
-  top-check-bad grade-handoff handoff-bad strict-antenna-bad release-miss-bad
+  top-check-bad grade-handoff handoff-bad strict-antenna-bad release-miss-bad eco-patch-port
 
 # The equivalence, scan and flat timing checks read each level's routed database
 ROUTED_DATABASES = LANE_EQUIV_DB=$(SIGNOFF_LANE_DB) TOP_EQUIV_DB=$(SIGNOFF_TOP_DB) \

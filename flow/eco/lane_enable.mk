@@ -17,7 +17,7 @@ ECO_SOURCES = $(ECO_ROOT)/src
 ECO_FROZEN = build/wide/mud_top
 ECO_MAKE = $(MAKE) --no-print-directory GRADE=wide ECO=lane_enable
 
-.PHONY: eco-sources eco-final eco-bench eco-bench-frozen eco-except eco-except-check eco-test eco-signoff eco-bench-ci
+.PHONY: eco-patch-port eco-sources eco-final eco-bench eco-bench-frozen eco-except eco-except-check eco-test eco-signoff eco-bench-ci
 
 eco-sources: $(ECO_SOURCES)/applied
 
@@ -63,6 +63,19 @@ eco-signoff:
 	  FLAT_LANE_DB=$(LANE_RESULTS)/6_final.odb FLAT_TOP_DB=$(ECO_ROOT)/mud_top/results/6_final.odb FLAT_CLOCKS=propagated \
 	  TOP_EQUIV_DB=$(ECO_ROOT)/mud_top/results/6_final.odb \
 	  signoff-checks SIGNOFF_CHECK_LIST="$(ECO_SIGNOFF_CHECKS)"
+
+# The patch must read a register's value ahead of its output port's buffer, never from the
+# port's own net, even where the buffer stands nearer than the register (tests/cases/eco_port)
+ECO_PORT_CASE = tests/cases/eco_port
+
+eco-patch-port:
+	mkdir -p build/eco_port
+	$(PYTHON) flow/eco/patch_netlist.py --routed $(ECO_PORT_CASE)/routed.v --def $(ECO_PORT_CASE)/routed.def \
+	  --new $(ECO_PORT_CASE)/new.v --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --out build/eco_port/patch.txt > build/eco_port/patch.log 2>&1 || (tail -20 build/eco_port/patch.log; exit 1)
+	grep -qx 'pin eco_cell_1 B old:q_r' build/eco_port/patch.txt
+	! grep -E ' old:(y|z)$$' build/eco_port/patch.txt
+	@echo "eco-patch-port: the new gate reads q_r, ahead of the port buffer of y"
 
 # Picture of the ECO's changes on the frozen routed top: new cells, removed cells and every net
 # whose wiring changed
