@@ -18,7 +18,7 @@ Build its views with::
 
 This writes every view into ``build/wide/mud_top_eco/handoff/`` and reads
 each one back, as described under Hand-off views. ``make handoff`` builds
-the same folder together with the views of both grades. The 1-bin grade,
+the same folder together with the views of the three grades. The 1-bin grade,
 described below, is the alternative where one bin per cycle is enough.
 
 Revision 2 of the wide grade
@@ -41,7 +41,7 @@ of x = 1,540.8 um, is the notch in which you place the channelizer and the
 window stager. The lanes are 928.32 x 1,323 um, and the channels between
 them are 19.2 um wide. The outline, the pins, their layers and order, the
 supply straps, the clocks, the budgets and the modes are those of the wide
-grade. The ECO moved no cell, added 249 cells beside the dispatcher and the
+grade. The ECO moved no cell, added 248 cells beside the dispatcher and the
 register file and removed 178, so you read the revised top's views from
 ``build/wide/mud_top_eco/handoff/``, and not from the wide grade's
 ``build/wide/handoff/``. Every folder holds the same files, with the levels
@@ -49,17 +49,19 @@ named ``mud_top`` and ``mud_lane``. Top scan chain 18 holds 647 flops
 instead of 639, and the shift of a pattern is still set by the lanes' 740
 flops.
 
-Revision 2 is signed off. It gave SIGNOFF PASS in the release run of 1.6
-(commit e5b2c05), with the wide lane's PASS of the same run. In that run,
-flat timing across revision 2 and the wide lanes gave functional setup
-+0.263 ns at the slow corner and hold +0.088 ns at the fast corner, shift
+Revision 2 is signed off. It gave SIGNOFF PASS at the release bars in the
+release run of 1.7, ``make signoff`` once on a clean clone of commit
+1bdeb47, with the wide lane's PASS of the same run. In that run, flat
+timing across revision 2 and the wide lanes gave functional setup
++0.294 ns at the slow corner and hold +0.082 ns at the fast corner, shift
 setup +6.002 ns and a skew of 0.172 ns at the lane boundaries. The block
 takes 108.37 mW on the workload at the typical corner, and the top's static
 drop is 0.087% on VDD and 0.079% on VSS.
 
 The table compares revision 2 with the wide grade's top, from which it was
 made, and with the 1-bin grade. Every figure comes from the release run of
-1.6 (``make signoff`` at commit e5b2c05) and from ``make handoff``, which
+1.7 (``make signoff`` on a clean clone of 1bdeb47) and from ``make handoff``
+on the same clone, which
 writes the wide grade's views into ``build/wide/handoff/``.
 
 .. list-table::
@@ -139,7 +141,7 @@ writes the wide grade's views into ``build/wide/handoff/``.
      - 0.078% and 0.078%
      - 0.061% and 0.080%
    * - flat timing, functional setup (slow) and hold (fast)
-     - +0.263 and +0.088 ns
+     - +0.294 and +0.082 ns
      - +0.852 and +0.077 ns
      - +0.713 and +0.077 ns
    * - flat timing, shift setup (slow)
@@ -233,9 +235,10 @@ register at 0x0018, which reads 0 and ignores writes. Its views are built by
 ``build/handoff/``. The 1-bin grade is not signed off, and the open items
 are listed at the end.
 
-Every figure of the 1-bin grade below comes from the release run of 1.6,
-``make signoff`` at commit e5b2c05, and from ``make handoff`` run on its
-routed databases.
+Every figure of the 1-bin grade below comes from the release run of 1.7,
+``make signoff`` on a clean clone of commit 1bdeb47, and from ``make
+handoff`` run on its routed databases. The 1-bin layouts are those of
+release 1.6, rebuilt with the same DEFs.
 
 Outline and pins
 ----------------
@@ -573,12 +576,12 @@ and loaded with 10 fF in the budgets. Both grades have the same budgets.
      - 8.0 / 0 in ``shift``, held at 0 in ``func``
      -
 
-In revision 2, sign-off gave the top +0.346 ns of setup at the slow corner
+In revision 2, sign-off gave the top +0.342 ns of setup at the slow corner
 and +0.087 ns of hold at the fast corner, and the wide lane +0.857 ns and
 +0.105 ns, with +12.014 ns of shift setup. Flat timing across both levels
 gave the figures of the table under Revision 2 of the wide grade. Its worst
-functional setup path ends at the dispatcher's buffer tag register ``tag``,
-which sign-off also reports. The worst slacks of each level's sign-off in
+functional setup path, as sign-off's, runs from lane 0's status relay into
+the dispatcher's lane enable register ``enabled[3]``. The worst slacks of each level's sign-off in
 the 1-bin grade, and of the flat timing across both levels with the lanes
 as netlists, are:
 
@@ -702,13 +705,11 @@ and the wide lane. Each input is a make variable (``HANDOFF_LANE_RESULTS``,
      - the read-back of every view
 
 Each view is read back once, and ``make handoff`` fails when one does not
-read back as expected. On the layouts of the release run of 1.6 every
-read-back passed for the 1-bin, wide and 150 MHz grades, 24 of 24 each.
-Revision 2 passed 22 of 24, so its hand-off build fails. At the slow corner,
-in ``func`` and in ``shift``, its top's timing view gives ``win_valid``
-0.064 ns less setup slack than flat timing, against the tolerance of
-0.030 ns, which makes the view pessimistic there. On the 1-bin grade every
-check passed with these figures:
+read back as expected. On the layouts of the release run of 1.7 every
+read-back passed for the 1-bin, wide and 150 MHz grades and for revision 2,
+24 of 24 each. In revision 2 every port of the top's timing views lies
+within 0.017 ns of flat timing. On the 1-bin grade every check passed with
+these figures:
 
 .. list-table::
    :header-rows: 1
@@ -802,22 +803,22 @@ each of them and finds none.
 Open items
 ----------
 
-Revision 2 and the wide lane are signed off: the release run of 1.6 at
-commit e5b2c05 gave SIGNOFF PASS for ``mud_top_wide_eco`` and for
+Revision 2 and the wide lane are signed off: the release run of 1.7 on a
+clean clone of commit 1bdeb47 gave SIGNOFF PASS for ``mud_top_wide_eco`` and for
 ``mud_lane_wide``. Revision 2 passes the sign-off command's release bars
 (``--release``). The wide lane misses them on mutants only, because the top
 testbench by itself catches 25 of its 30 mutants, below the 85% required.
 ``signoff/pending`` lists that miss, and the lane's run without the release
 bars, in which its own testbench counts too, passes with 26 of 30.
 
-The 1-bin grade is not signed off at e5b2c05. The two sign-off reports give
+The 1-bin grade is not signed off at 1bdeb47. The two sign-off reports give
 these verdicts:
 
 * ``mud_lane``: SIGNOFF OPEN. Every check passes except mutants, where the
   benches catch 25 of 30 against the 85% required. The sign-off's proof
-  leaves the five survivors undecided. Reading the RTL, not a proof, finds
-  that none of them changes a lane output for any input.
-  ``signoff/pending`` lists them with that argument.
+  leaves the five survivors undecided. Formal runs in ``tests/mutants/``
+  prove that none of them changes a lane output (run record Formal runs of
+  mutant survivors), and ``signoff/pending`` lists them with that evidence.
 * ``mud_top``: SIGNOFF OPEN. Every check passes except levels, which is open
   while the lane is open, as ``signoff/pending`` lists.
 

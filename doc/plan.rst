@@ -1410,7 +1410,7 @@ full ``clk`` cycle. The window input adds one new path, from ``win_valid`` and `
 through the hold test to ``enabled``, after the input delay of 3.1 ns, which leaves 4.36 ns.
 ``win_ready`` still comes straight from a register, so its output budget does not change.
 
-Before repair, the routed patch missed setup by 3.78 ns, with 166 slew, capacitance and fanout
+Before repair, the routed patch missed setup by 3.80 ns, with 161 slew, capacitance and fanout
 violations, nearly all on the load enable of the input register (64 multiplexer selects on
 one new net) and on long new nets. The ECO's repair round buffers and sizes only new cells and
 the nets that the patch touched, with every frozen cell fixed and untouched, and repairs hold
@@ -1418,8 +1418,10 @@ at the fast corner with the margin of 0.03 ns that the flow's own repair stage u
 every endpoint in functional mode. It repairs setup to a margin of 0.3 ns, because it works
 on global-route wires: with no margin, the path from lane 0's status relay into
 ``enabled[3]`` ended 0.09 ns short once routed and 0.20 ns short at sign-off. After the repair
-the ECO stage measured setup +0.26 ns and hold +0.11 ns on its extracted wires, with no
-electrical violation, and sign-off measured setup +0.35 ns. Shift mode is judged by the
+the ECO stage measured setup +0.29 ns and hold +0.11 ns on its extracted wires, with 2 slew,
+capacitance or fanout violations counted with ``scan_en`` free, which sign-off's electrical
+check and a session on the hand-off's parasitics did not find, and sign-off measured setup
++0.34 ns (release 1.7). Shift mode is judged by the
 sign-off command and by flat timing.
 
 Scan after the ECO
@@ -1464,13 +1466,13 @@ are goals on the sign-off command's figures, each derived from the patch:
      - derived from the patch as first computed: its 199 gates and 8 flops, one leaf buffer,
        and 68 cells for repair, a third of the patch's cells, as synthesis to routing grew the
        frozen top by 33% (22,358 to 29,724 cells). The patch now has 200 gates, and the ECO
-       adds 249 cells.
+       adds 248 cells (release 1.7).
    * - ``nets_rerouted``
      - 1,024
      - derived from the patch as first computed: the 376 nets whose pins the patch, the clock
        leaf and the scan stitching change, as the ECO stage counts them before routing, two
        for each allowed repair cell (136), and as many again for neighbouring nets that the
-       router moves to make room. The ECO reroutes 646 nets.
+       router moves to make room. The ECO reroutes 642 nets (release 1.7).
 
 The sign-off command does not count fill cells in ``cells_added`` either, so the fill that
 closes the gaps is not in that target.

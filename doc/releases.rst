@@ -118,7 +118,7 @@ which builds the wide grade into ``build/wide/`` (for example ``make GRADE=wide 
        four-state reset simulations, which the wide grade's part of CI leaves out. It then
        rebuilds the lane-enable ECO from the wide top and signs it off with its own checks
        (``make eco-signoff``). ``SIGNOFF_ARGS=--record`` writes the figures to
-       ``runs/signoff.csv``. The release run of 1.5 took 139 minutes on 15 cores. ``make grade-signoff`` does one
+       ``runs/signoff.csv``. The release run of 1.7 took 149.5 minutes on 15 cores. ``make grade-signoff`` does one
        grade.
    * - ``make GRADE=wide ECO=lane_enable TARGET``
      - Any top target on revision 2 of the wide top, which the ECO builds in
@@ -135,9 +135,9 @@ which builds the wide grade into ``build/wide/`` (for example ``make GRADE=wide 
      - After ``make signoff``, the kit's main deck on the merged GDS round each marker that
        sign-off lists inside the lanes, and on sign-off's own copy, which must fail.
    * - ``make handoff``
-     - The hand-off views of both grades in ``build/handoff/`` and ``build/wide/handoff/``,
-       and of revision 2 of the wide top in ``build/wide/mud_top_eco/handoff/``, each read
-       back. ``make grade-handoff`` does one grade.
+     - The hand-off views of the three grades in ``build/handoff/``, ``build/wide/handoff/``
+       and ``build/fast/handoff/``, and of revision 2 of the wide top in
+       ``build/wide/mud_top_eco/handoff/``, each read back. ``make grade-handoff`` does one grade.
    * - ``make pictures``
      - the unit pictures in ``runs/`` from the routed layouts, and with ``GRADE=wide
        ECO=lane_enable`` also the picture of the ECO's changes
@@ -167,10 +167,11 @@ The 1-bin grade
 The 1-bin grade runs each lane at 1 bin per cycle. Its lane's layout is that of release
 1.1, because every release run since then has rebuilt a routed DEF with the same MD5 sum. Its
 top was laid out again from its RTL in the release run of 1.6, ``make signoff
-SIGNOFF_ARGS=--record`` at commit e5b2c05 from empty build folders. The lane's figures come
+SIGNOFF_ARGS=--record`` at commit e5b2c05 from empty build folders, and the release run of
+1.7, on a clean clone of 1bdeb47, rebuilt it with the same DEF. The lane's figures come
 from the release run of 1.2 on a clean clone of commit 105a07d, and the release runs of 1.1
-(c17ed8e) and 1.6 gave the same. The top's figures, the testbench figures and flat timing
-come from the release run of 1.6. All are at the slow corner (1.08 V, 125 C) with 5% OCV and
+(c17ed8e), 1.6 and 1.7 gave the same. The top's figures, the testbench figures and flat
+timing come from the release run of 1.7, which gave those of 1.6. All are at the slow corner (1.08 V, 125 C) with 5% OCV and
 the specification's uncertainty, unless the row says otherwise.
 
 .. list-table::
@@ -267,9 +268,10 @@ The top's IR drop counts each lane at the power of that grade's own lane run.
 Status of the 1-bin grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 1-bin grade is not signed off. The release run of 1.6 gave these verdicts:
+The 1-bin grade is not signed off. The release run of 1.7 gave these verdicts:
 
-* ``mud_lane``: SIGNOFF OPEN (28 passed). Every check passes but mutants: the benches catch
+* ``mud_lane``: SIGNOFF OPEN (27 passed, the lock check not applicable in the clean clone).
+  Every check passes but mutants: the benches catch
   25 of 30 against 26 needed. The command's proof replaced six other mutants of the draw
   (five proved equivalent, one set aside) and leaves the five survivors undecided. Formal
   runs prove that none of them changes a lane output (registers without reset that are
@@ -278,7 +280,7 @@ The 1-bin grade is not signed off. The release run of 1.6 gave these verdicts:
   Formal runs of mutant survivors gives the proofs. Run again in every release run since
   1.0.2, mutants gave the same 25 of 30. The lane testbench's case ``lane_tags`` catches
   control mutant 94 but none of those five.
-* ``mud_top``: SIGNOFF OPEN (29 passed). Every check passes but levels, which waits on the
+* ``mud_top``: SIGNOFF OPEN (28 passed). Every check passes but levels, which waits on the
   lane's verdict.
 
 The project's own checks pass in the same run: floorplan, scan shift and capture of all 23
@@ -317,9 +319,10 @@ sign-off configurations, ``signoff/mud_lane_wide.toml`` and ``signoff/mud_top_wi
 from which every figure below comes. Revision 2 changes only its top, and every lane of
 revision 2 is this grade's lane. The lane's layout is that of release 1.2, and every release
 run since then has rebuilt its routed DEF with the same MD5 sum. Its figures come from the
-release run of 1.2 at commit 105a07d, and the release run of 1.6 gave the same. The top was
-laid out again from its RTL in the release run of 1.6, from which the top's figures, the
-testbench figures and flat timing come. The conditions are the same as the 1-bin grade's.
+release run of 1.2 at commit 105a07d, and the release runs of 1.6 and 1.7 gave the same. The
+top was laid out again from its RTL in the release run of 1.6, and the release run of 1.7
+rebuilt it with the same DEF and gave the top's figures, the testbench figures and flat
+timing of 1.6. The conditions are the same as the 1-bin grade's.
 
 .. list-table::
    :header-rows: 1
@@ -412,17 +415,18 @@ testbench figures and flat timing come. The conditions are the same as the 1-bin
 Status of the wide grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both levels of the wide grade are signed off. The release run of 1.6 judged them at the
+Both levels of the wide grade are signed off. The release run of 1.7 judged them at the
 sign-off command's release bars and gave these verdicts:
 
-* ``mud_lane_wide``: SIGNOFF PASS (29 passed) without the release bars. The benches catch 26
+* ``mud_lane_wide``: SIGNOFF PASS (28 passed, the lock check not applicable in the clean
+  clone) without the release bars. The benches catch 26
   of 30 mutants (18 of 20 in the control draw). At the release bars the top testbench alone
   catches 25 of 30 against 26 needed, and that run fails on mutants alone. None of the five
   survivors can be reached from the top's ports, so the row of ``signoff/pending`` that
   begins with ``release:`` lets the run without the bars stand. The survivors, and the
   evidence that none of them changes a lane output, are in the run records Wide grade and
   Formal runs of mutant survivors.
-* ``mud_top_wide``: SIGNOFF PASS (31 passed) at the release bars, its level check reading the
+* ``mud_top_wide``: SIGNOFF PASS (30 passed) at the release bars, its level check reading the
   wide lane's PASS. The benches catch 29 of 30 mutants (18 of 20 in the control draw).
 
 The project's own checks pass at this grade too. Global route of the top ends without
@@ -472,6 +476,11 @@ records and the table of runs are kept in ``runs/``.
      - Commit
      - Change
      - Verdicts
+   * - 1.7
+     - 1bdeb47
+     - revision 2's patch kept off the port net of ``win_ready``, its hand-off views read
+       back again; one ``make signoff`` on a clean clone
+     - as in 1.6
    * - 1.6
      - e5b2c05, f96ba22
      - the register port's repair, every top laid out again, revision 2 by its ECO on the new
@@ -515,6 +524,28 @@ records and the table of runs are kept in ``runs/``.
      - first release
      - ``mud_lane`` and ``mud_top`` OPEN
 
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 mends revision 2's hand-off timing views. The ECO's netlist patch had joined
+the new lane choice to ``win_ready``'s port net behind the port buffer, so the path from
+``win_valid`` into ``u_dispatch.enabled`` slowed with the load on ``win_ready``, and the
+slow-corner timing view, which takes that port at its largest load, gave ``win_valid``
+0.064 ns less setup slack than flat timing. The patch now reads the register ahead of the
+port buffer (design review row 74), and ``make eco-patch-port`` checks it. Revision 2 was
+made again by its ECO on the unchanged wide top: setup +0.342 ns, hold +0.087 ns, 248 cells
+added, 178 removed, none moved, 642 nets rerouted. No RTL, constraint or other layout
+changed.
+
+``make signoff SIGNOFF_ARGS=--record`` ran once on a clean clone of 1bdeb47, the final tree,
+from an empty build folder, and passed in 149.5 minutes on 15 cores. It rebuilt all seven
+routed DEFs, six with the MD5 sums of release 1.6 and revision 2's with that of its recorded
+ECO run. Every level keeps the verdict of release 1.6, and the project's own checks pass
+for every grade and revision 2. ``make handoff`` on the same clone read back 24 of 24 views
+for every grade and for revision 2.
+
+Records: run record Release 1.7.
+
 Release 1.6
 ~~~~~~~~~~~
 
@@ -536,7 +567,7 @@ of the checks that give them before their release runs. Every level keeps the ve
 release 1.5, and the project's own checks pass for every grade and revision 2. The hand-off
 views read back 24 of 24 for every grade, and 22 of 24 for revision 2, whose timing view
 gives ``win_valid`` 0.064 ns less setup slack than flat timing at the slow corner, beyond the
-read-back's tolerance of 0.030 ns.
+read-back's tolerance of 0.030 ns. Release 1.7 found the cause and mended it.
 
 Records: run record Release 1.6.
 

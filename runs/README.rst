@@ -771,3 +771,37 @@ fix.
      - 0
      - L 6.85 mm2
      - ``release_1_6.rst``
+   * - top
+     - bb22b58, make GRADE=wide eco-final in the working tree, revision 2 with its patch kept
+       off the port net of ``win_ready``; figures recorded at 9cc88a4, hand-off views 24 of 24
+     - GDS
+     - +0.342
+     - 0
+     - +0.087 fast
+     - as the wide top
+     - 0
+     - 248 cells added, 0 moved
+     - ``release_1_7.rst``
+   * - lane
+     - 1bdeb47, make signoff --record on a clean clone, release 1.7, every lane with the same
+       DEF as in 1.6; verdicts as in 1.6
+     - GDS
+     - as in 1.5
+     - 0
+     - as in 1.5
+     - as in 1.5
+     - 0
+     - as in 1.5
+     - ``release_1_7.rst``
+   * - top
+     - 1bdeb47, make signoff --record on a clean clone, release 1.7, the 1-bin, wide and
+       150 MHz tops with the same DEF as in 1.6 and revision 2 with that of bb22b58; verdicts
+       as in 1.6, revision 2 PASS at the release bars
+     - GDS
+     - +1.263, +0.909, +0.342, +0.579
+     - 0
+     - +0.102, +0.085, +0.087, +0.100 fast
+     - as in 1.6
+     - 0
+     - as in 1.6
+     - ``release_1_7.rst``

@@ -215,7 +215,10 @@ Not checked or open
   capture clock arrives 0.124 ns later (0.066 ns at the port and 0.057 ns more in the first
   tree buffer), which gives +1.880 ns. The view's tables, read with the drivers, give
   +1.816 ns. Why they take in only part of the drivers' effect on this path was not found. The 1-bin, wide and 150 MHz grades read
-  back 24 of 24.
+  back 24 of 24. Release 1.7 found the cause (``runs/release_1_7.rst``): the patch read
+  ``win_ready`` from the port's own net behind its buffer, so the path depended on the load
+  on ``win_ready``. The view's arc matches that timing with about 0.3 pF on ``win_ready``,
+  the largest load in the view's tables, where the constraints give 10 fF.
 * This run was made in the working tree from empty build folders, not in a clean clone.
 
 CI trial
