@@ -109,7 +109,8 @@ which builds the wide grade into ``build/wide/`` (for example ``make GRADE=wide 
        sign-off, floorplan, flow and SRAM-read checks, equivalence and the hand-off with flat
        timing. Then the lane-enable ECO: its stage to GDS, its bench (and the new run on the
        frozen RTL, where it must fail), the committed frozen exceptions, floorplan, flow,
-       SRAM-read and equivalence checks. It takes about 27 minutes on 15 cores.
+       SRAM-read and equivalence checks, and the patch check on a port's buffer. It takes about
+       36 minutes on 15 cores.
    * - ``make place``, ``make route``
      - both levels through placement, or through routing to GDS
    * - ``make signoff``
@@ -542,7 +543,8 @@ from an empty build folder, and passed in 149.5 minutes on 15 cores. It rebuilt 
 routed DEFs, six with the MD5 sums of release 1.6 and revision 2's with that of its recorded
 ECO run. Every level keeps the verdict of release 1.6, and the project's own checks pass
 for every grade and revision 2. ``make handoff`` on the same clone read back 24 of 24 views
-for every grade and for revision 2.
+for every grade and for revision 2. ``.ci/run`` with an empty environment on a clean clone
+of 43d4d62 passed 40 of 40 checks in 35.9 minutes and rebuilt the same seven DEFs.
 
 Records: run record Release 1.7.
 

@@ -180,3 +180,11 @@ Not checked or open
   strict antenna deck on the tops but revision 2's, metal density (the GDS carries no fill),
   placement with other seeds, ``make mutant-proofs``, and the mutant draws with seeds 2 and
   3.
+
+CI trial
+--------
+
+``.ci/run`` with an empty environment on a clean clone of 43d4d62, which holds every source,
+script and recorded figure of this release, passed 40 of 40 checks in 2,156 seconds (35.9
+minutes), ``eco-patch-port`` among them. It rebuilt all seven routed DEFs, and each has the
+MD5 sum given above.

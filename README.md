@@ -120,7 +120,7 @@ into `build/`, which is never committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that CI runs, on all three grades and revision 2 side by side, in about 38 minutes on 15 cores |
+| `make test` | the checks that CI runs, on all three grades and revision 2 side by side, in about 36 minutes on 15 cores |
 | `make signoff` | rebuilds every level of the three grades and revision 2 from clean build folders to GDS, and runs the whole sign-off and the project's own checks; `SIGNOFF_ARGS=--record` writes the 1-bin grade's figures to `runs/signoff.csv` |
 | `make handoff` | the hand-off views of the three grades and of revision 2, each read back; revision 2's are in `build/wide/mud_top_eco/handoff/`, the 150 MHz grade's in `build/fast/handoff/` |
 | `make pictures` | the unit pictures in `runs/` from the routed layouts, and with `GRADE=wide ECO=lane_enable` the picture of the ECO's changes |
